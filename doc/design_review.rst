@@ -1,0 +1,131 @@
+Comillan-IPF Design Review
+==========================
+
+The plan was reviewed against the requirements before design work began, and the revised plan was reviewed a second
+time. Each row gives a case that the review showed failing, its severity, the change made or the reason for none, and
+the testbench runs, sign-off checks or records that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Two fills one cycle apart pick the same source, and the second write, computed from the unchanged entry, erases
+       the first destination. Separately, an allocation that lands between a lookup's read and its compare hands the
+       lookup another head's deltas.
+     - high
+     - Every holder of a lookup result keeps a copy that each landing write patches by one rule, lookups in flight are
+       patched before the tag compare, and each write is computed in the cycle before its slot.
+     - coherence, random (seeds 1 and 2)
+   * - DR-2
+     - Confidence rose only when a destination missed, so a late destination climbed to 3 while the timely ones were
+       evicted, one per pass.
+     - high
+     - A new pair starts at 3, a repeated pair lowers it by one, and a full source lowers every confidence and removes
+       zeros before it retries.
+     - learning
+   * - DR-3
+     - A source of size 31 issued its own block first, so a destination with a latency of 20 cycles left in cycle 37,
+       after its demand fetch in cycle 32.
+     - high
+     - Destinations are issued before the source's own block, and the required age adds PF_LATENCY.
+     - latency, learning
+   * - DR-4
+     - Four misses in a 4-line block 2,000 lines from the source need four slots of mode 3 or lower, so the fourth is
+       dropped and one line in four misses every pass.
+     - high
+     - The destination is the head of the block that holds the missed line, and its block is expanded with the size
+       from a destination lookup, or issued alone after DEST_WAIT cycles and counted.
+     - learning
+   * - DR-5
+     - A core reset cleared ack in 2.2 ns, less than a reg_clk period, a random power-up state made the core carry out
+       a random write, and a register-port reset alone could clear the request word while the core captured it.
+     - high
+     - A reset never changes a crossing level or word during a handshake, core_ready crosses beside ack, a request cut
+       off by a core reset is sent again, and a register-port reset alone completes the handshake without reg_ack.
+     - core_reset, reg_reset, crossings, gatesim
+   * - DR-6
+     - A head whose lookup lost its slot kept the previous head's copy in history, and a later pair wrote its tag over
+       another head's entry. Heads seen during initialization did the same after every reset.
+     - high
+     - Every copy has a looked-up bit. The search passes over heads without it, and such heads send no size request.
+     - coherence, core_reset
+   * - DR-7
+     - With the macro row on the south edge, a resistive-sheet model gave 5.0% drop on VDD and 6.0% on VSS at the virus
+       power, against 2.4%.
+     - high
+     - The macro row is centred on the middle bump row, the outline is a whole number of bump pitches, and the M8 and
+       M9 mesh puts a strap of each rail under every landing, starting at 1.6 um every 15 um.
+     - ir, virus, runs/ir_floorplan.rst
+   * - DR-8
+     - An entry that hits every pass is never written, so writes to the other ways make it the oldest and the next
+       allocation evicts it.
+     - medium
+     - A hit whose way's age is AGE_REFRESH or more requests an age-only write at the lowest priority.
+     - learning
+   * - DR-9
+     - With the BIST select held by case analysis in both modes, its fan-out of about 630 loads was never timed, and a
+       late select at W7 lets the first March write take the functional address.
+     - medium
+     - The select is timed as a single-cycle path in func and held at 1 only in bist, and the chip enables are low for
+       one cycle on each side of a switch.
+     - timing, bist
+   * - DR-10
+     - A fill 20,000 cycles after its miss wrapped the 16-bit threshold, so a head only 1,000 cycles old passed as old
+       enough, and an entry at exactly age 2^15 compared with the wrong sign.
+     - medium
+     - All comparisons use ages, the required age has 17 bits, history entries are invalid from age 2^15, and miss
+       entries are dropped at 2^14.
+     - learning
+   * - DR-11
+     - The registers alone take 3,790 um2, so the cells needed 58 to 63% of the first 224 x 112 um core.
+     - medium
+     - The first outline is 240 x 120 um, derived again from the first placed design and fixed at RTL freeze.
+     - floorplan check in CI, runs/floorplan.rst
+   * - DR-12
+     - A fill-bus flop driving its 220 um M4 track (about 42 fF and 4.5 kohm) gives about 600 ps transition against a
+       320 ps limit, on all 600 bits.
+     - medium
+     - Each stage-one flop drives its track through a buffer beside it, and repeaters stay on the bit's own track.
+     - electrical, runs/floorplan.rst
+   * - DR-13
+     - Sign-off's size check accepts up to 1.5 times the locked cell count, so 94,000 lets 141,000 cells pass, three
+       times the estimate.
+     - medium
+     - None to the limit. The specification's value is a ceiling at twice the estimate, chosen so because synthesis
+       settings alone move the count by about half, and the limits are locked outside the project. The planned 47,000
+       cells are held by the project's own count at the first synthesis, where PQ_DEPTH is set to come nearest it.
+     - size, runs/first_synthesis.rst
+   * - DR-14
+     - The south edge has 111 pins, not 113. 56 mW at 0.63 V is 89 mA, not less. The kit's macro models OR each write
+       into the old word. The Liberty's placeholder macro power would be counted on top of the stated figures. The
+       copy rule's tag match left out the valid bit.
+     - low
+     - All corrected in the plan, with the project's own macro models in every simulation.
+     - bist, coherence, gatesim, four-state reset simulation, power, virus
+   * - R2-1
+     - A core reset shorter than the register side's synchronizer delay never shows core_ready low there, so the
+       register side waits for an answer to a request that the core, out of reset, will not take until it sees the
+       request dropped, and the port hangs.
+     - high
+     - core_ready stays low after a core reset until the core has seen xreq low, so the register side always sees it,
+       drops the request and sends it again.
+     - core_reset, crossings, gatesim
+   * - R2-2
+     - A head that missed has two copies, and the first update allocates it while the second copy stays a miss and
+       allocates a second way, so one head sits in two ways of its set.
+     - high
+     - A miss copy that sees a valid write with its own tag becomes a hit on that way, so the second update changes
+       that way.
+     - coherence, random (seeds 1 and 2)
+   * - R2-3
+     - A write to a set lands in the cycle in which the next write to that set is computed, so the second entry and
+       age word come from the copy before the landing and the first update's changes are lost.
+     - high
+     - Each write is computed from its copy as patched by the write landing in that same cycle.
+     - coherence, random (seeds 1 and 2), learning

@@ -1,0 +1,133 @@
+Comillan-IPF Integration Notes
+==============================
+
+Comillan-IPF is delivered as a hard block, one copy in the front end of each of the 96 cores. Its first outline is
+240 x 120 um, fixed at RTL freeze, and it is fed from the chip's bump array through its own M8 and M9 mesh. The core's
+fill bus passes through it from west to east. These notes give what chip integration needs to place, clock, reset,
+power and check it. Port budgets and handshake rules are in *Comillan-IPF Interface*, and the floorplan in
+*Comillan-IPF Specification*, section Floorplan.
+
+Placement and bumps
+-------------------
+
+The block's bumps are at a 40 um pitch, the first at (20, 20) um from its lower left corner, with VDD where column plus
+row is even. The block must be placed so that its point (20, 20) um lies on a VDD bump of the chip's array. Placed R0 or
+MX it keeps that phase. Placed MY or R180 its six columns reverse and every bump changes rail, so such a copy must sit
+an odd number of pitches in x away from an R0 site. Each of the 18 bumps lands on a 16 um square over the block's M9
+straps of its own rail.
+
+Signals use M1 to M7, and M8 and M9 carry the block's power mesh. The LEF obstructs M1 to M9 over the whole block apart
+from its signal pins and its 18 landing squares, which are its supply pins, so nothing of the top is routed over it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - edge
+     - pins
+     - layer
+     - content, west to east or north to south
+   * - north
+     - 214
+     - M5
+     - miss, fill, clk and rst_n, fetch, prefetch
+   * - south
+     - 111
+     - M5
+     - scan, reg_clk and reg_rst_n, register port
+   * - west
+     - 600
+     - M4, M6
+     - fbus_in, in two bands clear of the macro row
+   * - east
+     - 600
+     - M4, M6
+     - fbus_out, each bit at the height of its fbus_in bit
+
+The front end connects on the north edge. Each interface is a valid/ready channel on clk with a 51-bit line address. The
+register master and scan connect on the south edge. Every input is budgeted for a BUFx4_ASAP7_75t_R driver and every
+output for a 10 fF load.
+
+Fill bus
+--------
+
+fbus_out repeats fbus_in exactly two clk cycles later, in every functional and BIST cycle, with no reset and no gate.
+The block's two stages are part of the bus's pipeline, so the top counts them in the L2-to-L1I latency. Each end has
+0.555 ns outside the block, which covers the route from the L2 side to the west edge and from the east edge to the L1I.
+Because bit i sits at the same height on both edges, neighbouring blocks and the top can route the bus straight. The
+bus is unknown for two cycles after clk starts and carries scan data in the shift mode.
+
+Clocks
+------
+
+clk (1.111 ns) enters at the middle of the north edge and reg_clk (4.0 ns) on the south edge. They are asynchronous to
+each other, and both run at 10 ns in the shift mode. The block's own clock tree holds core-clock skew within 80 ps over
+every clk sink, the macros included. The insertion delays of clk and reg_clk have not been measured yet. They will be
+taken from the first routed database, recorded in runs/, and carried in the Liberty model, and the top balances its
+tree to the clk pin with that figure.
+
+Resets
+------
+
+rst_n resets the core domain and reg_rst_n the register port. Both are asynchronous at the pins and synchronized inside,
+so each must be held low for at least four cycles of its own clock with that clock running. A reset takes effect at the
+second clock edge after the pin falls and ends at the second edge after it rises. At power-up both resets must be low
+together for at least 8 reg_clk cycles. After a scan shift both resets must be applied before functional use. Either
+reset may be applied alone at any time during operation, with the effects that the interface document gives.
+
+Register port
+-------------
+
+The register port is a four-phase level handshake on reg_clk, with 2.0 ns outside the block on every pin. reg_ack rises
+within 12 reg_clk cycles of the first reg_clk edge at which reg_req is high, outside resets. The usual figure is 5 to 6
+cycles, an estimate from the stage count that no run has measured yet. The master may use any reg_clk phase relative to
+clk, because the block synchronizes every level that crosses.
+
+Power and IR drop
+-----------------
+
+The block takes about 56 mW at SS, 89 mA per rail at 0.63 V, at its power-virus activity (estimate). Its own static
+drop, from ideal sources at its bump landings to its cells, is held within 3% of the supply at 1.25 times that power.
+The drop of the chip's bumps, package and top-level grid up to those landings adds to it, so the chip's IR budget must
+leave the block its 3% and hold the top's own share to what remains. The block draws about 9.9 mA through each bump at
+the virus power.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the routed database into build/handoff/. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ipf.gds
+     - layout
+   * - ipf.lef
+     - abstract with pins, obstructions and supply pins
+   * - ipf_ss.lib, ipf_ff.lib
+     - timing models at the slow and fast corners, with clock insertion delays
+   * - ipf.v
+     - final netlist
+   * - ipf.spef
+     - extracted parasitics
+   * - ipf_func.sdc, ipf_shift.sdc, ipf_bist.sdc
+     - constraints of the three modes
+   * - ipf_virus.vcd, ipf_ir_map.png
+     - virus stimulus and its IR map
+
+BIST passing in simulation on the final netlist is also handed over. It is shown by the testbench's bist run on that
+netlist.
+
+Estimates
+---------
+
+None of the views has been built yet. The following figures are estimates until the runs named in runs/ replace them:
+the cell count and area, the utilization and with it the outline, the power and currents, the IR drop, the clock
+insertion delays, the register-port latency, and every timing figure that involves a macro, because the macros' views
+are typical only.

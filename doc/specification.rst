@@ -1,0 +1,889 @@
+Comillan-IPF Specification
+==========================
+
+Comillan-IPF is the L1 instruction-cache prefetcher in the front end of the server core, one copy per core and 96 on
+the die. It follows the entangling scheme of Ros and Jimborean, *A Cost-Effective Entangling Prefetcher for
+Instructions* (ISCA 2021), as presented in *Boosting Data Centers Performance with the Entangling Instruction
+Prefetcher*. The block finds the heads of basic blocks in the fetch stream, times each demand miss to its fill, and
+pairs the missed block with an earlier head that would have hidden that latency. When that head is fetched again, the
+block issues prefetch requests for its paired destinations and for the blocks that follow them.
+
+The block is flat, in ASAP7 at 900 MHz, with nine single-port SRAM macros and about 47,000 standard cells. It also
+carries two pipeline stages of the core's 600-bit L2-to-L1I fill bus, which crosses it from west to east. Its ports,
+handshakes and registers are specified in *Comillan-IPF Interface*, and this document refers to registers by name only.
+
+No synthesis, placement or IR run has been made yet. Every size, power and drop figure in this document is an estimate
+from the arithmetic shown beside it, and the records under runs/ will replace them as the runs are made.
+
+Operation
+---------
+
+Basic blocks and heads
+~~~~~~~~~~~~~~~~~~~~~~
+
+The access tracker takes at most one fetch access per cycle, as a 51-bit line address, and compares it with the
+previous accepted access. An access to the same line changes nothing. An access to the next line (previous + 1, modulo
+2^51) extends the open block. Any other access, and the first access after a core reset, starts a new block whose first
+line is its head. The block's size is the number of lines after the head, counted up to 31 and held there if the block
+grows further.
+
+Each head is entered in the history buffer and looked up in the entangled table. The history buffer is a ring of 16
+entries. An entry holds the head's line, its timestamp, its block size and a kept copy of its lookup result (see Kept
+copies). The youngest entry's size follows the open block while it grows, and the entry is closed when the next head
+arrives. When a closed entry holds a looked-up copy that is not stale, it sends one size request to the update engine.
+It sends it on a hit if the stored size differs from its own, and always on a miss, which allocates the head. Closed
+entries send one request per cycle, the oldest first. An entry that the ring overwrites before it could send loses its
+request, and this is not counted.
+
+Misses, fills and pairs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The miss tracker holds 16 entries, each with a line, a destination and the miss's timestamp. A miss is first checked
+against the tracked lines, including the one being allocated, and a line already tracked is ignored. Otherwise the
+history supplies the miss's destination. It is the head H of the youngest valid history entry whose block holds the
+line, that is (line - H) modulo 2^51 <= size, where the open block uses its running size. If no entry holds the line,
+the destination is the line itself. The new entry takes the first free place, or replaces the entry with the largest
+age when all 16 are in use.
+
+A fill that matches a tracked line frees that entry, and its latency is L = t_fill - t_miss. The miss tracker registers
+the required age A = 2L + PF_LATENCY as a 17-bit value. In the next cycle the history search picks the source. It is
+the youngest valid, looked-up head whose age at the fill (t_fill - t_head) is at least A, or, if none is old enough,
+the oldest valid, looked-up head. No pair is made, and this is counted, if there is no such head or if the source line
+equals the destination. The pair's delta is destination - source, computed modulo 2^51 and read as a signed number. A
+delta outside the 43-bit two's-complement range makes no pair and is counted. Otherwise the pair request carries the
+source's copy, its size and the delta to the update engine. Clearing learn_enable in the CONTROL register stops every
+size and pair request.
+
+Expansion and the prefetch queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A head lookup that hits is expanded into line addresses when pf_enable is set. The lines of one hit are issued in this
+order:
+
+1. each destination head (source + sign-extended delta, modulo 2^51) whose confidence is not zero, in slot order,
+2. the head's own block, head + 1 to head + size,
+3. each destination's block, destination + 1 to destination + size of the destination, in slot order.
+
+A destination's block size comes from a destination lookup, which uses a free table slot. From the cycle in which the
+hit becomes the one being expanded, the expander requests the destination lookups one at a time in slot order. A
+destination whose lookup is not granted within the first DEST_WAIT cycles of the expansion is issued alone, without its
+block, and counted. A destination lookup that misses gives size 0. The expander waits for a granted lookup's result
+before it issues that destination's block, and it never changes the order above. A hit is expanded from its entry as it
+stood at the end of its compare cycle, and writes that land later do not change it.
+
+The expander writes one line per cycle into the prefetch queue. It holds the hit being expanded and one waiting hit. A
+hit that arrives while both places are held, and neither frees at the end of that cycle, is dropped and counted. A hit
+with no line to issue (no destination and size 0) takes no place. The prefetch queue holds PQ_DEPTH lines, counting the
+one presented on pf_addr. It drops a line that it already holds and a line that arrives while it is full, and counts
+each. It issues at most one prefetch request per cycle.
+
+Timestamps and ages
+~~~~~~~~~~~~~~~~~~~
+
+The timestamp ``now`` is a 16-bit count of clk cycles. It is 0 in the first cycle after a core reset and wraps at
+2^16. Every comparison is made on ages, where the age of a time t is (now - t) modulo 2^16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - time
+     - value of ``now`` taken
+   * - t_head
+     - in the cycle in which the head is detected, one cycle after its fetch handshake
+   * - t_miss
+     - in the cycle of the miss handshake
+   * - t_fill
+     - in the cycle of the fill handshake
+
+A history entry is valid from the cycle after it is written until its age reaches 2^15. At that age its valid bit is
+cleared and stays clear, so an entry left alone for 2^16 cycles never looks young again. A miss-tracker entry is
+dropped, and counted, at the end of the cycle in which its age reaches 2^14, unless a fill frees it in that cycle. A
+fill therefore finds its miss exactly when L <= 2^14 - 1. The required age is at most 2 x 16,383 + 255 = 33,021, which
+fits 17 bits. A required age of 2^15 or more finds no head old enough, because history ages stay below 2^15, and the
+oldest looked-up head is used. A looked-up head is always at least two cycles older than the fill, as the next paragraph
+shows, so its age at the fill never wraps.
+
+The search runs two cycles after the fill handshake and sees the history as it stands then. A head is looked up from
+the fifth cycle after its fetch handshake, so the search can choose only heads whose fetch handshake came at least three
+cycles before the fill's. The destination search runs one cycle after the miss handshake and sees every fetch access
+whose handshake came before the miss's.
+
+Entangled table
+---------------
+
+The table has eight ways of 256 sets. Each way is one fakeram_256x64 macro, and one fakeram7_256x32 macro holds the
+eight 4-bit replacement ages of each set. The set index is line[7:0]. The partial tag is a 10-bit XOR fold of
+line[50:8], which is line[17:8] ^ line[27:18] ^ line[37:28] ^ line[47:38] ^ {7'b0, line[50:48]}. Two lines of one set
+with the same partial tag are the same head to the table.
+
+Entry format
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - content
+   * - 63
+     - valid
+     - the entry holds a head
+   * - 62:53
+     - tag
+     - partial tag of the head
+   * - 52:48
+     - size
+     - block size, 0 to 31 lines after the head
+   * - 47:45
+     - mode
+     - number of destinations, 0 to 6 (7 is read as 0 and never written)
+   * - 44:0
+     - slots
+     - destination slots, packed from bit 0
+
+Compression modes
+~~~~~~~~~~~~~~~~~
+
+Mode m has m slots. Each slot is a signed delta of d_m bits above a 2-bit confidence, so slot i occupies bits
+[i x (d_m + 2) +: d_m + 2] of the slots field, with the confidence in its two low bits. Bits that no slot uses are
+written as 0 and ignored on read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 10 30 16 28
+
+   * - mode
+     - slots
+     - delta bits
+     - slot bits
+     - unused
+     - delta range
+   * - 0
+     - 0
+     -
+     -
+     - 44:0
+     -
+   * - 1
+     - 1
+     - 43
+     - 44:0
+     -
+     - -2^42 to 2^42 - 1
+   * - 2
+     - 2
+     - 20
+     - 21:0, 43:22
+     - 44
+     - -524,288 to 524,287
+   * - 3
+     - 3
+     - 13
+     - 14:0, 29:15, 44:30
+     -
+     - -4,096 to 4,095
+   * - 4
+     - 4
+     - 9
+     - 10:0, 21:11, 32:22, 43:33
+     - 44
+     - -256 to 255
+   * - 5
+     - 5
+     - 7
+     - 8:0, 17:9, 26:18, 35:27, 44:36
+     -
+     - -64 to 63
+   * - 6
+     - 6
+     - 5
+     - 6:0, 13:7, 20:14, 27:21, 34:28, 41:35
+     - 44:42
+     - -16 to 15
+
+A larger mode never has wider deltas, so the smallest mode with room for n destinations is mode n, and the mode of a
+written entry always equals its number of destinations. Destinations keep their relative order when the entry is
+repacked, and a new destination takes the last slot.
+
+Confidence
+~~~~~~~~~~
+
+The block has no signal for a useful prefetch, so confidence only decays and serves as the destinations' replacement
+age. A pair request changes its source entry by these rules:
+
+1. A source that missed is allocated with mode 1, the new destination at confidence 3, and the request's size.
+2. If the source already holds a destination with the same delta, its confidence is lowered by one, because its
+   prefetch did not prevent the miss. A destination that reaches 0 is removed and the entry is repacked.
+3. Otherwise the new destination is appended at confidence 3 if the entry then has at most six destinations and every
+   delta fits the new mode.
+4. If it does not fit, every kept confidence is lowered by one, destinations at 0 are removed, and step 3 is tried once
+   more. If it still fails, the new destination is dropped and counted, and the decayed entry is written.
+
+A pair request on a hit leaves the stored size unchanged. Every written destination therefore has a confidence from 1
+to 3. The expander still skips a confidence of 0.
+
+Replacement ages and refresh
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every entry write to way w sets age[w] to 0 and raises the other seven ages of the set by one, saturating at 15. A head
+that misses is allocated to the first invalid way of its set (lowest number first), or else to the way with the
+highest age, the lowest way on a tie. Because a hitting entry is not written, its age grows with every write to its
+set. A head hit whose way's age is AGE_REFRESH or more therefore requests an age-only write, which applies the same
+age rule and leaves the entry as it is. A value of 0 in AGE_REFRESH turns this off. The refresh register holds one
+request, and a request that arrives while it is busy is dropped. A refresh whose copy becomes stale or loses its
+looked-up bit before it lands is dropped. Neither drop is counted.
+
+Table slots
+~~~~~~~~~~~
+
+The nine macros are single-port and share one address, so the table has one slot per cycle. A slot is one of a head
+lookup or destination lookup (all nine macros read one set), an entry write (one way and the age word), an age-only
+write (the age macro alone), an initialization write (all nine macros) or a BIST access. Slots are granted in the same
+cycle by fixed priority.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - priority
+     - request
+   * - 1
+     - BIST while it runs, and initialization (no other slot is granted)
+   * - 2
+     - the ready write, once it has waited UPDATE_WAIT cycles without a slot
+   * - 3
+     - the head lookup of the cycle
+   * - 4
+     - the ready write
+   * - 5
+     - a destination lookup
+   * - 6
+     - an age-only write
+
+A head lookup that gets no slot is counted, and its head is entered in history without the looked-up bit. Such a head
+is never a source and sends no size request. A ready write that has been refused a slot in UPDATE_WAIT cycles takes
+priority over head lookups from the next cycle. With UPDATE_WAIT at 0 every write goes before the head lookup.
+
+Kept copies
+-----------
+
+Every update is computed from a lookup result that was kept with its head, so each update needs exactly one write slot.
+A kept copy holds a looked-up bit, a stale bit, hit, way, set, the head's own tag, the hit way's entry, the eight valid
+bits of the set and its eight ages.
+
+Copy rule
+~~~~~~~~~
+
+Each holder applies this rule to its copy in every cycle, using the write that lands in that cycle. A copy that a holder
+loads in a cycle is patched in the same cycle, so no landing is missed when a copy passes from one holder to another.
+
+1. An initialization write clears the looked-up bit of every copy, whatever its set.
+2. A write on the copy's set gives the copy the new age word. An entry write also sets the copy's valid bit of the
+   written way from the new entry.
+3. If an entry write is valid and carries the copy's own tag, the copy becomes a hit on that way with that entry, and
+   its stale bit is cleared. This holds whatever way the copy held before, and it holds for a copy that was a miss.
+4. Otherwise, if the copy is a hit on the written way, it becomes stale.
+
+Rules 2 to 4 apply only to a copy that is looked up, and a copy without the looked-up bit is left as it is.
+
+A miss copy never goes stale, because its victim way is chosen when its write is computed, from the copy's valid bits
+and ages. An update whose copy is stale or not looked up is dropped and counted.
+
+Rule 3 keeps one head in one way. When a head that missed has two copies, for example a pair request queued ahead of its
+size request, the first allocation turns the second copy into a hit on the new way, and the second update changes that
+way instead of allocating another. No two valid ways of a set ever hold the same partial tag.
+
+Holders
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - holder
+     - copies
+   * - history buffer
+     - one in each of the 16 entries, and one in the pair register
+   * - write request queue
+     - one in each of the 4 entries
+   * - update engine
+     - the compute stage, the ready write and the age-refresh register
+   * - lookup result register
+     - one, for the cycle after the compare
+   * - lookups in flight
+     - the raw read data and ages in the way and age wrappers, patched before the tag compare
+
+A lookup in flight is patched as raw data. A write to the lookup's set that lands in the cycle after its slot, or in the
+one after that, replaces that way's read data or the age word before the tag compare. The result is then the same as if
+the write had landed before the lookup. A write that lands later patches the lookup result by the copy rule.
+
+Computing a write
+~~~~~~~~~~~~~~~~~
+
+An entry and its age word are computed in the cycle before the write's slot, from the copy as it stands after the write
+that lands in that same cycle. When two writes to one set follow each other in consecutive slots, the second is
+therefore computed with the first one's entry, valid bit and ages, and neither change is lost. The ready write can wait
+for its slot only behind head lookups, BIST and initialization. Head lookups and BIST land nothing on its set, and an
+initialization discards it, so its computed entry stays correct while it waits. An initialization discards the ready
+write and every queued request, each counted once as stale. An age-only write can wait behind entry writes, so its age
+word is computed again whenever a write lands on its set.
+
+Update engine
+~~~~~~~~~~~~~
+
+The write request queue holds four requests, and each entry is a kept copy. A pair request and a size request that
+arrive in one cycle are taken pair first. A request that arrives while the queue holds four is dropped and counted, and
+when both requests of a cycle are dropped the counter rises by one. The head of the queue is computed into the ready
+write:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - request and copy
+     - write
+   * - stale or not looked up
+     - none, counted as stale
+   * - size, hit
+     - the entry with the new size, or no write if the size is unchanged
+   * - size, miss
+     - allocation with the size and mode 0
+   * - pair, miss
+     - allocation by confidence rule 1
+   * - pair, hit
+     - the entry changed by confidence rules 2 to 4
+
+Each allocation writes valid 1 and the copy's tag into the victim way and is counted.
+
+Pipeline
+--------
+
+Cycle 0 is the fetch handshake. The table's slot cycle for a head is cycle 1, in which table control drives the macros'
+enables, address and data. The macros capture them at the clock edge that ends that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - cycle
+     - unit
+     - work
+   * - 0
+     - access tracker
+     - fetch handshake, address into the input register
+   * - 1
+     - access tracker, history, table control
+     - compare with the previous line, head detected, head written into history at the end of the cycle, slot granted,
+       macro address and enables driven
+   * - 2
+     - way and age wrappers
+     - macro read, raw data into the read registers in the channels
+   * - 3
+     - way wrappers, lookup
+     - tag compare in each way, pair select, way select, lookup result registered
+   * - 4
+     - expander, history
+     - mode decode, destination adds, first line into the expansion register, copy loaded into history
+   * - 5
+     - prefetch queue
+     - duplicate check, queue write
+   * - 6
+     - prefetch queue
+     - pf_valid and pf_addr from the queue's head register
+
+The fetch-to-prefetch latency is the number of clk cycles from the fetch handshake of a head that hits to the first
+cycle in which pf_valid is high with that hit's first line. Without contention it is 6 cycles, against the requirement
+of at most 8, and the two spare cycles are held for timing fixes. Without contention means that the table is
+initialized, BIST is idle, no urgent write is waiting, the expander is idle, the queue is empty and pf_ready is high.
+Because destinations come first, a source of size 31 also issues its first destination in cycle 6.
+
+Fill, miss and update paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - cycle
+     - fill
+     - miss
+     - request in the queue
+   * - 0
+     - handshake, input register
+     - handshake, input register with t_miss
+     -
+   * - 1
+     - match, entry freed, A registered
+     - tracked check, destination search requested
+     -
+   * - 2
+     - history search, pair register
+     - destination returned, entry allocated at the end of the cycle
+     -
+   * - 3
+     - pair request into the queue
+     -
+     - q, request valid and taken
+   * - 4
+     - ready write computed
+     -
+     - q + 1, ready write computed
+   * - 5
+     - write lands
+     -
+     - q + 2, write lands
+
+The table shows the paths without contention. A fill matches only misses whose handshake came at least two cycles
+before its own, because a miss is allocated at the end of its cycle 2. A size request reaches the queue in the cycle
+after its entry is both closed and looked up. Under contention each step waits for its place or slot in the stated
+priority.
+
+Initialization
+--------------
+
+After a core reset and after each BIST run, the init sequencer writes set i in the i-th of 256 consecutive cycles. Each
+write clears all eight ways to the all-zero word and the set's ages to 0. While it runs, no lookup or update is granted,
+each head is entered in history without the looked-up bit and counted as skipped, and every port keeps accepting.
+Every copy loses its looked-up bit, so nothing learned before the initialization survives it.
+
+Memories and BIST
+-----------------
+
+Each macro sits behind a wrapper, ipf_sram_way for a way and ipf_sram_age for the ages, which holds the macro as u_ram,
+its input multiplexer (function, initialization or BIST), its read register and the copy patch. The wrapper forces the
+chip enable low while scan_en is high. The kit's Verilog models of both macros OR each write into the old word. The
+project therefore keeps its own behavioral models, with the kit's ports, in which a write replaces the word. A read
+returns the addressed word after the clock edge, a write cycle shows the old word, and the output is unknown after a
+cycle with the chip enable low. These models are named as the macros' models in every simulation and are never
+synthesized. The kit's views are typical only, so every timing figure that involves a macro is an estimate.
+
+The BIST engine runs a March C- test on all nine macros at once at the core clock: up(w0), up(r0, w1), up(r1, w0),
+down(r0, w1), down(r1, w0), up(r0), that is 10N accesses, first with a solid background and then with a checkerboard.
+The solid word is all zeros for 0 and all ones for 1. The checkerboard word is 0x5555_5555_5555_5555 for 0 at an even
+address, and it is inverted when either the value is 1 or the address is odd, but not both. The age macro sees the low
+32 bits. Each wrapper compares its read data with the expected word and reports a mismatch three cycles after the
+access. A run takes 2 x 10 x 256 = 5,120 access cycles plus the switch cycles, about 5.7 us, and initialization follows
+it.
+
+The BIST select is the output of the kept register select_q in u_mbist and drives about 630 multiplexer selects. The
+engine holds all nine chip enables low for one cycle before the select rises and one cycle after it falls, so the
+switch never meets an access.
+
+Units
+-----
+
+One module per file. The cell estimates are for PQ_DEPTH = 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - unit
+     - module
+     - cells (estimate)
+   * - top
+     - ipf
+     -
+   * - access tracker
+     - ipf_access_tracker
+     - 1,500
+   * - history buffer, kept copies and searches
+     - ipf_history
+     - 7,000
+   * - miss tracker
+     - ipf_miss_tracker
+     - 6,000
+   * - table control: slots, initialization
+     - ipf_table_ctrl
+     - 3,000
+   * - way wrapper, read register, pair compare (eight)
+     - ipf_sram_way
+     - 4,000
+   * - age wrapper
+     - ipf_sram_age
+     - 300
+   * - lookup: way select, hit, refresh request
+     - ipf_lookup
+     - 2,000
+   * - expander and destination lookups
+     - ipf_expand
+     - 4,000
+   * - prefetch queue
+     - ipf_pf_queue
+     - 8,000
+   * - update engine: compression, ages, request queue
+     - ipf_update
+     - 7,000
+   * - fill bus with a driver for each bit
+     - ipf_fill_bus
+     - 2,400
+   * - settings and counters
+     - ipf_regs
+     - 4,000
+   * - register port front end and crossing
+     - ipf_reg_port
+     - 700
+   * - BIST engine
+     - ipf_mbist
+     - 1,500
+   * - synchronizers, reset synchronizers, clock gates
+     - ipf_sync, ipf_reset_sync, ipf_clock_gate
+     - 200
+
+The units add up to about 51,600 cells, 10% over the requirements' estimate of 47,000. PQ_DEPTH is the sizing parameter
+(32 planned, 24 to 36 accepted). It is set after the first synthesis to come nearest 47,000 cells. If the count is still
+off, the planned size is corrected rather than the function cut or padded. The update engine is the hardest unit to
+time.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - clock
+     - period
+     - domain
+   * - clk
+     - 1.111 ns
+     - everything except the register port's front end
+   * - reg_clk
+     - 4.0 ns
+     - register port front end, asynchronous to clk
+
+Uncertainty is 33 ps for setup and 8 ps for hold. Timing uses 5% OCV on cells and nets and 10% on the macros. The core
+clock skew over every clk sink, the macros included, is at most 80 ps. At most 28% of the cells are SLVT. Wide register
+groups that load only on an event are clock-gated through ipf_clock_gate, which maps to ICGx1_ASAP7_75t_R.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - mode
+     - clocks
+     - held
+   * - func
+     - clk 1.111 ns, reg_clk 4.0 ns
+     - scan_en = 0
+   * - shift
+     - clk and reg_clk 10 ns
+     - scan_en = 1
+   * - bist
+     - clk 1.111 ns, reg_clk 4.0 ns
+     - scan_en = 0, BIST select = 1
+
+In func the BIST select is not held by case analysis. Both multiplexer inputs and the select's own fan-out are timed as
+single-cycle paths, so the switch into and out of BIST is timed too. In bist the constraints hold the select at 1.
+
+The only paths between the clocks are the crossing's three levels and its two words. The levels enter two-flop
+synchronizers. The words are held stable while they cross and are sampled only after their level, and their paths are
+bounded by a maximum data-path delay of one clk period. No multicycle or false path is used inside a clock.
+
+Resets
+~~~~~~
+
+Each reset is asynchronous at its pin and passes through a two-flop synchronizer to a synchronous reset for its domain,
+because the kit's scan flops have no asynchronous reset. A reset must be held for at least four cycles of its own
+clock, and that clock must run while it is held.
+
+A core reset alone clears the access tracker, history, miss tracker, expander, prefetch queue, update engine, counters,
+settings and BIST status, sets ``now`` to 0, and starts initialization when it ends. It leaves the fill bus and the
+register port's front end alone. A register-port reset alone clears only the front end, and a handshake that was already
+crossing is completed inside the block without reg_ack. Both resets together clear the crossing as well.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+The register port crosses between the domains by a four-phase level handshake. The reg_clk side drives the level xreq
+with the request word (write, address, write data). The clk side drives the level xack with the response word (read
+data, error) and the level core_ready. Each level passes through an ipf_sync of two flops.
+
+The reg_clk side raises xreq with a captured request only while reg_req is high, reg_ack is low, and it sees xack low and
+core_ready high. When it sees xack high, it latches the response into reg_rdata and reg_err, raises reg_ack and drops
+xreq. If it sees core_ready low while xreq is high and before it has seen xack, it drops xreq and sends the same word
+again once it sees xack low and core_ready high. If both are seen in one cycle, xack wins.
+
+The clk side takes a request when it sees xreq high, core_ready high and xack low. It raises xack with the response once
+ipf_regs answers, one cycle after the request, and drops xack when it sees xreq low. The crossing stays consistent
+through either reset alone by these rules:
+
+1. A reset never changes a crossing level or word while a handshake is open.
+2. Through a core reset, xack and the response word hold while xreq is seen high, and clear once xreq is seen low.
+3. core_ready is low while the core domain is in reset, and stays low after it until the clk side has seen xreq low.
+4. During a register-port reset no new request is taken and reg_ack is cleared. A handshake in flight keeps xreq and its
+   word until xack is seen, then drops xreq without raising reg_ack, also after the reset has ended. A new request waits
+   until that is done. If core_ready is seen low, xreq is dropped.
+
+Rule 3 covers a core reset too short for the reg_clk side to see. Without it, the reg_clk side would keep xreq high and
+wait for xack, while the clk side, out of reset, would wait for xreq low before taking a request, and the port would
+hang. With it, core_ready stays low for as long as xreq stays high, so the reg_clk side always sees it, drops xreq and
+sends the request again.
+
+Scan
+----
+
+Every flop except the synchronizer stages is a scan flop. The kit's SDFH flops have only a QN output, so each chain
+inverts once per flop. Of the 16 chains, chain 0 holds the reg_clk domain and chains 1 to 15 the clk domain. No
+chain mixes clocks, and none ends on a synchronizer. Scan is inserted and stitched by location after global placement.
+With about 10,400 scan flops, chain 0 has about 80 flops and chains 1 to 15 about 690 each, so a load takes about 6.9 us
+at the 10 ns shift period (estimate). Clock gates take scan_en on their test enable, and the macro wrappers hold the
+chip enables low while scan_en is high.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The first outline is 240 x 120 um (28,800 um2), 2:1 and a whole number of 40 um bump pitches on both sides. The core is
+taken as the whole outline. The registers come to about 10,400 scan flops, which take 3,790 um2 as SDFHx1
+(0.3645 um2 each). The other 36,600 cells at about 0.10 um2 take 3,660 um2. With 8 to 24% growth to routing the
+standard cells take 8,000 to 9,200 um2. The macros take 8 x 16.72 x 42.0 + 8.36 x 42.0 = 5,969 um2, so standard cells
+and macros fill 49 to 53% of the core. At the target of 52% the cells may take 0.52 x 28,800 - 5,969 = 9,007 um2. The
+outline is derived again from the first placed design so that the routed design sits at 52%, and is fixed at RTL
+freeze.
+
+Macro row
+~~~~~~~~~
+
+The macros form one row across the middle of the block, from y = 39.0 to 81.0 um, centred on the middle bump row at
+y = 60 um. The fakeram pins are all on one vertical edge on M4, so the ways of a pair face each other across a 10 um
+channel. Even ways are placed MY with their pins east, odd ways R0 with their pins west. Each channel holds its two
+ways' read registers, input multiplexers and tag compare, so only the selected 64 bits of each pair leave it. The age
+macro faces the centre channel, which holds its read register and the final way select. Back-to-back macros are 2 um
+apart, and that gap is blocked for placement. The flow rounds each origin to the placement grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - object
+     - orientation
+     - x from (um)
+     - x to (um)
+   * - W0
+     - MY
+     - 20.94
+     - 37.66
+   * - channel W0 W1
+     -
+     - 37.66
+     - 47.66
+   * - W1
+     - R0
+     - 47.66
+     - 64.38
+   * - W2
+     - MY
+     - 66.38
+     - 83.10
+   * - channel W2 W3
+     -
+     - 83.10
+     - 93.10
+   * - W3
+     - R0
+     - 93.10
+     - 109.82
+   * - AGE
+     - MY
+     - 111.82
+     - 120.18
+   * - centre channel
+     -
+     - 120.18
+     - 130.18
+   * - W4
+     - MY
+     - 130.18
+     - 146.90
+   * - channel W4 W5
+     -
+     - 146.90
+     - 156.90
+   * - W5
+     - R0
+     - 156.90
+     - 173.62
+   * - W6
+     - MY
+     - 175.62
+     - 192.34
+   * - channel W6 W7
+     -
+     - 192.34
+     - 202.34
+   * - W7
+     - R0
+     - 202.34
+     - 219.06
+
+The row spans 198.12 um and leaves 20.94 um at each end, more than the 14 um needed for the rows there to get taps.
+Each pair channel is 420 um2. Its wrapper logic, about 1,000 cells with 128 read-register flops, takes about 134 um2,
+or 32% of the channel (estimate).
+
+Logic bands
+~~~~~~~~~~~
+
+North of the row lies the functional logic below its pins: access tracker, history, miss tracker, lookup select, table
+control, update engine, expander and prefetch queue. South of the row lie the register port's front end and crossing,
+settings and counters, and the BIST engine, which reaches the macros' multiplexers through the channels. Each band is
+39 um high and about 8,900 um2 once the fill-bus columns are taken out. The north units hold about 38,500 of the
+51,600 cells and most of the flops, about 6,000 to 6,900 um2 after growth, so the north band's local density comes to
+about 70 to 80% against about 12% in the south band (estimate). The first placed design shows whether table control and
+the update engine, which reach the macros through the channels from either side, must move south.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - edge
+     - pins
+     - layer
+     - order, west to east or north to south
+   * - north
+     - 214
+     - M5
+     - miss, fill, clk and rst_n, fetch, prefetch, spread evenly, so clk lies near x = 120 um
+   * - south
+     - 111
+     - M5
+     - scan, reg_clk and reg_rst_n, register port, spread evenly
+   * - west
+     - 600
+     - M4, M6
+     - fbus_in, bit 0 highest
+   * - east
+     - 600
+     - M4, M6
+     - fbus_out, bit i at the height of fbus_in[i]
+
+The north edge carries four 53-pin interfaces (valid, ready and a 51-bit address each) and clk and rst_n. The south edge
+carries 76 register-port pins, reg_clk and reg_rst_n, and 33 scan pins. Within an interface the bits ascend from west to
+east.
+
+Fill bus
+~~~~~~~~
+
+The fill bus never crosses the macro row. Bit i lies at height y(i) = 115.2 - 0.096 i um for i from 0 to 299 and
+y(i) = 33.6 - 0.096 (i - 300) um for i from 300 to 599, each rounded down to the nearest track of its layer, M4 for even
+i and M6 for odd i. A pair of bits therefore takes 0.192 um, four M4 tracks and three M6 tracks, and each band is
+28.8 um high with 5.4 um of clearance to the macro row. Stage one is a column of flops at the west edge and stage two a
+column at the east edge, each about 6 um wide (estimate). Each stage-one flop drives its bit's track east through a
+buffer placed beside it, and any repeater stays on that track. Each bit therefore runs straight east on one track, and
+the M5 to M7 tracks over the macros and channels stay free for straps and read buses.
+
+Power grid and IR drop
+----------------------
+
+Budget
+~~~~~~
+
+The limit is 3% of 0.63 V, 18.9 mV, on each rail at 1.25 times the power-virus power. Static drop scales with the load
+current, so at the virus power that sign-off computes the limit is 18.9 / 1.25 = 15.1 mV, or 2.4%.
+
+The virus is a testbench run of about 20,000 cycles with a hitting head with six destinations as often as the slots
+allow, a fill and a table update wherever they fit, and random fill-bus data. Each 256x64 macro counts 3.0 mW and the
+256x32 macro 2.0 mW, spread over its footprint, so the macros come to 26 mW. The kit's Liberty carries a placeholder
+macro power of about 2.4 mW a macro at 900 MHz, which is not counted on top. Logic and clock come to about 30 mW at SS
+(estimate), so the block takes about 56 mW, 89 mA per rail at 0.63 V and 111 mA at 1.25 times. That is 1.9 W/mm2 on
+average and 4.3 W/mm2 over each 256x64 macro. The IR figures built on these powers are estimates.
+
+Bumps
+~~~~~
+
+The block is fed from a bump array of 40 um pitch. Bump (i, j) lies at (20 + 40 i, 20 + 40 j) um from the block's lower
+left corner, for i from 0 to 5 and j from 0 to 2, and it is VDD where i + j is even and VSS otherwise. That gives 9 VDD
+and 9 VSS bumps, about 9.9 mA per bump at the virus power. Each bump lands on a 16 um square, and its feed points are
+its rail's M9 straps under that square. The middle bump row, y = 60 um, runs along the macro row.
+
+Grid
+~~~~
+
+Supply nets are VDD and VSS. M1 and M2 rails follow the rows. M5 (vertical), M6 (horizontal) and M7 (vertical) straps
+are denser over the macro row and its channels than over the logic bands, and they reach the macros' M4 supply pins.
+M8 (horizontal) and M9 (vertical) form the mesh that the bumps feed. A resistive-sheet estimate of the first plan, with
+the macros at the die edge and a mesh of about 10 ohm/sq, gave 5 to 6% at the virus power, so the mesh needs about three
+times that conductance. The starting point is 1.6 um M8 and M9 straps of each rail every 15 um or less, so that every
+16 um landing square covers at least one strap of each rail wherever it falls. The drop is estimated on the floorplan
+database with bump sources before RTL freeze. The hot spot is expected in the macro channels, where the read registers
+and the clock buffers at the macro pins crowd the M5 to M7 straps.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - quantity
+     - value
+     - basis
+   * - standard cells
+     - 47,000 planned, 51,600 by unit
+     - estimate
+   * - standard-cell area
+     - 8,000 to 9,200 um2
+     - estimate, 7,450 um2 before growth
+   * - macro area
+     - 5,969 um2
+     - macro LEF
+   * - outline
+     - 240 x 120 um, 28,800 um2
+     - 2:1, 6 x 3 bump pitches
+   * - utilization
+     - 49 to 53%, target 52%
+     - estimate
+   * - pins
+     - 214 north, 111 south, 600 west, 600 east
+     - port list
+   * - macro row
+     - 198.12 um, 20.94 um free at each end
+     - macro LEF
+   * - north band density
+     - 70 to 80%
+     - estimate
+   * - power at SS
+     - 56 mW, 89 mA per rail
+     - estimate
+   * - IR limit at virus power
+     - 15.1 mV, 2.4%
+     - requirement
+   * - fetch to prefetch
+     - 6 cycles, 2 spare
+     - pipeline
+   * - required age
+     - at most 33,021, 17 bits
+     - timestamp rules
+   * - BIST run
+     - 5,120 access cycles, about 5.7 us
+     - March C-, two backgrounds
+   * - scan load
+     - about 690 flops, 6.9 us
+     - estimate
+
+Known weaknesses
+----------------
+
+Misses to several lines of one destination block within one pass resolve to the same destination head, and to the same
+source when their latencies are alike. The first pair adds the destination and each further one lowers its confidence,
+so a block of four lines that misses in one pass loses its pair under confidence rule 2.
+
+A size request of a history entry that the ring overwrites before it could send is lost without being counted.
+
+Two lines of one set with equal partial tags are treated as one head.
+
+When a pair request and a size request are both dropped for a full request queue in one cycle, the counter rises by one.
+
+References
+----------
+
+- Ros and Jimborean, *A Cost-Effective Entangling Prefetcher for Instructions*, ISCA 2021.
+- *Boosting Data Centers Performance with the Entangling Instruction Prefetcher*, slides on finding basic blocks,
+  entangling cache lines, issuing prefetches, confidence for entangled pairs and compressing destinations.
