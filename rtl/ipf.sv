@@ -43,18 +43,21 @@ module ipf
 
   // resets
   logic rst;
+  logic rst_next;
   logic reg_rst;
 
   ipf_reset_sync u_core_reset (
     .clk      (clk),
     .rst_n_in (rst_n),
-    .rst_out  (rst)
+    .rst_out  (rst),
+    .rst_next (rst_next)
   );
 
   ipf_reset_sync u_reg_reset (
     .clk      (reg_clk),
     .rst_n_in (reg_rst_n),
-    .rst_out  (reg_rst)
+    .rst_out  (reg_rst),
+    .rst_next ()
   );
 
   // settings and counters
@@ -164,6 +167,7 @@ module ipf
   ipf_access_tracker u_tracker (
     .clk         (clk),
     .rst         (rst),
+    .rst_next    (rst_next),
     .fetch_valid (fetch_valid),
     .fetch_ready (fetch_ready),
     .fetch_addr  (fetch_addr),
@@ -187,10 +191,12 @@ module ipf
   line_t search_dest;
   stamp_t search_stamp;
   logic [REQ_AGE_W-1:0] search_age;
+  stamp_t search_limit;
 
   ipf_history u_history (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .now          (now),
     .learn_enable (settings.learn_enable),
     .head_valid   (head_valid),
@@ -206,6 +212,7 @@ module ipf
     .search_dest  (search_dest),
     .search_stamp (search_stamp),
     .search_age   (search_age),
+    .search_limit (search_limit),
     .size_req     (size_req),
     .pair_req     (pair_req),
     .cnt_pair_none   (events[CNT_PAIR_NONE]),
@@ -216,6 +223,8 @@ module ipf
   ipf_miss_tracker u_miss_tracker (
     .clk          (clk),
     .rst          (rst),
+    .rst_next     (rst_next),
+    .scan_en      (scan_en),
     .now          (now),
     .pf_latency   (settings.pf_latency),
     .miss_valid   (miss_valid),
@@ -231,6 +240,7 @@ module ipf
     .search_dest  (search_dest),
     .search_stamp (search_stamp),
     .search_age   (search_age),
+    .search_limit (search_limit),
     .cnt_miss           (events[CNT_MISS]),
     .cnt_miss_tracked   (events[CNT_MISS_TRACKED]),
     .cnt_miss_replaced  (events[CNT_MISS_REPLACED]),
@@ -265,6 +275,7 @@ module ipf
   ipf_pf_queue u_pf_queue (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push_valid (push_valid),
     .push_line  (push_line),
     .pf_valid   (pf_valid),

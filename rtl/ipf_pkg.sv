@@ -167,7 +167,7 @@ package ipf_pkg;
     end else if (landing.valid && held.looked_up && landing.set == held.set) begin
       patched.ages = landing.ages;
       if (landing.entry_write) begin
-        patched.valids[landing.way] = landing.entry.valid;
+        patched.valids = (held.valids & ~(WAYS'(1) << landing.way)) | (WAYS'(landing.entry.valid) << landing.way);
         if (landing.entry.valid && landing.entry.tag == held.tag) begin
           patched.hit = 1'b1;
           patched.stale = 1'b0;
