@@ -1,0 +1,50 @@
+here := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+BUILD ?= $(abspath $(here)../../build/murphi)
+
+RUMUR ?= rumur
+RUMURFLAGS := --threads 2 --pack-state off --deadlock-detection off
+CC := gcc
+CFLAGS := -O2 -mcx16
+LIMIT := 300
+
+.PHONY: model faults reg_crossing table_copies
+
+model: reg_crossing table_copies
+
+reg_crossing table_copies: | $(BUILD)
+	$(RUMUR) $(RUMURFLAGS) --output $(BUILD)/$@.c $(here)$@.m
+	$(CC) $(CFLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	timeout $(LIMIT) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1 || { tail -n 80 $(BUILD)/$@.log; exit 1; }
+	grep -q "No error found" $(BUILD)/$@.log
+	grep "states, " $(BUILD)/$@.log
+
+# each fault takes one rule out of a model, which must then fail with the
+# named error: model, name, sed script, expected message. One thread keeps
+# the search order, and so the first error found, the same from run to run.
+define fault
+	sed -e '$(3)' $(here)$(1).m > $(BUILD)/$(2).m
+	! cmp -s $(here)$(1).m $(BUILD)/$(2).m
+	$(RUMUR) $(RUMURFLAGS) --threads 1 --output $(BUILD)/$(2).c $(BUILD)/$(2).m
+	$(CC) $(CFLAGS) -o $(BUILD)/$(2) $(BUILD)/$(2).c -lpthread
+	timeout $(LIMIT) $(BUILD)/$(2) > $(BUILD)/$(2).log 2>&1; test $$? -eq 1
+	grep -q "$(4)" $(BUILD)/$(2).log
+	@echo "$(2): $(4)"
+
+endef
+
+no_takeover := s/if l.entry.valid & l.entry.tag = c.tag then/if false then/
+no_exact := /^invariant ".*exact"/,+1d
+
+faults: | $(BUILD)
+	$(call fault,reg_crossing,crossing_no_hold,s/^  READY_HOLD : .*/  READY_HOLD : 0;/,core took a word that was never requested)
+	$(call fault,reg_crossing,crossing_short_hold,s/^  READY_HOLD : .*/  READY_HOLD : 2;/,core took one request twice without a core reset between)
+	$(call fault,reg_crossing,crossing_no_settle,s/^  REG_SETTLE : .*/  REG_SETTLE : 0;/,pin handshake completed with data from another request)
+	$(call fault,reg_crossing,crossing_no_resend,/cover "request sent again/{n;s/xreq := true;/xreq := false;/},open request not answered within the bound)
+	$(call fault,table_copies,table_no_forwarding,/c := queue\[0\];/{n;d},update lost)
+	$(call fault,table_copies,table_no_bypass,/rd2_ages := read_ages;/{n;s/l.valid/false/},read register holds the table)
+	$(call fault,table_copies,table_no_takeover,$(no_takeover),copies are exact)
+	$(call fault,table_copies,table_second_way,$(no_takeover);$(no_exact),head allocated in a second way)
+	$(call fault,table_copies,table_no_urgent,s/urgent := ready_valid & ready_wait >= UPDATE_WAIT;/urgent := false;/,ready write waited past the bound)
+
+$(BUILD):
+	mkdir -p $@
