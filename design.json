@@ -23,24 +23,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ipf_tb",
-    "files": ["tb/macros/fakeram_256x64.sv", "tb/macros/fakeram7_256x32.sv", "model/ipf_model_pkg.sv", "tb/ipf_tb.sv"],
+    "files": [
+      "tb/macros/fakeram_256x64.sv",
+      "tb/macros/fakeram7_256x32.sv",
+      "model/ipf_model_pkg.sv",
+      "tb/ipf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=traffic"]
+    "plusargs": [
+      "+test=traffic",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=queue",
+      "+test=coherence",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=regs",
+      "+test=bist",
+      "+test=latency",
+      "+test=learning",
+      "+test=virus"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ipf_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ipf_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/ipf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

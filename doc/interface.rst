@@ -254,8 +254,9 @@ Resets
 ~~~~~~
 
 Each reset pin is asynchronous and must be held low for at least four cycles of its own clock, with that clock running.
-If rst_n falls before clk edge k, the core domain is in reset from edge k + 1. If rst_n rises before edge j, the domain
-leaves reset at edge j + 1, and the cycle that starts there is the first cycle after the reset. reg_rst_n acts on the
+If rst_n falls before clk edge k, the core domain is in reset from edge k + 2. If rst_n rises before edge j, the domain
+leaves reset at edge j + 2, and the cycle that starts there is the first cycle after the reset. The two edges are the
+reset synchronizer's two stages followed by the domain's reset register. reg_rst_n acts on the
 register-port domain in the same way on reg_clk edges.
 
 .. list-table::

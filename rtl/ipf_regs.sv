@@ -196,10 +196,15 @@ module ipf_regs
     end
   end
 
+  logic refused;
+
+  assign refused = !mapped || (acc_write && read_only);
+
+  // writes and refused accesses answer with zero data
   always_ff @(posedge clk) begin
     if (acc_valid) begin
-      acc_rdata_q <= read_data;
-      acc_err_q <= !mapped || (acc_write && read_only);
+      acc_rdata_q <= (acc_write || refused) ? '0 : read_data;
+      acc_err_q <= refused;
     end
   end
 
