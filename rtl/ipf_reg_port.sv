@@ -127,10 +127,10 @@ module ipf_reg_port
   assign core_take = ~rst & core_ready_q & xreq_seen & ~xack_q & ~busy_q;
   assign respond = ~rst & busy_q & acc_done & xreq_seen;
 
-  // after a reset the core stays not ready until it has seen xreq low and 15
-  // more cycles have passed. The register side can still raise xreq for three
-  // reg_clk periods after core_ready falls, and the wait lets such a request
-  // reach the core, which then holds off until it is cut off and sent again.
+  // after a reset the core stays not ready for 15 cycles and then until it
+  // sees xreq low. The register side can still raise xreq for three reg_clk
+  // periods after core_ready falls, and the wait lets such a request reach the
+  // core, which then holds off until it is cut off and sent again.
   logic [3:0] recovery_q;
 
   always_ff @(posedge clk) begin

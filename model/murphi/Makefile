@@ -36,9 +36,10 @@ no_takeover := s/if l.entry.valid & l.entry.tag = c.tag then/if false then/
 no_exact := /^invariant ".*exact"/,+1d
 
 faults: | $(BUILD)
-	$(call fault,reg_crossing,crossing_no_hold,s/^  READY_HOLD : .*/  READY_HOLD : 0;/,core took a word that was never requested)
-	$(call fault,reg_crossing,crossing_short_hold,s/^  READY_HOLD : .*/  READY_HOLD : 2;/,core took one request twice without a core reset between)
-	$(call fault,reg_crossing,crossing_no_settle,s/^  REG_SETTLE : .*/  REG_SETTLE : 0;/,pin handshake completed with data from another request)
+	$(call fault,reg_crossing,crossing_no_recovery,s/^  RECOVERY : .*/  RECOVERY : 0;/,request withdrawn after the core took it)
+	$(call fault,reg_crossing,crossing_short_recovery,s/^  RECOVERY : .*/  RECOVERY : 2;/,request withdrawn after the core took it)
+	$(call fault,reg_crossing,crossing_recovery_10,s/^  RECOVERY : .*/  RECOVERY : 10;/,request withdrawn after the core took it)
+	$(call fault,reg_crossing,crossing_short_reg_reset,s/^  REG_RESET_EDGES : .*/  REG_RESET_EDGES : 1;/,pin handshake completed with data from another request)
 	$(call fault,reg_crossing,crossing_no_resend,/cover "request sent again/{n;s/xreq := true;/xreq := false;/},open request not answered within the bound)
 	$(call fault,table_copies,table_no_forwarding,/c := queue\[0\];/{n;d},update lost)
 	$(call fault,table_copies,table_no_bypass,/rd2_ages := read_ages;/{n;s/l.valid/false/},read register holds the table)

@@ -10,13 +10,13 @@ const
   -- reg_clk edges from reg_req, or from the later reset release, to reg_ack
   WAIT_BOUND : 14;
 
-  -- core_ready stays low for this many clk edges from the first reset edge,
-  -- so that the reg side sees it low however short the reset was
-  READY_HOLD : 16;
+  -- shortest reset of each domain, in edges of its own clock
+  CORE_RESET_EDGES : 4;
+  REG_RESET_EDGES : 4;
 
-  -- reg_clk edges after the register-port reset in which the reg side
-  -- ignores its synchronizers while they refill
-  REG_SETTLE : 1;
+  -- clk edges that the recovery counter runs after the core reset before
+  -- core_ready may rise, which it then does once xreq is seen low
+  RECOVERY : 15;
 
 type
   id_t : 0 .. IDS - 1;
@@ -32,15 +32,13 @@ type
 var
   -- reg_clk side
   reg_rst : boolean;
-  reg_rst_applied : boolean;
+  reg_rst_ticks : 0 .. REG_RESET_EDGES;
   reg_ack : boolean;
   reg_rdata : word_t;
   xreq : boolean;
+  held : boolean;
   xword : word_t;
   xword_fresh : boolean;
-  reg_settle : 0 .. REG_SETTLE;
-  resend : boolean;
-  orphan : boolean;
   xack_sync : sync_t;
   ready_sync : sync_t;
 
@@ -51,10 +49,11 @@ var
 
   -- clk side
   rst : boolean;
-  rst_ticks : 0 .. 2;
+  rst_ticks : 0 .. CORE_RESET_EDGES + 1;
   core_ready : boolean;
-  hold : 0 .. READY_HOLD;
+  recovery : 0 .. RECOVERY;
   busy : boolean;
+  done : boolean;
   acc_word : word_t;
   xack : boolean;
   resp : word_t;
@@ -84,12 +83,12 @@ end;
 
 function in_flight(w : id_t) : boolean;
 begin
-  return ((xreq | resend) & xword = w) | (busy & acc_word = w) | (xack & resp = w);
+  return ((xreq | held) & xword = w) | (busy & acc_word = w) | (xack & resp = w);
 end;
 
 ruleset
-  p_xreq : boolean; p_reg_settle : 0 .. REG_SETTLE; p_resend : boolean; p_orphan : boolean; p_reg_ack : boolean;
-  p_ready : boolean; p_busy : boolean; p_xack : boolean;
+  p_xreq : boolean; p_held : boolean; p_reg_ack : boolean;
+  p_ready : boolean; p_busy : boolean; p_done : boolean; p_xack : boolean;
   p_xreq_first : boolean; p_xreq_second : boolean;
   p_ack_first : boolean; p_ack_second : boolean;
   p_ready_first : boolean; p_ready_second : boolean
@@ -97,15 +96,13 @@ do
   startstate "power-up with both resets asserted"
   begin
     reg_rst := true;
-    reg_rst_applied := false;
+    reg_rst_ticks := 0;
     reg_ack := p_reg_ack;
     reg_rdata := JUNK;
     xreq := p_xreq;
+    held := p_held;
     xword := JUNK;
     xword_fresh := true;
-    reg_settle := p_reg_settle;
-    resend := p_resend;
-    orphan := p_orphan;
     xack_sync.first := p_ack_first;
     xack_sync.second := p_ack_second;
     xack_sync.fresh := false;
@@ -120,8 +117,9 @@ do
     rst := true;
     rst_ticks := 0;
     core_ready := p_ready;
-    hold := 0;
+    recovery := 0;
     busy := p_busy;
+    done := p_done;
     acc_word := JUNK;
     xack := p_xack;
     resp := JUNK;
@@ -152,10 +150,10 @@ begin
 end;
 
 rule "core reset released"
-  rst & rst_ticks > 0
+  rst & rst_ticks >= CORE_RESET_EDGES
 ==>
 begin
-  cover "core reset of one clk edge while a request waits" rst_ticks = 1 & xreq & !xack;
+  cover "shortest core reset while a request waits" rst_ticks = CORE_RESET_EDGES & xreq & !xack;
   rst := false;
 end;
 
@@ -164,7 +162,7 @@ rule "register port reset asserted"
 ==>
 begin
   reg_rst := true;
-  reg_rst_applied := false;
+  reg_rst_ticks := 0;
   waited := 0;
 
   -- the requester shares the register port reset
@@ -179,7 +177,7 @@ begin
 end;
 
 rule "register port reset released"
-  reg_rst & reg_rst_applied
+  reg_rst & reg_rst_ticks = REG_RESET_EDGES
 ==>
 begin
   reg_rst := false;
@@ -248,9 +246,10 @@ ruleset late : boolean do
 
     if rst then
       busy := false;
+      done := false;
       acc_word := JUNK;
       core_ready := false;
-      hold := 0;
+      recovery := 0;
       if xack & !req_seen then
         xack := false;
         resp := JUNK;
@@ -259,22 +258,26 @@ ruleset late : boolean do
       for i : id_t do
         taken[i] := false;
       end;
-      if rst_ticks < 2 then
+      if rst_ticks <= CORE_RESET_EDGES then
         rst_ticks := rst_ticks + 1;
       end;
     else
-      ready_next := core_ready | (hold = READY_HOLD & !req_seen);
+      ready_next := core_ready | (recovery = RECOVERY & !req_seen);
 
-      if busy then
-        if !req_seen then
-          error "request withdrawn after the core took it";
-        end;
+      -- busy with done low is acc_valid, busy with done high is acc_done
+      if busy & !req_seen then
+        error "request withdrawn after the core took it";
+      end;
+      if busy & done then
         busy := false;
+        done := false;
         xack := true;
         resp := acc_word;
         resp_fresh := true;
         answered[acc_word] := true;
         acc_word := JUNK;
+      elsif busy then
+        done := true;
       elsif xack then
         if !req_seen then
           xack := false;
@@ -300,9 +303,9 @@ ruleset late : boolean do
       end;
 
       core_ready := ready_next;
-    end;
-    if hold < READY_HOLD then
-      hold := hold + 1;
+      if recovery < RECOVERY then
+        recovery := recovery + 1;
+      end;
     end;
 
     if xack != xack_before then
@@ -323,12 +326,18 @@ ruleset late_ack : boolean; late_ready : boolean do
   var
     ack_seen : boolean;
     ready_seen : boolean;
+    cut_off : boolean;
+    take : boolean;
+    resend : boolean;
     word : word_t;
     xreq_before : boolean;
   begin
     xreq_before := xreq;
-    ack_seen := xack_sync.second;
+    ack_seen := xreq & xack_sync.second;
     ready_seen := ready_sync.second;
+    cut_off := xreq & !xack_sync.second & !ready_seen;
+    take := !reg_rst & !xreq & !held & pin_req & !reg_ack & !xack_sync.second & ready_seen;
+    resend := !reg_rst & !xreq & held & !xack_sync.second & ready_seen;
     sync_step(xack_sync, xack, late_ack);
     sync_step(ready_sync, core_ready, late_ready);
     if resp_fresh then
@@ -338,75 +347,59 @@ ruleset late_ack : boolean; late_ready : boolean do
     end;
     resp_fresh := false;
 
+    -- xreq has no reset, so both resets together clear it through cut_off
+    if ack_seen | cut_off then
+      cover "crossing cleared with both resets asserted" reg_rst & cut_off;
+      xreq := false;
+    elsif resend then
+      cover "request sent again after a core reset" true;
+      xreq := true;
+    elsif take then
+      xreq := true;
+      xword := pin_word;
+      xword_fresh := true;
+    end;
+
     if reg_rst then
       reg_ack := false;
       reg_rdata := JUNK;
-      resend := false;
-      if xreq & (ack_seen | !ready_seen) then
-        cover "crossing cleared with both resets asserted" !ready_seen;
-        xreq := false;
-        orphan := false;
-      else
-        orphan := xreq;
+    elsif ack_seen & held then
+      if !pin_req then
+        error "reg_ack for a requester that has no request";
       end;
-      reg_settle := 0;
-      reg_rst_applied := true;
-    elsif reg_settle < REG_SETTLE then
-      reg_settle := reg_settle + 1;
-    else
-      if reg_ack then
-        if !pin_req then
-          reg_ack := false;
-          reg_rdata := JUNK;
-        end;
-      elsif xreq then
-        if ack_seen then
-          xreq := false;
-          if orphan then
-            cover "handshake cut by a register-port reset completed without reg_ack" true;
-            orphan := false;
-          else
-            if !pin_req then
-              error "reg_ack for a requester that has no request";
-            end;
-            if word != pin_word then
-              error "pin handshake completed with data from another request";
-            end;
-            if !answered[pin_word] then
-              error "reg_ack before the core answered";
-            end;
-            reg_ack := true;
-            reg_rdata := word;
-            status[pin_word] := DONE;
-          end;
-        elsif !ready_seen then
-          xreq := false;
-          if orphan then
-            orphan := false;
-          else
-            resend := true;
-          end;
-        end;
-      elsif resend then
-        if !ack_seen & ready_seen then
-          cover "request sent again after a core reset" true;
-          xreq := true;
-          resend := false;
-        end;
-      elsif pin_req & !ack_seen & ready_seen then
-        xreq := true;
-        xword := pin_word;
-        xword_fresh := true;
+      if word != pin_word then
+        error "pin handshake completed with data from another request";
       end;
+      if !answered[pin_word] then
+        error "reg_ack before the core answered";
+      end;
+      reg_ack := true;
+      reg_rdata := word;
+      status[pin_word] := DONE;
+    elsif !pin_req then
+      reg_ack := false;
+    end;
+    cover "handshake cut by a register-port reset completed without reg_ack" ack_seen & !held;
 
-      if pin_req & !reg_ack & !rst then
-        if waited = WAIT_BOUND then
-          error "open request not answered within the bound";
-        end;
-        waited := waited + 1;
-      else
-        waited := 0;
+    if reg_rst then
+      held := false;
+    elsif ack_seen then
+      held := false;
+    elsif take then
+      held := true;
+    end;
+
+    if reg_rst then
+      if reg_rst_ticks < REG_RESET_EDGES then
+        reg_rst_ticks := reg_rst_ticks + 1;
       end;
+    elsif pin_req & !reg_ack & !rst then
+      if waited = WAIT_BOUND then
+        error "open request not answered within the bound";
+      end;
+      waited := waited + 1;
+    else
+      waited := 0;
     end;
 
     if xreq != xreq_before then
@@ -418,4 +411,3 @@ end;
 
 invariant "reg_ack only toward an open pin handshake"
   reg_ack -> (pin_req | pin_wait_low | reg_rst);
-
