@@ -2,8 +2,9 @@ Comillan-IPF Design Review
 ==========================
 
 The plan was reviewed against the requirements before design work began, and the revised plan was reviewed a second
-time. Each row gives a case that the review showed failing, its severity, the change made or the reason for none, and
-the testbench runs, sign-off checks or records that cover it.
+time. Rows M-1 to M-3 record the changes of the architecture made after that review, during design. Each row gives a
+failing case, its severity, the change made or the reason for none, and the testbench runs, models, sign-off checks or
+records that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +21,8 @@ the testbench runs, sign-off checks or records that cover it.
        lookup another head's deltas.
      - high
      - Every holder of a lookup result keeps a copy that each landing write patches by one rule, lookups in flight are
-       patched before the tag compare, and each write is computed in the cycle before its slot.
+       patched before the tag compare, and each write is computed from a copy that holds every earlier write to its
+       set.
      - coherence, random (seeds 1 and 2)
    * - DR-2
      - Confidence rose only when a destination missed, so a late destination climbed to 3 while the timely ones were
@@ -40,7 +42,8 @@ the testbench runs, sign-off checks or records that cover it.
        dropped and one line in four misses every pass.
      - high
      - The destination is the head of the block that holds the missed line, and its block is expanded with the size
-       from a destination lookup, or issued alone after DEST_WAIT cycles and counted.
+       from a destination lookup, or issued alone after DEST_WAIT cycles and counted. The miss tracker ignores a miss
+       whose destination is already tracked, so the block's other missed lines do not decay that pair (M-2).
      - learning
    * - DR-5
      - A core reset cleared ack in 2.2 ns, less than a reg_clk period, a random power-up state made the core carry out
@@ -61,7 +64,7 @@ the testbench runs, sign-off checks or records that cover it.
      - high
      - The macro row is centred on the middle bump row, the outline is a whole number of bump pitches, and the M8 and
        M9 mesh puts a strap of each rail under every landing, starting at 1.6 um every 15 um.
-     - ir, virus, runs/ir_floorplan.rst
+     - ir, virus, *Static IR estimate on the floorplan database*
    * - DR-8
      - An entry that hits every pass is never written, so writes to the other ways make it the oldest and the next
        allocation evicts it.
@@ -86,21 +89,21 @@ the testbench runs, sign-off checks or records that cover it.
      - The registers alone take 3,790 um2, so the cells needed 58 to 63% of the first 224 x 112 um core.
      - medium
      - The first outline is 240 x 120 um, derived again from the first placed design and fixed at RTL freeze.
-     - floorplan check in CI, runs/floorplan.rst
+     - floorplan check in CI
    * - DR-12
      - A fill-bus flop driving its 220 um M4 track (about 42 fF and 4.5 kohm) gives about 600 ps transition against a
        320 ps limit, on all 600 bits.
      - medium
      - Each stage-one flop drives its track through a buffer beside it, and repeaters stay on the bit's own track.
-     - electrical, runs/floorplan.rst
+     - electrical
    * - DR-13
      - Sign-off's size check accepts up to 1.5 times the locked cell count, so 94,000 lets 141,000 cells pass, three
        times the estimate.
      - medium
      - None to the limit. The specification's value is a ceiling at twice the estimate, chosen so because synthesis
-       settings alone move the count by about half, and the limits are locked outside the project. The planned 47,000
-       cells are held by the project's own count at the first synthesis, where PQ_DEPTH is set to come nearest it.
-     - size, runs/first_synthesis.rst
+       settings alone move the count by about half, and the limits are locked outside the project. The project's own
+       count at the first synthesis corrects the planned size, which unit synthesis puts near 70,000 cells.
+     - size, the first synthesis record under runs/
    * - DR-14
      - The south edge has 111 pins, not 113. 56 mW at 0.63 V is 89 mA, not less. The kit's macro models OR each write
        into the old word. The Liberty's placeholder macro power would be counted on top of the stated figures. The
@@ -113,19 +116,43 @@ the testbench runs, sign-off checks or records that cover it.
        register side waits for an answer to a request that the core, out of reset, will not take until it sees the
        request dropped, and the port hangs.
      - high
-     - core_ready stays low after a core reset until the core has seen xreq low, so the register side always sees it,
-       drops the request and sends it again.
-     - core_reset, crossings, gatesim
+     - core_ready stays low after a core reset until 15 cycles have passed and the core sees xreq low, so the register
+       side always sees it low, drops the request and sends it again (M-1).
+     - core_reset and reg_reset runs, with a sweep of the reset's offset across one reg_clk period, Murphi crossing
+       model
    * - R2-2
      - A head that missed has two copies, and the first update allocates it while the second copy stays a miss and
        allocates a second way, so one head sits in two ways of its set.
      - high
-     - A miss copy that sees a valid write with its own tag becomes a hit on that way, so the second update changes
-       that way.
-     - coherence, random (seeds 1 and 2)
+     - By the copy rule's takeover, a miss copy that sees a valid write with its own tag becomes a hit on that way, so
+       the second update changes that way.
+     - coherence, Murphi table model, which without the takeover finds a head in a second way
    * - R2-3
      - A write to a set lands in the cycle in which the next write to that set is computed, so the second entry and
        age word come from the copy before the landing and the first update's changes are lost.
      - high
-     - Each write is computed from its copy as patched by the write landing in that same cycle.
-     - coherence, random (seeds 1 and 2), learning
+     - The entry is computed in two stages, and the queue entries take the write in the second stage before it lands.
+       A request to the set just decided waits one cycle.
+     - coherence, Murphi table model, which without forwarding loses an update
+   * - M-1
+     - After a core reset of the legal four cycles, the register side raises xreq on a stale view of core_ready, the
+       core sees xreq low before that raise arrives, raises core_ready and takes the request, and the register side
+       then cuts the request off and sends it again, so one write runs twice. Found by the Murphi crossing model and a
+       unit bench of the register port.
+     - high
+     - core_ready rises only once 15 cycles have passed since the reset and the core sees xreq low, which holds for a
+       reg_clk period below about 5.9 ns.
+     - reg_reset and core_reset runs, Murphi crossing model
+   * - M-2
+     - Several missed lines of one destination block in one pass resolve to the same destination and, with like
+       latencies, the same source. The first pair adds the destination and each further one lowers its confidence, so
+       a block of four lines that misses in one pass decays its own pair to zero.
+     - high
+     - The miss tracker ignores a miss whose destination is already tracked and counts it in MISS_TRACKED.
+     - learning
+   * - M-3
+     - Computing the entry in one cycle missed the 1.111 ns period by about 0.26 ns in unit synthesis.
+     - medium
+     - Two-stage computation, with the queue entries taking the write in the second stage, and a one-cycle wait for a
+       request to the set just decided.
+     - coherence, Murphi table model

@@ -2,10 +2,10 @@ Comillan-IPF Integration Notes
 ==============================
 
 Comillan-IPF is delivered as a hard block, one copy in the front end of each of the 96 cores. Its first outline is
-240 x 120 um, fixed at RTL freeze, and it is fed from the chip's bump array through its own M8 and M9 mesh. The core's
-fill bus passes through it from west to east. These notes give what chip integration needs to place, clock, reset,
-power and check it. Port budgets and handshake rules are in *Comillan-IPF Interface*, and the floorplan in
-*Comillan-IPF Specification*, section Floorplan.
+240 x 120 um, derived again from the first placed design and fixed at RTL freeze, and it is fed from the chip's bump
+array through its own M8 and M9 mesh. The core's fill bus passes through it from west to east. These notes give what
+chip integration needs to place, clock, reset, power and check it. Port budgets and handshake rules are in
+*Comillan-IPF Interface*, and the floorplan in *Comillan-IPF Specification*, section Floorplan.
 
 Placement and bumps
 -------------------
@@ -73,10 +73,11 @@ Resets
 ------
 
 rst_n resets the core domain and reg_rst_n the register port. Both are asynchronous at the pins and synchronized inside,
-so each must be held low for at least four cycles of its own clock with that clock running. A reset takes effect at the
-second clock edge after the pin falls and ends at the second edge after it rises. At power-up both resets must be low
-together for at least 8 reg_clk cycles. After a scan shift both resets must be applied before functional use. Either
-reset may be applied alone at any time during operation, with the effects that the interface document gives.
+so each must be held low for at least four cycles of its own clock with that clock running. A reset takes effect two
+clock edges after the first edge that samples the pin low, and ends two edges after the first edge that samples it
+high. At power-up both resets must be low together for at least 8 reg_clk cycles. After a scan shift both resets must
+be applied before functional use. Either reset may be applied alone at any time during operation, with the effects
+that *Comillan-IPF Interface*, section Resets, gives.
 
 Register port
 -------------
@@ -84,7 +85,9 @@ Register port
 The register port is a four-phase level handshake on reg_clk, with 2.0 ns outside the block on every pin. reg_ack rises
 within 12 reg_clk cycles of the first reg_clk edge at which reg_req is high, outside resets. The usual figure is 5 to 6
 cycles, an estimate from the stage count that no run has measured yet. The master may use any reg_clk phase relative to
-clk, because the block synchronizes every level that crosses.
+clk, because the block synchronizes every level that crosses. The reg_clk period must stay below about 5.9 ns, because
+the crossing's recovery after a core reset waits a fixed 15 clk cycles for requests raised on a stale view of the core's
+state (*Comillan-IPF Specification*, section Register crossing).
 
 Power and IR drop
 -----------------
@@ -130,4 +133,5 @@ Estimates
 None of the views has been built yet. The following figures are estimates until the runs named in runs/ replace them:
 the cell count and area, the utilization and with it the outline, the power and currents, the IR drop, the clock
 insertion delays, the register-port latency, and every timing figure that involves a macro, because the macros' views
-are typical only.
+are typical only. Unit synthesis puts the design near 70,000 cells against the planned 47,000, so the outline may grow
+when it is derived from the first placed design.

@@ -191,8 +191,8 @@ Budgets are the input and output delays outside the block in the func and bist m
      - bit 0 reg_clk, others clk
      - 0.5
 
-Line addresses are 51-bit cache-line numbers. Every ready, valid, ack and data output comes from a register, or, for the
-three input readies, from the core reset synchronizer.
+Line addresses are 51-bit cache-line numbers. Every ready, valid, ack and data output comes from a register. The three
+input readies are registers loaded from the core reset synchronizer's second stage.
 
 Valid/ready channels
 --------------------
@@ -255,9 +255,9 @@ Resets
 
 Each reset pin is asynchronous and must be held low for at least four cycles of its own clock, with that clock running.
 If rst_n falls before clk edge k, the core domain is in reset from edge k + 2. If rst_n rises before edge j, the domain
-leaves reset at edge j + 2, and the cycle that starts there is the first cycle after the reset. The two edges are the
-reset synchronizer's two stages followed by the domain's reset register. reg_rst_n acts on the
-register-port domain in the same way on reg_clk edges.
+leaves reset at edge j + 2, and the cycle that starts there is the first cycle after the reset. At edge k the reset
+synchronizer's first stage samples the pin, and the two edges after it load its second stage and the domain's reset
+register. reg_rst_n acts on the register-port domain in the same way on reg_clk edges.
 
 .. list-table::
    :header-rows: 1
@@ -266,15 +266,16 @@ register-port domain in the same way on reg_clk edges.
    * - reset
      - effect at the ports
    * - core alone
-     - fetch_ready, miss_ready and fill_ready are low exactly during the reset. pf_valid falls at the end of the first
-       reset cycle, and a request still presented in that cycle is a complete request if pf_ready is high. Every
-       register returns to its reset value, every counter and the BIST status clear, and a BIST run stops. Table
-       initialization takes the 256 cycles after the reset, with STATUS bit 0 high. fbus_out is not affected, and the
-       register port's front end keeps its state.
+     - fetch_ready, miss_ready and fill_ready are low exactly during the reset, and an access presented in the first
+       cycle after the reset is accepted. pf_valid falls at the end of the first reset cycle, and a request still
+       presented in that cycle is a complete request if pf_ready is high. Every register returns to its reset value,
+       every counter and the BIST status clear, and a BIST run stops. Table initialization takes the 256 cycles after
+       the reset, with STATUS bit 0 high. The core domain takes no register request in the first 16 cycles after the
+       reset. fbus_out is not affected, and the register port's front end keeps its state.
    * - register port alone
-     - reg_ack falls at the end of the first reset cycle at the latest and stays low during the reset, and reg_rdata
-       and reg_err clear. No request is taken during the reset. A request held high when the reset ends is taken as a
-       new request. The core domain, its registers and counters are not affected.
+     - reg_ack, reg_rdata and reg_err are cleared at the end of the first reset cycle and stay 0 during the reset. No
+       request is taken during the reset. A request held high when the reset ends is taken as a new request. The core
+       domain, its registers and counters are not affected.
    * - both together
      - the effects of both, and the crossing between the domains is cleared.
 
@@ -365,9 +366,9 @@ register.
      - 0x0000_0000
      - 32-bit event counters, wrapping
 
-STATUS reads 0x0000_0001 during the 256 cycles of initialization after a core reset and 0x0000_0000 after that. An access
-to an unmapped address (0x11 to 0x1F and 0x39 to 0xFF), and a write to ID, STATUS or a BIST_FAIL_ADDR register, returns
-reg_err = 1 and changes nothing.
+STATUS reads 0x0000_0001 during the 256 cycles of initialization after a core reset and 0x0000_0000 after that. An
+access to an unmapped address (0x11 to 0x1F and 0x39 to 0xFF), and a write to ID, STATUS or a BIST_FAIL_ADDR register,
+returns reg_err = 1 and changes nothing.
 
 Each setting is read where it is used and takes effect from the cycle after the write. pf_enable cleared stops
 expansion of new hits, and learn_enable cleared stops size and pair requests. Head lookups, fills, age refresh and the
@@ -376,8 +377,11 @@ counters go on in both cases.
 Counters
 ~~~~~~~~
 
-Each counter counts at most one event per cycle. A write to a counter clears it, and an event in the cycle of the
-clearing write is not counted.
+Each counter counts at most one event per cycle. Events are registered before they are counted, so a counter shows an
+event one cycle later than the unit that raises it. A write to a counter clears it and wins over an event that the
+counter would count in the same cycle, which is lost.
+UPDATE_FULL counts each dropped request. When both requests of a cycle are dropped, the second drop is counted in a
+later cycle. At most three drops wait to be counted in this way, and a drop beyond that is lost.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +426,7 @@ clearing write is not counted.
    * - 8
      - 0x28
      - DEST_ALONE
-     - destination issued without its block because its lookup got no slot within DEST_WAIT cycles
+     - destination issued without its block because its lookup got no slot within its hit's DEST_WAIT window
    * - 9
      - 0x29
      - MISS
@@ -430,7 +434,7 @@ clearing write is not counted.
    * - 10
      - 0x2A
      - MISS_TRACKED
-     - miss ignored because its line is already tracked
+     - miss ignored because its line or its destination is already tracked
    * - 11
      - 0x2B
      - MISS_REPLACED
@@ -462,23 +466,23 @@ clearing write is not counted.
    * - 18
      - 0x32
      - UPDATE_FULL
-     - cycle in which a size or pair request is dropped for a full request queue
+     - size or pair request dropped for a full request queue
    * - 19
      - 0x33
      - UPDATE_STALE
-     - update dropped because its copy is stale or not looked up
+     - update dropped because its copy is stale or not looked up, and ready write discarded by initialization
    * - 20
      - 0x34
      - DEST_DROPPED
-     - new destination that does not fit after its source has decayed
+     - landed write whose new destination did not fit after its source decayed
    * - 21
      - 0x35
      - CONF_LOWERED
-     - pair that lowers the confidence of a destination already held
+     - landed write that lowers the confidence of a destination already held
    * - 22
      - 0x36
      - ALLOC
-     - update that allocates an entry
+     - landed write that allocates an entry
    * - 23
      - 0x37
      - TABLE_WRITE
@@ -493,12 +497,13 @@ With learn_enable cleared, PAIR_NONE, DELTA_RANGE and PAIR stay unchanged.
 BIST
 ----
 
-A write of BIST_CONTROL with bit 0 set starts a March C- run on all nine macros, unless BIST is running or the table is
-being initialized, in which case the write completes without error and is ignored. The start clears the done bit, the
-fail bits and the failing addresses, and sets STATUS bit 1. STATUS bit 2 is set, and bit 1 cleared, within 5,200 clk
-cycles after reg_ack rises for the starting write. Initialization then runs for 256 cycles with bit 0 set. A fail bit
-set in STATUS means that macro failed, and its BIST_FAIL_ADDR register gives the address of its first failing read in
-test order. The done bit, the fail bits and the addresses stay until the next start or a core reset.
+A write of BIST_CONTROL with bit 0 set starts a March C- run on all nine macros, unless BIST is running, the table is
+being initialized or a previous start is still pending, in which case the write completes without error and is
+ignored. The start clears the done bit, the fail bits and the failing addresses, and sets STATUS bit 1. STATUS bit 2 is
+set, and bit 1 cleared, within 5,200 clk cycles after reg_ack rises for the starting write. Initialization then runs for
+256 cycles with bit 0 set. A fail bit set in STATUS means that macro failed, and its BIST_FAIL_ADDR register gives the
+address of its first failing read in test order. The done bit, the fail bits and the addresses stay until the next
+start or a core reset.
 
 While BIST runs, the ports keep accepting. No lookup is made, so every head is counted as skipped, and destinations of
 a hit already in the expander are issued alone. Updates wait, and are dropped and counted once the request queue is
@@ -541,8 +546,10 @@ table.
    * - a size update racing an entangle
      - The pair request goes first if both reach the request queue in one cycle. Both are applied in queue order. If
        the source missed, the first request allocates it and the second changes that same way.
-   * - two writes to one set in consecutive slots
-     - The second is computed with the first one's entry, valid bit and ages, so both changes are kept.
+   * - two updates to one set
+     - A request to the set of the request that the update engine decided in the cycle before waits one cycle, so the
+       two writes land at least two slots apart. The second is computed with the first one's entry, valid bit and
+       ages, so both changes are kept.
    * - a head lookup against a waiting write
      - The head lookup goes first until the write has waited UPDATE_WAIT cycles. After that the write goes first and
        the head is counted in LOOKUP_SKIP and can never be a source.
@@ -556,18 +563,25 @@ table.
      - The hit is dropped and counted in HIT_DROPPED. A hit that arrives in the cycle in which the hit being expanded
        issues its last line is kept. A hit with no line to issue is never dropped.
    * - a destination lookup under contention
-     - The destination's block follows the own block if its lookup is granted within DEST_WAIT cycles. Otherwise the
-       destination is issued alone and counted in DEST_ALONE. With DEST_WAIT at 6 or more and no contention, every
-       destination gets its lookup in time.
+     - The destination's block follows the own block if its lookup is granted within its hit's DEST_WAIT window
+       (*Comillan-IPF Specification*, section Expansion and the prefetch queue). Otherwise the destination is issued
+       alone and counted in DEST_ALONE. With DEST_WAIT at 6 or more and no contention, every destination gets its
+       lookup in time.
    * - a miss already tracked
      - The miss is counted in MISS and MISS_TRACKED and changes nothing. The entry keeps its first t_miss and
-       destination. A miss of the same line one cycle later is also caught.
+       destination. A miss of the same line one or two cycles later is also caught, unless the earlier miss is itself
+       ignored for its destination.
+   * - a miss whose destination is already tracked
+     - A miss whose destination equals that of a tracked entry, including one that a fill frees in that cycle and the
+       one that the miss would replace, is counted in MISS and MISS_TRACKED and changes nothing. Lines of one block
+       that miss in one pass therefore make one pair.
    * - a full miss tracker
-     - The new miss replaces the entry with the largest age and is counted in MISS_REPLACED. A place freed by a fill in
-       the same cycle is not yet free to it. A later fill of the replaced line counts in FILL_UNMATCHED.
+     - The new miss replaces the oldest entry and is counted in MISS_REPLACED. A place freed by a fill in the same
+       cycle is not yet free to it. A later fill of the replaced line counts in FILL_UNMATCHED.
    * - a fill that matches nothing
      - The fill is counted in FILL and FILL_UNMATCHED and changes nothing. This covers a second fill of one line, a
-       fill whose miss expired or was replaced, and a fill less than two cycles after its miss.
+       fill whose miss expired, was replaced or was ignored for its destination, and a fill less than two cycles after
+       its miss.
    * - a miss and a fill in the same cycle
      - Both are taken. For different lines they are independent. For one line, the fill frees an older entry of that
        line if one exists and the miss is counted in MISS_TRACKED. If none exists, the fill counts in FILL_UNMATCHED
@@ -576,22 +590,22 @@ table.
      - Each fill searches the history as it stands in its own search cycle, so back-to-back fills pair against current
        history.
    * - a full request queue
-     - A size or pair request that arrives while the queue holds four is dropped and counted in UPDATE_FULL, once per
-       cycle.
+     - A size or pair request that arrives while the queue holds four is dropped and counted in UPDATE_FULL by the rule
+       under Counters.
    * - a BIST start during traffic
      - As described in the BIST section. The ports keep accepting, and the table is empty after the run.
-   * - a BIST start during initialization or a run
+   * - a BIST start during initialization, a run or a pending start
      - The write completes with reg_err = 0 and is ignored.
    * - a fetch in the first cycle after a core reset
      - It is taken and is a head. Its lookup is skipped because initialization runs, and it is counted in LOOKUP_SKIP.
    * - a register request across a core reset
      - As described in the Resets section. reg_ack rises once, with either the answer given before the reset or that of
-       the same request carried out after it.
+       the same request carried out once after it.
    * - a register request across a register-port reset
      - As described in the Resets section. The access completes inside the block without reg_ack.
    * - a write to a read-only or unmapped register, or a read of an unmapped one
      - reg_err = 1, reg_rdata = 0, and nothing changes.
    * - a counter event and a clearing write in one cycle
-     - The counter reads 0 afterwards.
+     - The clearing write wins, the event is lost and the counter reads 0 afterwards.
    * - a setting written during traffic
      - The new value is used from the cycle after the write. A fill already matched keeps the required age it was given.

@@ -8,11 +8,13 @@ Prefetcher*. The block finds the heads of basic blocks in the fetch stream, time
 pairs the missed block with an earlier head that would have hidden that latency. When that head is fetched again, the
 block issues prefetch requests for its paired destinations and for the blocks that follow them.
 
-The block is flat, in ASAP7 at 900 MHz, with nine single-port SRAM macros and about 47,000 standard cells. It also
-carries two pipeline stages of the core's 600-bit L2-to-L1I fill bus, which crosses it from west to east. Its ports,
-handshakes and registers are specified in *Comillan-IPF Interface*, and this document refers to registers by name only.
+The block is flat, in ASAP7 at 900 MHz, with nine single-port SRAM macros and, by unit synthesis, about 70,000 standard
+cells. It also carries two pipeline stages of the core's 600-bit L2-to-L1I fill bus, which crosses it from west to east.
+Its ports, handshakes and registers are specified in *Comillan-IPF Interface*, and this document refers to registers by
+name only.
 
-No synthesis, placement or IR run has been made yet. Every size, power and drop figure in this document is an estimate
+The cell counts come from synthesis of each unit alone, and the drop on the grid from an estimate on the floorplan
+database. No placement or routing has been run. Every other size, power and drop figure in this document is an estimate
 from the arithmetic shown beside it, and the records under runs/ will replace them as the runs are made.
 
 Operation
@@ -31,28 +33,52 @@ Each head is entered in the history buffer and looked up in the entangled table.
 entries. An entry holds the head's line, its timestamp, its block size and a kept copy of its lookup result (see Kept
 copies). The youngest entry's size follows the open block while it grows, and the entry is closed when the next head
 arrives. When a closed entry holds a looked-up copy that is not stale, it sends one size request to the update engine.
-It sends it on a hit if the stored size differs from its own, and always on a miss, which allocates the head. Closed
-entries send one request per cycle, the oldest first. An entry that the ring overwrites before it could send loses its
-request, and this is not counted.
+It sends it on a hit if the stored size differs from its own, and always on a miss, which allocates the head. A request
+is picked in a cycle without a fill search, one per cycle and the oldest entry first, and it reaches the update engine
+three cycles after its pick. An entry that the ring overwrites before it could send loses its request, and this is not
+counted.
 
 Misses, fills and pairs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The miss tracker holds 16 entries, each with a line, a destination and the miss's timestamp. A miss is first checked
-against the tracked lines, including the one being allocated, and a line already tracked is ignored. Otherwise the
-history supplies the miss's destination. It is the head H of the youngest valid history entry whose block holds the
-line, that is (line - H) modulo 2^51 <= size, where the open block uses its running size. If no entry holds the line,
-the destination is the line itself. The new entry takes the first free place, or replaces the entry with the largest
-age when all 16 are in use.
+The miss tracker holds 16 entries, each with a line, a destination and the miss's timestamp. In a given cycle an entry
+is tracked if it is valid and its age does not reach 2^14 in that cycle. An entry that a fill frees in that cycle is
+still tracked. A miss is handled in the three cycles after its handshake, which is its cycle 0.
 
-A fill that matches a tracked line frees that entry, and its latency is L = t_fill - t_miss. The miss tracker registers
-the required age A = 2L + PF_LATENCY as a 17-bit value. In the next cycle the history search picks the source. It is
-the youngest valid, looked-up head whose age at the fill (t_fill - t_head) is at least A, or, if none is old enough,
-the oldest valid, looked-up head. No pair is made, and this is counted, if there is no such head or if the source line
-equals the destination. The pair's delta is destination - source, computed modulo 2^51 and read as a signed number. A
-delta outside the 43-bit two's-complement range makes no pair and is counted. Otherwise the pair request carries the
-source's copy, its size and the delta to the update engine. Clearing learn_enable in the CONTROL register stops every
-size and pair request.
+In cycle 1 the miss's line is checked. The miss is ignored if its line equals the line of a tracked entry or of either
+of the two misses ahead of it in the pipeline, unless that miss is itself ignored for its destination. Otherwise the
+history searches for the miss's destination and returns it in cycle 2. The destination is the head H of the youngest
+valid history entry whose block holds the line, that is (line - H) modulo 2^51 <= size, where the open block uses its
+running size. If no entry holds the line, the destination is the line itself.
+
+In cycle 3 the destination is compared with the destinations of the tracked entries, including one that a fill frees in
+that cycle and the one that the miss would replace, and the miss is ignored if any of them is equal. An ignored miss is
+not tracked and is counted once in MISS_TRACKED, in cycle 3, for either reason. A miss that is not ignored is allocated
+at the end of cycle 3. It takes the first free entry, or replaces the oldest entry when all 16 are in use, which is
+counted in MISS_REPLACED. An entry that a fill frees in cycle 3 is not yet free to it.
+
+The destination check keeps the lines of one block that miss in one pass to one pair. Such misses resolve to the same
+destination head, and to the same source when their latencies are alike. If each made a pair, the first would add the
+destination and each further one would lower its confidence by rule 2 under Confidence, so a block of four lines that
+misses in one pass would decay its own pair to zero.
+
+A fill is matched in its cycle 1 against the tracked entries and against the miss in its cycle 3 that is not ignored. A
+fill therefore matches only misses whose handshake came at least two cycles before its own, and a miss that a fill
+matches in its cycle 3 is not allocated. A fill that matches frees that entry, and its latency is L = t_fill - t_miss.
+The miss tracker registers the required age A = 2L + PF_LATENCY as a 17-bit value.
+
+In cycle 2 of the fill the history search picks the source. It is the youngest valid, looked-up head whose age at the
+fill (t_fill - t_head) is at least A, or, if none is old enough, the oldest valid, looked-up head. The search registers
+the chosen entry. In cycle 3 the entry's copy, line and size are selected and patched, and in cycle 4 the delta is
+formed and its range checked, so the pair request reaches the update engine in cycle 5, three cycles after the search.
+No pair is made, and this is counted, if there is no such head or if the source line equals the destination. The pair's
+delta is destination - source, computed modulo 2^51 and read as a signed number. A delta outside the 43-bit
+two's-complement range makes no pair and is counted. Otherwise the pair request carries the source's copy, its size and
+the delta to the update engine.
+
+When a head overwrites a history entry in the cycle in which that entry is picked, as a source, for a size request or
+as a miss's destination, the history keeps the overwritten entry's line, size and looked-up bit for one cycle, so the
+pick reads the entry as it was. Clearing learn_enable in the CONTROL register stops every new size and pair request.
 
 Expansion and the prefetch queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -64,18 +90,24 @@ order:
 2. the head's own block, head + 1 to head + size,
 3. each destination's block, destination + 1 to destination + size of the destination, in slot order.
 
-A destination's block size comes from a destination lookup, which uses a free table slot. From the cycle in which the
-hit becomes the one being expanded, the expander requests the destination lookups one at a time in slot order. A
-destination whose lookup is not granted within the first DEST_WAIT cycles of the expansion is issued alone, without its
-block, and counted. A destination lookup that misses gives size 0. The expander waits for a granted lookup's result
-before it issues that destination's block, and it never changes the order above. A hit is expanded from its entry as it
-stood at the end of its compare cycle, and writes that land later do not change it.
+A destination's block size comes from a destination lookup, which uses a free table slot. The expander requests the
+destination lookups one at a time, for the hit being expanded first and then for the waiting hit, each in slot order,
+and holds a request until it is granted. Each hit has a window that runs from cycle 5 to cycle 4 + DEST_WAIT of its
+head, in the cycles of the Pipeline table, and a destination lookup is granted only within it. A destination whose
+lookup is not granted within the window is issued alone, without its block, and counted. A destination lookup that
+misses gives size 0. The expander waits for a granted lookup's result before it issues that destination's block, and it
+never changes the order above. A hit is expanded from its entry as it stood at the end of its compare cycle, and writes
+that land later do not change it.
 
 The expander writes one line per cycle into the prefetch queue. It holds the hit being expanded and one waiting hit. A
-hit that arrives while both places are held, and neither frees at the end of that cycle, is dropped and counted. A hit
-with no line to issue (no destination and size 0) takes no place. The prefetch queue holds PQ_DEPTH lines, counting the
-one presented on pf_addr. It drops a line that it already holds and a line that arrives while it is full, and counts
-each. It issues at most one prefetch request per cycle.
+hit that reaches an idle expander in cycle 4 pushes its first line at once and presents its first destination lookup in
+cycle 5. A hit whose slot 0 has confidence 0 starts one cycle later, although a written entry never holds one. A hit
+that arrives while both places are held, and neither frees at the end of that cycle, is dropped and counted. A hit with
+no line to issue (no destination and size 0) takes no place.
+
+The prefetch queue holds PQ_DEPTH lines, counting the one presented on pf_addr, in PQ_DEPTH - 1 slots and the head
+register that drives pf_addr. It drops a line that it already holds and a line that arrives while it is full, and
+counts each. It issues at most one prefetch request per cycle.
 
 Timestamps and ages
 ~~~~~~~~~~~~~~~~~~~
@@ -97,12 +129,12 @@ The timestamp ``now`` is a 16-bit count of clk cycles. It is 0 in the first cycl
      - in the cycle of the fill handshake
 
 A history entry is valid from the cycle after it is written until its age reaches 2^15. At that age its valid bit is
-cleared and stays clear, so an entry left alone for 2^16 cycles never looks young again. A miss-tracker entry is
-dropped, and counted, at the end of the cycle in which its age reaches 2^14, unless a fill frees it in that cycle. A
-fill therefore finds its miss exactly when L <= 2^14 - 1. The required age is at most 2 x 16,383 + 255 = 33,021, which
-fits 17 bits. A required age of 2^15 or more finds no head old enough, because history ages stay below 2^15, and the
-oldest looked-up head is used. A looked-up head is always at least two cycles older than the fill, as the next paragraph
-shows, so its age at the fill never wraps.
+cleared and stays clear, so an entry left alone for 2^16 cycles never looks young again. A miss-tracker entry is no
+longer tracked in the cycle in which its age reaches 2^14, and it is dropped and counted at the end of that cycle. A
+fill, matched in its cycle 1, therefore finds its miss exactly when L <= 2^14 - 2. The required age is at most
+2 x 16,382 + 255 = 33,019, which fits 17 bits. A required age of 2^15 or more finds no head old enough, because history
+ages stay below 2^15, and the oldest looked-up head is used. A looked-up head is always at least two cycles older than
+the fill, as the next paragraph shows, so its age at the fill never wraps.
 
 The search runs two cycles after the fill handshake and sees the history as it stands then. A head is looked up from
 the fifth cycle after its fetch handshake, so the search can choose only heads whose fetch handshake came at least three
@@ -115,7 +147,8 @@ Entangled table
 The table has eight ways of 256 sets. Each way is one fakeram_256x64 macro, and one fakeram7_256x32 macro holds the
 eight 4-bit replacement ages of each set. The set index is line[7:0]. The partial tag is a 10-bit XOR fold of
 line[50:8], which is line[17:8] ^ line[27:18] ^ line[37:28] ^ line[47:38] ^ {7'b0, line[50:48]}. Two lines of one set
-with the same partial tag are the same head to the table.
+with the same partial tag are the same head to the table. In a lookup each pair of ways takes its even way if that hits
+and else the odd one, and the lowest hitting pair wins, so the result is the lowest hitting way.
 
 Entry format
 ~~~~~~~~~~~~
@@ -232,8 +265,9 @@ that misses is allocated to the first invalid way of its set (lowest number firs
 highest age, the lowest way on a tie. Because a hitting entry is not written, its age grows with every write to its
 set. A head hit whose way's age is AGE_REFRESH or more therefore requests an age-only write, which applies the same
 age rule and leaves the entry as it is. A value of 0 in AGE_REFRESH turns this off. The refresh register holds one
-request, and a request that arrives while it is busy is dropped. A refresh whose copy becomes stale or loses its
-looked-up bit before it lands is dropped. Neither drop is counted.
+request, and a request that arrives while it holds one is dropped. The register drops its request before it lands when
+its copy goes stale, loses its looked-up bit, or takes a write that brings that way's age to 0. None of these drops is
+counted.
 
 Table slots
 ~~~~~~~~~~~
@@ -276,8 +310,10 @@ bits of the set and its eight ages.
 Copy rule
 ~~~~~~~~~
 
-Each holder applies this rule to its copy in every cycle, using the write that lands in that cycle. A copy that a holder
-loads in a cycle is patched in the same cycle, so no landing is missed when a copy passes from one holder to another.
+Each holder applies this rule to its copy in every cycle, using the write that lands in that cycle. The write request
+queue uses the write in the update engine's second stage instead while there is one, as Computing a write describes. A
+copy that a holder loads in a cycle is patched in the same cycle, so no landing is missed when a copy passes from one
+holder to another.
 
 1. An initialization write clears the looked-up bit of every copy, whatever its set.
 2. A write on the copy's set gives the copy the new age word. An entry write also sets the copy's valid bit of the
@@ -305,11 +341,11 @@ Holders
    * - holder
      - copies
    * - history buffer
-     - one in each of the 16 entries, and one in the pair register
+     - one in each of the 16 entries, and one in each of the two registers between the selection and the update engine
    * - write request queue
      - one in each of the 4 entries
-   * - update engine
-     - the compute stage, the ready write and the age-refresh register
+   * - age-refresh register
+     - one
    * - lookup result register
      - one, for the cycle after the compare
    * - lookups in flight
@@ -322,21 +358,35 @@ the write had landed before the lookup. A write that lands later patches the loo
 Computing a write
 ~~~~~~~~~~~~~~~~~
 
-An entry and its age word are computed in the cycle before the write's slot, from the copy as it stands after the write
-that lands in that same cycle. When two writes to one set follow each other in consecutive slots, the second is
-therefore computed with the first one's entry, valid bit and ages, and neither change is lost. The ready write can wait
-for its slot only behind head lookups, BIST and initialization. Head lookups and BIST land nothing on its set, and an
-initialization discards it, so its computed entry stays correct while it waits. An initialization discards the ready
-write and every queued request, each counted once as stale. An age-only write can wait behind entry writes, so its age
-word is computed again whenever a write lands on its set.
+The update engine computes each write from the copy of the request at the head of its queue, in two stages. The first
+stage decides the result: whether the copy is usable, the held pair and its lowered confidence, the append, the decay
+and retry, the allocation victim, the new age word, the compaction of the kept destinations and the new mode. The second
+stage packs the destinations into the slots of the new mode and loads the ready write, which then waits for its slot.
+
+The first stage reads the head's copy without a patch. Instead, every queue entry applies the copy rule to the write in
+the second stage in each cycle that the write is held there, which is before it lands, and its landing later changes
+nothing. While the second stage is empty, the queue entries take the landing write like every other holder. A request
+that enters the queue also takes the ready write. A request to the set of the request that passed the first
+stage in the previous cycle waits one cycle, until the queue has taken that request's write. Two dependent writes to one
+set therefore land at least two slots apart, the second is computed with the first one's entry, valid bit and ages, and
+both updates are kept.
+
+The ready write can wait for its slot only behind head lookups, BIST and initialization. Head lookups and BIST land
+nothing on its set, and an initialization discards it, so its computed entry stays correct while it waits. An age-only
+write is held back while the second stage holds a request, and while the request at the head of the queue is to its set,
+because the queue would not take its landing and the first stage would not see it. It can wait behind entry writes, so
+the refresh register computes its age word again whenever a write lands on its set.
 
 Update engine
 ~~~~~~~~~~~~~
 
 The write request queue holds four requests, and each entry is a kept copy. A pair request and a size request that
-arrive in one cycle are taken pair first. A request that arrives while the queue holds four is dropped and counted, and
-when both requests of a cycle are dropped the counter rises by one. The head of the queue is computed into the ready
-write:
+arrive in one cycle are taken pair first. A request that arrives while the queue holds four is dropped and counted in
+UPDATE_FULL, by the rule given under Counters in *Comillan-IPF Interface*. A request taken into the queue in cycle q is
+in the first stage at the earliest in cycle q + 1 and in the second in q + 2, and its write lands at the earliest in
+q + 3. The first stage takes the head of the queue when the second stage is empty or passes its request on in that
+cycle, and the second stage passes its request on when the ready write is empty or lands in that cycle. Each request
+gives this write:
 
 .. list-table::
    :header-rows: 1
@@ -353,9 +403,14 @@ write:
    * - pair, miss
      - allocation by confidence rule 1
    * - pair, hit
-     - the entry changed by confidence rules 2 to 4
+     - the entry changed by confidence rules 2 to 4, with its size unchanged
 
-Each allocation writes valid 1 and the copy's tag into the victim way and is counted.
+Each allocation writes valid 1 and the copy's tag into the victim way. ALLOC, CONF_LOWERED and DEST_DROPPED count when
+the write lands. UPDATE_STALE counts a request whose copy is stale or not looked up when it leaves the second stage, and
+counts the ready write when an initialization discards it. An initialization also discards the request in the second
+stage and every queued request, because it clears the looked-up bit of their copies, and each of them is counted once
+in UPDATE_STALE as it leaves the second stage. While an initialization runs, no request enters either stage. TABLE_WRITE
+counts the entry writes that land, and not the initialization writes.
 
 Pipeline
 --------
@@ -372,11 +427,11 @@ enables, address and data. The macros capture them at the clock edge that ends t
      - work
    * - 0
      - access tracker
-     - fetch handshake, address into the input register
+     - fetch handshake, compare with the previous line, address and result into the input register
    * - 1
      - access tracker, history, table control
-     - compare with the previous line, head detected, head written into history at the end of the cycle, slot granted,
-       macro address and enables driven
+     - head detected, head written into history at the end of the cycle, slot granted, macro address and enables
+       driven
    * - 2
      - way and age wrappers
      - macro read, raw data into the read registers in the channels
@@ -385,10 +440,10 @@ enables, address and data. The macros capture them at the clock edge that ends t
      - tag compare in each way, pair select, way select, lookup result registered
    * - 4
      - expander, history
-     - mode decode, destination adds, first line into the expansion register, copy loaded into history
+     - mode decode, destination adds, first line into the push register, copy loaded into history
    * - 5
-     - prefetch queue
-     - duplicate check, queue write
+     - prefetch queue, expander
+     - duplicate check, queue write, first destination lookup presented
    * - 6
      - prefetch queue
      - pf_valid and pf_addr from the queue's head register
@@ -404,49 +459,51 @@ Fill, miss and update paths
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 30 30
+   :widths: 10 45 45
 
    * - cycle
      - fill
      - miss
-     - request in the queue
    * - 0
-     - handshake, input register
+     - handshake, input register with t_fill
      - handshake, input register with t_miss
-     -
    * - 1
-     - match, entry freed, A registered
-     - tracked check, destination search requested
-     -
+     - match against the tracked entries and the miss in its cycle 3, entry freed at the end of the cycle, A registered
+     - line check, destination search
    * - 2
-     - history search, pair register
-     - destination returned, entry allocated at the end of the cycle
-     -
+     - history search, chosen entry registered
+     - destination returned and registered
    * - 3
-     - pair request into the queue
-     -
-     - q, request valid and taken
+     - copy, line and size selected and patched
+     - destination check, entry allocated at the end of the cycle
    * - 4
-     - ready write computed
+     - delta formed and range checked
      -
-     - q + 1, ready write computed
    * - 5
+     - pair request taken into the queue
+     -
+   * - 6
+     - first stage of the update engine
+     -
+   * - 7
+     - second stage, ready write loaded
+     -
+   * - 8
      - write lands
      -
-     - q + 2, write lands
 
-The table shows the paths without contention. A fill matches only misses whose handshake came at least two cycles
-before its own, because a miss is allocated at the end of its cycle 2. A size request reaches the queue in the cycle
-after its entry is both closed and looked up. Under contention each step waits for its place or slot in the stated
+The table shows the paths without contention. A size request is picked in the search's place and then follows the
+fill's path from cycle 3 on, without the delta. Under contention each step waits for its place or slot in the stated
 priority.
 
 Initialization
 --------------
 
-After a core reset and after each BIST run, the init sequencer writes set i in the i-th of 256 consecutive cycles. Each
-write clears all eight ways to the all-zero word and the set's ages to 0. While it runs, no lookup or update is granted,
-each head is entered in history without the looked-up bit and counted as skipped, and every port keeps accepting.
-Every copy loses its looked-up bit, so nothing learned before the initialization survives it.
+After a core reset and after each BIST run, the init sequencer writes set i in the i-th of 256 consecutive cycles, from
+the first cycle after the reset or the cycle after the BIST run's last running cycle. Each write clears all eight ways
+to the all-zero word and the set's ages to 0. While it runs, no lookup or update is granted, each head is entered in
+history without the looked-up bit and counted as skipped, and every port keeps accepting. Every copy loses its
+looked-up bit, so nothing learned before the initialization survives it.
 
 Memories and BIST
 -----------------
@@ -464,78 +521,86 @@ down(r0, w1), down(r1, w0), up(r0), that is 10N accesses, first with a solid bac
 The solid word is all zeros for 0 and all ones for 1. The checkerboard word is 0x5555_5555_5555_5555 for 0 at an even
 address, and it is inverted when either the value is 1 or the address is odd, but not both. The age macro sees the low
 32 bits. Each wrapper compares its read data with the expected word and reports a mismatch three cycles after the
-access. A run takes 2 x 10 x 256 = 5,120 access cycles plus the switch cycles, about 5.7 us, and initialization follows
-it.
+access.
 
-The BIST select is the output of the kept register select_q in u_mbist and drives about 630 multiplexer selects. The
-engine holds all nine chip enables low for one cycle before the select rises and one cycle after it falls, so the
-switch never meets an access.
+A run takes 5,126 cycles, about 5.7 us, from the cycle in which the engine takes the start to its last running cycle.
+They are the start cycle, two cycles before the first access, 2 x 10 x 256 = 5,120 access cycles and three cycles after
+the last access. The running flag (STATUS bit 1) is high from the cycle after the start to the last running cycle, in
+which the engine's finished signal is high, so initialization begins in the next cycle with no free slot between.
+
+The BIST select is the output of the kept register select_q in u_mbist and drives about 630 multiplexer selects. It
+rises at the end of the first running cycle and falls at the end of the cycle after the last access, and the running
+flag stays high for two cycles after it falls. No macro is accessed in the cycle before the select rises or the one
+after, nor in the cycle before it falls or the two after, so the switch never meets an access.
 
 Units
 -----
 
-One module per file. The cell estimates are for PQ_DEPTH = 32.
+One module per file.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 30 25
+   :widths: 55 45
 
    * - unit
      - module
-     - cells (estimate)
    * - top
      - ipf
-     -
    * - access tracker
      - ipf_access_tracker
-     - 1,500
    * - history buffer, kept copies and searches
      - ipf_history
-     - 7,000
    * - miss tracker
      - ipf_miss_tracker
-     - 6,000
-   * - table control: slots, initialization
-     - ipf_table_ctrl
-     - 3,000
-   * - way wrapper, read register, pair compare (eight)
-     - ipf_sram_way
-     - 4,000
-   * - age wrapper
-     - ipf_sram_age
-     - 300
-   * - lookup: way select, hit, refresh request
-     - ipf_lookup
-     - 2,000
    * - expander and destination lookups
      - ipf_expand
-     - 4,000
    * - prefetch queue
      - ipf_pf_queue
-     - 8,000
-   * - update engine: compression, ages, request queue
+   * - table control: slots, initialization
+     - ipf_table_ctrl
+   * - way wrapper, read register, pair compare (eight)
+     - ipf_sram_way
+   * - age wrapper
+     - ipf_sram_age
+   * - lookup: way select, hit, refresh request
+     - ipf_lookup
+   * - update engine: request queue, two-stage computation, age refresh
      - ipf_update
-     - 7,000
    * - fill bus with a driver for each bit
      - ipf_fill_bus
-     - 2,400
    * - settings and counters
      - ipf_regs
-     - 4,000
    * - register port front end and crossing
      - ipf_reg_port
-     - 700
    * - BIST engine
      - ipf_mbist
-     - 1,500
    * - synchronizers, reset synchronizers, clock gates
      - ipf_sync, ipf_reset_sync, ipf_clock_gate
-     - 200
 
-The units add up to about 51,600 cells, 10% over the requirements' estimate of 47,000. PQ_DEPTH is the sizing parameter
-(32 planned, 24 to 36 accepted). It is set after the first synthesis to come nearest 47,000 cells. If the count is still
-off, the planned size is corrected rather than the function cut or padded. The update engine is the hardest unit to
-time.
+Synthesis of each unit alone, with PQ_DEPTH = 32, gives these unit-synthesis estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - group
+     - units
+     - cells (estimate)
+   * - front end
+     - access tracker, history buffer, miss tracker, expander, prefetch queue
+     - 45,400
+   * - table
+     - table control, way and age wrappers, lookup, update engine
+     - 17,400
+   * - periphery
+     - fill bus, settings and counters, register port, BIST engine, synchronizers and clock gates
+     - 8,000
+
+The groups add up to about 70,800 cells, and the whole design comes near 70,000 against the requirements' estimate of
+47,000. PQ_DEPTH is the sizing parameter (32 planned, 24 to 36 accepted), but no depth in that range closes a gap of
+more than 20,000 cells. The planned size is therefore corrected from the first synthesis rather than the function cut,
+and the count of each unit will be recorded under runs/ with that synthesis. The update engine is the hardest unit to
+time, which is why it computes an entry in two stages.
 
 Clocks, resets and modes
 ------------------------
@@ -585,14 +650,18 @@ bounded by a maximum data-path delay of one clk period. No multicycle or false p
 Resets
 ~~~~~~
 
-Each reset is asynchronous at its pin and passes through a two-flop synchronizer to a synchronous reset for its domain,
-because the kit's scan flops have no asynchronous reset. A reset must be held for at least four cycles of its own
-clock, and that clock must run while it is held.
+Each reset is asynchronous at its pin and passes through a two-flop synchronizer and the domain's reset register to a
+synchronous reset, because the kit's scan flops have no asynchronous reset. A domain therefore enters and leaves reset
+two edges after the first edge of its clock that samples the pin's new level, as *Comillan-IPF Interface*, section
+Resets, gives at the ports. A reset must be held for at least four cycles of its own clock, and that clock must run
+while it is held. fetch_ready, miss_ready and fill_ready are registers loaded from the synchronizer's second stage, so
+they are low in exactly the reset cycles, and an access presented in the first cycle after a reset is accepted.
 
 A core reset alone clears the access tracker, history, miss tracker, expander, prefetch queue, update engine, counters,
 settings and BIST status, sets ``now`` to 0, and starts initialization when it ends. It leaves the fill bus and the
-register port's front end alone. A register-port reset alone clears only the front end, and a handshake that was already
-crossing is completed inside the block without reg_ack. Both resets together clear the crossing as well.
+register port's front end alone. A register-port reset alone clears only the front end, including reg_ack, reg_rdata
+and reg_err, and a handshake that was already crossing is completed inside the block without reg_ack. Both resets
+together clear the crossing as well.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
@@ -601,26 +670,95 @@ The register port crosses between the domains by a four-phase level handshake. T
 with the request word (write, address, write data). The clk side drives the level xack with the response word (read
 data, error) and the level core_ready. Each level passes through an ipf_sync of two flops.
 
-The reg_clk side raises xreq with a captured request only while reg_req is high, reg_ack is low, and it sees xack low and
-core_ready high. When it sees xack high, it latches the response into reg_rdata and reg_err, raises reg_ack and drops
-xreq. If it sees core_ready low while xreq is high and before it has seen xack, it drops xreq and sends the same word
-again once it sees xack low and core_ready high. If both are seen in one cycle, xack wins.
+The reg_clk side raises xreq with a captured request only while reg_req is high, reg_ack is low, and it sees xack low
+and core_ready high. When it sees xack high, it latches the response into reg_rdata and reg_err, raises reg_ack and
+drops xreq. If it sees core_ready low while xreq is high and before it has seen xack, it drops xreq and sends the same
+word again once it sees xack low and core_ready high. If both are seen in one cycle, xack wins.
 
-The clk side takes a request when it sees xreq high, core_ready high and xack low. It raises xack with the response once
-ipf_regs answers, one cycle after the request, and drops xack when it sees xreq low. The crossing stays consistent
-through either reset alone by these rules:
+The clk side takes a request when it sees xreq high, core_ready high and xack low and no access is open. acc_valid is
+registered and is high in the cycle after the take, ipf_regs answers in the cycle after that, and xack rises in the
+next cycle with the response word. The clk side drops xack when it sees xreq low, and holds the response word until the
+next answer. The crossing stays consistent through either reset alone by these rules:
 
-1. A reset never changes a crossing level or word while a handshake is open.
-2. Through a core reset, xack and the response word hold while xreq is seen high, and clear once xreq is seen low.
-3. core_ready is low while the core domain is in reset, and stays low after it until the clk side has seen xreq low.
-4. During a register-port reset no new request is taken and reg_ack is cleared. A handshake in flight keeps xreq and its
-   word until xack is seen, then drops xreq without raising reg_ack, also after the reset has ended. A new request waits
-   until that is done. If core_ready is seen low, xreq is dropped.
+1. A reset never changes xreq, xack or either word while a handshake is open.
+2. Through a core reset, xack holds while xreq is seen high and falls once xreq is seen low.
+3. core_ready is low while the core domain is in reset. After the reset it rises at the end of the first cycle, from
+   the 16th cycle after the reset on, in which the clk side sees xreq low.
+4. During a register-port reset no new request is taken, and reg_ack, reg_rdata and reg_err are cleared. A handshake in
+   flight keeps xreq and its word until xack is seen, then drops xreq without raising reg_ack, also after the reset has
+   ended. A new request waits until that is done. If core_ready is seen low, xreq is dropped and not sent again.
 
-Rule 3 covers a core reset too short for the reg_clk side to see. Without it, the reg_clk side would keep xreq high and
-wait for xack, while the clk side, out of reset, would wait for xreq low before taking a request, and the port would
-hang. With it, core_ready stays low for as long as xreq stays high, so the reg_clk side always sees it, drops xreq and
-sends the request again.
+Rule 3 covers two cases. In the first, a core reset is too short for the reg_clk side to see. The reg_clk side then
+keeps xreq high and waits for xack, and the clk side, out of reset, keeps core_ready low for as long as xreq stays high,
+so the reg_clk side always sees core_ready low, drops xreq and sends the request again. Without the condition on xreq
+the port would hang.
+
+In the second, the reg_clk side acts on a stale view of core_ready. It can raise xreq for up to three reg_clk periods
+after core_ready has fallen, while core_ready still looks high through its synchronizer. If core_ready rose as soon as
+the clk side saw xreq low, a core reset of the shortest legal length would let the clk side see xreq low before such a
+raise arrived, raise core_ready and take the request. The reg_clk side, once it saw core_ready low, would cut the
+request off and send it again, and one write would run twice. After the shortest core reset of four cycles,
+core_ready is low for at least 19 clk cycles, three of the reset and 16 after it. A raise made on the stale view
+reaches the clk side within three reg_clk periods and three clk cycles of the fall, before core_ready can rise, and the
+clk side then waits until the request has been cut off. This holds while three reg_clk periods plus three clk cycles
+stay under 19 clk cycles, that is for a reg_clk period below about 5.9 ns, against 4.0 ns here.
+
+Model checking
+--------------
+
+Two Murphi models in model/murphi check the register crossing and the kept copies of the table. ``make model`` runs them
+with rumur on two threads, outside CI, and fails on an error or on a run longer than five minutes. The faults target of
+the same makefile takes one rule out of a model at a time and requires the model to fail with a named error, so that
+each check is seen to fail.
+
+Register crossing model
+~~~~~~~~~~~~~~~~~~~~~~~
+
+reg_crossing.m holds both sides of the crossing as Register crossing gives them, the three synchronized levels, the
+15-cycle wait and a requester at the pins that shares the register-port reset. It starts with both resets asserted
+from any state of the levels, the synchronizer flops, core_ready, the access in progress and xack. Either reset can then
+be asserted at any time and held for the shortest legal four edges or longer. Between two reg_clk edges three or four
+clk edges occur. A level that changed since the receiving clock's last edge may be caught one edge late, which stands
+for a metastable flop resolving to the old value, and a word sampled in the edge after it changed is torn. Three request
+words are enough for every word in flight to differ. The model checks:
+
+- ownership: the core takes only a request that the register side holds open, and reg_ack answers only an open handshake
+  at the pins,
+- data: the core never takes a torn word or one that was never requested, and reg_ack carries the answer to its own
+  request,
+- order: the core never takes one request twice between core resets, and no request is withdrawn after the core has
+  taken it,
+- deadlock: an open request is answered within 14 reg_clk edges of reg_req or of the later reset release.
+
+The model found that core_ready could rise on a stale view of xreq after a core reset of legal length, so that one
+write ran twice, as Register crossing describes. The 15-cycle wait is the answer, and the core_reset and reg_reset runs
+sweep the reset across one reg_clk period of offset to cover it.
+
+Table copies model
+~~~~~~~~~~~~~~~~~~
+
+table_copies.m runs cycle by cycle over one set with two ways, three heads (one more than the ways, so that an
+allocation can evict a head that copies still hold), two history entries, a request queue of two, the lookup stages in
+flight and the lookup result register, the ready write with its slot priority at an UPDATE_WAIT of 1, and an age-only
+write with its refresh register. Ages saturate at 1. A fill search can choose any looked-up history entry in any cycle.
+The model leaves out reset, initialization and BIST, destination lookups and the expander, the miss tracker's choice of
+source, and the real sizes, confidences and modes, which are folded into a version per entry that counts the in-place
+updates since its allocation. It computes a write in one stage, from the queue head patched by the write that lands in
+that cycle. The update engine's two stages give each write the same input through the queue's taking of the second
+stage's write and the same-set wait, and that part is covered by the coherence run rather than by the model. The model
+checks:
+
+- ownership: a head is held in at most one way, and no allocation writes a head that another way holds,
+- data: no update is lost without being counted as stale, every age word is computed from the current one, the read
+  register holds the table, and every kept copy is exact, that is a hit that is not stale equals the table's entry in
+  its way, and any other looked-up copy's head is in no way,
+- order: each in-place write is computed from the entry that the write before it left, so the versions of an entry step
+  by one in landing order, and a lookup result goes only to the history entry of its own head,
+- deadlock: a waiting write lands within UPDATE_WAIT + 1 cycles.
+
+The table model passes with 4,004,668 states in about 130 s on two threads (``make model``). Without the copy rule's
+takeover of miss copies it finds a head allocated in a second way, and without the patch of the computed copy by the
+write landing in the same cycle it finds a lost update.
 
 Scan
 ----
@@ -642,8 +780,9 @@ The first outline is 240 x 120 um (28,800 um2), 2:1 and a whole number of 40 um 
 taken as the whole outline. The registers come to about 10,400 scan flops, which take 3,790 um2 as SDFHx1
 (0.3645 um2 each). The other 36,600 cells at about 0.10 um2 take 3,660 um2. With 8 to 24% growth to routing the
 standard cells take 8,000 to 9,200 um2. The macros take 8 x 16.72 x 42.0 + 8.36 x 42.0 = 5,969 um2, so standard cells
-and macros fill 49 to 53% of the core. At the target of 52% the cells may take 0.52 x 28,800 - 5,969 = 9,007 um2. The
-outline is derived again from the first placed design so that the routed design sits at 52%, and is fixed at RTL
+and macros fill 49 to 53% of the core. At the target of 52% the cells may take 0.52 x 28,800 - 5,969 = 9,007 um2. These
+figures rest on the planned 47,000 cells. The outline is derived again from the first placed design so that the routed
+design sits at 52%, and it can grow there, because unit synthesis puts the design near 70,000 cells. It is fixed at RTL
 freeze.
 
 Macro row
@@ -731,10 +870,10 @@ Logic bands
 North of the row lies the functional logic below its pins: access tracker, history, miss tracker, lookup select, table
 control, update engine, expander and prefetch queue. South of the row lie the register port's front end and crossing,
 settings and counters, and the BIST engine, which reaches the macros' multiplexers through the channels. Each band is
-39 um high and about 8,900 um2 once the fill-bus columns are taken out. The north units hold about 38,500 of the
-51,600 cells and most of the flops, about 6,000 to 6,900 um2 after growth, so the north band's local density comes to
-about 70 to 80% against about 12% in the south band (estimate). The first placed design shows whether table control and
-the update engine, which reach the macros through the channels from either side, must move south.
+39 um high and about 8,900 um2 once the fill-bus columns are taken out. The north units hold most of the cells and
+flops, the five front-end units alone about 45,400 cells by unit synthesis, against about 8,000 for the whole periphery
+in the south band. The first placed design shows the north band's local density and whether table control and the
+update engine, which reach the macros through the channels from either side, must move south.
 
 Pins
 ~~~~
@@ -811,9 +950,11 @@ are denser over the macro row and its channels than over the logic bands, and th
 M8 (horizontal) and M9 (vertical) form the mesh that the bumps feed. A resistive-sheet estimate of the first plan, with
 the macros at the die edge and a mesh of about 10 ohm/sq, gave 5 to 6% at the virus power, so the mesh needs about three
 times that conductance. The starting point is 1.6 um M8 and M9 straps of each rail every 15 um or less, so that every
-16 um landing square covers at least one strap of each rail wherever it falls. The drop is estimated on the floorplan
-database with bump sources before RTL freeze. The hot spot is expected in the macro channels, where the read registers
-and the clock buffers at the macro pins crowd the M5 to M7 straps.
+16 um landing square covers at least one strap of each rail wherever it falls. The estimate on the floorplan database
+with bump sources, recorded as *Static IR estimate on the floorplan database*, gives 10.4 mV on VDD and 9.6 mV on VSS at
+the estimated 56 mW, against 15.1 mV, with the worst node in the centre channel beside the age macro. The hot spot is
+expected in the macro channels, where the read registers and the clock buffers at the macro pins crowd the M5 to M7
+straps.
 
 Sizes and margins
 -----------------
@@ -826,11 +967,11 @@ Sizes and margins
      - value
      - basis
    * - standard cells
-     - 47,000 planned, 51,600 by unit
-     - estimate
+     - 47,000 planned, near 70,000 by unit synthesis
+     - requirements, unit-synthesis estimate
    * - standard-cell area
      - 8,000 to 9,200 um2
-     - estimate, 7,450 um2 before growth
+     - estimate for the planned cells, 7,450 um2 before growth
    * - macro area
      - 5,969 um2
      - macro LEF
@@ -839,16 +980,13 @@ Sizes and margins
      - 2:1, 6 x 3 bump pitches
    * - utilization
      - 49 to 53%, target 52%
-     - estimate
+     - estimate for the planned cells
    * - pins
      - 214 north, 111 south, 600 west, 600 east
      - port list
    * - macro row
      - 198.12 um, 20.94 um free at each end
      - macro LEF
-   * - north band density
-     - 70 to 80%
-     - estimate
    * - power at SS
      - 56 mW, 89 mA per rail
      - estimate
@@ -859,11 +997,14 @@ Sizes and margins
      - 6 cycles, 2 spare
      - pipeline
    * - required age
-     - at most 33,021, 17 bits
+     - at most 33,019, 17 bits
      - timestamp rules
    * - BIST run
-     - 5,120 access cycles, about 5.7 us
-     - March C-, two backgrounds
+     - 5,126 cycles, about 5.7 us
+     - March C-, two backgrounds, 6 switch cycles
+   * - register-port recovery after a core reset
+     - 15 cycles, for reg_clk below about 5.9 ns
+     - register crossing
    * - scan load
      - about 690 flops, 6.9 us
      - estimate
@@ -871,15 +1012,15 @@ Sizes and margins
 Known weaknesses
 ----------------
 
-Misses to several lines of one destination block within one pass resolve to the same destination head, and to the same
-source when their latencies are alike. The first pair adds the destination and each further one lowers its confidence,
-so a block of four lines that misses in one pass loses its pair under confidence rule 2.
-
 A size request of a history entry that the ring overwrites before it could send is lost without being counted.
 
 Two lines of one set with equal partial tags are treated as one head.
 
-When a pair request and a size request are both dropped for a full request queue in one cycle, the counter rises by one.
+UPDATE_FULL keeps at most three drops waiting to be counted, so drops beyond that are lost when both requests of a cycle
+are dropped in several cycles close together.
+
+The table model computes a write in one stage, so the update engine's two-stage computation is checked only by
+simulation.
 
 References
 ----------
