@@ -1,0 +1,91 @@
+FLOW_DIR ?= build/flow
+DESIGN_JSON ?= design.json
+RESULTS := $(FLOW_DIR)/results
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
+
+OPENROAD := openroad -no_init -exit
+YOSYS := yosys
+RTL := $(shell jq -r '.files[]' $(DESIGN_JSON))
+SDC := $(wildcard constraints/*.sdc)
+CONFIG := flow/config.tcl
+
+export FLOW_DIR DESIGN_JSON
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn ir place check check-faults early clean FORCE
+
+all: place
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_1_floorplan.odb
+pdn: $(RESULTS)/2_2_pdn.odb
+ir: $(FLOW_DIR)/reports/ir_VDD.csv
+place: $(RESULTS)/3_3_place_dp.odb
+
+# A stamp holds the hashes of its stage's inputs and is rewritten only when they change, so a
+# stage is redone when the content of its inputs changes, whatever their dates.
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# run a stage script with its log
+define stage
+	@mkdir -p $(LOGS)
+	@echo "$(1): $(2)"
+	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+endef
+
+# synthesis, which reads only the top and the sources from the design description
+$(STAMPS)/synth.sha: $(RTL) flow/synth.tcl flow/cells/ipf_clock_gate.v $(CONFIG) FORCE
+	@mkdir -p $(@D)
+	@{ jq -c '[.top, .files]' $(DESIGN_JSON); sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(RESULTS)/1_synth.v: $(STAMPS)/synth.sha
+	$(call stage,1_synth,$(YOSYS) -c flow/synth.tcl)
+
+# floorplan, power grid and its drop estimate
+$(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.v flow/floorplan.tcl $(CONFIG)
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call stage,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(STAMPS)/pdn.sha: $(RESULTS)/2_1_floorplan.odb flow/pdn.tcl $(CONFIG)
+$(RESULTS)/2_2_pdn.odb: $(STAMPS)/pdn.sha
+	$(call stage,2_2_pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(STAMPS)/ir.sha: $(RESULTS)/2_2_pdn.odb flow/ir_estimate.tcl $(CONFIG)
+$(FLOW_DIR)/reports/ir_VDD.csv: $(STAMPS)/ir.sha
+	$(call stage,2_2_ir,$(OPENROAD) flow/ir_estimate.tcl)
+
+# scan and placement
+$(STAMPS)/scan_replace.sha: $(RESULTS)/2_2_pdn.odb flow/scan_replace.tcl $(CONFIG)
+$(RESULTS)/2_3_scan.odb: $(STAMPS)/scan_replace.sha
+	$(call stage,2_3_scan_replace,$(OPENROAD) flow/scan_replace.tcl)
+
+$(STAMPS)/place_global.sha: $(RESULTS)/2_3_scan.odb flow/place_global.tcl $(SDC) $(CONFIG)
+$(RESULTS)/3_1_place_gp.odb: $(STAMPS)/place_global.sha
+	$(call stage,3_1_place_global,$(OPENROAD) flow/place_global.tcl)
+
+$(STAMPS)/scan_stitch.sha: $(RESULTS)/3_1_place_gp.odb flow/scan_stitch.tcl $(CONFIG)
+$(RESULTS)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
+	$(call stage,3_2_scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
+
+$(STAMPS)/place_detail.sha: $(RESULTS)/3_2_scan_stitch.odb flow/place_detail.tcl $(SDC) $(CONFIG)
+$(RESULTS)/3_3_place_dp.odb: $(STAMPS)/place_detail.sha
+	$(call stage,3_3_place_detail,$(OPENROAD) flow/place_detail.tcl)
+
+# own floorplan and scan check, and sign-off's early checks on the placed database
+check: $(RESULTS)/3_3_place_dp.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+early: $(RESULTS)/3_3_place_dp.odb
+	signoff run signoff/ipf.toml --early $(RESULTS)/3_3_place_dp.odb --out $(FLOW_DIR)/signoff_early
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+# the floorplan check must fail on a database with planted faults
+check-faults: $(RESULTS)/3_3_place_dp.odb
+	$(OPENROAD) tests/cases/floorplan_faults.tcl
+	! DB=$(RESULTS)/floorplan_faults.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one run of ``make place`` (synthesis through detailed placement) at the slow corner,
+with ideal clocks and placement parasitics. WNS and TNS are setup in func, which bist equals at
+this stage, and hold is the worst hold slack in func before the clock tree. Global routing, DRC and
+the clock tree are not run yet, so overflow and DRC count are not measured.
+
+======================  ============  ========  =========  ======  ========  =====  ===============
+run                     stage         WNS (ps)  TNS (ns)   hold    overflow  DRC    area
+======================  ============  ========  =========  ======  ========  =====  ===============
+placement, ripple       placed        -838.6    -133.1     -8.3    not run   not    59.3% (16,588)
+placement, prefix       placed        -375.1    -76.8      -7.5    not run   not    59.1% (16,554)
+======================  ============  ========  =========  ======  ========  =====  ===============
+
+Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
+The records are ir_floorplan.rst (the grid's drop estimate) and placement.rst (both runs).
