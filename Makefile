@@ -17,6 +17,8 @@ export FLOW_DIR DESIGN_JSON
 
 all: place
 
+stitch: $(RESULTS)/3_2_scan_stitch.odb
+
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_1_floorplan.odb
 pdn: $(RESULTS)/2_2_pdn.odb
@@ -89,3 +91,12 @@ clean:
 check-faults: $(RESULTS)/3_3_place_dp.odb
 	$(OPENROAD) tests/cases/floorplan_faults.tcl
 	! DB=$(RESULTS)/floorplan_faults.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# continuous integration: the bench, the flow through detailed placement,
+# sign-off's early checks and the floorplan check with its planted faults
+ci:
+	scripts/ci.sh
+
+# the Murphi models, outside continuous integration
+model:
+	$(MAKE) -C model/murphi model

@@ -84,6 +84,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# repair buffers join the supplies too
+global_connect
 estimate_parasitics -placement
 
 report_design_area

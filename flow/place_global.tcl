@@ -65,6 +65,9 @@ place_column $fbus_stage_two east 0.3
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# buffers from the timing-driven passes join the supplies
+global_connect
+
 # the columns are legalized with the rest
 foreach inst [$block getInsts] {
   if {[string match $fbus_stage_one [$inst getName]] || [string match $fbus_stage_two [$inst getName]]} {

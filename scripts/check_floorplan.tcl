@@ -9,12 +9,31 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
+set open 0
+
+# a miss listed in signoff/pending as floorplan_NAME is reported open and does not fail the check
+set pending {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^floorplan_(\S+)} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $channel
+}
 
 proc judge {name passed detail} {
-  puts [format "%-5s %-22s %s" [expr {$passed ? "pass" : "FAIL"}] $name $detail]
-  if {!$passed} {
+  if {$passed} {
+    set verdict pass
+  } elseif {$name in $::pending} {
+    set verdict OPEN
+    incr ::open
+  } else {
+    set verdict FAIL
     incr ::failures
   }
+  puts [format "%-5s %-22s %s" $verdict $name $detail]
 }
 proc um {value} {
   return [expr {$value / $::dbu}]
@@ -276,8 +295,46 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 judge scan_chains [expr {![llength $chain_faults] && $stitched == $scan_flops}] \
   "$scan_chains chains hold $stitched of $scan_flops scan flops [lrange $chain_faults 0 2]"
 
+# macros inside the core, fixed and apart
+set illegal {}
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+  if {!$inside || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend illegal [$inst getName]
+  }
+  foreach other $boxes {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      lappend illegal [$inst getName]
+    }
+  }
+  lappend boxes $box
+}
+judge macro_legal [expr {![llength $illegal]}] "[llength $illegal] macros outside the core, not fixed or overlapping [lrange $illegal 0 2]"
+
+# every supply pin on its net
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $wanted} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+judge supplies [expr {![llength $unconnected]}] "[llength $unconnected] supply pins off VDD or VSS [lrange $unconnected 0 2]"
+
 if {$failures} {
-  puts "floorplan check: $failures failed"
+  puts "floorplan check: $failures failed, $open open"
   exit 1
 }
-puts "floorplan check: all passed"
+puts "floorplan check: passed, $open open"

@@ -5,7 +5,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_db $results/3_3_place_dp.odb
+read_db [expr {[info exists ::env(DB)] ? $::env(DB) : "$results/3_3_place_dp.odb"}]
 set block [ord::get_db_block]
 
 # way 2 turned to face west
@@ -36,6 +36,34 @@ foreach iterm [[[$block findBTerm {scan_in\[5\]}] getNet] getITerms] {
 foreach iterm [[[$first findITerm QN] getNet] getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} {
     $iterm disconnect
+  }
+}
+
+# way 5 moved onto way 4
+set way4 ""
+foreach inst [$block getInsts] {
+  if {[string match {g_way\\\[4\\\]*} [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set way4 $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match {g_way\\\[5\\\]*} [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set origin [$way4 getOrigin]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[lindex $origin 0] + 2000}] [lindex $origin 1]
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# one tap cell off the ground net
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "GROUND"} {
+        $iterm disconnect
+      }
+    }
+    break
   }
 }
 

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+set -u
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "ci: $name"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    tail -n 3 "$logs/$name.log"
+  else
+    failed=$((failed + 1))
+    tail -n 40 "$logs/$name.log"
+    echo "ci: $name failed"
+  fi
+}
+
+placed=build/flow/results/3_3_place_dp.odb
+
+step function signoff run signoff/ipf.toml --only lock,design,bench --out "$logs/function"
+step flow make place
+step early signoff run signoff/ipf.toml --early "$placed" --out "$logs/early"
+step floorplan env DB="$placed" openroad -no_init -exit scripts/check_floorplan.tcl
+
+# the floorplan check must fail on a database with planted faults
+step floorplan_faults bash -c "DB=$placed openroad -no_init -exit tests/cases/floorplan_faults.tcl && ! DB=build/flow/results/floorplan_faults.odb openroad -no_init -exit scripts/check_floorplan.tcl"
+
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
