@@ -731,7 +731,8 @@ words are enough for every word in flight to differ. The model checks:
 - deadlock: an open request is answered within 14 reg_clk edges of reg_req or of the later reset release.
 
 The model found that core_ready could rise on a stale view of xreq after a core reset of legal length, so that one
-write ran twice, as Register crossing describes. The 15-cycle wait is the answer, and the core_reset and reg_reset runs
+write ran twice, as Register crossing describes. With the RTL's rule it passes with 589,356 states in about 2 s. Waits
+of 11 to 15 cycles pass and 10 fails, so the RTL's 15 cycles leave a margin of four. The 15-cycle wait is the answer, and the core_reset and reg_reset runs
 sweep the reset across one reg_clk period of offset to cover it.
 
 Table copies model
@@ -739,26 +740,46 @@ Table copies model
 
 table_copies.m runs cycle by cycle over one set with two ways, three heads (one more than the ways, so that an
 allocation can evict a head that copies still hold), two history entries, a request queue of two, the lookup stages in
-flight and the lookup result register, the ready write with its slot priority at an UPDATE_WAIT of 1, and an age-only
-write with its refresh register. Ages saturate at 1. A fill search can choose any looked-up history entry in any cycle.
-The model leaves out reset, initialization and BIST, destination lookups and the expander, the miss tracker's choice of
-source, and the real sizes, confidences and modes, which are folded into a version per entry that counts the in-place
-updates since its allocation. It computes a write in one stage, from the queue head patched by the write that lands in
-that cycle. The update engine's two stages give each write the same input through the queue's taking of the second
-stage's write and the same-set wait, and that part is covered by the coherence run rather than by the model. The model
-checks:
+flight and the lookup result register, the update engine's two stages and ready write with its slot priority at an
+UPDATE_WAIT of 1, and an age-only write with its refresh register. Ages saturate at 1. A fill search can choose any
+looked-up history entry in any cycle. The first stage reads the queue head with no patch in front of it. The queue
+entries take the second stage's write in every cycle that it is held, and the landing write while the second stage is
+empty, and an arriving request takes the ready write and then the second stage's write. The model leaves out reset,
+initialization and BIST, destination lookups and the expander, the miss tracker's choice of source, and the real sizes,
+confidences and modes, which are folded into a version per entry that counts the in-place updates since its
+allocation. Because it has one set, every request is to the set just decoded, so the paths in which the second stage
+waits behind the ready write, or a request to another set enters the first stage as the second stage passes on, are
+never reached. The model checks:
 
 - ownership: a head is held in at most one way, and no allocation writes a head that another way holds,
-- data: no update is lost without being counted as stale, every age word is computed from the current one, the read
-  register holds the table, and every kept copy is exact, that is a hit that is not stale equals the table's entry in
-  its way, and any other looked-up copy's head is in no way,
+- data: no update is lost without being counted as stale, every age word is computed from the current one, the first
+  stage never decodes from an old copy, an allocation's victim follows the replacement rule on the current table, the
+  read register holds the table, and every kept copy is exact, that is a hit that is not stale equals the table's
+  entry in its way, and any other looked-up copy's head is in no way,
 - order: each in-place write is computed from the entry that the write before it left, so the versions of an entry step
   by one in landing order, and a lookup result goes only to the history entry of its own head,
-- deadlock: a waiting write lands within UPDATE_WAIT + 1 cycles.
+- deadlock: the ready write and the second stage are each refused at most UPDATE_WAIT cycles, and the queue head at
+  most one cycle at an UPDATE_WAIT of 1.
 
-The table model passes with 4,004,668 states in about 130 s on two threads (``make model``). Without the copy rule's
-takeover of miss copies it finds a head allocated in a second way, and without the patch of the computed copy by the
-write landing in the same cycle it finds a lost update.
+The table model passes with 1,911,780 states in 97 s on two threads (``make model``). Each planted fault fails with its
+named error:
+
+========================================================  ================================================
+rule taken out                                            error
+========================================================  ================================================
+read-register patch                                       read register holds the table
+takeover of miss copies                                   copies are exact
+takeover, with the exactness check removed                head allocated in a second way
+write urgency                                             ready write waited past the bound
+queue entries taking the second stage's write             queue copies are exact
+an arriving request taking the ready write                queue copies are exact
+one-cycle wait behind the request just decoded            first stage computed from an old copy
+age-only hold-back                                        first stage computed from an old copy
+hold-back while the second stage is busy                  allocation victim chosen from an old table
+hold-back while the queue head is to the set              first stage computed from an old copy
+second stage passing on only to an empty ready write      second stage waited past the bound
+first stage also waiting for the ready write              queue head waited past the bound
+========================================================  ================================================
 
 Scan
 ----

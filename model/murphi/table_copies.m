@@ -1,7 +1,9 @@
 -- left out, to stay within five minutes: reset, table initialization and
 -- BIST, destination lookups and the expander, the miss tracker's choice of
--- source, and the real sizes, confidences and compression modes, which are
--- folded into the version of an entry
+-- source, every set but one, and the real sizes, confidences and compression
+-- modes, which are folded into the version of an entry. With one set every
+-- head waits behind the request just decoded, so the second stage is never
+-- held behind the ready write and no head enters as it passes on.
 
 const
   WAYS : 2;
@@ -19,7 +21,10 @@ const
 
   -- the smallest wait at which a waiting write can skip a head lookup
   UPDATE_WAIT : 1;
-  WAIT_BOUND : UPDATE_WAIT + 1;
+
+  -- the queue head also waits one cycle behind a request that has just
+  -- entered the second stage, even with UPDATE_WAIT at 0
+  HEAD_WAIT : 1;
 
 type
   way_t : 0 .. WAYS - 1;
@@ -28,6 +33,7 @@ type
   version_t : 0 .. VERSIONS - 1;
   age_t : 0 .. AGE_MAX;
   ages_t : array [way_t] of age_t;
+  valids_t : array [way_t] of boolean;
   grant_t : enum { NONE, HEAD_LOOKUP, WRITE, AGE_WRITE };
 
   -- the size and destination fields are folded into a version that counts
@@ -47,7 +53,7 @@ type
     way : way_t;
     tag : head_t;
     entry : entry_t;
-    valids : array [way_t] of boolean;
+    valids : valids_t;
     ages : ages_t;
   end;
 
@@ -91,14 +97,26 @@ var
   pair_valid : boolean;
   pair_copy : copy_t;
 
-  -- update engine
+  -- write request queue
   queue : array [0 .. QUEUE - 1] of copy_t;
   queue_count : 0 .. QUEUE;
+  head_wait : 0 .. HEAD_WAIT;
+
+  -- second stage, whose write the queue takes ahead of its landing
+  decoded_valid : boolean;
+  decoded_fresh : boolean;
+  decoded_usable : boolean;
+  decoded_way : way_t;
+  decoded_entry : entry_t;
+  decoded_ages : ages_t;
+  decoded_wait : 0 .. UPDATE_WAIT;
+
+  -- ready write and age refresh register
   ready_valid : boolean;
   ready_way : way_t;
   ready_entry : entry_t;
   ready_ages : ages_t;
-  ready_wait : 0 .. WAIT_BOUND;
+  ready_wait : 0 .. UPDATE_WAIT;
   refresh_valid : boolean;
   refresh_copy : copy_t;
 
@@ -118,14 +136,38 @@ begin
   return result;
 end;
 
-function held_by(t : head_t) : boolean;
+-- the first invalid way, or else the oldest, the lowest on a tie
+function victim_of(valids : valids_t; ages : ages_t) : way_t;
+var
+  victim : way_t;
 begin
   for w : way_t do
-    if table[w].valid & table[w].tag = t then
+    if !valids[w] then
+      return w;
+    end;
+  end;
+  victim := 0;
+  for w : way_t do
+    if ages[w] > ages[victim] then
+      victim := w;
+    end;
+  end;
+  return victim;
+end;
+
+function held_in(entries : entries_t; t : head_t) : boolean;
+begin
+  for w : way_t do
+    if entries[w].valid & entries[w].tag = t then
       return true;
     end;
   end;
   return false;
+end;
+
+function held_by(t : head_t) : boolean;
+begin
+  return held_in(table, t);
 end;
 
 procedure clear_copy(var c : copy_t);
@@ -153,12 +195,21 @@ begin
   end;
 end;
 
-procedure push(c : copy_t);
+-- an arriving request takes the ready write as well as the landing, since
+-- it was not in the queue while that write sat in the second stage
+procedure push(c : copy_t; ready_write : landing_t; applied : landing_t; var room : 0 .. QUEUE);
+var
+  arriving : copy_t;
 begin
-  cover "update dropped for a full queue" queue_count = QUEUE;
-  if queue_count < QUEUE then
-    queue[queue_count] := c;
+  cover "update dropped for a full queue" room = 0;
+  if room > 0 then
+    arriving := c;
+    cover "arriving request lacks the ready write" ready_write.valid & arriving.looked_up & arriving.ages != ready_write.ages;
+    patch(arriving, ready_write);
+    patch(arriving, applied);
+    queue[queue_count] := arriving;
     queue_count := queue_count + 1;
+    room := room - 1;
   end;
 end;
 
@@ -172,6 +223,49 @@ end;
 function size_wanted(h : history_t) : boolean;
 begin
   return h.valid & h.closed & !h.sent & h.copy.looked_up & !h.copy.stale;
+end;
+
+-- a kept copy is exact against a view of the table: hit and not stale means
+-- the view holds that entry in that way, anything else means the head is in
+-- no way
+function exact_in(c : copy_t; entries : entries_t; ages : ages_t) : boolean;
+begin
+  if !c.looked_up then
+    return true;
+  end;
+  if c.ages != ages then
+    return false;
+  end;
+  for w : way_t do
+    if c.valids[w] != entries[w].valid then
+      return false;
+    end;
+  end;
+  if c.hit & !c.stale then
+    return entries[c.way] = c.entry;
+  end;
+  return !held_in(entries, c.tag);
+end;
+
+-- a copy in the update engine is exact against the table with the writes
+-- ahead of it in place, which are the ready write and, unless the caller
+-- leaves it out, the second stage's write
+function ahead_exact(c : copy_t; with_decoded : boolean) : boolean;
+var
+  entries : entries_t;
+  ages : ages_t;
+begin
+  entries := table;
+  ages := table_ages;
+  if ready_valid then
+    entries[ready_way] := ready_entry;
+    ages := ready_ages;
+  end;
+  if with_decoded then
+    entries[decoded_way] := decoded_entry;
+    ages := decoded_ages;
+  end;
+  return exact_in(c, entries, ages);
 end;
 
 startstate "table initialized"
@@ -205,6 +299,16 @@ begin
 
   undefine queue;
   queue_count := 0;
+  undefine head_wait;
+
+  decoded_valid := false;
+  decoded_fresh := false;
+  undefine decoded_usable;
+  undefine decoded_way;
+  undefine decoded_entry;
+  undefine decoded_ages;
+  undefine decoded_wait;
+
   ready_valid := false;
   undefine ready_way;
   undefine ready_entry;
@@ -219,36 +323,54 @@ end;
 procedure cycle(fetched : boolean; tracked : boolean; head : head_t; source : 0 .. HISTORY);
 var
   urgent : boolean;
+  age_request : boolean;
   grant : grant_t;
   l : landing_t;
   old : entry_t;
+  table_valids : valids_t;
   read_out : entries_t;
   read_ages : ages_t;
+  commit : boolean;
+  fire : boolean;
+  ready_write : landing_t;
+  committed : landing_t;
+  applied : landing_t;
+  waiting : 0 .. QUEUE;
+  room : 0 .. QUEUE;
   c : copy_t;
   found : boolean;
   w_hit : way_t;
-  victim : way_t;
-  size_from : 0 .. HISTORY;
-  youngest : hist_t;
-  computed : boolean;
+  next_usable : boolean;
   next_way : way_t;
   next_entry : entry_t;
   next_ages : ages_t;
+  load : boolean;
+  kept : copy_t;
+  keep : boolean;
+  size_from : 0 .. HISTORY;
+  youngest : hist_t;
 begin
   -- slot priority
   urgent := ready_valid & ready_wait >= UPDATE_WAIT;
+
+  -- the age-only write is held back while the second stage holds a request
+  -- and while the queue head is of its set, which in the one set here means
+  -- while the queue holds any request
+  age_request := refresh_valid & !decoded_valid & queue_count = 0;
+
   if urgent then
     grant := WRITE;
   elsif fetched then
     grant := HEAD_LOOKUP;
   elsif ready_valid then
     grant := WRITE;
-  elsif refresh_valid then
+  elsif age_request then
     grant := AGE_WRITE;
   else
     grant := NONE;
   end;
   cover "head lookup skipped for a waiting write" urgent & fetched;
+  cover "age-only write held back for the update engine" refresh_valid & !age_request & !fetched & !ready_valid;
 
   -- landing
   undefine l;
@@ -277,6 +399,10 @@ begin
     else
       assert l.entry.version = 0 "in-place update landed on another head's entry";
       assert !held_by(l.entry.tag) "head allocated in a second way";
+      for w : way_t do
+        table_valids[w] := table[w].valid;
+      end;
+      assert l.way = victim_of(table_valids, table_ages) "allocation victim chosen from an old table";
     end;
   end;
 
@@ -290,13 +416,55 @@ begin
     table_ages := l.ages;
   end;
 
-  -- compute stage, on the queue head as patched by this landing
-  computed := false;
-  if queue_count > 0 & (!ready_valid | grant = WRITE) then
+  -- update engine handshakes, all from the state at the start of the cycle
+  commit := decoded_valid & (!ready_valid | grant = WRITE);
+
+  -- a queue head waits one cycle behind the request that entered the second
+  -- stage in the cycle before, until the queue has taken that request's
+  -- write. Every head is of that request's set in the one set here.
+  fire := queue_count > 0 & (!decoded_valid | commit) & !decoded_fresh;
+  cover "queue head waits behind a request of its set" queue_count > 0 & (!decoded_valid | commit) & decoded_fresh;
+
+  -- writes ahead of their landing
+  undefine ready_write;
+  ready_write.valid := ready_valid;
+  if ready_valid then
+    ready_write.entry_write := true;
+    ready_write.way := ready_way;
+    ready_write.entry := ready_entry;
+    ready_write.ages := ready_ages;
+  end;
+  undefine committed;
+  committed.valid := decoded_valid & decoded_usable;
+  if committed.valid then
+    committed.entry_write := true;
+    committed.way := decoded_way;
+    committed.entry := decoded_entry;
+    committed.ages := decoded_ages;
+  end;
+
+  -- queue entries take the second stage's write in every cycle that it is
+  -- held, and the landing only while the second stage is empty
+  if decoded_valid then
+    applied := committed;
+  else
+    applied := l;
+  end;
+
+  -- first stage, on the queue head as it stands, without a patch
+  waiting := queue_count;
+  room := QUEUE - queue_count;
+  undefine next_way;
+  undefine next_entry;
+  undefine next_ages;
+  next_usable := false;
+  if fire then
     c := queue[0];
-    patch(c, l);
-    cover "computed from a copy patched in the same cycle" l.valid & l.entry_write & c.looked_up;
-    if !c.looked_up | c.stale then
+    cover "computed in the cycle that an entry write lands" l.valid & l.entry_write & c.looked_up;
+    cover "computed from a copy that took a write before it landed" ready_valid & grant != WRITE & c.looked_up;
+    assert ahead_exact(c, decoded_valid & decoded_usable) "first stage computed from an old copy";
+    next_usable := c.looked_up & !c.stale;
+    if !next_usable then
       cover "update dropped for a stale copy" true;
     else
       if c.hit then
@@ -304,29 +472,13 @@ begin
         next_entry.version := (c.entry.version + 1) % VERSIONS;
         next_way := c.way;
       else
-        found := false;
-        for w : way_t do
-          if !found & !c.valids[w] then
-            found := true;
-            victim := w;
-          end;
-        end;
-        if !found then
-          victim := 0;
-          for w : way_t do
-            if c.ages[w] > c.ages[victim] then
-              victim := w;
-            end;
-          end;
-        end;
         undefine next_entry;
         next_entry.valid := true;
         next_entry.tag := c.tag;
         next_entry.version := 0;
-        next_way := victim;
+        next_way := victim_of(c.valids, c.ages);
       end;
       next_ages := age_rule(c.ages, next_way);
-      computed := true;
     end;
     for i : 0 .. QUEUE - 2 do
       queue[i] := queue[i + 1];
@@ -335,27 +487,61 @@ begin
     queue_count := queue_count - 1;
   end;
 
-  -- ready write
-  if grant = WRITE then
-    ready_valid := false;
+  -- queue copies
+  for i : 0 .. QUEUE - 1 do
+    if i < queue_count then
+      patch(queue[i], applied);
+    end;
   end;
-  if computed then
+
+  -- ready write, loaded when the second stage passes its request on
+  if commit & decoded_usable then
     ready_valid := true;
-    ready_way := next_way;
-    ready_entry := next_entry;
-    ready_ages := next_ages;
+    ready_way := decoded_way;
+    ready_entry := decoded_entry;
+    ready_ages := decoded_ages;
     ready_wait := 0;
-  elsif ready_valid then
-    assert ready_wait < WAIT_BOUND "ready write waited past the bound";
-    ready_wait := ready_wait + 1;
-  else
+  elsif commit | grant = WRITE then
+    ready_valid := false;
     undefine ready_way;
     undefine ready_entry;
     undefine ready_ages;
     undefine ready_wait;
+  elsif ready_valid then
+    assert ready_wait < UPDATE_WAIT "ready write waited past the bound";
+    ready_wait := ready_wait + 1;
   end;
 
-  -- every kept copy takes the landing
+  -- second stage
+  if fire then
+    decoded_valid := true;
+    decoded_fresh := true;
+    decoded_usable := next_usable;
+    if next_usable then
+      decoded_way := next_way;
+      decoded_entry := next_entry;
+      decoded_ages := next_ages;
+    else
+      undefine decoded_way;
+      undefine decoded_entry;
+      undefine decoded_ages;
+    end;
+    decoded_wait := 0;
+  elsif commit then
+    decoded_valid := false;
+    decoded_fresh := false;
+    undefine decoded_usable;
+    undefine decoded_way;
+    undefine decoded_entry;
+    undefine decoded_ages;
+    undefine decoded_wait;
+  elsif decoded_valid then
+    assert decoded_wait < UPDATE_WAIT "second stage waited past the bound";
+    decoded_fresh := false;
+    decoded_wait := decoded_wait + 1;
+  end;
+
+  -- the other kept copies take the landing
   for i : hist_t do
     if history[i].valid then
       patch(history[i].copy, l);
@@ -364,29 +550,35 @@ begin
   if pair_valid then
     patch(pair_copy, l);
   end;
-  for i : 0 .. QUEUE - 1 do
-    if i < queue_count then
-      patch(queue[i], l);
-    end;
-  end;
-  if grant = AGE_WRITE then
-    refresh_valid := false;
-    clear_copy(refresh_copy);
-  end;
-  if refresh_valid then
-    patch(refresh_copy, l);
-  end;
 
-  -- lookup result into history and the age refresh register
+  -- lookup result into history
   if result_valid then
     c := result_copy;
     patch(c, l);
     assert history[result_id].valid & history[result_id].copy.tag = c.tag "lookup result for another head";
     history[result_id].copy := c;
-    if result_refresh & !refresh_valid then
-      refresh_valid := true;
-      refresh_copy := c;
-    end;
+  end;
+
+  -- the refresh register loads only while empty at the start of the cycle,
+  -- and drops its request once the copy is no usable hit or its way has
+  -- been made the youngest
+  load := result_valid & result_refresh & !refresh_valid;
+  if load then
+    kept := c;
+  else
+    kept := refresh_copy;
+    patch(kept, l);
+  end;
+  keep := false;
+  if (load | (refresh_valid & grant != AGE_WRITE)) & kept.looked_up & !kept.stale & kept.hit then
+    keep := kept.ages[kept.way] != 0;
+  end;
+  cover "age-only write dropped before it landed" refresh_valid & grant != AGE_WRITE & !keep;
+  refresh_valid := keep;
+  if keep then
+    refresh_copy := kept;
+  else
+    clear_copy(refresh_copy);
   end;
 
   -- stage S+2 into the lookup result register, patched by this landing
@@ -456,9 +648,11 @@ begin
     undefine rd1_tag;
   end;
 
-  -- requests into the queue, pair first, then the oldest size request
+  -- requests into the queue, pair first, then the oldest size request. The
+  -- room is counted before the head leaves, so a full queue drops a request
+  -- even in a cycle in which its head enters the first stage.
   if pair_valid then
-    push(pair_copy);
+    push(pair_copy, ready_write, applied, room);
   end;
   size_from := HISTORY;
   for k : hist_t do
@@ -467,8 +661,18 @@ begin
     end;
   end;
   if size_from < HISTORY then
-    push(history[size_from].copy);
+    push(history[size_from].copy, ready_write, applied, room);
     history[size_from].sent := true;
+  end;
+
+  -- time the queue head has waited
+  if queue_count = 0 then
+    undefine head_wait;
+  elsif waiting > 0 & !fire then
+    assert head_wait < HEAD_WAIT "queue head waited past the bound";
+    head_wait := head_wait + 1;
+  else
+    head_wait := 0;
   end;
 
   -- fill search
@@ -542,25 +746,17 @@ ruleset source : 0 .. HISTORY do
   end;
 end;
 
--- a kept copy is exact: hit and not stale means the table holds that entry
--- in that way, anything else means the head is in no way
 function copy_exact(c : copy_t) : boolean;
 begin
-  if !c.looked_up then
-    return true;
-  end;
-  if c.ages != table_ages then
-    return false;
-  end;
-  for w : way_t do
-    if c.valids[w] != table[w].valid then
-      return false;
-    end;
-  end;
-  if c.hit & !c.stale then
-    return table[c.way] = c.entry;
-  end;
-  return !held_by(c.tag);
+  return exact_in(c, table, table_ages);
+end;
+
+-- the queue sees the table with the ready write and the second stage's
+-- write in place, except a write that entered the second stage in the last
+-- cycle, which the queue takes in the next
+function queue_copy_exact(c : copy_t) : boolean;
+begin
+  return ahead_exact(c, decoded_valid & !decoded_fresh & decoded_usable);
 end;
 
 invariant "a head is held in at most one way"
@@ -573,7 +769,7 @@ invariant "pair register copy is exact"
   pair_valid -> copy_exact(pair_copy);
 
 invariant "queue copies are exact"
-  forall i : 0 .. QUEUE - 1 do i < queue_count -> copy_exact(queue[i]) end;
+  forall i : 0 .. QUEUE - 1 do i < queue_count -> queue_copy_exact(queue[i]) end;
 
 invariant "lookup result is exact"
   result_valid -> copy_exact(result_copy);
