@@ -100,3 +100,11 @@ ci:
 # the Murphi models, outside continuous integration
 model:
 	$(MAKE) -C model/murphi model
+
+# the README's picture of the placed design, made by klayout from the placed DEF
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram7_256x32.lef
+picture: $(RESULTS)/3_3_place_dp.odb
+	DB=$< DEF=$(RESULTS)/3_3_place_dp.def $(OPENROAD) scripts/write_def.tcl > $(LOGS)/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/3_3_place_dp.def doc/ipf_placed.png $(PICTURE_LEFS) >> $(LOGS)/picture.log 2>&1

@@ -52,8 +52,8 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 
 # floorplan
-set die_width 240.0
-set die_height 120.0
+set die_width 260.0
+set die_height 130.0
 # four rows, so the rows keep the M2 track pattern that starts at the die's edge
 set core_margin 1.08
 set row_height 0.27

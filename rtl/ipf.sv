@@ -181,6 +181,7 @@ module ipf
 
   landing_t landing;
   lookup_t lookup;
+  logic [MAX_DESTS-1:0] hit_mode;
   size_req_t size_req;
   pair_req_t pair_req;
 
@@ -262,6 +263,7 @@ module ipf
     .pf_enable  (settings.pf_enable),
     .dest_wait  (settings.dest_wait),
     .lookup     (lookup),
+    .hit_mode   (hit_mode),
     .dest_req   (dest_req),
     .dest_line  (dest_line),
     .dest_id    (dest_id),
@@ -433,6 +435,7 @@ module ipf
     .way_entry     (way_entry),
     .ages          (read_ages),
     .lookup        (lookup),
+    .hit_mode      (hit_mode),
     .refresh_valid (refresh_valid),
     .refresh_copy  (refresh_copy),
     .cnt_head_hit  (events[CNT_HEAD_HIT])

@@ -30,15 +30,15 @@ module ipf_access_tracker
   assign now = time_q;
   assign open_size = size_q;
 
-  // the new access is compared in its handshake cycle with the one before, so head_valid leaves flops through
-  // two gates
-  line_t previous;
-  line_t previous_next;
-  logic same_q;
-  logic next_q;
-
-  assign previous = access_valid ? access_line : last_line;
-  assign previous_next = previous + 1'b1;
+  // the access is compared in cycle 1 from the input register, and the head leaves a register for the slot in
+  // cycle 2
+  line_t last_next;
+  logic same;
+  logic next;
+  logic head;
+  logic head_q;
+  line_t head_line_q;
+  logic grow_q;
 
   // ready follows the reset a cycle ahead, so it is low exactly while rst is high
   always_ff @(posedge clk) begin
@@ -56,20 +56,20 @@ module ipf_access_tracker
   always_ff @(posedge clk) begin
     if (fetch_valid && ready_q) begin
       access_line <= fetch_addr;
-      same_q <= fetch_addr == previous;
-      next_q <= fetch_addr == previous_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (access_valid) begin
       last_line <= access_line;
+      last_next <= access_line + 1'b1;
     end
   end
 
   // head detection
-  assign head_valid = access_valid && !(seen && (same_q || next_q));
-  assign head_line = access_line;
+  assign same = access_line == last_line;
+  assign next = access_line == last_next;
+  assign head = access_valid && !(seen && (same || next));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -79,13 +79,32 @@ module ipf_access_tracker
     end
   end
 
-  // open block size
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_q <= 1'b0;
+      grow_q <= 1'b0;
+    end else begin
+      head_q <= head;
+      grow_q <= access_valid && seen && next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head) begin
+      head_line_q <= access_line;
+    end
+  end
+
+  assign head_valid = head_q;
+  assign head_line = head_line_q;
+
+  // open block size, one cycle behind the compare like the head
   always_ff @(posedge clk) begin
     if (rst) begin
       size_q <= '0;
-    end else if (head_valid) begin
+    end else if (head_q) begin
       size_q <= '0;
-    end else if (access_valid && next_q && size_q != '1) begin
+    end else if (grow_q && size_q != '1) begin
       size_q <= size_q + 1'b1;
     end
   end

@@ -7,6 +7,7 @@ module ipf_expand
   input  logic [7:0] dest_wait,
 
   input  lookup_t lookup,
+  input  logic [MAX_DESTS-1:0] hit_mode,
 
   output logic dest_req,
   output line_t dest_line,
@@ -25,12 +26,8 @@ module ipf_expand
 
   function automatic logic [D-1:0] lowest_one(logic [D-1:0] mask);
     logic [D-1:0] result;
-    logic seen;
-    result = '0;
-    seen = 1'b0;
     for (int i = 0; i < D; i++) begin
-      result[i] = mask[i] && !seen;
-      seen = seen || mask[i];
+      result[i] = mask[i] && (mask & ((D'(1) << i) - 1'b1)) == '0;
     end
     return result;
   endfunction
@@ -79,18 +76,16 @@ module ipf_expand
     end
   end
 
-  // modes 0 and 7 hold no destinations
+  // the lookup decodes the mode to one-hot, and modes 0 and 7 hold no destinations
   always_comb begin
     new_dests = '0;
     for (int k = 0; k < D; k++) begin
       new_delta[k] = '0;
     end
     for (int m = 1; m <= D; m++) begin
-      if (entry.mode == MODE_W'(m)) begin
-        new_dests = mode_valid[m];
-        for (int k = 0; k < D; k++) begin
-          new_delta[k] = mode_delta[m][k];
-        end
+      new_dests = new_dests | (hit_mode[m-1] ? mode_valid[m] : '0);
+      for (int k = 0; k < D; k++) begin
+        new_delta[k] = new_delta[k] | (hit_mode[m-1] ? mode_delta[m][k] : '0);
       end
     end
   end
@@ -110,6 +105,7 @@ module ipf_expand
   logic [7:0] window [2];
   logic [D-1:0] heads_left;
   logic [D-1:0] head_pick;
+  logic heads_any;
   logic [D-1:0] block_pick;
   logic own_left;
   logic [SIZE_W-1:0] run_left;
@@ -128,7 +124,6 @@ module ipf_expand
   logic slot_zero;
   logic quick;
   logic bypass;
-  logic [DELTA_W-1:0] zero_delta;
   line_t first_b;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LINE_W:0] first_sum;
@@ -138,16 +133,7 @@ module ipf_expand
   assign quick = slot_zero || !has_dests;
   assign bypass = take && !buf_valid[0] && quick;
 
-  always_comb begin
-    zero_delta = '0;
-    for (int m = 1; m <= D; m++) begin
-      if (entry.mode == MODE_W'(m)) begin
-        zero_delta = mode_delta[m][0];
-      end
-    end
-  end
-
-  assign first_b = slot_zero ? LINE_W'($signed(zero_delta)) : '0;
+  assign first_b = slot_zero ? LINE_W'($signed(new_delta[0])) : '0;
   assign first_sum = {lookup.line, 1'b1} + {first_b, !slot_zero};
 
   // destination lookup results and grants, applied before the step
@@ -199,7 +185,7 @@ module ipf_expand
   logic block_alone;
   logic stored_push;
 
-  assign any_heads = |head_pick;
+  assign any_heads = heads_any;
   assign do_head = buf_valid[0] && !run_on && any_heads;
   assign do_own = buf_valid[0] && !run_on && !any_heads && own_left;
   assign block_phase = buf_valid[0] && !run_on && !any_heads && !own_left && |blocks_left[0];
@@ -243,7 +229,8 @@ module ipf_expand
 
   assign done = buf_valid[0] && heads_next == '0 && !own_next && blocks_next == '0 && run_next == '0;
 
-  // push address of buffer 0: source + delta for a head, + delta + 1 for a block start, last line + 1 in a run
+  // push address of buffer 0: source + delta for a head, + delta + 1 for a block start, last line + 1 in a run;
+  // the delta is added whenever no run or own block is due, because push_line matters only when a line is pushed
   logic [DELTA_W-1:0] step_delta;
   line_t stored_a;
   line_t stored_b;
@@ -254,7 +241,7 @@ module ipf_expand
 
   assign step_delta = delta_of(buf_delta[0], any_heads ? head_pick : block_pick);
   assign stored_a = run_on ? push_line : buf_source[0];
-  assign stored_b = (!run_on && (any_heads || block_start)) ? LINE_W'($signed(step_delta)) : '0;
+  assign stored_b = (!run_on && (any_heads || !own_left)) ? LINE_W'($signed(step_delta)) : '0;
   assign stored_carry = run_on || !any_heads;
   assign stored_sum = {stored_a, 1'b1} + {stored_b, stored_carry};
 
@@ -325,11 +312,13 @@ module ipf_expand
     if (rst) begin
       heads_left <= '0;
       head_pick <= '0;
+      heads_any <= 1'b0;
       run_left <= '0;
       run_on <= 1'b0;
     end else begin
       heads_left <= heads_load;
       head_pick <= lowest_one(heads_load);
+      heads_any <= heads_load != '0;
       run_left <= run_load;
       run_on <= run_load != '0;
     end
@@ -383,7 +372,8 @@ module ipf_expand
     end
   end
 
-  // destination requests, buffer 0 first; a destination is claimed once it enters the request register
+  // destination requests, buffer 0 first; a destination is claimed once it enters the request register. The slot
+  // and its line are picked without the window, which only decides whether the request is made.
   logic [D-1:0] candidate [2];
   logic [D-1:0] slot_pick [2];
   logic [DELTA_W-1:0] pick_delta [2];
@@ -400,7 +390,7 @@ module ipf_expand
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       candidate[b] = (buf_valid[b] && window[b] != '0) ? buf_dests[b] & ~claimed[b] : '0;
-      slot_pick[b] = lowest_one(candidate[b]);
+      slot_pick[b] = lowest_one(buf_dests[b] & ~claimed[b]);
       pick_delta[b] = delta_of(buf_delta[b], slot_pick[b]);
     end
   end

@@ -217,8 +217,11 @@ module ipf_history
   // wide fields load through clock gates: the head, the block size at its close, and the copy's ages and entry,
   // which change only when a lookup result loads or a write lands on the set
   logic [TAG_W-1:0] head_tag;
+  stamp_t head_stamp;
 
+  // the head is written a cycle after it was detected, and its stamp is the detection cycle
   assign head_tag = tag_of(head_line);
+  assign head_stamp = now - 1'b1;
 
   for (genvar i = 0; i < N; i++) begin : g_entry
     logic on_set;
@@ -271,7 +274,7 @@ module ipf_history
 
     always_ff @(posedge head_clk) begin
       line <= head_line;
-      stamp <= now;
+      stamp <= head_stamp;
       tag <= head_tag;
     end
 
@@ -343,15 +346,16 @@ module ipf_history
     evicted_looked_up <= overwritten_looked_up;
   end
 
-  // destination of a miss, picked in the find cycle and selected in the next
+  // destination of a miss: the range compare is registered in the find cycle, and the youngest holder is picked
+  // and its line selected in the next
   logic [HIGH_W-1:0] find_high;
   logic [HIGH_W-1:0] find_high_less;
   logic [SIZE_W-1:0] find_low;
   logic [N-1:0] holds_line;
+  logic [N-1:0] holds_q;
+  logic [N-1:0] find_lap;
+  logic evicted_holds;
   logic [N-1:0] holder;
-  logic [N-1:0] holder_q;
-  logic found_q;
-  logic holder_evicted;
   line_t missed_line;
   line_t holder_line;
   logic find_clk;
@@ -374,8 +378,6 @@ module ipf_history
     end
   end
 
-  assign holder = pick_youngest(holds_line, younger_lap);
-
   ipf_clock_gate u_find_gate (
     .clk         (clk),
     .enable      (find_valid),
@@ -383,24 +385,28 @@ module ipf_history
     .gated_clk   (find_clk)
   );
 
+  // the entry that a head overwrites at the end of the find cycle is kept apart, because its old line is then read
+  // from the evicted register
   always_ff @(posedge find_clk) begin
-    holder_q <= holder;
-    found_q <= |holds_line;
-    holder_evicted <= |(holds_line & head_write) && !(|(holds_line & ~head_write));
+    holds_q <= holds_line & ~head_write;
+    evicted_holds <= |(holds_line & head_write);
+    find_lap <= younger_lap;
     missed_line <= find_line;
   end
+
+  assign holder = pick_youngest(holds_q, find_lap);
 
   always_comb begin
     holder_line = '0;
     for (int i = 0; i < N; i++) begin
-      holder_line = holder_line | (holder_q[i] ? line_q[i] : '0);
+      holder_line = holder_line | (holder[i] ? line_q[i] : '0);
     end
   end
 
-  assign find_dest = !found_q ? missed_line : holder_evicted ? evicted_line : holder_line;
+  assign find_dest = |holds_q ? holder_line : evicted_holds ? evicted_line : missed_line;
 
   // source search: the youngest looked-up entry old enough at the fill, else the oldest looked-up entry
-  // looked-up entries are at least four cycles old and the fill stamp two, so the age at the fill never wraps;
+  // looked-up entries are at least five cycles old and the fill stamp two, so the age at the fill never wraps;
   // with the age and A below 2^15, bit 15 of (t_fill - A) - stamp is the borrow of age - A
   logic [N-1:0] candidate;
   logic [N-1:0] old_enough;
@@ -517,16 +523,39 @@ module ipf_history
     pair_block <= select_size;
   end
 
-  // delta range check
-  line_t delta;
-  logic same;
+  // delta, registered before its range check
+  logic range_search;
+  logic range_found;
+  logic range_size;
+  logic range_same;
+  line_t range_delta;
+  copy_t range_copy;
+  logic [SIZE_W-1:0] range_block;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      range_search <= 1'b0;
+      range_size <= 1'b0;
+    end else begin
+      range_search <= pair_search;
+      range_size <= pair_size;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    range_found <= pair_found;
+    range_same <= pair_dest == pair_line;
+    range_delta <= pair_dest - pair_line;
+    range_copy <= copy_patch(pair_copy, landing);
+    range_block <= pair_block;
+  end
+
+  // range check
   logic fits;
   logic pair_ok;
 
-  assign delta = pair_dest - pair_line;
-  assign same = pair_dest == pair_line;
-  assign fits = &delta[LINE_W-1:DELTA_W-1] || !(|delta[LINE_W-1:DELTA_W-1]);
-  assign pair_ok = pair_search && pair_found && !same && fits;
+  assign fits = &range_delta[LINE_W-1:DELTA_W-1] || !(|range_delta[LINE_W-1:DELTA_W-1]);
+  assign pair_ok = range_search && range_found && !range_same && fits;
 
   logic out_pair;
   logic out_size;
@@ -543,17 +572,17 @@ module ipf_history
       cnt_pair <= 1'b0;
     end else begin
       out_pair <= pair_ok;
-      out_size <= pair_size;
-      cnt_pair_none <= pair_search && (!pair_found || same);
-      cnt_delta_range <= pair_search && pair_found && !same && !fits;
+      out_size <= range_size;
+      cnt_pair_none <= range_search && (!range_found || range_same);
+      cnt_delta_range <= range_search && range_found && !range_same && !fits;
       cnt_pair <= pair_ok;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_block <= pair_block;
-    out_delta <= delta[DELTA_W-1:0];
-    out_copy <= copy_patch(pair_copy, landing);
+    out_block <= range_block;
+    out_delta <= range_delta[DELTA_W-1:0];
+    out_copy <= copy_patch(range_copy, landing);
   end
 
   assign size_req.valid = out_size;

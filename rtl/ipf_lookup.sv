@@ -18,6 +18,7 @@ module ipf_lookup
   input  logic [AGES_W-1:0] ages,
 
   output lookup_t lookup,
+  output logic [MAX_DESTS-1:0] hit_mode,
   output logic refresh_valid,
   output copy_t refresh_copy,
   output logic cnt_head_hit
@@ -25,16 +26,30 @@ module ipf_lookup
 
   localparam int PAIRS = WAYS / 2;
 
+  // each way's mode is decoded to one-hot beside its tag compare and travels with the entry, so that the expander
+  // starts its first add without a decode; modes 0 and 7 give none
+  logic [WAYS-1:0][MAX_DESTS-1:0] way_mode;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      for (int m = 1; m <= MAX_DESTS; m++) begin
+        way_mode[w][m-1] = way_entry[w].mode == MODE_W'(m);
+      end
+    end
+  end
+
   // pair select, one word per pair of ways
   logic [PAIRS-1:0] pair_hit;
   logic [PAIRS-1:0] pair_odd;
   entry_t [PAIRS-1:0] pair_entry;
+  logic [PAIRS-1:0][MAX_DESTS-1:0] pair_mode;
 
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
       pair_hit[p] = way_hit[2*p] || way_hit[2*p+1];
       pair_odd[p] = !way_hit[2*p];
       pair_entry[p] = way_hit[2*p] ? way_entry[2*p] : way_entry[2*p+1];
+      pair_mode[p] = way_hit[2*p] ? way_mode[2*p] : way_mode[2*p+1];
     end
   end
 
@@ -42,15 +57,18 @@ module ipf_lookup
   logic hit;
   logic [WAY_W-1:0] hit_way;
   entry_t hit_entry;
+  logic [MAX_DESTS-1:0] mode;
 
   always_comb begin
     hit = |pair_hit;
     hit_way = '0;
     hit_entry = pair_entry[0];
+    mode = pair_mode[0];
     for (int p = PAIRS - 1; p >= 0; p--) begin
       if (pair_hit[p]) begin
         hit_way = {2'(p), pair_odd[p]};
         hit_entry = pair_entry[p];
+        mode = pair_mode[p];
       end
     end
   end
@@ -91,6 +109,7 @@ module ipf_lookup
     lookup.copy.entry <= hit_entry;
     lookup.copy.valids <= way_valid;
     lookup.copy.ages <= ages;
+    hit_mode <= mode;
   end
 
   assign refresh_copy = lookup.copy;

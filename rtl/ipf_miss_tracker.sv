@@ -342,23 +342,33 @@ module ipf_miss_tracker
     end
   end
 
-  // required age at the fill, 2 * (t_fill - t_miss) + PF_LATENCY, from 2 * t_fill + PF_LATENCY kept with the fill
-  stamp_t entry_stamp;
-  line_t entry_dest;
+  // required age at the fill, 2 * (t_fill - t_miss) + PF_LATENCY, from 2 * t_fill + PF_LATENCY kept with the fill.
+  // Lines of tracked entries are unique and the allocation stage's line is none of them, so at most one source
+  // matches. Both sums are formed and the allocation stage's match, which waits for the destination check, picks one
+  // at the end.
+  stamp_t table_stamp;
+  line_t table_dest;
+  logic [REQ_AGE_W-1:0] table_age;
+  logic [REQ_AGE_W-1:0] alloc_age;
+  stamp_t table_limit;
+  stamp_t alloc_limit;
+  logic alloc_hit;
   logic search_clk;
 
   always_comb begin
-    entry_stamp = '0;
-    entry_dest = '0;
+    table_stamp = '0;
+    table_dest = '0;
     for (int i = 0; i < N; i++) begin
-      entry_stamp = entry_stamp | (fill_match[i] ? stamp_q[i] : '0);
-      entry_dest = entry_dest | (fill_match[i] ? dest_q[i] : '0);
-    end
-    if (alloc_filled) begin
-      entry_stamp = alloc_stamp;
-      entry_dest = alloc_dest;
+      table_stamp = table_stamp | (fill_match[i] ? stamp_q[i] : '0);
+      table_dest = table_dest | (fill_match[i] ? dest_q[i] : '0);
     end
   end
+
+  assign table_age = fill_base - {table_stamp, 1'b0};
+  assign alloc_age = fill_base - {alloc_stamp, 1'b0};
+  assign table_limit = {table_stamp[STAMP_W-2:0], 1'b0} + fill_offset;
+  assign alloc_limit = {alloc_stamp[STAMP_W-2:0], 1'b0} + fill_offset;
+  assign alloc_hit = alloc_q && alloc_line == fill_line;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -368,18 +378,20 @@ module ipf_miss_tracker
     end
   end
 
+  // the search fields also load on an allocation-stage match that the destination check then ignores, which keeps
+  // that check off the clock gate; they are read only with search_valid
   ipf_clock_gate u_search_gate (
     .clk         (clk),
-    .enable      (fill_q && matched),
+    .enable      (fill_q && (|fill_match || alloc_hit)),
     .test_enable (scan_en),
     .gated_clk   (search_clk)
   );
 
   always_ff @(posedge search_clk) begin
-    search_dest <= entry_dest;
+    search_dest <= alloc_filled ? alloc_dest : table_dest;
     search_stamp <= fill_stamp;
-    search_age <= fill_base - {entry_stamp, 1'b0};
-    search_limit <= {entry_stamp[STAMP_W-2:0], 1'b0} + fill_offset;
+    search_age <= alloc_filled ? alloc_age : table_age;
+    search_limit <= alloc_filled ? alloc_limit : table_limit;
   end
 
   // events

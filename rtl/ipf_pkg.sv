@@ -28,7 +28,7 @@ package ipf_pkg;
   localparam int REG_DATA_W = 32;
 
   // prefetch queue depth, set from the first synthesis
-  localparam int PQ_DEPTH = 32;
+  localparam int PQ_DEPTH = 24;
 
   typedef logic [LINE_W-1:0] line_t;
   typedef logic [STAMP_W-1:0] stamp_t;
