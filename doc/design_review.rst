@@ -2,9 +2,9 @@ Comillan-IPF Design Review
 ==========================
 
 The plan was reviewed against the requirements before design work began, and the revised plan was reviewed a second
-time. Rows M-1 to M-3 record the changes of the architecture made after that review, during design. Each row gives a
-failing case, its severity, the change made or the reason for none, and the testbench runs, models, sign-off checks or
-records that cover it.
+time. Rows M-1 to M-5 record the changes of the architecture made after that review, during design. The parts changed
+by M-4 and M-5 were reviewed again, and rows R3-1 to R3-5 give the result. Each row gives a failing case, its severity,
+the change made or the reason for none, and the testbench runs, models, sign-off checks or records that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +62,8 @@ records that cover it.
      - With the macro row on the south edge, a resistive-sheet model gave 5.0% drop on VDD and 6.0% on VSS at the virus
        power, against 2.4%.
      - high
-     - The macro row is centred on the middle bump row, the outline is a whole number of bump pitches, and the M8 and
-       M9 mesh puts a strap of each rail under every landing, starting at 1.6 um every 15 um.
+     - The macro row is centred on the middle bump row, the bump array keeps its phase from the block's corner, and
+       the M8 and M9 mesh puts a strap of each rail under every landing, starting at 1.6 um every 15 um.
      - ir, virus, *Static IR estimate on the floorplan database*
    * - DR-8
      - An entry that hits every pass is never written, so writes to the other ways make it the oldest and the next
@@ -88,7 +88,7 @@ records that cover it.
    * - DR-11
      - The registers alone take 3,790 um2, so the cells needed 58 to 63% of the first 224 x 112 um core.
      - medium
-     - The first outline is 240 x 120 um, derived again from the first placed design and fixed at RTL freeze.
+     - The first outline is 240 x 120 um, derived again from the first placed design (M-5) and fixed at RTL freeze.
      - floorplan check in CI
    * - DR-12
      - A fill-bus flop driving its 220 um M4 track (about 42 fF and 4.5 kohm) gives about 600 ps transition against a
@@ -102,7 +102,7 @@ records that cover it.
      - medium
      - None to the limit. The specification's value is a ceiling at twice the estimate, chosen so because synthesis
        settings alone move the count by about half, and the limits are locked outside the project. The project's own
-       count at the first synthesis corrects the planned size, which unit synthesis puts near 70,000 cells.
+       count at synthesis corrects the planned size to 61,518 cells at PQ_DEPTH = 24 (M-5).
      - size, the first synthesis record under runs/
    * - DR-14
      - The south edge has 111 pins, not 113. 56 mW at 0.63 V is 89 mA, not less. The kit's macro models OR each write
@@ -116,8 +116,8 @@ records that cover it.
        register side waits for an answer to a request that the core, out of reset, will not take until it sees the
        request dropped, and the port hangs.
      - high
-     - core_ready stays low after a core reset until 15 cycles have passed and the core sees xreq low, so the register
-       side always sees it low, drops the request and sends it again (M-1).
+     - core_ready stays low for 15 cycles after the end of a core reset and then until the core sees xreq low, so the
+       register side always sees it low, drops the request and sends it again (M-1).
      - core_reset and reg_reset runs, with a sweep of the reset's offset across one reg_clk period, Murphi crossing
        model
    * - R2-2
@@ -140,8 +140,8 @@ records that cover it.
        then cuts the request off and sends it again, so one write runs twice. Found by the Murphi crossing model and a
        unit bench of the register port.
      - high
-     - core_ready rises only once 15 cycles have passed since the reset and the core sees xreq low, which holds for a
-       reg_clk period below about 5.9 ns.
+     - core_ready rises only once 15 cycles have passed since the end of the reset and the core sees xreq low, which
+       holds for a reg_clk period below about 5.9 ns.
      - reg_reset and core_reset runs, Murphi crossing model
    * - M-2
      - Several missed lines of one destination block in one pass resolve to the same destination and, with like
@@ -156,3 +156,52 @@ records that cover it.
      - Two-stage computation, with the queue entries taking the write in the second stage, and a one-cycle wait for a
        request to the set just decided.
      - coherence, Murphi table model
+   * - M-4
+     - The first placed design missed the 1.111 ns period by 375 ps, on compares and adds that ran in one cycle: head
+       detection in front of the slot arbiter, the miss's destination find, the pair delta and the expander's first
+       push.
+     - high
+     - Head detection is registered and the head lookup takes its slot in cycle 2, which spends one of the two spare
+       cycles, so fetch to prefetch is 7 cycles against 8. The find's range matches and the pair delta are registered
+       before their picks and range check, and each way decodes its mode beside its tag compare.
+     - latency, learning, *First placements of the full design* for the failing paths
+   * - M-5
+     - The design synthesized to 63,393 cells and placed at 59.1% of the 240 x 120 um core, against 52%.
+     - high
+     - PQ_DEPTH is 24, the accepted value nearest 47,000 cells, giving 61,518 cells, and the outline is 260 x 130 um,
+       which places the design at 49%. The planned size is corrected to the synthesized count.
+     - floorplan check in CI, *First placements of the full design*
+   * - R3-1
+     - A fill zero or one cycle after its own miss does not match it. The miss stays tracked for up to 16,382 cycles,
+       later misses of its line and destination block are ignored, and a later fill can pair it with a far older head.
+     - medium
+     - None in the design. Listed as a known weakness, and the integration notes require a fill at least two cycles
+       after its miss.
+     - none yet
+   * - R3-2
+     - The history sends at most one request per cycle, so the rules for a pair and a size request in one cycle and
+       UPDATE_FULL's backlog of drops describe a case that cannot occur, and that logic of the update engine is
+       unreachable.
+     - low
+     - The documents state one request per cycle. The unreachable logic is listed as a known weakness.
+     - none yet
+   * - R3-3
+     - An age-only write can wait without bound under a steady stream of requests, and a request that arrives while
+       the queue is full is dropped even when the head leaves in that cycle.
+     - low
+     - None in the design. The full rule is stated, and the wait is listed as a known weakness.
+     - none yet
+   * - R3-4
+     - The documents gave no outcome, or a wrong one, for a miss and a fill of one line in one cycle, a miss allocated
+       as the oldest entry is freed or expires, a fill matching a miss in its allocation cycle, the order of the two
+       patches of an arriving update request, the second stage and ready write at initialization, the first
+       prefetch of a hit without destinations, and the DEST_WAIT window of a waiting hit.
+     - low
+     - Each is specified as the RTL gives it.
+     - none yet
+   * - R3-5
+     - The documents stated the core_ready wait in different ways, gave no reg_ack bound across a core reset, and did
+       not say that a request held through a register-port reset is carried out again.
+     - low
+     - One wording of the wait everywhere, the crossing model's bound of 14 reg_clk edges, and a rule for the master.
+     - Murphi crossing model, core_reset and reg_reset

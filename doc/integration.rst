@@ -1,20 +1,50 @@
 Comillan-IPF Integration Notes
 ==============================
 
-Comillan-IPF is delivered as a hard block, one copy in the front end of each of the 96 cores. Its first outline is
-240 x 120 um, derived again from the first placed design and fixed at RTL freeze, and it is fed from the chip's bump
-array through its own M8 and M9 mesh. The core's fill bus passes through it from west to east. These notes give what
-chip integration needs to place, clock, reset, power and check it. Port budgets and handshake rules are in
-*Comillan-IPF Interface*, and the floorplan in *Comillan-IPF Specification*, section Floorplan.
+Comillan-IPF is delivered as a hard block, one copy in the front end of each of the 96 cores. Its outline is 260 x 130
+um, sized from the placed design and fixed at RTL freeze, and it is fed from the chip's bump array through its own M8
+and M9 mesh. The core's fill bus passes through it from west to east. These notes give what chip integration needs to
+place, clock, reset, power and check it. Port budgets and handshake rules are in *Comillan-IPF Interface*, and the
+floorplan in *Comillan-IPF Specification*, section Floorplan.
 
 Placement and bumps
 -------------------
 
-The block's bumps are at a 40 um pitch, the first at (20, 20) um from its lower left corner, with VDD where column plus
-row is even. The block must be placed so that its point (20, 20) um lies on a VDD bump of the chip's array. Placed R0 or
-MX it keeps that phase. Placed MY or R180 its six columns reverse and every bump changes rail, so such a copy must sit
-an odd number of pitches in x away from an R0 site. Each of the 18 bumps lands on a 16 um square over the block's M9
-straps of its own rail.
+The block has 6 x 3 bump sites at a 40 um pitch, the first at (20, 20) um from its lower left corner, with VDD where
+column i plus row j is even, counted from the west and the south. The block must be placed so that each site lies on a
+bump of its own rail in the chip's array. The outline is 6.5 by 3.25 pitches, so the sites move against the placed
+outline's lower left corner when the block is mirrored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - orientation
+     - site x (um)
+     - site y (um)
+     - VDD where
+   * - R0
+     - 20 + 40 i
+     - 20 + 40 j
+     - i + j is even
+   * - MX
+     - 20 + 40 i
+     - 30 + 40 j
+     - i + j is even
+   * - MY
+     - 40 + 40 i
+     - 20 + 40 j
+     - i + j is odd
+   * - R180
+     - 40 + 40 i
+     - 30 + 40 j
+     - i + j is odd
+
+Each of the 18 bumps lands on a 16 um square over the block's M9 straps of its own rail. The chip's array has a
+further column of bumps on one side edge of the block, on the east edge when it is placed R0 or MX and on the west edge
+when it is placed MY or R180. Their landings reach 8 um into the block, where the LEF obstructs M8 and M9, so the top
+must leave those three bumps out or land them clear of the block. The array's rows below and above the block land at
+least 2 um outside it.
 
 Signals use M1 to M7, and M8 and M9 carry the block's power mesh. The LEF obstructs M1 to M9 over the whole block apart
 from its signal pins and its 18 landing squares, which are its supply pins, so nothing of the top is routed over it.
@@ -51,6 +81,14 @@ The front end connects on the north edge. Each interface is a valid/ready channe
 register master and scan connect on the south edge. Every input is budgeted for a BUFx4_ASAP7_75t_R driver and every
 output for a 10 fF load.
 
+Front end
+---------
+
+The front end must present the fill of a line at least two cycles after the miss of that line, counted between the
+two handshakes. A fill zero or one cycle after its miss does not match it, so the pair that the miss would have made is
+lost, and the miss stays tracked for up to 16,382 cycles, during which later misses of its line and of its destination
+block are ignored. The fetch-to-prefetch latency is 7 cycles without contention, against a limit of 8.
+
 Fill bus
 --------
 
@@ -84,10 +122,18 @@ Register port
 
 The register port is a four-phase level handshake on reg_clk, with 2.0 ns outside the block on every pin. reg_ack rises
 within 12 reg_clk cycles of the first reg_clk edge at which reg_req is high, outside resets. The usual figure is 5 to 6
-cycles, an estimate from the stage count that no run has measured yet. The master may use any reg_clk phase relative to
-clk, because the block synchronizes every level that crosses. The reg_clk period must stay below about 5.9 ns, because
-the crossing's recovery after a core reset waits a fixed 15 clk cycles for requests raised on a stale view of the core's
-state (*Comillan-IPF Specification*, section Register crossing).
+cycles, an estimate from the stage count that no run has measured yet. Across a reset of either domain the bound is 14
+reg_clk edges, counted from the later of reg_req and the end of the reset (*Comillan-IPF Interface*, section
+Handshake). The master may use any reg_clk phase relative to clk, because the block synchronizes every level that
+crosses. The reg_clk period must stay below about 5.9 ns. After a core reset the crossing keeps the core not ready for
+15 clk cycles, counted from the end of the reset, and then until it sees the register side's request dropped, so that a
+request raised on a stale view of the core's state is cut off and sent again rather than run twice (*Comillan-IPF
+Specification*, section Register crossing).
+
+A master that holds reg_req high through a register-port reset has its access carried out again after the reset, in
+addition to the run that the reset may have let complete inside the block, so a write can take effect twice. A master
+that must not repeat a write drops reg_req while reg_rst_n is low and starts the access again after the reset only if
+it still needs it.
 
 Power and IR drop
 -----------------
@@ -133,5 +179,5 @@ Estimates
 None of the views has been built yet. The following figures are estimates until the runs named in runs/ replace them:
 the cell count and area, the utilization and with it the outline, the power and currents, the IR drop, the clock
 insertion delays, the register-port latency, and every timing figure that involves a macro, because the macros' views
-are typical only. Unit synthesis puts the design near 70,000 cells against the planned 47,000, so the outline may grow
-when it is derived from the first placed design.
+are typical only. Synthesis gives 61,518 cells against the planned 47,000, and the 260 x 130 um outline places them at
+49% of the core, which leaves room for the clock tree and repair before the 52% target.

@@ -248,7 +248,10 @@ clears them. A master must not drop reg_req before reg_ack rises.
 A write takes effect in the core domain before reg_ack rises, so an access that follows sees it. reg_ack rises within
 12 reg_clk cycles of the first reg_clk edge at which reg_req is high, provided neither domain has been in reset during
 the handshake or in the 32 reg_clk cycles before it. The usual figure is 5 to 6 cycles, an estimate from the stage count
-of the crossing that no run has measured yet.
+of the crossing that no run has measured yet. Across resets of either domain, every open request, one with reg_req high
+and reg_ack low outside a register-port reset, gets reg_ack within 14 reg_clk edges of the first edge that sees reg_req
+high or of the end of the later reset, whichever comes last. This bound is shown by the register crossing model for
+three to four clk edges per reg_clk period (*Comillan-IPF Specification*, section Model checking).
 
 Resets
 ~~~~~~
@@ -270,12 +273,14 @@ register. reg_rst_n acts on the register-port domain in the same way on reg_clk 
        cycle after the reset is accepted. pf_valid falls at the end of the first reset cycle, and a request still
        presented in that cycle is a complete request if pf_ready is high. Every register returns to its reset value,
        every counter and the BIST status clear, and a BIST run stops. Table initialization takes the 256 cycles after
-       the reset, with STATUS bit 0 high. The core domain takes no register request in the first 16 cycles after the
-       reset. fbus_out is not affected, and the register port's front end keeps its state.
+       the reset, with STATUS bit 0 high. The core domain stays not ready for register requests for 15 cycles after the
+       reset and then until it sees the crossing's request level low, so it takes no register request in the
+       first 16 cycles after the reset. fbus_out is not affected, and the register port's front end keeps its state.
    * - register port alone
      - reg_ack, reg_rdata and reg_err are cleared at the end of the first reset cycle and stay 0 during the reset. No
-       request is taken during the reset. A request held high when the reset ends is taken as a new request. The core
-       domain, its registers and counters are not affected.
+       request is taken during the reset. A request held high when the reset ends is taken as a new request, so an
+       access whose reg_req is held through the reset is carried out again after it. The core domain, its registers and
+       counters are not affected.
    * - both together
      - the effects of both, and the crossing between the domains is cleared.
 
@@ -379,9 +384,8 @@ Counters
 
 Each counter counts at most one event per cycle. Events are registered before they are counted, so a counter shows an
 event one cycle later than the unit that raises it. A write to a counter clears it and wins over an event that the
-counter would count in the same cycle, which is lost.
-UPDATE_FULL counts each dropped request. When both requests of a cycle are dropped, the second drop is counted in a
-later cycle. At most three drops wait to be counted in this way, and a drop beyond that is lost.
+counter would count in the same cycle, which is lost. The cycles in which the units raise their events are given in
+*Comillan-IPF Specification*, section Pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +511,9 @@ start or a core reset.
 
 While BIST runs, the ports keep accepting. No lookup is made, so every head is counted as skipped, and destinations of
 a hit already in the expander are issued alone. Updates wait, and are dropped and counted once the request queue is
-full. After the run, initialization clears the table and discards the updates still pending, each counted as stale.
-Everything learned before the run is lost.
+full. After the run, initialization clears the table and discards the updates still pending, each counted once in
+UPDATE_STALE and at most one per cycle, as *Comillan-IPF Specification*, section Update engine, gives. Everything
+learned before the run is lost.
 
 Scan
 ----
@@ -544,8 +549,8 @@ table.
        destinations are both added under the confidence rules. The same destination twice is added at confidence 3 and
        then lowered to 2.
    * - a size update racing an entangle
-     - The pair request goes first if both reach the request queue in one cycle. Both are applied in queue order. If
-       the source missed, the first request allocates it and the second changes that same way.
+     - At most one request reaches the request queue per cycle, so the two arrive in different cycles and are applied
+       in that order. If the source missed, the first request allocates it and the second changes that same way.
    * - two updates to one set
      - A request to the set of the request that the update engine decided in the cycle before waits one cycle, so the
        two writes land at least two slots apart. The second is computed with the first one's entry, valid bit and
@@ -563,14 +568,14 @@ table.
      - The hit is dropped and counted in HIT_DROPPED. A hit that arrives in the cycle in which the hit being expanded
        issues its last line is kept. A hit with no line to issue is never dropped.
    * - a destination lookup under contention
-     - The destination's block follows the own block if its lookup is granted within its hit's DEST_WAIT window
-       (*Comillan-IPF Specification*, section Expansion and the prefetch queue). Otherwise the destination is issued
-       alone and counted in DEST_ALONE. With DEST_WAIT at 6 or more and no contention, every destination gets its
-       lookup in time.
+     - The destination's block follows the own block if its lookup is granted within its hit's DEST_WAIT window.
+       Otherwise the destination is issued alone and counted in DEST_ALONE. The window, the count and the DEST_WAIT
+       that a hit needs without contention are given in *Comillan-IPF Specification*, section Expansion and the
+       prefetch queue.
    * - a miss already tracked
      - The miss is counted in MISS and MISS_TRACKED and changes nothing. The entry keeps its first t_miss and
-       destination. A miss of the same line one or two cycles later is also caught, unless the earlier miss is itself
-       ignored for its destination.
+       destination. A miss of the same line one cycle after a miss that passed its line check is also caught. A miss
+       of the same line two cycles later is caught unless the earlier miss is ignored for its destination.
    * - a miss whose destination is already tracked
      - A miss whose destination equals that of a tracked entry, including one that a fill frees in that cycle and the
        one that the miss would replace, is counted in MISS and MISS_TRACKED and changes nothing. Lines of one block
@@ -578,20 +583,37 @@ table.
    * - a full miss tracker
      - The new miss replaces the oldest entry and is counted in MISS_REPLACED. A place freed by a fill in the same
        cycle is not yet free to it. A later fill of the replaced line counts in FILL_UNMATCHED.
+   * - a new miss as a fill frees the oldest entry of a full tracker
+     - The miss replaces that entry, is tracked and is counted in MISS_REPLACED. The fill pairs with the entry as it
+       was, with its t_miss and destination.
+   * - a new miss as the oldest entry reaches age 2^14
+     - The expiring entry is free, so the miss is tracked without MISS_REPLACED. The expiry is counted in
+       MISS_EXPIRED.
+   * - a fill that matches a miss in the miss's allocation cycle
+     - The miss is not allocated, so a full tracker keeps its oldest entry. Neither MISS_REPLACED nor FILL_UNMATCHED
+       is counted, and the fill pairs with the miss's t_miss and destination.
    * - a fill that matches nothing
      - The fill is counted in FILL and FILL_UNMATCHED and changes nothing. This covers a second fill of one line, a
-       fill whose miss expired, was replaced or was ignored for its destination, and a fill less than two cycles after
-       its miss.
+       fill whose miss expired, was replaced or was ignored for its destination, and a fill zero or one cycle after its
+       miss, which leaves that miss tracked.
    * - a miss and a fill in the same cycle
-     - Both are taken. For different lines they are independent. For one line, the fill frees an older entry of that
-       line if one exists and the miss is counted in MISS_TRACKED. If none exists, the fill counts in FILL_UNMATCHED
-       and the miss is tracked.
+     - Both are taken. For different lines they are independent. For one line, the fill never matches that miss. It
+       frees a tracked entry of the line, or matches a miss of the line in its allocation cycle, if there is one, and
+       otherwise counts in FILL_UNMATCHED. The miss is counted in MISS_TRACKED if a tracked entry of the line exists,
+       including the one that the fill frees, or if a miss of the line one cycle ahead of it passed its line check, or
+       one two cycles ahead is allocated or matched. Otherwise it goes on to its destination check and is tracked
+       unless its destination is already tracked.
    * - fills in consecutive cycles
      - Each fill searches the history as it stands in its own search cycle, so back-to-back fills pair against current
        history.
    * - a full request queue
-     - A size or pair request that arrives while the queue holds four is dropped and counted in UPDATE_FULL by the rule
-       under Counters.
+     - A size or pair request that arrives while the queue holds four is dropped and counted in UPDATE_FULL, even if
+       the head of the queue leaves in that cycle.
+   * - an age-only write under steady traffic
+     - It takes a slot only when no head lookup, write or destination lookup asks for one, and it is held back while
+       the update engine's second stage holds a request or the head of its queue is to the same set, so it can wait
+       without bound. It is dropped, uncounted, by the rules of *Comillan-IPF Specification*, section Replacement ages
+       and refresh.
    * - a BIST start during traffic
      - As described in the BIST section. The ports keep accepting, and the table is empty after the run.
    * - a BIST start during initialization, a run or a pending start
@@ -602,7 +624,8 @@ table.
      - As described in the Resets section. reg_ack rises once, with either the answer given before the reset or that of
        the same request carried out once after it.
    * - a register request across a register-port reset
-     - As described in the Resets section. The access completes inside the block without reg_ack.
+     - As described in the Resets section. The access completes inside the block without reg_ack, and a request still
+       held high when the reset ends is carried out again.
    * - a write to a read-only or unmapped register, or a read of an unmapped one
      - reg_err = 1, reg_rdata = 0, and nothing changes.
    * - a counter event and a clearing write in one cycle

@@ -8,14 +8,15 @@ Prefetcher*. The block finds the heads of basic blocks in the fetch stream, time
 pairs the missed block with an earlier head that would have hidden that latency. When that head is fetched again, the
 block issues prefetch requests for its paired destinations and for the blocks that follow them.
 
-The block is flat, in ASAP7 at 900 MHz, with nine single-port SRAM macros and, by unit synthesis, about 70,000 standard
-cells. It also carries two pipeline stages of the core's 600-bit L2-to-L1I fill bus, which crosses it from west to east.
-Its ports, handshakes and registers are specified in *Comillan-IPF Interface*, and this document refers to registers by
-name only.
+The block is flat, in ASAP7 at 900 MHz, with nine single-port SRAM macros and, by synthesis of the whole design, 61,518
+standard cells. It also carries two pipeline stages of the core's 600-bit L2-to-L1I fill bus, which crosses it from west
+to east. Its ports, handshakes and registers are specified in *Comillan-IPF Interface*, and this document refers to
+registers by name only.
 
-The cell counts come from synthesis of each unit alone, and the drop on the grid from an estimate on the floorplan
-database. No placement or routing has been run. Every other size, power and drop figure in this document is an estimate
-from the arithmetic shown beside it, and the records under runs/ will replace them as the runs are made.
+The cell counts come from synthesis, the utilization from placement, and the drop on the grid from an estimate on the
+floorplan database of the first outline, each in its record under runs/. No clock tree or routing has been run. Every
+other size, power and drop figure in this document is an estimate from the arithmetic shown beside it, and the records
+under runs/ will replace them as the runs are made.
 
 Operation
 ---------
@@ -35,8 +36,8 @@ copies). The youngest entry's size follows the open block while it grows, and th
 arrives. When a closed entry holds a looked-up copy that is not stale, it sends one size request to the update engine.
 It sends it on a hit if the stored size differs from its own, and always on a miss, which allocates the head. A request
 is picked in a cycle without a fill search, one per cycle and the oldest entry first, and it reaches the update engine
-three cycles after its pick. An entry that the ring overwrites before it could send loses its request, and this is not
-counted.
+four cycles after its pick. The history therefore sends at most one request, size or pair, to the update engine in any
+cycle. An entry that the ring overwrites before it could send loses its request, and this is not counted.
 
 Misses, fills and pairs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -45,8 +46,10 @@ The miss tracker holds 16 entries, each with a line, a destination and the miss'
 is tracked if it is valid and its age does not reach 2^14 in that cycle. An entry that a fill frees in that cycle is
 still tracked. A miss is handled in the three cycles after its handshake, which is its cycle 0.
 
-In cycle 1 the miss's line is checked. The miss is ignored if its line equals the line of a tracked entry or of either
-of the two misses ahead of it in the pipeline, unless that miss is itself ignored for its destination. Otherwise the
+In cycle 1 the miss's line is checked. The miss is ignored if its line equals the line of a tracked entry, of the miss
+one cycle ahead of it in the pipeline, or of the miss two cycles ahead of it unless that miss is ignored for its
+destination in the same cycle. A miss one cycle ahead is still in its cycle 2, so the later miss is ignored even if the
+earlier one is then ignored for its destination. A miss ignored in its cycle 1 leaves the pipeline. Otherwise the
 history searches for the miss's destination and returns it in cycle 2. The destination is the head H of the youngest
 valid history entry whose block holds the line, that is (line - H) modulo 2^51 <= size, where the open block uses its
 running size. If no entry holds the line, the destination is the line itself.
@@ -55,7 +58,11 @@ In cycle 3 the destination is compared with the destinations of the tracked entr
 that cycle and the one that the miss would replace, and the miss is ignored if any of them is equal. An ignored miss is
 not tracked and is counted once in MISS_TRACKED, in cycle 3, for either reason. A miss that is not ignored is allocated
 at the end of cycle 3. It takes the first free entry, or replaces the oldest entry when all 16 are in use, which is
-counted in MISS_REPLACED. An entry that a fill frees in cycle 3 is not yet free to it.
+counted in MISS_REPLACED. An entry that a fill frees in cycle 3 is not yet free to it, so when the tracker is full and a
+fill frees its oldest entry in that cycle, the miss replaces that entry and is counted in MISS_REPLACED, while the fill
+pairs with the entry as it was. An entry whose age reaches 2^14 in cycle 3 is no longer tracked and so is free to the
+miss, which is allocated without MISS_REPLACED even if every other entry is in use. The expiry is counted in
+MISS_EXPIRED.
 
 The destination check keeps the lines of one block that miss in one pass to one pair. Such misses resolve to the same
 destination head, and to the same source when their latencies are alike. If each made a pair, the first would add the
@@ -63,18 +70,22 @@ destination and each further one would lower its confidence by rule 2 under Conf
 misses in one pass would decay its own pair to zero.
 
 A fill is matched in its cycle 1 against the tracked entries and against the miss in its cycle 3 that is not ignored. A
-fill therefore matches only misses whose handshake came at least two cycles before its own, and a miss that a fill
-matches in its cycle 3 is not allocated. A fill that matches frees that entry, and its latency is L = t_fill - t_miss.
-The miss tracker registers the required age A = 2L + PF_LATENCY as a 17-bit value.
+fill therefore matches only misses whose handshake came at least two cycles before its own. A fill that matches frees
+that entry, and its latency is L = t_fill - t_miss. The miss tracker registers the required age A = 2L + PF_LATENCY as a
+17-bit value. A miss that a fill matches in its cycle 3 is not allocated, so a full tracker keeps its oldest entry, and
+neither MISS_REPLACED nor FILL_UNMATCHED is counted. The fill pairs with that miss's destination and t_miss.
+
+A fill zero or one cycle after its own miss matches nothing and is counted in FILL_UNMATCHED. The miss is then allocated
+and stays tracked until its age reaches 2^14 (see Known weaknesses).
 
 In cycle 2 of the fill the history search picks the source. It is the youngest valid, looked-up head whose age at the
 fill (t_fill - t_head) is at least A, or, if none is old enough, the oldest valid, looked-up head. The search registers
-the chosen entry. In cycle 3 the entry's copy, line and size are selected and patched, and in cycle 4 the delta is
-formed and its range checked, so the pair request reaches the update engine in cycle 5, three cycles after the search.
-No pair is made, and this is counted, if there is no such head or if the source line equals the destination. The pair's
-delta is destination - source, computed modulo 2^51 and read as a signed number. A delta outside the 43-bit
-two's-complement range makes no pair and is counted. Otherwise the pair request carries the source's copy, its size and
-the delta to the update engine.
+the chosen entry. In cycle 3 the entry's copy, line and size are selected and patched, in cycle 4 the delta is formed
+and registered, and in cycle 5 its range is checked, so the pair request reaches the update engine in cycle 6, four
+cycles after the search. No pair is made, and this is counted, if there is no such head or if the source line equals the
+destination. The pair's delta is destination - source, computed modulo 2^51 and read as a signed number. A delta outside
+the 43-bit two's-complement range makes no pair and is counted. Otherwise the pair request carries the source's copy,
+its size and the delta to the update engine.
 
 When a head overwrites a history entry in the cycle in which that entry is picked, as a source, for a size request or
 as a miss's destination, the history keeps the overwritten entry's line, size and looked-up bit for one cycle, so the
@@ -91,19 +102,30 @@ order:
 3. each destination's block, destination + 1 to destination + size of the destination, in slot order.
 
 A destination's block size comes from a destination lookup, which uses a free table slot. The expander requests the
-destination lookups one at a time, for the hit being expanded first and then for the waiting hit, each in slot order,
-and holds a request until it is granted. Each hit has a window that runs from cycle 5 to cycle 4 + DEST_WAIT of its
-head, in the cycles of the Pipeline table, and a destination lookup is granted only within it. A destination whose
-lookup is not granted within the window is issued alone, without its block, and counted. A destination lookup that
-misses gives size 0. The expander waits for a granted lookup's result before it issues that destination's block, and it
-never changes the order above. A hit is expanded from its entry as it stood at the end of its compare cycle, and writes
-that land later do not change it.
+destination lookups one at a time, for the hit being expanded first and then for the waiting hit, each in slot order.
+Each hit has a window that runs from its cycle 6 to its cycle 5 + DEST_WAIT, in the cycles of the Pipeline table, and
+is empty when DEST_WAIT is 0. A destination lookup request is presented only in cycles within its hit's window, and is
+held there until it is granted or the window closes, so a lookup is granted only within the window. A destination
+lookup that misses gives size 0. The expander never changes the order above. When a destination's block is due, the
+expander issues it once the lookup's result has arrived, waits while the lookup is granted but its result has not
+arrived, or while the lookup is not granted and the window is still open, and issues the destination alone, without
+its block, once the window has closed without a grant. Each destination issued alone is counted in DEST_ALONE in the
+cycle in which its block would have started, so destinations whose windows close in the same cycle are counted one per
+cycle as the expander reaches them, and none is lost. A hit is expanded from its entry as it stood at the end of its
+compare cycle, and writes that land later do not change it.
+
+Without contention the destination lookups are granted one per cycle from cycle 6 of the hit being expanded. A hit
+alone in the expander, with no head lookup or write in its window, therefore gets every lookup in time when DEST_WAIT
+is at least its number of destinations, and the reset value of 8 covers six. A waiting hit's lookups follow those of
+the hit ahead of it, so it needs a longer window. For two heads fetched one cycle apart with six destinations each, the
+second gets all its lookups only with a DEST_WAIT of 11 or more.
 
 The expander writes one line per cycle into the prefetch queue. It holds the hit being expanded and one waiting hit. A
-hit that reaches an idle expander in cycle 4 pushes its first line at once and presents its first destination lookup in
-cycle 5. A hit whose slot 0 has confidence 0 starts one cycle later, although a written entry never holds one. A hit
-that arrives while both places are held, and neither frees at the end of that cycle, is dropped and counted. A hit with
-no line to issue (no destination and size 0) takes no place.
+hit that reaches an idle expander in cycle 5 pushes its first line at once and presents its first destination lookup in
+cycle 6. That first line is its slot 0 destination, or head + 1 for a hit with no destination and a size above 0, so
+either reaches pf_valid in cycle 7. A hit whose slot 0 has confidence 0 starts one cycle later, although a written entry
+never holds one. A hit that arrives while both places are held, and neither frees at the end of that cycle, is dropped
+and counted. A hit with no line to issue (no destination and size 0) takes no place.
 
 The prefetch queue holds PQ_DEPTH lines, counting the one presented on pf_addr, in PQ_DEPTH - 1 slots and the head
 register that drives pf_addr. It drops a line that it already holds and a line that arrives while it is full, and
@@ -128,18 +150,19 @@ The timestamp ``now`` is a 16-bit count of clk cycles. It is 0 in the first cycl
    * - t_fill
      - in the cycle of the fill handshake
 
-A history entry is valid from the cycle after it is written until its age reaches 2^15. At that age its valid bit is
-cleared and stays clear, so an entry left alone for 2^16 cycles never looks young again. A miss-tracker entry is no
-longer tracked in the cycle in which its age reaches 2^14, and it is dropped and counted at the end of that cycle. A
-fill, matched in its cycle 1, therefore finds its miss exactly when L <= 2^14 - 2. The required age is at most
-2 x 16,382 + 255 = 33,019, which fits 17 bits. A required age of 2^15 or more finds no head old enough, because history
-ages stay below 2^15, and the oldest looked-up head is used. A looked-up head is always at least two cycles older than
-the fill, as the next paragraph shows, so its age at the fill never wraps.
+A head is written into the history at the end of the cycle after its detection, with t_head as its stamp. A history
+entry is valid from the cycle after it is written until its age reaches 2^15. At that age its valid bit is cleared and
+stays clear, so an entry left alone for 2^16 cycles never looks young again. A miss-tracker entry is no longer tracked
+in the cycle in which its age reaches 2^14, and it is dropped and counted at the end of that cycle. A fill, matched in
+its cycle 1, therefore finds its miss exactly when L <= 2^14 - 2. The required age is at most 2 x 16,382 + 255 = 33,019,
+which fits 17 bits. A required age of 2^15 or more finds no head old enough, because history ages stay below 2^15, and
+the oldest looked-up head is used. A looked-up head is always at least three cycles older than the fill, as the next
+paragraph shows, so its age at the fill never wraps.
 
 The search runs two cycles after the fill handshake and sees the history as it stands then. A head is looked up from
-the fifth cycle after its fetch handshake, so the search can choose only heads whose fetch handshake came at least three
-cycles before the fill's. The destination search runs one cycle after the miss handshake and sees every fetch access
-whose handshake came before the miss's.
+the sixth cycle after its fetch handshake, so the search can choose only heads whose fetch handshake came at least four
+cycles before the fill's. The destination search runs one cycle after the miss handshake and sees exactly the fetch
+accesses whose handshake came at least two cycles before the miss's, both as heads and as growth of the open block.
 
 Entangled table
 ---------------
@@ -341,7 +364,7 @@ Holders
    * - holder
      - copies
    * - history buffer
-     - one in each of the 16 entries, and one in each of the two registers between the selection and the update engine
+     - one in each of the 16 entries, and one in each of the three registers between the selection and the update engine
    * - write request queue
      - one in each of the 4 entries
    * - age-refresh register
@@ -366,10 +389,11 @@ stage packs the destinations into the slots of the new mode and loads the ready 
 The first stage reads the head's copy without a patch. Instead, every queue entry applies the copy rule to the write in
 the second stage in each cycle that the write is held there, which is before it lands, and its landing later changes
 nothing. While the second stage is empty, the queue entries take the landing write like every other holder. A request
-that enters the queue also takes the ready write. A request to the set of the request that passed the first
-stage in the previous cycle waits one cycle, until the queue has taken that request's write. Two dependent writes to one
-set therefore land at least two slots apart, the second is computed with the first one's entry, valid bit and ages, and
-both updates are kept.
+that enters the queue is patched twice in that cycle, first with the ready write, or with the landing write when there
+is no ready write, and then with the write in the second stage, or with the landing write when the second stage is
+empty. A request to the set of the request that passed the first stage in the previous cycle waits one cycle, until the
+queue has taken that request's write. Two dependent writes to one set therefore land at least two slots apart, the
+second is computed with the first one's entry, valid bit and ages, and both updates are kept.
 
 The ready write can wait for its slot only behind head lookups, BIST and initialization. Head lookups and BIST land
 nothing on its set, and an initialization discards it, so its computed entry stays correct while it waits. An age-only
@@ -380,13 +404,14 @@ the refresh register computes its age word again whenever a write lands on its s
 Update engine
 ~~~~~~~~~~~~~
 
-The write request queue holds four requests, and each entry is a kept copy. A pair request and a size request that
-arrive in one cycle are taken pair first. A request that arrives while the queue holds four is dropped and counted in
-UPDATE_FULL, by the rule given under Counters in *Comillan-IPF Interface*. A request taken into the queue in cycle q is
-in the first stage at the earliest in cycle q + 1 and in the second in q + 2, and its write lands at the earliest in
-q + 3. The first stage takes the head of the queue when the second stage is empty or passes its request on in that
-cycle, and the second stage passes its request on when the ready write is empty or lands in that cycle. Each request
-gives this write:
+The write request queue holds four requests, and each entry is a kept copy. One request arrives per cycle at most,
+because the history sends no more. A request that arrives while the queue holds four is dropped and counted in
+UPDATE_FULL, even if the head of the queue leaves in that cycle. The engine would take a pair and a size request of one
+cycle pair first, the size request dropped if one place is left, but that case never arises. A request taken into the
+queue in cycle q is in the first stage at the earliest in cycle q + 1 and in the second in q + 2, and its write lands at
+the earliest in q + 3. The first stage takes the head of the queue when the second stage is empty or passes its request
+on in that cycle, and the second stage passes its request on when the ready write is empty or lands in that cycle. Each
+request gives this write:
 
 .. list-table::
    :header-rows: 1
@@ -406,17 +431,23 @@ gives this write:
      - the entry changed by confidence rules 2 to 4, with its size unchanged
 
 Each allocation writes valid 1 and the copy's tag into the victim way. ALLOC, CONF_LOWERED and DEST_DROPPED count when
-the write lands. UPDATE_STALE counts a request whose copy is stale or not looked up when it leaves the second stage, and
-counts the ready write when an initialization discards it. An initialization also discards the request in the second
-stage and every queued request, because it clears the looked-up bit of their copies, and each of them is counted once
-in UPDATE_STALE as it leaves the second stage. While an initialization runs, no request enters either stage. TABLE_WRITE
-counts the entry writes that land, and not the initialization writes.
+the write lands. UPDATE_STALE counts a request whose copy is stale or not looked up when it leaves the second stage.
+TABLE_WRITE counts the entry writes that land, and not the initialization writes.
+
+An initialization discards every update in flight. The ready write is cleared in the first cycle of the initialization
+and counted in UPDATE_STALE for that cycle. The request in the second stage is marked unusable and stays there while
+the initialization runs, because no request leaves or enters either stage then. It leaves in the first cycle after the
+initialization and is counted as stale. Every queued request, and every request that arrives during the
+initialization, loses its looked-up bit and is counted as stale as it leaves the second stage, one per cycle after
+that. UPDATE_STALE therefore counts at most one event per cycle. After a core reset the engine starts empty, so this
+applies to the initialization after a BIST run.
 
 Pipeline
 --------
 
-Cycle 0 is the fetch handshake. The table's slot cycle for a head is cycle 1, in which table control drives the macros'
-enables, address and data. The macros capture them at the clock edge that ends that cycle.
+Cycle 0 is the fetch handshake. The access tracker compares the access in cycle 1 from its input register and
+registers the head detection, so the table's slot cycle for a head is cycle 2, in which table control drives the
+macros' enables, address and data. The macros capture them at the clock edge that ends that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -427,32 +458,37 @@ enables, address and data. The macros capture them at the clock edge that ends t
      - work
    * - 0
      - access tracker
-     - fetch handshake, compare with the previous line, address and result into the input register
+     - fetch handshake, address into the input register
    * - 1
-     - access tracker, history, table control
-     - head detected, head written into history at the end of the cycle, slot granted, macro address and enables
-       driven
+     - access tracker
+     - compare with the previous line and its successor, head detection registered
    * - 2
+     - history, table control
+     - slot granted, macro address and enables driven, head written into history at the end of the cycle
+   * - 3
      - way and age wrappers
      - macro read, raw data into the read registers in the channels
-   * - 3
-     - way wrappers, lookup
-     - tag compare in each way, pair select, way select, lookup result registered
    * - 4
-     - expander, history
-     - mode decode, destination adds, first line into the push register, copy loaded into history
+     - way wrappers, lookup
+     - tag compare and mode decode in each way, pair select, way select, lookup result and one-hot mode registered
    * - 5
+     - expander, history
+     - destination adds, first line into the push register, copy loaded into history
+   * - 6
      - prefetch queue, expander
      - duplicate check, queue write, first destination lookup presented
-   * - 6
+   * - 7
      - prefetch queue
      - pf_valid and pf_addr from the queue's head register
 
 The fetch-to-prefetch latency is the number of clk cycles from the fetch handshake of a head that hits to the first
-cycle in which pf_valid is high with that hit's first line. Without contention it is 6 cycles, against the requirement
-of at most 8, and the two spare cycles are held for timing fixes. Without contention means that the table is
-initialized, BIST is idle, no urgent write is waiting, the expander is idle, the queue is empty and pf_ready is high.
-Because destinations come first, a source of size 31 also issues its first destination in cycle 6.
+cycle in which pf_valid is high with that hit's first line. Without contention it is 7 cycles, against the requirement
+of at most 8, and the spare cycle is held for timing fixes. Without contention means that the table is initialized,
+BIST is idle, no urgent write is waiting, the expander is idle, the queue is empty and pf_ready is high. Because
+destinations come first, a source of size 31 also issues its first destination in cycle 7.
+
+FETCH is raised in cycle 1, HEAD and LOOKUP_SKIP in cycle 2, and HEAD_HIT in cycle 5. A head that gets its slot is
+looked up from cycle 6, when its copy holds the looked-up bit.
 
 Fill, miss and update paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,32 +505,36 @@ Fill, miss and update paths
      - handshake, input register with t_miss
    * - 1
      - match against the tracked entries and the miss in its cycle 3, entry freed at the end of the cycle, A registered
-     - line check, destination search
+     - line check, range compare of the destination find registered
    * - 2
      - history search, chosen entry registered
-     - destination returned and registered
+     - youngest holder picked, destination selected and registered
    * - 3
      - copy, line and size selected and patched
      - destination check, entry allocated at the end of the cycle
    * - 4
-     - delta formed and range checked
+     - delta formed and registered
      -
    * - 5
-     - pair request taken into the queue
+     - range check
      -
    * - 6
-     - first stage of the update engine
+     - pair request taken into the queue
      -
    * - 7
-     - second stage, ready write loaded
+     - first stage of the update engine
      -
    * - 8
+     - second stage, ready write loaded
+     -
+   * - 9
      - write lands
      -
 
 The table shows the paths without contention. A size request is picked in the search's place and then follows the
-fill's path from cycle 3 on, without the delta. Under contention each step waits for its place or slot in the stated
-priority.
+fill's path from cycle 3 on, without the delta, so it reaches the queue four cycles after its pick. Under contention
+each step waits for its place or slot in the stated priority. MISS, FILL and FILL_UNMATCHED are raised in cycle 1,
+MISS_TRACKED and MISS_REPLACED in cycle 3, and PAIR, PAIR_NONE and DELTA_RANGE in cycle 6.
 
 Initialization
 --------------
@@ -562,7 +602,7 @@ One module per file.
      - ipf_sram_way
    * - age wrapper
      - ipf_sram_age
-   * - lookup: way select, hit, refresh request
+   * - lookup: way select, hit, mode decode, refresh request
      - ipf_lookup
    * - update engine: request queue, two-stage computation, age refresh
      - ipf_update
@@ -596,11 +636,12 @@ Synthesis of each unit alone, with PQ_DEPTH = 32, gives these unit-synthesis est
      - fill bus, settings and counters, register port, BIST engine, synchronizers and clock gates
      - 8,000
 
-The groups add up to about 70,800 cells, and the whole design comes near 70,000 against the requirements' estimate of
-47,000. PQ_DEPTH is the sizing parameter (32 planned, 24 to 36 accepted), but no depth in that range closes a gap of
-more than 20,000 cells. The planned size is therefore corrected from the first synthesis rather than the function cut,
-and the count of each unit will be recorded under runs/ with that synthesis. The update engine is the hardest unit to
-time, which is why it computes an entry in two stages.
+The groups add up to about 70,800 cells. Synthesis of the whole design, which optimizes across the units, gives 63,393
+cells at PQ_DEPTH = 32, recorded in *First placements of the full design*, and 61,518 at PQ_DEPTH = 24. PQ_DEPTH is the
+sizing parameter, 32 planned and 24 to 36 accepted. It is set to 24, the accepted value nearest the requirements'
+estimate of 47,000 cells. Both counts lie far above that estimate, and no depth in the accepted range closes the gap, so
+the planned size is corrected to the synthesized count rather than the function cut. The update engine is the hardest
+unit to time, which is why it computes an entry in two stages.
 
 Clocks, resets and modes
 ------------------------
@@ -682,8 +723,9 @@ next answer. The crossing stays consistent through either reset alone by these r
 
 1. A reset never changes xreq, xack or either word while a handshake is open.
 2. Through a core reset, xack holds while xreq is seen high and falls once xreq is seen low.
-3. core_ready is low while the core domain is in reset. After the reset it rises at the end of the first cycle, from
-   the 16th cycle after the reset on, in which the clk side sees xreq low.
+3. core_ready is low while the core domain is in reset. After the reset it stays low for 15 cycles, counted from the
+   end of the reset, and then until the clk side sees xreq low. It rises at the end of the first cycle from the 16th
+   on in which xreq is seen low, so it is high from the 17th cycle after the reset at the earliest.
 4. During a register-port reset no new request is taken, and reg_ack, reg_rdata and reg_err are cleared. A handshake in
    flight keeps xreq and its word until xack is seen, then drops xreq without raising reg_ack, also after the reset has
    ended. A new request waits until that is done. If core_ready is seen low, xreq is dropped and not sent again.
@@ -730,10 +772,11 @@ words are enough for every word in flight to differ. The model checks:
   taken it,
 - deadlock: an open request is answered within 14 reg_clk edges of reg_req or of the later reset release.
 
-The model found that core_ready could rise on a stale view of xreq after a core reset of legal length, so that one
-write ran twice, as Register crossing describes. With the RTL's rule it passes with 589,356 states in about 2 s. Waits
-of 11 to 15 cycles pass and 10 fails, so the RTL's 15 cycles leave a margin of four. The 15-cycle wait is the answer, and the core_reset and reg_reset runs
-sweep the reset across one reg_clk period of offset to cover it.
+The model found that core_ready could rise on a stale view of xreq after a core reset of legal length, so that one write
+ran twice, as Register crossing describes. With the RTL's rule it passes with 589,356 states in about 2 s. Waits of 11
+to 15 cycles pass and 10 fails at three to four clk edges per reg_clk period, so the RTL's 15 cycles leave a margin of
+four cycles there. By the arithmetic under Register crossing the 15 cycles hold for a reg_clk period below about 5.9 ns.
+The core_reset and reg_reset runs sweep the reset across one reg_clk period of offset to cover it.
 
 Table copies model
 ~~~~~~~~~~~~~~~~~~
@@ -785,11 +828,11 @@ Scan
 ----
 
 Every flop except the synchronizer stages is a scan flop. The kit's SDFH flops have only a QN output, so each chain
-inverts once per flop. Of the 16 chains, chain 0 holds the reg_clk domain and chains 1 to 15 the clk domain. No
-chain mixes clocks, and none ends on a synchronizer. Scan is inserted and stitched by location after global placement.
-With about 10,400 scan flops, chain 0 has about 80 flops and chains 1 to 15 about 690 each, so a load takes about 6.9 us
-at the 10 ns shift period (estimate). Clock gates take scan_en on their test enable, and the macro wrappers hold the
-chip enables low while scan_en is high.
+inverts once per flop. Of the 16 chains, chain 0 holds the reg_clk domain and chains 1 to 15 the clk domain. No chain
+mixes clocks, and none ends on a synchronizer. Scan is inserted and stitched by location after global placement. *First
+placements of the full design* counts 12,903 flops at PQ_DEPTH = 32. Chain 0 has about 80 flops and chains 1 to 15 at
+most about 860 each, so a load takes at most about 8.6 us at the 10 ns shift period (estimate, fewer at PQ_DEPTH = 24).
+Clock gates take scan_en on their test enable, and the macro wrappers hold the chip enables low while scan_en is high.
 
 Floorplan
 ---------
@@ -797,24 +840,25 @@ Floorplan
 Outline
 ~~~~~~~
 
-The first outline is 240 x 120 um (28,800 um2), 2:1 and a whole number of 40 um bump pitches on both sides. The core is
-taken as the whole outline. The registers come to about 10,400 scan flops, which take 3,790 um2 as SDFHx1
-(0.3645 um2 each). The other 36,600 cells at about 0.10 um2 take 3,660 um2. With 8 to 24% growth to routing the
-standard cells take 8,000 to 9,200 um2. The macros take 8 x 16.72 x 42.0 + 8.36 x 42.0 = 5,969 um2, so standard cells
-and macros fill 49 to 53% of the core. At the target of 52% the cells may take 0.52 x 28,800 - 5,969 = 9,007 um2. These
-figures rest on the planned 47,000 cells. The outline is derived again from the first placed design so that the routed
-design sits at 52%, and it can grow there, because unit synthesis puts the design near 70,000 cells. It is fixed at RTL
-freeze.
+The outline is 260 x 130 um (33,800 um2), 2:1. The core lies 1.08 um inside each edge, so that the rows keep the M2
+track pattern, and is 257.84 x 127.84 um (32,962 um2). The outline is sized from the placed design. At PQ_DEPTH = 24 the
+placed cells, taps and macros take 49% of this core, that is about 16,150 um2, of which the macros take 8 x 16.72 x 42.0
++ 8.36 x 42.0 = 5,969 um2 and the standard cells and taps about 10,180 um2. The target of 52% allows 0.52 x 32,962 =
+17,140 um2, which leaves about 990 um2, 6% of the placed area, for the clock tree and for repair and hold buffers. A 250
+x 125 um outline would put the same placement at about 53%. These areas are estimates from the placed utilization. The
+outline is fixed at RTL freeze.
 
 Macro row
 ~~~~~~~~~
 
-The macros form one row across the middle of the block, from y = 39.0 to 81.0 um, centred on the middle bump row at
-y = 60 um. The fakeram pins are all on one vertical edge on M4, so the ways of a pair face each other across a 10 um
-channel. Even ways are placed MY with their pins east, odd ways R0 with their pins west. Each channel holds its two
-ways' read registers, input multiplexers and tag compare, so only the selected 64 bits of each pair leave it. The age
-macro faces the centre channel, which holds its read register and the final way select. Back-to-back macros are 2 um
-apart, and that gap is blocked for placement. The flow rounds each origin to the placement grid.
+The macros form one row across the block, from y = 38.88 to 80.88 um. Its centre lies 0.12 um below the middle bump row
+at y = 60 um, so that its edges fall on the row and M4 grids, and about 5 um below the die's centre line. The fakeram
+pins are all on one vertical edge on M4, so the ways of a pair face each other across a 10 um channel. Even ways are
+placed MY with their pins east, odd ways R0 with their pins west. Each channel holds its two ways' read registers,
+input multiplexers and tag compare, so only the selected 64 bits of each pair leave it. The age macro is placed R0 and
+faces the centre channel west of it, which holds its read register and the final way select. Back-to-back macros are
+3.24 um apart, and that gap is blocked for placement. The row is centred in x, and the flow rounds each origin to the
+0.054 um site grid.
 
 .. list-table::
    :header-rows: 1
@@ -826,62 +870,62 @@ apart, and that gap is blocked for placement. The flow rounds each origin to the
      - x to (um)
    * - W0
      - MY
-     - 20.94
-     - 37.66
+     - 29.08
+     - 45.80
    * - channel W0 W1
      -
-     - 37.66
-     - 47.66
+     - 45.80
+     - 55.80
    * - W1
      - R0
-     - 47.66
-     - 64.38
+     - 55.80
+     - 72.52
    * - W2
      - MY
-     - 66.38
-     - 83.10
+     - 75.76
+     - 92.48
    * - channel W2 W3
      -
-     - 83.10
-     - 93.10
+     - 92.48
+     - 102.48
    * - W3
      - R0
-     - 93.10
-     - 109.82
-   * - AGE
-     - MY
-     - 111.82
-     - 120.18
+     - 102.48
+     - 119.20
    * - centre channel
      -
-     - 120.18
-     - 130.18
+     - 119.20
+     - 129.20
+   * - AGE
+     - R0
+     - 129.20
+     - 137.56
    * - W4
      - MY
-     - 130.18
-     - 146.90
+     - 140.80
+     - 157.52
    * - channel W4 W5
      -
-     - 146.90
-     - 156.90
+     - 157.52
+     - 167.52
    * - W5
      - R0
-     - 156.90
-     - 173.62
+     - 167.52
+     - 184.24
    * - W6
      - MY
-     - 175.62
-     - 192.34
+     - 187.48
+     - 204.20
    * - channel W6 W7
      -
-     - 192.34
-     - 202.34
+     - 204.20
+     - 214.20
    * - W7
      - R0
-     - 202.34
-     - 219.06
+     - 214.20
+     - 230.92
 
-The row spans 198.12 um and leaves 20.94 um at each end, more than the 14 um needed for the rows there to get taps.
+The row spans 201.84 um and leaves 29.08 um at each end, more than the 14 um needed for the rows there to get taps.
 Each pair channel is 420 um2. Its wrapper logic, about 1,000 cells with 128 read-register flops, takes about 134 um2,
 or 32% of the channel (estimate).
 
@@ -890,11 +934,12 @@ Logic bands
 
 North of the row lies the functional logic below its pins: access tracker, history, miss tracker, lookup select, table
 control, update engine, expander and prefetch queue. South of the row lie the register port's front end and crossing,
-settings and counters, and the BIST engine, which reaches the macros' multiplexers through the channels. Each band is
-39 um high and about 8,900 um2 once the fill-bus columns are taken out. The north units hold most of the cells and
-flops, the five front-end units alone about 45,400 cells by unit synthesis, against about 8,000 for the whole periphery
-in the south band. The first placed design shows the north band's local density and whether table control and the
-update engine, which reach the macros through the channels from either side, must move south.
+settings and counters, and the BIST engine, which reaches the macros' multiplexers through the channels. The north band
+is 48.0 um high and the south band 37.8 um, about 11,800 and 9,300 um2 once the fill-bus columns are taken out, and the
+rows beside the ends of the macro row add about 2,400 um2 (estimate). The north units hold most of the cells and flops,
+the five front-end units alone about 45,400 cells by unit synthesis, against about 8,000 for the whole periphery in the
+south band. The placed design shows the north band's local density and whether table control and the update engine,
+which reach the macros through the channels from either side, must move south.
 
 Pins
 ~~~~
@@ -910,11 +955,11 @@ Pins
    * - north
      - 214
      - M5
-     - miss, fill, clk and rst_n, fetch, prefetch, spread evenly, so clk lies near x = 120 um
+     - miss, fill, clk and rst_n, fetch, prefetch, spread evenly from x = 4 to 256 um, so clk lies near x = 129 um
    * - south
      - 111
      - M5
-     - scan, reg_clk and reg_rst_n, register port, spread evenly
+     - scan, reg_clk and reg_rst_n, register port, spread evenly from x = 8 to 252 um
    * - west
      - 600
      - M4, M6
@@ -924,20 +969,23 @@ Pins
      - M4, M6
      - fbus_out, bit i at the height of fbus_in[i]
 
-The north edge carries four 53-pin interfaces (valid, ready and a 51-bit address each) and clk and rst_n. The south edge
-carries 76 register-port pins, reg_clk and reg_rst_n, and 33 scan pins. Within an interface the bits ascend from west to
-east.
+The north edge carries four 53-pin interfaces (valid, ready and a 51-bit address each) and clk and rst_n, one pin every
+1.18 um, about 24 M5 tracks. The south edge carries 76 register-port pins, reg_clk and reg_rst_n, and 33 scan pins, one
+every 2.22 um. Within an interface the bits ascend from west to east. Each side edge carries its 600 pins in two bands
+of 28.8 um, 57.6 um of its 130 um.
 
 Fill bus
 ~~~~~~~~
 
-The fill bus never crosses the macro row. Bit i lies at height y(i) = 115.2 - 0.096 i um for i from 0 to 299 and
-y(i) = 33.6 - 0.096 (i - 300) um for i from 300 to 599, each rounded down to the nearest track of its layer, M4 for even
-i and M6 for odd i. A pair of bits therefore takes 0.192 um, four M4 tracks and three M6 tracks, and each band is
-28.8 um high with 5.4 um of clearance to the macro row. Stage one is a column of flops at the west edge and stage two a
-column at the east edge, each about 6 um wide (estimate). Each stage-one flop drives its bit's track east through a
-buffer placed beside it, and any repeater stays on that track. Each bit therefore runs straight east on one track, and
-the M5 to M7 tracks over the macros and channels stay free for straps and read buses.
+The fill bus never crosses the macro row. Each of its two bands is centred between the macro row and the core's edge.
+Bit i lies at height y(i) = 119.30 - 0.096 i um for i from 0 to 299 and y(i) = 34.38 - 0.096 (i - 300) um for i from 300
+to 599, each rounded to the nearest track of its layer, M4 for even i and M6 for odd i. A pair of bits therefore takes
+0.192 um, four M4 tracks and three M6 tracks, and each band is 28.8 um high. The north band runs from y = 90.6 to
+119.3 um, 9.7 um above the macro row and 9.6 um below the core's top edge. The south band runs from y = 5.7 to 34.4 um,
+4.5 um below the macro row and 4.6 um above the core's bottom edge. Stage one is a column of flops at the west edge and
+stage two a column at the east edge, each about 6 um wide (estimate). Each stage-one flop drives its bit's track east
+through a buffer placed beside it, and any repeater stays on that track. Each bit therefore runs straight east on one
+track, and the M5 to M7 tracks over the macros and channels stay free for straps and read buses.
 
 Power grid and IR drop
 ----------------------
@@ -952,7 +1000,7 @@ The virus is a testbench run of about 20,000 cycles with a hitting head with six
 allow, a fill and a table update wherever they fit, and random fill-bus data. Each 256x64 macro counts 3.0 mW and the
 256x32 macro 2.0 mW, spread over its footprint, so the macros come to 26 mW. The kit's Liberty carries a placeholder
 macro power of about 2.4 mW a macro at 900 MHz, which is not counted on top. Logic and clock come to about 30 mW at SS
-(estimate), so the block takes about 56 mW, 89 mA per rail at 0.63 V and 111 mA at 1.25 times. That is 1.9 W/mm2 on
+(estimate), so the block takes about 56 mW, 89 mA per rail at 0.63 V and 111 mA at 1.25 times. That is 1.7 W/mm2 on
 average and 4.3 W/mm2 over each 256x64 macro. The IR figures built on these powers are estimates.
 
 Bumps
@@ -961,7 +1009,9 @@ Bumps
 The block is fed from a bump array of 40 um pitch. Bump (i, j) lies at (20 + 40 i, 20 + 40 j) um from the block's lower
 left corner, for i from 0 to 5 and j from 0 to 2, and it is VDD where i + j is even and VSS otherwise. That gives 9 VDD
 and 9 VSS bumps, about 9.9 mA per bump at the virus power. Each bump lands on a 16 um square, and its feed points are
-its rail's M9 straps under that square. The middle bump row, y = 60 um, runs along the macro row.
+its rail's M9 straps under that square. The middle bump row, y = 60 um, runs along the macro row. The outline is 6.5 by
+3.25 pitches and the array keeps its phase from the lower left corner, so no bump lands on the 32 um east of the last
+landing (x = 228 to 260 um) or on the 22 um north of the top row's landings (y = 108 to 130 um).
 
 Grid
 ~~~~
@@ -973,7 +1023,8 @@ the macros at the die edge and a mesh of about 10 ohm/sq, gave 5 to 6% at the vi
 times that conductance. The starting point is 1.6 um M8 and M9 straps of each rail every 15 um or less, so that every
 16 um landing square covers at least one strap of each rail wherever it falls. The estimate on the floorplan database
 with bump sources, recorded as *Static IR estimate on the floorplan database*, gives 10.4 mV on VDD and 9.6 mV on VSS at
-the estimated 56 mW, against 15.1 mV, with the worst node in the centre channel beside the age macro. The hot spot is
+the estimated 56 mW, against 15.1 mV, with the worst node in the centre channel beside the age macro. It was made on
+the first outline, 240 x 120 um, and has not been repeated on the 260 x 130 um outline. The hot spot is
 expected in the macro channels, where the read registers and the clock buffers at the macro pins crowd the M5 to M7
 straps.
 
@@ -988,26 +1039,35 @@ Sizes and margins
      - value
      - basis
    * - standard cells
-     - 47,000 planned, near 70,000 by unit synthesis
-     - requirements, unit-synthesis estimate
-   * - standard-cell area
-     - 8,000 to 9,200 um2
-     - estimate for the planned cells, 7,450 um2 before growth
+     - 47,000 planned, 61,518 synthesized
+     - requirements, synthesis at PQ_DEPTH = 24
+   * - prefetch queue depth
+     - PQ_DEPTH = 24 lines
+     - accepted value nearest the planned cells
+   * - placed area
+     - about 16,150 um2, 10,180 um2 of it cells and taps
+     - estimate from the placed utilization
    * - macro area
      - 5,969 um2
      - macro LEF
    * - outline
-     - 240 x 120 um, 28,800 um2
-     - 2:1, 6 x 3 bump pitches
+     - 260 x 130 um, 33,800 um2, core 32,962 um2
+     - 2:1, sized from the placed design
    * - utilization
-     - 49 to 53%, target 52%
-     - estimate for the planned cells
+     - 49% placed, target 52%, about 990 um2 spare
+     - placement at PQ_DEPTH = 24
    * - pins
      - 214 north, 111 south, 600 west, 600 east
      - port list
+   * - pin spacing
+     - 1.18 um north, 2.22 um south, two 28.8 um bands on each side edge
+     - floorplan settings
    * - macro row
-     - 198.12 um, 20.94 um free at each end
-     - macro LEF
+     - 201.84 um, 29.08 um free at each end
+     - macro LEF, floorplan settings
+   * - fill-bus clearance to the macro row
+     - 9.7 um north, 4.5 um south
+     - floorplan settings
    * - power at SS
      - 56 mW, 89 mA per rail
      - estimate
@@ -1015,7 +1075,7 @@ Sizes and margins
      - 15.1 mV, 2.4%
      - requirement
    * - fetch to prefetch
-     - 6 cycles, 2 spare
+     - 7 cycles, 1 spare
      - pipeline
    * - required age
      - at most 33,019, 17 bits
@@ -1024,10 +1084,10 @@ Sizes and margins
      - 5,126 cycles, about 5.7 us
      - March C-, two backgrounds, 6 switch cycles
    * - register-port recovery after a core reset
-     - 15 cycles, for reg_clk below about 5.9 ns
+     - 15 cycles after the reset, then until xreq is seen low, for reg_clk below about 5.9 ns
      - register crossing
    * - scan load
-     - about 690 flops, 6.9 us
+     - at most about 860 flops, 8.6 us
      - estimate
 
 Known weaknesses
@@ -1037,8 +1097,19 @@ A size request of a history entry that the ring overwrites before it could send 
 
 Two lines of one set with equal partial tags are treated as one head.
 
-UPDATE_FULL keeps at most three drops waiting to be counted, so drops beyond that are lost when both requests of a cycle
-are dropped in several cycles close together.
+A fill presented zero or one cycle after its own miss does not match it, and its pairing is lost. The miss is then
+tracked until its age reaches 2^14, and a fill of its line up to 16,382 cycles after it still matches it. Until then a
+later miss of the same line is ignored for its line, and a later miss whose destination is the same block is ignored for
+its destination, so the block is not learned again in that time. A later fill of the line matches the old entry with a
+large latency, and its required age can choose a head far older than the one that would hide the real latency.
+
+The history sends at most one request to the update engine per cycle, so the engine's logic for a pair and a size
+request in one cycle is unreachable. That covers the second place taken in one cycle and the UPDATE_FULL backlog, which
+could count up to three drops in later cycles.
+
+An age-only write has the lowest slot priority and is held back while the second stage holds a request or the queue
+head is to its set. Under a steady stream of head lookups, destination lookups or update requests it can wait without
+bound, and the entry it would protect can be evicted meanwhile.
 
 The table model computes a write in one stage, so the update engine's two-stage computation is checked only by
 simulation.
