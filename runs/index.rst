@@ -11,7 +11,9 @@ run                     stage         WNS (ps)  TNS (ns)   hold    overflow  DRC
 ======================  ============  ========  =========  ======  ========  =====  ===============
 placement, ripple       placed        -838.6    -133.1     -8.3    not run   not    59.3% (16,588)
 placement, prefix       placed        -375.1    -76.8      -7.5    not run   not    59.1% (16,554)
+outline 260 x 130       placed        -327.0    -76.5      -6.6    not run   not    49% (16,217)
 ======================  ============  ========  =========  ======  ========  =====  ===============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
-The records are ir_floorplan.rst (the grid's drop estimate) and placement.rst (both runs).
+The records are ir_floorplan.rst (the grid's drop estimate), placement.rst (the first two runs) and outline.rst
+(PQ_DEPTH 24 and the outline of 260 x 130 um).
