@@ -12,8 +12,10 @@ run                     stage         WNS (ps)  TNS (ns)   hold    overflow  DRC
 placement, ripple       placed        -838.6    -133.1     -8.3    not run   not    59.3% (16,588)
 placement, prefix       placed        -375.1    -76.8      -7.5    not run   not    59.1% (16,554)
 outline 260 x 130       placed        -327.0    -76.5      -6.6    not run   not    49% (16,217)
+head lookup in cycle 2  placed        -368.7    -48.9      -6.7    not run   not    49.9% (16,440)
 ======================  ============  ========  =========  ======  ========  =====  ===============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
 The records are ir_floorplan.rst (the grid's drop estimate), placement.rst (the first two runs) and outline.rst
-(PQ_DEPTH 24 and the outline of 260 x 130 um).
+(PQ_DEPTH 24 and the outline of 260 x 130 um) and head_lookup.rst (the head lookup in cycle 2 and the
+shorter find, delta and expander paths).
