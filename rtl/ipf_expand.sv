@@ -105,6 +105,7 @@ module ipf_expand
   logic [7:0] window [2];
   logic [D-1:0] heads_left;
   logic [D-1:0] head_pick;
+  logic [D-1:0] step_pick;
   logic heads_any;
   logic [D-1:0] block_pick;
   logic own_left;
@@ -229,21 +230,18 @@ module ipf_expand
 
   assign done = buf_valid[0] && heads_next == '0 && !own_next && blocks_next == '0 && run_next == '0;
 
-  // push address of buffer 0: source + delta for a head, + delta + 1 for a block start, last line + 1 in a run;
-  // the delta is added whenever no run or own block is due, because push_line matters only when a line is pushed
-  logic [DELTA_W-1:0] step_delta;
-  line_t stored_a;
-  line_t stored_b;
-  logic stored_carry;
+  // push address of buffer 0: source + delta for a head, + 1 for the own block, + delta + 1 for a block start, and
+  // last line + 1 in a run. step_pick is the registered head or block pick, so only a one-hot mux sits in front of
+  // the adder.
+  line_t step_b;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [LINE_W:0] stored_sum;
+  logic [LINE_W:0] step_sum;
   /* verilator lint_on UNUSEDSIGNAL */
+  line_t run_sum;
 
-  assign step_delta = delta_of(buf_delta[0], any_heads ? head_pick : block_pick);
-  assign stored_a = run_on ? push_line : buf_source[0];
-  assign stored_b = (!run_on && (any_heads || !own_left)) ? LINE_W'($signed(step_delta)) : '0;
-  assign stored_carry = run_on || !any_heads;
-  assign stored_sum = {stored_a, 1'b1} + {stored_b, stored_carry};
+  assign step_b = LINE_W'($signed(delta_of(buf_delta[0], step_pick)));
+  assign step_sum = {buf_source[0], 1'b1} + {step_b, !heads_any};
+  assign run_sum = push_line + 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -255,7 +253,13 @@ module ipf_expand
 
   // a run never pauses, so push_line always holds the line before the next one of a run
   always_ff @(posedge clk) begin
-    push_line <= bypass ? first_sum[LINE_W:1] : stored_sum[LINE_W:1];
+    if (bypass) begin
+      push_line <= first_sum[LINE_W:1];
+    end else if (run_on) begin
+      push_line <= run_sum;
+    end else begin
+      push_line <= step_sum[LINE_W:1];
+    end
   end
 
   // buffer moves: a new hit into an empty buffer 0, buffer 0 steps, finishes and takes buffer 1 or the new hit
@@ -372,15 +376,16 @@ module ipf_expand
     end
   end
 
-  // destination requests, buffer 0 first; a destination is claimed once it enters the request register. The slot
-  // and its line are picked without the window, which only decides whether the request is made.
-  logic [D-1:0] candidate [2];
+  // destination requests, buffer 0 first; a destination is claimed once it enters the request register. The lowest
+  // unclaimed slot of each buffer is kept in slot_pick, so the line adders start from registers. The window only
+  // decides whether the request is made.
   logic [D-1:0] slot_pick [2];
+  logic [D-1:0] candidate;
   logic [DELTA_W-1:0] pick_delta [2];
+  line_t pick_sum [2];
   logic pick_second;
   logic pick_any;
   logic pick_open;
-  line_t pick_line;
   logic first_request;
   logic request_load;
   logic [D-1:0] claim [2];
@@ -389,16 +394,15 @@ module ipf_expand
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      candidate[b] = (buf_valid[b] && window[b] != '0) ? buf_dests[b] & ~claimed[b] : '0;
-      slot_pick[b] = lowest_one(buf_dests[b] & ~claimed[b]);
+      candidate[b] = buf_valid[b] && window[b] != '0 && slot_pick[b] != '0;
       pick_delta[b] = delta_of(buf_delta[b], slot_pick[b]);
+      pick_sum[b] = buf_source[b] + LINE_W'($signed(pick_delta[b]));
     end
   end
 
-  assign pick_second = !(|candidate[0]);
-  assign pick_any = |candidate[0] || |candidate[1];
+  assign pick_second = !candidate[0];
+  assign pick_any = |candidate;
   assign pick_open = pick_second ? window[1] > 8'd1 : window[0] > 8'd1;
-  assign pick_line = pick_second ? buf_source[1] + LINE_W'($signed(pick_delta[1])) : buf_source[0] + LINE_W'($signed(pick_delta[0]));
 
   assign first_request = bypass && slot_zero && dest_wait != '0;
   assign request_load = !first_request && (!dest_req || dest_gnt) && pick_any && pick_open;
@@ -430,33 +434,69 @@ module ipf_expand
       request_tag <= next_tag;
       request_slot <= '0;
     end else if (request_load) begin
-      dest_line <= pick_line;
+      dest_line <= pick_second ? pick_sum[1] : pick_sum[0];
       request_tag <= buf_tag[pick_second];
       request_slot <= slot_of(slot_pick[pick_second]);
     end
+  end
+
+  // next unclaimed slots; a claimed slot is the lowest one, so its successor is the lowest of what is left
+  logic [D-1:0] unclaimed_next [2];
+  logic [D-1:0] first_unclaimed;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      unclaimed_next[b] = lowest_one(buf_dests[b] & ~claimed[b] & ~claim[b]);
+    end
+  end
+
+  assign first_unclaimed = first_request ? lowest_one(new_dests & ~D'(1)) : lowest_one(new_dests);
+
+  // block_pick stays clear until the heads and the own block are done. A moved or loaded hit has either first,
+  // except a bypassed hit with slot 0 alone and size 0.
+  logic [D-1:0] block_first;
+  logic block_turn;
+  logic [D-1:0] block_load;
+
+  assign block_first = bypass && new_dests == D'(1) && entry.size == '0 ? D'(1) : '0;
+  assign block_turn = heads_next == '0 && !own_next;
+
+  always_comb begin
+    if (move) begin
+      block_load = '0;
+    end else if (load_first) begin
+      block_load = block_first;
+    end else begin
+      block_load = block_turn ? lowest_one(blocks_next) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    block_pick <= block_load;
+    step_pick <= lowest_one(heads_load) | block_load;
   end
 
   // destination status
   always_ff @(posedge clk) begin
     if (move) begin
       blocks_left[0] <= blocks_now[1];
-      block_pick <= lowest_one(blocks_now[1]);
       claimed[0] <= claimed[1] | claim[1];
+      slot_pick[0] <= unclaimed_next[1];
       granted[0] <= granted_now[1];
       resolved[0] <= resolved_now[1];
       dest_size[0] <= size_now[1];
       window[0] <= window_now[1];
     end else if (load_first) begin
       blocks_left[0] <= new_dests;
-      block_pick <= lowest_one(new_dests);
       claimed[0] <= first_request ? D'(1) : '0;
+      slot_pick[0] <= first_unclaimed;
       granted[0] <= '0;
       resolved[0] <= '0;
       window[0] <= dest_wait;
     end else begin
       blocks_left[0] <= blocks_next;
-      block_pick <= lowest_one(blocks_next);
       claimed[0] <= claimed[0] | claim[0];
+      slot_pick[0] <= unclaimed_next[0];
       granted[0] <= granted_now[0];
       resolved[0] <= resolved_now[0];
       dest_size[0] <= size_now[0];
@@ -465,12 +505,14 @@ module ipf_expand
     if (load_second) begin
       blocks_left[1] <= new_dests;
       claimed[1] <= '0;
+      slot_pick[1] <= lowest_one(new_dests);
       granted[1] <= '0;
       resolved[1] <= '0;
       window[1] <= dest_wait;
     end else begin
       blocks_left[1] <= blocks_now[1];
       claimed[1] <= claimed[1] | claim[1];
+      slot_pick[1] <= unclaimed_next[1];
       granted[1] <= granted_now[1];
       resolved[1] <= resolved_now[1];
       dest_size[1] <= size_now[1];

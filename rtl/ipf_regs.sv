@@ -88,7 +88,9 @@ module ipf_regs
   assign settings = settings_q;
 
   // events are registered first, since most of them are decided late in the
-  // cycle across the block; a counter then runs one cycle behind its unit
+  // cycle across the block; a counter then runs one cycle behind its unit.
+  // The registered event is applied after the carry prefix, so its wire from
+  // across the block does not also pass through the carry chain.
   logic [NUM_COUNTERS-1:0] events_q;
   logic [NUM_COUNTERS-1:0][COUNTER_W-1:0] counter_q;
 
@@ -102,14 +104,23 @@ module ipf_regs
 
   for (genvar i = 0; i < NUM_COUNTERS; i++) begin : g_counter
     logic clear;
+    logic [COUNTER_W-1:0] ones_below;
 
     assign clear = write && is_counter && (counter_index == 5'(i));
+
+    // prefix and of the lower bits: a bit toggles on an event when every bit below it is one
+    always_comb begin
+      ones_below = {counter_q[i][COUNTER_W-2:0], 1'b1};
+      for (int s = 1; s < COUNTER_W; s = s * 2) begin
+        ones_below = ones_below & ((ones_below << s) | COUNTER_W'((64'd1 << s) - 1));
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst || clear) begin
         counter_q[i] <= '0;
       end else begin
-        counter_q[i] <= counter_q[i] + {{(COUNTER_W-1){1'b0}}, events_q[i]};
+        counter_q[i] <= counter_q[i] ^ (ones_below & {COUNTER_W{events_q[i]}});
       end
     end
   end
