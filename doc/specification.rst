@@ -1111,8 +1111,8 @@ An age-only write has the lowest slot priority and is held back while the second
 head is to its set. Under a steady stream of head lookups, destination lookups or update requests it can wait without
 bound, and the entry it would protect can be evicted meanwhile.
 
-The table model computes a write in one stage, so the update engine's two-stage computation is checked only by
-simulation.
+The table model has one set, so the update engine's paths in which requests to two sets overlap in its two stages are
+checked only by simulation.
 
 References
 ----------
