@@ -158,7 +158,7 @@ module ipf_history
   logic [N-1:0] head_write;
   logic [N-1:0] lookup_load;
   logic [N-1:0] age_limit;
-  logic [N-1:0] size_sent;
+  logic [N-1:0] size_settled;
   stamp_t limit_stamp;
 
   assign limit_stamp = now - LAST_VALID_AGE;
@@ -191,7 +191,7 @@ module ipf_history
         end else if (age_limit[i]) begin
           valid_q[i] <= 1'b0;
         end
-        if (head_write[i] || size_sent[i]) begin
+        if (head_write[i] || size_settled[i]) begin
           pending_q[i] <= 1'b0;
         end else if (head_valid && youngest_onehot[i]) begin
           pending_q[i] <= 1'b1;
@@ -429,21 +429,37 @@ module ipf_history
   assign search_go = search_valid && learn_enable;
 
   // size update requests, oldest first, when no search needs the selection
+  logic [N-1:0] size_due;
   logic [N-1:0] size_ready;
   logic [N-1:0] size_pick;
+  logic [N-1:0] size_sent;
+  logic [N-1:0] ready_earlier;
+  logic [N-1:0] ready_later;
+  logic [N-1:0] ready_older;
+  logic size_turn;
   logic size_go;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
       logic changed;
       changed = !hit_q[i] || entry_q[i].size != size_q[i];
-      size_ready[i] = pending_q[i] && valid_q[i] && looked_q[i] && !stale_q[i] && changed;
+      size_due[i] = pending_q[i] && looked_q[i];
+      size_ready[i] = size_due[i] && valid_q[i] && !stale_q[i] && changed;
     end
   end
 
+  assign size_turn = learn_enable && !search_go;
   assign size_pick = pick_oldest(size_ready, younger_lap);
-  assign size_go = learn_enable && !search_go && |size_ready;
+  assign size_go = size_turn && |size_ready;
   assign size_sent = size_go ? size_pick : '0;
+
+  // a closed, looked-up entry decides once, in the first turn that reaches it in age order, and is settled then
+  // whether it sends or not. Left pending, it would send its old size as soon as another request's write changed
+  // the stored size of its head.
+  assign ready_earlier = size_ready & ~younger_lap;
+  assign ready_later = size_ready & younger_lap;
+  assign ready_older = (~younger_lap & any_below(ready_earlier)) | (younger_lap & (any_below(ready_later) | {N{|ready_earlier}}));
+  assign size_settled = size_turn ? size_due & ~ready_older : '0;
 
   // pick register
   logic [N-1:0] select;
