@@ -91,3 +91,8 @@ sources.VSS = [
   ["M9", 215.847, 13.6], ["M9", 215.847, 16.8], ["M9", 215.847, 20], ["M9", 215.847, 23.2], ["M9", 215.847, 26.4],
   ["M9", 215.847, 93.6], ["M9", 215.847, 96.8], ["M9", 215.847, 100], ["M9", 215.847, 103.2], ["M9", 215.847, 106.4],
 ]
+
+# a stuck bit in one way's model must fail the BIST run
+[[fault]]
+patch = "tests/faults/bist_stuck_bit.patch"
+fails = "bench"
