@@ -13,9 +13,13 @@ placement, ripple       placed        -838.6    -133.1     -8.3    not run   not
 placement, prefix       placed        -375.1    -76.8      -7.5    not run   not    59.1% (16,554)
 outline 260 x 130       placed        -327.0    -76.5      -6.6    not run   not    49% (16,217)
 head lookup in cycle 2  placed        -368.7    -48.9      -6.7    not run   not    49.9% (16,440)
+CI check, cd2c053       placed        -373.5    -42.9      -6.7    not run   not    50% (16,531)
 ======================  ============  ========  =========  ======  ========  =====  ===============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
 The records are ir_floorplan.rst (the grid's drop estimate), placement.rst (the first two runs) and outline.rst
 (PQ_DEPTH 24 and the outline of 260 x 130 um) and head_lookup.rst (the head lookup in cycle 2 and the
-shorter find, delta and expander paths).
+shorter find, delta and expander paths). The CI check row is the first full run of ``.ci/run`` from a clean clone
+of commit cd2c053 with an empty HOME, which ended ``ci: 5 passed, 0 failed``; its placement carries the expander's
+registered delta pick and the counters' prefix increment, which took TNS from -48.9 to -42.9 ns and left WNS on the
+history's find.
