@@ -17,7 +17,8 @@ The design is not signed off. It is placed, not routed, and misses the clock at 
 
 ## Targets and results
 
-Figures come from commit 9c35218 and the runs named, which are recorded under `runs/`. Timing is at the slow corner
+Figures come from the runs named, recorded under `runs/`: the placement of commit 309af33 and the bench, coverage and
+mutant runs of commits 9c35218 and 7f148af. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty, on the placed design with ideal clocks.
 
 | target (specification) | result | run |
@@ -35,7 +36,7 @@ Figures come from commit 9c35218 and the runs named, which are recorded under `r
 | fetch access to prefetch request at most 8 cycles | 7 cycles | bench, latency run |
 | one fetch access and one prefetch per cycle | 1000 fetches and 1000 prefetches per 1000 cycles | bench, virus run |
 | about 47,000 standard cells | 62,551 synthesized at PQ_DEPTH 24 (12,788 scan flops); the planned size is corrected to the synthesized count | Head lookup in cycle 2 |
-| bench, coverage and mutants | bench 16 of 16 items; lines 99.8%, branches 98.9%; mutants 21 of 30 (bar 26), control 17 of 20 (bar 14) | signoff --only design,bench,coverage,mutants |
+| bench, coverage and mutants | bench 16 of 16 items; lines 99.8%, branches 98.9% (commit 9c35218); mutants 25 of 30 (bar 26), control 17 of 20 (bar 14) (commit 7f148af) | signoff --only design,bench,coverage,mutants |
 
 The drop figures are estimates on the floorplan database with the specification's macro power and an assumed spread of
 the logic power. The SRAM views are typical only, and every timing figure that depends on them is an estimate in that
@@ -55,7 +56,7 @@ Closed:
 Open, each with its figure in `signoff/pending` or above:
 
 - setup timing at placement, 313 ps short of the -56 ps bar; `runs/head_lookup.rst` lists the paths
-- mutants: 21 of 30 caught against 26; survivors need better tests
+- mutants: 25 of 30 caught against 26; the five survivors need better tests
 - clock tree, routing, GDS, the hand-off views, the full `signoff run`, gate simulation, scan shift simulation and the
   four-state reset simulation are not built or run yet
 - RTL freeze is not declared, so the outline of 260 x 130 um is not yet fixed
