@@ -1,5 +1,5 @@
 set design ipf
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # build folders
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
@@ -90,3 +90,15 @@ set fbus_driver BUFx4_ASAP7_75t_R
 set fbus_stage_one {u_fill_bus.stage_one_q*}
 set fbus_stage_two {u_fill_bus.stage_two_q*}
 set modes {func shift bist}
+
+# clock tree
+set fast_libs [concat [corner_libs FF $vt_tags] $macro_libs]
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set macro_clock_buffer BUFx8_ASAP7_75t_R
+set cluster_size 20
+set cluster_diameter 30
+set buffer_distance 60
+set setup_margin 0
+set hold_margin 15
+set slvt_limit 0.28

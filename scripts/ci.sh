@@ -22,7 +22,7 @@ step() {
 
 placed=build/flow/results/3_3_place_dp.odb
 
-step function signoff run signoff/ipf.toml --only lock,design,bench,mutants --out "$logs/function"
+step function signoff run signoff/ipf.toml --only lock,design,bench,coverage,mutants --out "$logs/function"
 step flow make place
 step early signoff run signoff/ipf.toml --early "$placed" --out "$logs/early"
 step floorplan env DB="$placed" openroad -no_init -exit scripts/check_floorplan.tcl

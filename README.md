@@ -69,7 +69,7 @@ contain. Only `SIGNOFF PASS` from `signoff run signoff/ipf.toml` is a sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, sign-off's early checks on the placed database, and the floorplan check with its planted faults (`.ci/run` installs what it calls and runs it) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, sign-off's early checks on the placed database, and the floorplan check with its planted faults (`.ci/run` installs what it calls and runs it) |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and detailed placement into `build/flow/results` |
 | `make ir` | the grid's static drop estimate on the floorplan database |
 | `make check`, `make check-faults` | the floorplan and scan check on the placed design, and on a copy with planted faults |
