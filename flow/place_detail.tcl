@@ -82,6 +82,10 @@ global_connect
 
 estimate_parasitics -placement
 repair_design
+
+# setup repair by sizing, Vt swaps and buffering; SLVT cells come in only here, on failing paths
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 

@@ -14,6 +14,7 @@ placement, prefix       placed        -375.1    -76.8      -7.5    not run   not
 outline 260 x 130       placed        -327.0    -76.5      -6.6    not run   not    49% (16,217)
 head lookup in cycle 2  placed        -368.7    -48.9      -6.7    not run   not    49.9% (16,440)
 CI check, cd2c053       placed        -373.5    -42.9      -6.7    not run   not    50% (16,531)
+placement repair        placed        -18.5     -0.27      -6.6    not run   not    50% (16,412)
 ======================  ============  ========  =========  ======  ========  =====  ===============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -23,3 +24,5 @@ shorter find, delta and expander paths). The CI check row is the first full run 
 of commit cd2c053 with an empty HOME, which ended ``ci: 5 passed, 0 failed``; its placement carries the expander's
 registered delta pick and the counters' prefix increment, which took TNS from -48.9 to -42.9 ns and left WNS on the
 history's find.
+The placement repair row (placement_repair.rst) places the RTL of bb24e9d with ``repair_timing -setup`` added to
+detailed placement; before the repair, the same placement read -332.1 ps and -45.2 ns.
