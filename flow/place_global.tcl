@@ -36,7 +36,7 @@ proc place_column {pattern edge slot} {
       continue
     }
     set bit [bit_of [$inst getName]]
-    set y [pin_height [format {fbus_in\[%d\]} $bit]]
+    set y [pin_height [format {fbus_in[%d]} $bit]]
     set row [expr {int(($y - $::core_margin) / $::row_height)}]
     set index [expr {[dict exists $rows $row] ? [dict get $rows $row] : 0}]
     dict set rows $row [expr {$index + 1}]

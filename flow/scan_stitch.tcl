@@ -71,7 +71,7 @@ foreach flops $chains {
   if {![llength $flops]} {
     error "scan: chain $chain is empty"
   }
-  set previous [[$block findBTerm [format {scan_in\[%d\]} $chain]] getNet]
+  set previous [[$block findBTerm [format {scan_in[%d]} $chain]] getNet]
   foreach inst $flops {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -80,7 +80,7 @@ foreach flops $chains {
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  set out [$block findBTerm [format {scan_out\[%d\]} $chain]]
+  set out [$block findBTerm [format {scan_out[%d]} $chain]]
   lappend orphans [[$out getNet] getName]
   $out disconnect
   $out connect $previous

@@ -49,7 +49,6 @@ synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common
 chformal -remove
 
 # register cells take the names of their registers
-splitnets -ports
 yosys rename -wire
 opt -purge
 

@@ -140,7 +140,7 @@ foreach term [$block getBTerms] {
   if {[regexp {^fbus_(in|out)\\?\[(\d+)\\?\]$} $name -> direction bit]} {
     set side [expr {$direction eq "in" ? ($x0 < 0.5) : ($x1 > $width - 0.5)}]
     set band [expr {$bit < 300 ? ($y0 > $macro_top) : ($y1 < $macro_bottom)}]
-    set twin [port_box [format {fbus_%s\[%d\]} [expr {$direction eq "in" ? "out" : "in"}] $bit]]
+    set twin [port_box [format {fbus_%s[%d]} [expr {$direction eq "in" ? "out" : "in"}] $bit]]
     set level [expr {abs([lindex $twin 1] - $y0) < 0.001}]
     set wanted [expr {$bit % 2 ? "M6" : "M4"}]
     if {!$side || !$band || !$level || $layer ne $wanted} {
@@ -262,8 +262,8 @@ judge scan_flops [expr {![llength $plain]}] "$scan_flops scan flops, [llength $p
 set stitched 0
 set chain_faults {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set term [$block findBTerm [format {scan_in\[%d\]} $chain]]
-  set out [$block findBTerm [format {scan_out\[%d\]} $chain]]
+  set term [$block findBTerm [format {scan_in[%d]} $chain]]
+  set out [$block findBTerm [format {scan_out[%d]} $chain]]
   if {$term eq "NULL" || $out eq "NULL"} {
     lappend chain_faults "$chain: ports missing"
     continue
