@@ -385,6 +385,10 @@ The update engine computes each write from the copy of the request at the head o
 stage decides the result: whether the copy is usable, the held pair and its lowered confidence, the append, the decay
 and retry, the allocation victim, the new age word, the compaction of the kept destinations and the new mode. The second
 stage packs the destinations into the slots of the new mode and loads the ready write, which then waits for its slot.
+The first stage reads the mode of the head's copy from a one-hot register that is loaded with the head, and each
+request carries, from the cycle it enters the queue, whether its new delta fits the delta width of each mode. The ready
+write and the age-only write present their set, way and age word to the table control from one register, which holds
+the ready write's while there is one, so each landing is the same as if each write drove its own.
 
 The first stage reads the head's copy without a patch. Instead, every queue entry applies the copy rule to the write in
 the second stage in each cycle that the write is held there, which is before it lands, and its landing later changes
@@ -535,6 +539,27 @@ The table shows the paths without contention. A size request is picked in the se
 fill's path from cycle 3 on, without the delta, so it reaches the queue four cycles after its pick. Under contention
 each step waits for its place or slot in the stated priority. MISS, FILL and FILL_UNMATCHED are raised in cycle 1,
 MISS_TRACKED and MISS_REPLACED in cycle 3, and PAIR, PAIR_NONE and DELTA_RANGE in cycle 6.
+
+Several of these steps are built around the order of the history so that no long carry or priority chain falls in one
+cycle. The history keeps its ring position as a binary pointer, which tags the head lookup, and as one-hot registers
+for the entry to be written, the youngest entry and the entries below the pointer.
+
+In cycle 1 of a miss, the history decides for each entry whether (line - H) modulo 2^51 is at most the entry's size
+without a subtraction across the line. The low five bits give the offset, which is compared with the size. A high bit
+of the difference is zero exactly when its carry in equals the XNOR of the line's and the head's bit, and the carry out
+of the bit below then follows from that bit alone, so the high bits are checked bit by bit and joined in one AND.
+
+The fill search in cycle 2 uses the order of the stamps. Every entry that the search sees was stamped no later than
+the fill, and stamps grow in ring order, so the valid entries old enough are the oldest valid entries up to one
+boundary entry. For each entry the youngest looked-up entry at or before it in its lap is formed while the stamps are
+compared, and the boundary selects it. If that lap has none before the boundary, the youngest looked-up entry of the
+older lap is taken, and otherwise the oldest looked-up entry.
+
+In cycle 1 of a fill, the miss tracker forms the search fields from the tracked entries and from the allocation stage,
+and the allocation stage's line match selects between them before its destination check. At most one of them matches,
+because tracked lines are unique and the allocation stage's line is none of them. The destination check then decides
+only whether the search runs. The access tracker forms the successor of each accepted line in two halves of 26 and 25
+bits, and the carry between them is registered with the access in cycle 0.
 
 Initialization
 --------------

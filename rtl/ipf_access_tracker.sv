@@ -18,9 +18,12 @@ module ipf_access_tracker
   output logic cnt_head
 );
 
+  localparam int LOW_W = 26;
+
   logic ready_q;
   logic access_valid;
   line_t access_line;
+  logic access_low_ones;
   logic seen;
   line_t last_line;
   stamp_t time_q;
@@ -53,16 +56,20 @@ module ipf_access_tracker
     end
   end
 
+  // the successor is formed in two halves, and the carry between them is taken from the port with the access, so
+  // that no carry runs across the whole line in cycle 1
   always_ff @(posedge clk) begin
     if (fetch_valid && ready_q) begin
       access_line <= fetch_addr;
+      access_low_ones <= &fetch_addr[LOW_W-1:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (access_valid) begin
       last_line <= access_line;
-      last_next <= access_line + 1'b1;
+      last_next[LOW_W-1:0] <= access_line[LOW_W-1:0] + 1'b1;
+      last_next[LINE_W-1:LOW_W] <= access_line[LINE_W-1:LOW_W] + access_low_ones;
     end
   end
 

@@ -40,7 +40,6 @@ module ipf_history
 );
 
   localparam int N = HIST_ENTRIES;
-  localparam int HIGH_W = LINE_W - SIZE_W;
   localparam stamp_t LAST_VALID_AGE = stamp_t'((1 << (STAMP_W - 1)) - 1);
 
   // prefix or in log depth
@@ -71,7 +70,6 @@ module ipf_history
   endfunction
 
   // entries, each kept copy in fields; the set is the low bits of the line and the tag is taken with the head
-  logic [HIST_W-1:0] pointer;
   logic [N-1:0] valid_q;
   logic [N-1:0] pending_q;
   logic [N-1:0] looked_q;
@@ -86,19 +84,26 @@ module ipf_history
   logic [N-1:0][WAYS-1:0] valids_q;
   logic [N-1:0][AGES_W-1:0] ages_q;
 
+  // ring order: the binary pointer tags the head lookup, and one-hot copies of the write and youngest entries and
+  // the entries below the pointer (the younger lap) select entries without a decode
+  logic [HIST_W-1:0] pointer;
+  logic [N-1:0] write_select;
+  logic [N-1:0] youngest_select;
+  logic [N-1:0] younger_lap;
+
   assign head_index = pointer;
 
-  // ring order
-  logic [HIST_W-1:0] youngest;
-  logic [N-1:0] younger_lap;
-  logic [N-1:0] youngest_onehot;
-
-  assign youngest = pointer - 1'b1;
-
-  always_comb begin
-    for (int i = 0; i < N; i++) begin
-      younger_lap[i] = HIST_W'(i) < pointer;
-      youngest_onehot[i] = HIST_W'(i) == youngest;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pointer <= '0;
+      write_select <= N'(1);
+      youngest_select <= N'(1) << (N - 1);
+      younger_lap <= '0;
+    end else if (head_valid) begin
+      pointer <= pointer + 1'b1;
+      write_select <= {write_select[N-2:0], write_select[N-1]};
+      youngest_select <= write_select;
+      younger_lap <= write_select[N-1] ? '0 : younger_lap | write_select;
     end
   end
 
@@ -125,7 +130,7 @@ module ipf_history
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      block_size[i] = youngest_onehot[i] ? open_size : size_q[i];
+      block_size[i] = youngest_select[i] ? open_size : size_q[i];
     end
   end
 
@@ -165,17 +170,9 @@ module ipf_history
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      head_write[i] = head_valid && pointer == HIST_W'(i);
+      head_write[i] = head_valid && write_select[i];
       lookup_load[i] = lookup.valid && !lookup.dest && lookup.id == HIST_W'(i);
       age_limit[i] = stamp_q[i] == limit_stamp;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pointer <= '0;
-    end else if (head_valid) begin
-      pointer <= pointer + 1'b1;
     end
   end
 
@@ -193,7 +190,7 @@ module ipf_history
         end
         if (head_write[i] || size_settled[i]) begin
           pending_q[i] <= 1'b0;
-        end else if (head_valid && youngest_onehot[i]) begin
+        end else if (head_valid && youngest_select[i]) begin
           pending_q[i] <= 1'b1;
         end
       end
@@ -243,7 +240,7 @@ module ipf_history
 
     ipf_clock_gate u_close_gate (
       .clk         (clk),
-      .enable      (head_valid && youngest_onehot[i]),
+      .enable      (head_valid && youngest_select[i]),
       .test_enable (scan_en),
       .gated_clk   (close_clk)
     );
@@ -348,8 +345,6 @@ module ipf_history
 
   // destination of a miss: the range compare is registered in the find cycle, and the youngest holder is picked
   // and its line selected in the next
-  logic [HIGH_W-1:0] find_high;
-  logic [HIGH_W-1:0] find_high_less;
   logic [SIZE_W-1:0] find_low;
   logic [N-1:0] holds_line;
   logic [N-1:0] holds_q;
@@ -360,21 +355,25 @@ module ipf_history
   line_t holder_line;
   logic find_clk;
 
-  assign find_high = find_line[LINE_W-1:SIZE_W];
-  assign find_high_less = find_high - 1'b1;
   assign find_low = find_line[SIZE_W-1:0];
 
+  // the line is in the block when the high bits of line - head are zero and the low bits are at most the size.
+  // A high bit of the difference is zero exactly when its carry in is the XNOR of its operands, so the high bits
+  // are checked bit by bit, each against the carry that its lower neighbour gives, without a carry chain.
   always_comb begin
     for (int i = 0; i < N; i++) begin
       logic [SIZE_W-1:0] head_low;
       logic [SIZE_W-1:0] offset;
-      logic same_high;
-      logic next_high;
+      logic [LINE_W-1:SIZE_W] carry_needed;
+      logic [LINE_W-1:SIZE_W] carry_given;
       head_low = line_q[i][SIZE_W-1:0];
       offset = find_low - head_low;
-      same_high = find_high == line_q[i][LINE_W-1:SIZE_W];
-      next_high = find_high_less == line_q[i][LINE_W-1:SIZE_W];
-      holds_line[i] = valid_q[i] && offset <= block_size[i] && (find_low < head_low ? next_high : same_high);
+      carry_needed = find_line[LINE_W-1:SIZE_W] ~^ line_q[i][LINE_W-1:SIZE_W];
+      carry_given[SIZE_W] = find_low >= head_low;
+      for (int k = SIZE_W + 1; k < LINE_W; k++) begin
+        carry_given[k] = find_line[k-1] || !line_q[i][k-1];
+      end
+      holds_line[i] = valid_q[i] && offset <= block_size[i] && carry_needed == carry_given;
     end
   end
 
@@ -425,7 +424,57 @@ module ipf_history
     end
   end
 
-  assign source = |(candidate & old_enough) ? pick_youngest(candidate & old_enough, younger_lap) : pick_oldest(candidate, younger_lap);
+  // every entry that the search sees was stamped no later than the fill, and stamps grow in ring order, so the valid
+  // entries old enough are the oldest valid entries up to one boundary entry. The youngest candidate at or before
+  // each entry within its lap is formed from registered state while the stamps are compared, and the boundary
+  // selects it, so no priority pick follows the compare.
+  logic [N-1:0] aged;
+  logic [N-1:0] boundary;
+  logic [N-1:0] latest [N];
+  logic [N-1:0] latest_found;
+  logic [N-1:0] oldest_candidate;
+  logic [N-1:0] older_youngest;
+  logic [N-1:0] boundary_source;
+  logic to_older;
+  logic to_oldest;
+
+  always_comb begin
+    logic [N-1:0] running;
+    logic found;
+    running = '0;
+    found = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      if (write_select[i]) begin
+        running = '0;
+        found = 1'b0;
+      end
+      if (candidate[i]) begin
+        running = N'(1) << i;
+        found = 1'b1;
+      end
+      latest[i] = running;
+      latest_found[i] = found;
+    end
+  end
+
+  assign oldest_candidate = pick_oldest(candidate, younger_lap);
+  assign older_youngest = latest_found[N-1] ? latest[N-1] : oldest_candidate;
+
+  always_comb begin
+    boundary_source = '0;
+    for (int i = 0; i < N; i++) begin
+      aged[i] = valid_q[i] && old_enough[i];
+    end
+    for (int i = 0; i < N; i++) begin
+      boundary[i] = aged[i] && (youngest_select[i] || !aged[(i + 1) % N]);
+      boundary_source = boundary_source | (boundary[i] ? latest[i] : '0);
+    end
+  end
+
+  // a boundary with no candidate before it in its lap falls back to the older lap, or to the oldest candidate
+  assign to_older = |(boundary & younger_lap & ~latest_found);
+  assign to_oldest = |(boundary & ~younger_lap & ~latest_found) || !(|aged);
+  assign source = boundary_source | (to_older ? older_youngest : '0) | (to_oldest ? oldest_candidate : '0);
   assign search_go = search_valid && learn_enable;
 
   // size update requests, oldest first, when no search needs the selection

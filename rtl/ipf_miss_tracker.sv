@@ -344,8 +344,8 @@ module ipf_miss_tracker
 
   // required age at the fill, 2 * (t_fill - t_miss) + PF_LATENCY, from 2 * t_fill + PF_LATENCY kept with the fill.
   // Lines of tracked entries are unique and the allocation stage's line is none of them, so at most one source
-  // matches. Both sums are formed and the allocation stage's match, which waits for the destination check, picks one
-  // at the end.
+  // matches. Both sums are formed and the allocation stage's line match picks one at the end, before the
+  // destination check, which then decides only search_valid.
   stamp_t table_stamp;
   line_t table_dest;
   logic [REQ_AGE_W-1:0] table_age;
@@ -388,10 +388,10 @@ module ipf_miss_tracker
   );
 
   always_ff @(posedge search_clk) begin
-    search_dest <= alloc_filled ? alloc_dest : table_dest;
+    search_dest <= alloc_hit ? alloc_dest : table_dest;
     search_stamp <= fill_stamp;
-    search_age <= alloc_filled ? alloc_age : table_age;
-    search_limit <= alloc_filled ? alloc_limit : table_limit;
+    search_age <= alloc_hit ? alloc_age : table_age;
+    search_limit <= alloc_hit ? alloc_limit : table_limit;
   end
 
   // events

@@ -102,25 +102,40 @@ module ipf_regs
     end
   end
 
+  // each counter is two halves, and the upper half steps on a registered flag that the lower half is all ones, so
+  // no carry runs through all 32 bits in one cycle
+  localparam int HALF_W = COUNTER_W / 2;
+
   for (genvar i = 0; i < NUM_COUNTERS; i++) begin : g_counter
     logic clear;
-    logic [COUNTER_W-1:0] ones_below;
+    logic [HALF_W-1:0] low;
+    logic [HALF_W-1:0] high;
+    logic [HALF_W-1:0] low_below;
+    logic [HALF_W-1:0] high_below;
+    logic low_full;
 
     assign clear = write && is_counter && (counter_index == 5'(i));
+    assign low = counter_q[i][HALF_W-1:0];
+    assign high = counter_q[i][COUNTER_W-1:HALF_W];
 
-    // prefix and of the lower bits: a bit toggles on an event when every bit below it is one
+    // prefix and of the lower bits: a bit toggles on a step when every bit below it is one
     always_comb begin
-      ones_below = {counter_q[i][COUNTER_W-2:0], 1'b1};
-      for (int s = 1; s < COUNTER_W; s = s * 2) begin
-        ones_below = ones_below & ((ones_below << s) | COUNTER_W'((64'd1 << s) - 1));
+      low_below = {low[HALF_W-2:0], 1'b1};
+      high_below = {high[HALF_W-2:0], 1'b1};
+      for (int s = 1; s < HALF_W; s = s * 2) begin
+        low_below = low_below & ((low_below << s) | HALF_W'((32'd1 << s) - 1));
+        high_below = high_below & ((high_below << s) | HALF_W'((32'd1 << s) - 1));
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst || clear) begin
         counter_q[i] <= '0;
+        low_full <= 1'b0;
       end else begin
-        counter_q[i] <= counter_q[i] ^ (ones_below & {COUNTER_W{events_q[i]}});
+        counter_q[i][HALF_W-1:0] <= low ^ (low_below & {HALF_W{events_q[i]}});
+        counter_q[i][COUNTER_W-1:HALF_W] <= high ^ (high_below & {HALF_W{events_q[i] && low_full}});
+        low_full <= events_q[i] ? &low[HALF_W-1:1] && !low[0] : &low;
       end
     end
   end

@@ -40,6 +40,7 @@ module ipf_update
     logic pair;
     logic [SIZE_W-1:0] size;
     logic [DELTA_W-1:0] delta;
+    logic [MAX_DESTS:1] fits;
     copy_t copy;
   } request_t;
 
@@ -114,6 +115,9 @@ module ipf_update
   logic [AGES_W-1:0] ready_ages;
   logic [7:0] wait_count;
   logic urgent;
+  logic [SET_W-1:0] slot_set;
+  logic [WAY_W-1:0] slot_way;
+  logic [AGES_W-1:0] slot_ages;
 
   // decoded stage
   logic decoded_valid;
@@ -178,10 +182,14 @@ module ipf_update
     pair_in.pair = 1'b1;
     pair_in.size = pair_req.size;
     pair_in.delta = pair_req.delta;
+    for (int k = 1; k <= MAX_DESTS; k++) begin
+      pair_in.fits[k] = fits(pair_req.delta, delta_width(k));
+    end
     pair_in.copy = copy_patch(take_ready ? copy_patch(pair_req.copy, ready_write) : copy_patch(pair_req.copy, landing), applied);
     size_in.pair = 1'b0;
     size_in.size = size_req.size;
     size_in.delta = '0;
+    size_in.fits = '1;
     size_in.copy = copy_patch(take_ready ? copy_patch(size_req.copy, ready_write) : copy_patch(size_req.copy, landing), applied);
   end
 
@@ -221,8 +229,15 @@ module ipf_update
     end
   end
 
+  // the head's mode is also kept one-hot, with bit 0 for no destinations, so that the first stage compares every
+  // mode's fields at once and then selects the results
+  logic [MAX_DESTS:0] head_modes;
+
   always_ff @(posedge clk) begin
     queue <= queue_next;
+    for (int m = 0; m <= MAX_DESTS; m++) begin
+      head_modes[m] <= m == 0 ? queue_next[0].copy.entry.mode inside {3'd0, 3'd7} : queue_next[0].copy.entry.mode == MODE_W'(m);
+    end
   end
 
   // first stage, from the head copy
@@ -234,6 +249,7 @@ module ipf_update
 
   // compare and measure the held destinations, mode by mode
   logic [MODE_W-1:0] held_mode;
+  logic [MAX_DESTS:0] held_is;
   logic [MAX_DESTS-1:0] present;
   logic [MAX_DESTS-1:0][CONF_W-1:0] dest_conf;
   logic [MAX_DESTS-1:0] match;
@@ -242,25 +258,23 @@ module ipf_update
   logic [DELTA_W-1:0] field;
 
   assign held_mode = (current.entry.mode == 3'd7) ? 3'd0 : current.entry.mode;
+  assign held_is = head_modes;
 
   always_comb begin
-    for (int k = 1; k <= MAX_DESTS; k++) begin
-      new_fits[k] = fits(head.delta, delta_width(k));
-    end
+    new_fits = head.fits;
     field = '0;
     for (int i = 0; i < MAX_DESTS; i++) begin
-      present[i] = MODE_W'(i) < held_mode;
+      present[i] = 1'b0;
       dest_conf[i] = '0;
       match[i] = 1'b0;
       dest_fits[i] = '0;
-      for (int m = 1; m <= MAX_DESTS; m++) begin
-        if (i < m && held_mode == MODE_W'(m)) begin
-          field = DELTA_W'(current.entry.slots >> (i*(delta_width(m)+2)+2)) & width_mask(delta_width(m));
-          dest_conf[i] = current.entry.slots[i*(delta_width(m)+2) +: CONF_W];
-          match[i] = new_fits[m] && field == (head.delta & width_mask(delta_width(m)));
-          for (int k = 1; k <= MAX_DESTS; k++) begin
-            dest_fits[i][k] = k <= m || fits(sign_extend(field, delta_width(m)), delta_width(k));
-          end
+      for (int m = i + 1; m <= MAX_DESTS; m++) begin
+        field = DELTA_W'(current.entry.slots >> (i*(delta_width(m)+2)+2)) & width_mask(delta_width(m));
+        present[i] = present[i] | held_is[m];
+        dest_conf[i] = dest_conf[i] | (held_is[m] ? current.entry.slots[i*(delta_width(m)+2) +: CONF_W] : '0);
+        match[i] = match[i] | (held_is[m] && new_fits[m] && field == (head.delta & width_mask(delta_width(m))));
+        for (int k = 1; k <= MAX_DESTS; k++) begin
+          dest_fits[i][k] = dest_fits[i][k] | (held_is[m] && (k <= m || fits(sign_extend(field, delta_width(m)), delta_width(k))));
         end
       end
     end
@@ -296,7 +310,7 @@ module ipf_update
   always_comb begin
     append_fits = 1'b0;
     for (int k = 1; k <= MAX_DESTS; k++) begin
-      if (int'(held_mode) + 1 == k) begin
+      if (held_is[k-1]) begin
         append_fits = new_fits[k];
         for (int i = 0; i < MAX_DESTS; i++) begin
           if (present[i] && !dest_fits[i][k]) begin
@@ -365,7 +379,7 @@ module ipf_update
         append_select[j][i] = present[i] && i == j;
         decayed_select[j][i] = i >= j && decayed_keep[i] && decayed_rank[i] == RANK_W'(j);
       end
-      held_append_at[j] = held_mode == MODE_W'(j);
+      held_append_at[j] = held_is[j];
       decayed_append_at[j] = decayed_fits && decayed_count == RANK_W'(j);
     end
     matched_mode = held_mode - MODE_W'(|removed);
@@ -564,16 +578,22 @@ module ipf_update
   end
 
   // ready write
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ready_valid <= 1'b0;
-    end else if (init_landing) begin
-      ready_valid <= 1'b0;
+  logic ready_valid_next;
+
+  always_comb begin
+    if (rst || init_landing) begin
+      ready_valid_next = 1'b0;
     end else if (commit) begin
-      ready_valid <= decoded_usable && decoded_write;
+      ready_valid_next = decoded_usable && decoded_write;
     end else if (write_gnt) begin
-      ready_valid <= 1'b0;
+      ready_valid_next = 1'b0;
+    end else begin
+      ready_valid_next = ready_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_valid <= ready_valid_next;
   end
 
   always_ff @(posedge clk) begin
@@ -608,10 +628,10 @@ module ipf_update
 
   assign write_req = ready_valid;
   assign write_urgent = urgent;
-  assign write_set = ready_set;
-  assign write_way = ready_way;
+  assign write_set = slot_set;
+  assign write_way = slot_way;
   assign write_entry = ready_entry;
-  assign write_ages = ready_ages;
+  assign write_ages = slot_ages;
 
   // age refresh register
   logic refresh_held_valid;
@@ -620,7 +640,6 @@ module ipf_update
   copy_t refresh_patched;
   logic refresh_load;
   logic refresh_keep;
-  logic [AGES_W-1:0] refresh_ages;
   logic [AGE_W-1:0] refresh_way_age;
 
   assign refresh_load = refresh_valid && !refresh_held_valid;
@@ -641,15 +660,29 @@ module ipf_update
 
   always_ff @(posedge clk) begin
     refresh_held <= refresh_patched;
-    refresh_ages <= age_rule(refresh_patched.ages, refresh_patched.way);
   end
 
   // hold the refresh back while a request is decoded or the head has its set, because the
   // computation would miss it and the queue takes only the decoded write in that cycle
   assign age_req = refresh_held_valid && !decoded_valid && !(count != '0 && head.copy.set == refresh_held.set);
-  assign age_set = refresh_held.set;
-  assign age_way = refresh_held.way;
-  assign age_ages = refresh_ages;
+  assign age_set = slot_set;
+  assign age_way = slot_way;
+  assign age_ages = slot_ages;
+
+  // the ready write and the age-only write share one set, way and age register, which holds the ready write's while
+  // there is one. Table control then forms the landing without a select on write_req, so the set compare in the way
+  // wrappers starts from registers.
+  always_ff @(posedge clk) begin
+    if (ready_valid_next) begin
+      slot_set <= commit ? decoded_set : ready_set;
+      slot_way <= commit ? decoded_way : ready_way;
+      slot_ages <= commit ? decoded_ages : ready_ages;
+    end else begin
+      slot_set <= refresh_patched.set;
+      slot_way <= refresh_patched.way;
+      slot_ages <= age_rule(refresh_patched.ages, refresh_patched.way);
+    end
+  end
 
   // counters, update results once their write has landed
   logic [1:0] full_backlog;
