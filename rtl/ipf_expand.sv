@@ -485,14 +485,12 @@ module ipf_expand
       granted[0] <= granted_now[1];
       resolved[0] <= resolved_now[1];
       dest_size[0] <= size_now[1];
-      window[0] <= window_now[1];
     end else if (load_first) begin
       blocks_left[0] <= new_dests;
       claimed[0] <= first_request ? D'(1) : '0;
       slot_pick[0] <= first_unclaimed;
       granted[0] <= '0;
       resolved[0] <= '0;
-      window[0] <= dest_wait;
     end else begin
       blocks_left[0] <= blocks_next;
       claimed[0] <= claimed[0] | claim[0];
@@ -500,7 +498,6 @@ module ipf_expand
       granted[0] <= granted_now[0];
       resolved[0] <= resolved_now[0];
       dest_size[0] <= size_now[0];
-      window[0] <= window_now[0];
     end
     if (load_second) begin
       blocks_left[1] <= new_dests;
@@ -508,7 +505,6 @@ module ipf_expand
       slot_pick[1] <= lowest_one(new_dests);
       granted[1] <= '0;
       resolved[1] <= '0;
-      window[1] <= dest_wait;
     end else begin
       blocks_left[1] <= blocks_now[1];
       claimed[1] <= claimed[1] | claim[1];
@@ -516,7 +512,28 @@ module ipf_expand
       granted[1] <= granted_now[1];
       resolved[1] <= resolved_now[1];
       dest_size[1] <= size_now[1];
-      window[1] <= window_now[1];
+    end
+  end
+
+  // the windows are reset although no request reads them while their buffer is empty, because the netlist's
+  // dest_req logic mixes them in before the valid, and an unknown window after power-up reaches the prefetch port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window[0] <= '0;
+      window[1] <= '0;
+    end else begin
+      if (move) begin
+        window[0] <= window_now[1];
+      end else if (load_first) begin
+        window[0] <= dest_wait;
+      end else begin
+        window[0] <= window_now[0];
+      end
+      if (load_second) begin
+        window[1] <= dest_wait;
+      end else begin
+        window[1] <= window_now[1];
+      end
     end
   end
 
