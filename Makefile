@@ -108,3 +108,84 @@ PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(P
 picture: $(RESULTS)/3_3_place_dp.odb
 	DB=$< DEF=$(RESULTS)/3_3_place_dp.def $(OPENROAD) scripts/write_def.tcl > $(LOGS)/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/3_3_place_dp.def doc/ipf_placed.png $(PICTURE_LEFS) >> $(LOGS)/picture.log 2>&1
+
+# clock tree, routing, ECO and finishing
+.PHONY: cts grt route eco final gds views skew skew-faults signoff
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_2_route.odb
+eco: $(RESULTS)/5_3_eco.odb
+final: $(RESULTS)/final.odb
+gds: $(RESULTS)/final.gds
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_3_place_dp.odb flow/cts.tcl $(SDC) $(CONFIG)
+$(RESULTS)/4_1_cts.odb: $(STAMPS)/cts.sha
+	$(call stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
+
+$(STAMPS)/hold.sha: $(RESULTS)/4_1_cts.odb flow/hold.tcl $(SDC) $(CONFIG)
+$(RESULTS)/4_cts.odb: $(STAMPS)/hold.sha
+	$(call stage,4_2_hold,$(OPENROAD) flow/hold.tcl)
+
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb flow/route_global.tcl $(SDC) $(CONFIG)
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(call stage,5_1_grt,$(OPENROAD) flow/route_global.tcl)
+
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb flow/route_detail.tcl $(CONFIG)
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
+	$(call stage,5_2_route,$(OPENROAD) flow/route_detail.tcl)
+$(RESULTS)/5_2_route.spef: $(RESULTS)/5_2_route.odb
+
+$(STAMPS)/eco.sha: $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef flow/eco.tcl $(SDC) $(CONFIG)
+$(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.sha
+	$(call stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
+
+$(STAMPS)/final.sha: $(RESULTS)/5_3_eco.odb flow/finish.tcl $(SDC) $(CONFIG)
+$(RESULTS)/final.odb: $(STAMPS)/final.sha
+	$(call stage,6_final,$(OPENROAD) flow/finish.tcl)
+$(RESULTS)/final.def $(RESULTS)/final.spef: $(RESULTS)/final.odb
+
+# GDS by klayout from the final DEF and the cells' layouts; the fakeram macros have no
+# layout and stay empty. The technology file's LEF paths count from the DEF's folder.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(STAMPS)/gds.sha: $(RESULTS)/final.def
+$(RESULTS)/final.gds: $(STAMPS)/gds.sha
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(RESULTS)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(RESULTS)
+	$(call stage,6_gds,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ipf \
+		-rd in_def=$(RESULTS)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(RESULTS)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
+
+# hand-off views; each Liberty corner is written in a session of its own
+VIEWS := $(RESULTS)/views
+views: $(VIEWS)/ipf.gds $(VIEWS)/ipf.v $(VIEWS)/ipf.lef $(VIEWS)/ipf.spef $(VIEWS)/ipf.sdc \
+	$(VIEWS)/ipf_slow.lib $(VIEWS)/ipf_fast.lib
+
+$(STAMPS)/views.sha: $(RESULTS)/final.odb $(RESULTS)/final.spef flow/views.tcl $(SDC) $(CONFIG)
+$(VIEWS)/ipf.v: $(STAMPS)/views.sha
+	$(call stage,7_views,$(OPENROAD) flow/views.tcl)
+$(VIEWS)/ipf.lef $(VIEWS)/ipf.spef $(VIEWS)/ipf.sdc: $(VIEWS)/ipf.v
+
+$(STAMPS)/liberty.sha: $(RESULTS)/final.odb $(RESULTS)/final.spef flow/view_liberty.tcl $(SDC) $(CONFIG)
+$(VIEWS)/ipf_slow.lib: $(STAMPS)/liberty.sha
+	$(call stage,7_liberty_slow,env CORNER=slow $(OPENROAD) flow/view_liberty.tcl)
+$(VIEWS)/ipf_fast.lib: $(VIEWS)/ipf_slow.lib
+	$(call stage,7_liberty_fast,env CORNER=fast $(OPENROAD) flow/view_liberty.tcl)
+
+$(VIEWS)/ipf.gds: $(RESULTS)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# core clock skew over every clk sink, and the check failing on the placed database, which has no tree
+skew: $(RESULTS)/final.odb
+	DB=$< $(OPENROAD) scripts/clock_skew.tcl
+
+skew-faults: $(RESULTS)/3_3_place_dp.odb
+	! DB=$< $(OPENROAD) scripts/clock_skew.tcl
+
+# sign-off from a rebuild through GDS
+signoff: $(RESULTS)/final.gds
+	signoff run signoff/ipf.toml --out $(FLOW_DIR)/signoff

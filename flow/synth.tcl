@@ -70,7 +70,11 @@ set liberty_args {}
 foreach file $synth_libs {
   lappend liberty_args -liberty $file
 }
-abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $synth_period_ps
+set script_args {}
+if {$synth_abc_script ne ""} {
+  set script_args [list -script $synth_abc_script]
+}
+abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $synth_delay_ps {*}$script_args
 
 splitnets
 opt_clean -purge

@@ -1,0 +1,133 @@
+source flow/config.tcl
+set_thread_count $threads
+
+source $platform/liberty_suppressions.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $results/5_2_route.odb
+read_spef -corner slow $results/5_2_route.spef
+read_spef -corner fast $results/5_2_route.spef
+set ::clock_tree_built 1
+read_sdc constraints/ipf_func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+foreach pattern $dont_use {
+  set_dont_use [get_lib_cells */$pattern]
+}
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+
+set file $reports/5_3_eco.rpt
+report_worst_slack -max > $file
+report_tns >> $file
+report_worst_slack -min >> $file
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+unset_case_analysis [get_ports scan_en]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "before the ECO: setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+
+# placement and connections of every instance before the repair
+proc instance_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set before {}
+set status {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [instance_state $inst]
+  dict set status [$inst getName] [$inst getPlacementStatus]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -verbose
+}
+set_dont_use $slvt_cells
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# only new and resized cells move; the others are locked around legalization
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
+    lappend touched $inst
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $status $name]} {
+    $inst setPlacementStatus [dict get $status $name]
+  }
+}
+global_connect
+
+# wires of every net whose pins changed or moved are rerouted
+set rerouted {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $connections [$net getName]] ||
+      [dict get $connections [$net getName]] ne [net_pins $net])} {
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $touched] instances new or changed, [dict size $rerouted] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+
+set route_options [list -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations \
+  -output_drc $reports/5_3_route_drc.rpt -verbose 1]
+if {[dict size $rerouted]} {
+  detailed_route {*}$route_options
+}
+set antennas [check_antennas -report_file $reports/5_3_antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+  detailed_route {*}$route_options
+  set antennas [check_antennas -report_file $reports/5_3_antennas.rpt]
+}
+if {![design_is_routed -verbose]} {
+  error "nets are left unrouted after the ECO"
+}
+check_placement -verbose
+write_db $results/5_3_eco.odb
+
+puts "eco: [drc_markers $reports/5_3_route_drc.rpt] router markers, $antennas antenna violations"

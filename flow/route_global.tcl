@@ -1,0 +1,83 @@
+source flow/config.tcl
+set_thread_count $threads
+
+source $platform/liberty_suppressions.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $results/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/ipf_func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+foreach pattern $dont_use {
+  set_dont_use [get_lib_cells */$pattern]
+}
+
+# layers and their capacity
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# repair from global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+
+# ASAP7 has no diode cell, so antennas are repaired by jumpers
+set antennas [check_antennas -report_file $reports/5_1_antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+  set antennas [check_antennas -report_file $reports/5_1_antennas.rpt]
+}
+if {$antennas > 0} {
+  error "$antennas nets break the antenna rules after repair"
+}
+
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+write_db $results/5_1_grt.odb
+
+set file $reports/5_1_grt.rpt
+report_design_area > $file
+report_worst_slack -max >> $file
+report_tns >> $file
+report_worst_slack -min >> $file
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $file
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts [format "func: setup WNS %.1f ps, TNS %.1f ps from global-route parasitics" $worst $total]

@@ -1,0 +1,106 @@
+source flow/config.tcl
+
+set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$results/final.odb"}]
+set skew_limit 80.0
+
+proc fail {reason} {
+  puts "clock skew: FAIL, $reason"
+  exit 1
+}
+
+if {![file exists $database]} {
+  fail "no database $database"
+}
+source $platform/liberty_suppressions.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+if {[catch {read_db $database} message]} {
+  fail "cannot read $database: $message"
+}
+read_sdc constraints/ipf_func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# routed wires are extracted, a placed design is estimated
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# sinks: every register clock pin and every macro clock pin on clk, clock gates excluded
+set root [[$block findBTerm clk] getNet]
+set sinks {}
+set macros 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set pin [$inst findITerm clk]
+    incr macros
+  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    set pin [$inst findITerm CLK]
+  } else {
+    continue
+  }
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    fail "[$inst getName] has no clock net"
+  }
+  if {[$pin getNet] eq $root} {
+    fail "[$inst getName] hangs on the clock port's net, so no tree was built"
+  }
+  lappend sinks [$inst getName]/[[$pin getMTerm] getName]
+}
+if {$macros != 9} {
+  fail "found $macros macros instead of nine"
+}
+
+# latency of the rising edge of clk at each sink
+set latencies {}
+foreach name $sinks {
+  set pin [get_pins $name]
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    fail "no clock reaches $name"
+  }
+  if {[get_name [lindex $clocks 0]] ne "clk"} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    fail "no arrival at $name"
+  }
+  lappend latencies [list $arrival $name]
+}
+if {[llength $latencies] < 1000} {
+  fail "only [llength $latencies] sinks of clk"
+}
+set latencies [lsort -real -index 0 $latencies]
+lassign [lindex $latencies 0] earliest early_pin
+lassign [lindex $latencies end] latest late_pin
+set skew [expr {$latest - $earliest}]
+puts [format "clock skew: clk, %d sinks with %d macros" [llength $latencies] $macros]
+puts [format "clock skew: insertion %.1f ps at %s, %.1f ps at %s" $earliest $early_pin $latest $late_pin]
+foreach entry $latencies {
+  lassign $entry latency name
+  if {[string match *u_ram* $name]} {
+    puts [format "clock skew: macro %s at %.1f ps" $name $latency]
+  }
+}
+if {$skew > $skew_limit} {
+  fail [format "skew %.1f ps over the specification's %.0f ps" $skew $skew_limit]
+}
+puts [format "clock skew: pass, %.1f ps within the specification's %.0f ps" $skew $skew_limit]
