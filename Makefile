@@ -9,6 +9,7 @@ YOSYS := yosys
 RTL := $(shell jq -r '.files[]' $(DESIGN_JSON))
 SDC := $(wildcard constraints/*.sdc)
 CONFIG := flow/config.tcl
+CONFIG_BACK := flow/config.tcl flow/config_back.tcl
 
 export FLOW_DIR DESIGN_JSON
 
@@ -118,28 +119,28 @@ eco: $(RESULTS)/5_3_eco.odb
 final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
 
-$(STAMPS)/cts.sha: $(RESULTS)/3_3_place_dp.odb flow/cts.tcl $(SDC) $(CONFIG)
+$(STAMPS)/cts.sha: $(RESULTS)/3_3_place_dp.odb flow/cts.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/4_1_cts.odb: $(STAMPS)/cts.sha
 	$(call stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
 
-$(STAMPS)/hold.sha: $(RESULTS)/4_1_cts.odb flow/hold.tcl $(SDC) $(CONFIG)
+$(STAMPS)/hold.sha: $(RESULTS)/4_1_cts.odb flow/hold.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/4_cts.odb: $(STAMPS)/hold.sha
 	$(call stage,4_2_hold,$(OPENROAD) flow/hold.tcl)
 
-$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb flow/route_global.tcl $(SDC) $(CONFIG)
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb flow/route_global.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(call stage,5_1_grt,$(OPENROAD) flow/route_global.tcl)
 
-$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb flow/route_detail.tcl $(CONFIG)
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb flow/route_detail.tcl $(CONFIG_BACK)
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	$(call stage,5_2_route,$(OPENROAD) flow/route_detail.tcl)
 $(RESULTS)/5_2_route.spef: $(RESULTS)/5_2_route.odb
 
-$(STAMPS)/eco.sha: $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef flow/eco.tcl $(SDC) $(CONFIG)
+$(STAMPS)/eco.sha: $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef flow/eco.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.sha
 	$(call stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
 
-$(STAMPS)/final.sha: $(RESULTS)/5_3_eco.odb flow/finish.tcl $(SDC) $(CONFIG)
+$(STAMPS)/final.sha: $(RESULTS)/5_3_eco.odb flow/finish.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/final.odb: $(STAMPS)/final.sha
 	$(call stage,6_final,$(OPENROAD) flow/finish.tcl)
 $(RESULTS)/final.def $(RESULTS)/final.spef: $(RESULTS)/final.odb
@@ -164,12 +165,12 @@ VIEWS := $(RESULTS)/views
 views: $(VIEWS)/ipf.gds $(VIEWS)/ipf.v $(VIEWS)/ipf.lef $(VIEWS)/ipf.spef $(VIEWS)/ipf.sdc \
 	$(VIEWS)/ipf_slow.lib $(VIEWS)/ipf_fast.lib
 
-$(STAMPS)/views.sha: $(RESULTS)/final.odb $(RESULTS)/final.spef flow/views.tcl $(SDC) $(CONFIG)
+$(STAMPS)/views.sha: $(RESULTS)/final.odb $(RESULTS)/final.spef flow/views.tcl $(SDC) $(CONFIG_BACK)
 $(VIEWS)/ipf.v: $(STAMPS)/views.sha
 	$(call stage,7_views,$(OPENROAD) flow/views.tcl)
 $(VIEWS)/ipf.lef $(VIEWS)/ipf.spef $(VIEWS)/ipf.sdc: $(VIEWS)/ipf.v
 
-$(STAMPS)/liberty.sha: $(RESULTS)/final.odb $(RESULTS)/final.spef flow/view_liberty.tcl $(SDC) $(CONFIG)
+$(STAMPS)/liberty.sha: $(RESULTS)/final.odb $(RESULTS)/final.spef flow/view_liberty.tcl $(SDC) $(CONFIG_BACK)
 $(VIEWS)/ipf_slow.lib: $(STAMPS)/liberty.sha
 	$(call stage,7_liberty_slow,env CORNER=slow $(OPENROAD) flow/view_liberty.tcl)
 $(VIEWS)/ipf_fast.lib: $(VIEWS)/ipf_slow.lib

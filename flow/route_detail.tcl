@@ -1,4 +1,4 @@
-source flow/config.tcl
+source flow/config_back.tcl
 set_thread_count $threads
 
 read_lef $tech_lef

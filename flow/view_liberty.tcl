@@ -1,4 +1,4 @@
-source flow/config.tcl
+source flow/config_back.tcl
 set_thread_count $threads
 
 # one corner a session, so that each view keeps its own clock-to-output times

@@ -1,4 +1,4 @@
-source flow/config.tcl
+source flow/config_back.tcl
 
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$results/final.odb"}]
 set skew_limit 80.0
