@@ -187,6 +187,6 @@ skew: $(RESULTS)/final.odb
 skew-faults: $(RESULTS)/3_3_place_dp.odb
 	! DB=$< $(OPENROAD) scripts/clock_skew.tcl
 
-# sign-off from a rebuild through GDS
-signoff: $(RESULTS)/final.gds
-	signoff run signoff/ipf.toml --out $(FLOW_DIR)/signoff
+# sign-off and the project's own checks, from a rebuild through GDS and the views
+signoff: $(RESULTS)/final.gds views
+	scripts/signoff.sh
