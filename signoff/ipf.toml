@@ -1,5 +1,7 @@
 include = "signoff/ipf.limits.toml"
 design = "design.json"
+# a flat design of 62,000 cells and nine macros: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/flow/results/1_synth.v"
