@@ -56,6 +56,12 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 reason = "asynchronous at the pins, each through a two-flop synchronizer to a synchronous reset"
 
+# the widest setting is eight bits, and a counter is cleared by any write, so the upper write data is not read
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map's writable fields all lie in bits 7 to 0 of the write data"
+
 # scan flops are swapped in and stitched by location after global placement
 [[inserted]]
 hold = { scan_en = 0 }
