@@ -32,9 +32,7 @@ report_worst_slack -max > $file
 report_tns >> $file
 report_worst_slack -min >> $file
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-unset_case_analysis [get_ports scan_en]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set_case_analysis 0 [get_ports scan_en]
 puts [format "before the ECO: setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 
 # placement and connections of every instance before the repair
@@ -66,9 +64,14 @@ if {$setup_before < 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -verbose
 }
 set_dont_use $slvt_cells
-unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -verbose
-set_case_analysis 0 [get_ports scan_en]
+
+# shift paths are repaired in their own mode: freeing scan_en in the functional constraints would
+# also time it against the core clock, and its setup there stops the hold repair
+read_sdc constraints/ipf_shift.sdc
+repair_timing -hold -hold_margin $hold_margin -verbose
+read_sdc constraints/ipf_func.sdc
 
 # only new and resized cells move; the others are locked around legalization
 set touched {}
