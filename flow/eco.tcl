@@ -116,7 +116,8 @@ dict for {name net} $rerouted {
 puts "eco: [llength $touched] instances new or changed, [dict size $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
 
-set route_options [list -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations \
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set route_options [list -droute_end_iter $route_iterations \
   -output_drc $reports/5_3_route_drc.rpt -verbose 1]
 if {[dict size $rerouted]} {
   detailed_route {*}$route_options

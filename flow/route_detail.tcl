@@ -10,7 +10,8 @@ if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global route"
 }
 
-set route_options [list -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations \
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set route_options [list -droute_end_iter $route_iterations \
   -output_drc $reports/5_2_route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
