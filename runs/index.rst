@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of ``make place`` (synthesis through detailed placement) at the slow corner,
-with ideal clocks and placement parasitics. WNS and TNS are setup in func, which bist equals at
-this stage, and hold is the worst hold slack in func before the clock tree. Global routing, DRC and
-the clock tree are not run yet, so overflow and DRC count are not measured.
+Each row is one run of the flow at the slow corner. WNS and TNS are setup in func, which bist equals, and hold is the
+worst hold slack in func. Up to placement the clocks are ideal and hold is read at the slow corner before the tree;
+from the tree on, clocks are propagated and hold is read at both corners. Placement rows use placement parasitics,
+global-route rows global-route parasitics, and routed rows extracted parasitics. Overflow and DRC count are measured
+from global and detailed routing on.
 
 ======================  ============  ========  =========  ======  ========  =====  ===============
 run                     stage         WNS (ps)  TNS (ns)   hold    overflow  DRC    area
@@ -15,6 +16,11 @@ outline 260 x 130       placed        -327.0    -76.5      -6.6    not run   not
 head lookup in cycle 2  placed        -368.7    -48.9      -6.7    not run   not    49.9% (16,440)
 CI check, cd2c053       placed        -373.5    -42.9      -6.7    not run   not    50% (16,531)
 placement repair        placed        -18.5     -0.27      -6.6    not run   not    50% (16,412)
+target 850 ps           placed        -9.8      -0.15      -6.7    not run   not    49% (16,279)
+speed script            placed        -22.7     -0.08      -6.6    not run   not    50% (16,519)
+clock tree trial        tree, hold    -69.0     -0.56      -8.7    not run   not    54% (17,769)
+clock tree              tree, hold    -45.5     -1.82      +14.4   not run   not    54% (17,645)
+global route            routed (gr)   -29.3     -0.38      +8.9    0         not    54% (17,683)
 ======================  ============  ========  =========  ======  ========  =====  ===============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -26,3 +32,7 @@ registered delta pick and the counters' prefix increment, which took TNS from -4
 history's find.
 The placement repair row (placement_repair.rst) places the RTL of bb24e9d with ``repair_timing -setup`` added to
 detailed placement; before the repair, the same placement read -332.1 ps and -45.2 ns.
+The target 850 ps and speed script rows (synthesis_target.rst) place the RTL of 5fc255f with abc's delay target at
+850 ps, with the default and the speed script. The clock tree rows (clock_tree.rst) continue from the target 850 ps
+placement, the trial from the placement repair row; their hold is after hold repair, in func. The global route row is
+the same run after ``flow/route_global.tcl``. "not rd" marks a figure the run's reports do not give.
