@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
 }
 
 # a fill bus bit moved off its band
-set pin [lindex [[$block findBTerm {fbus_in\[7\]}] getBPins] 0]
+set pin [lindex [[$block findBTerm {fbus_in[7]}] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 set x0 [$box xMin]
@@ -28,7 +28,7 @@ odb::dbBox_create $pin $layer $x0 60000 $x1 60024
 
 # chain 5 cut after its first flop
 set first ""
-foreach iterm [[[$block findBTerm {scan_in\[5\]}] getNet] getITerms] {
+foreach iterm [[[$block findBTerm {scan_in[5]}] getNet] getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} {
     set first [$iterm getInst]
   }
