@@ -48,3 +48,13 @@ the functional holds, the fill bus's 600 inputs among them, but stopped at -20.0
 west column: the stage frees scan_en under the functional constraints to reach the shift paths, which also times
 scan_en's setup against the 1.111 ns clock, and that setup blocks any delay on its tree. The ECO stage now repairs shift
 holds under the shift mode's own constraints instead. Setup lost 46 ps to the hold buffers and their legalization.
+
+Trial without gated subtrees
+----------------------------
+
+A trial on the same placement passed only the clock ports' nets to the tree builder (``-clk_nets {clk reg_clk}``), so
+that each cloned gate drives its at most 20 registers directly, without the two buffer levels that the builder put
+under every clone. It made the skew worse, 164.2 ps (390.9 to 555.0 ps), because an ICGx1 driving 20 registers is slow
+and the history's entry gates came out latest; setup after the tree's repair was -7.0 ps. The flow keeps the gated
+subtrees. Sizing the clones to their load, or balancing them by buffers rather than by raising a gate onto a busier
+net, is the next attempt.
