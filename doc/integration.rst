@@ -147,7 +147,7 @@ the virus power.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database into build/handoff/. None of them is committed.
+``make views`` builds the views from the final database into build/flow/results/views/. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -156,22 +156,23 @@ Hand-off views
    * - file
      - content
    * - ipf.gds
-     - layout
+     - layout; the SRAM macros are empty cells that the chip's GDS fills with the memory compiler's layout
    * - ipf.lef
      - abstract with pins, obstructions and supply pins
-   * - ipf_ss.lib, ipf_ff.lib
-     - timing models at the slow and fast corners, with clock insertion delays
+   * - ipf_slow.lib, ipf_fast.lib
+     - timing models at the slow and fast corners, each written in a session of its own, with the clock insertion
+       delays and without the outside driver
    * - ipf.v
-     - final netlist
+     - final netlist, without fill and tap cells
    * - ipf.spef
      - extracted parasitics
-   * - ipf_func.sdc, ipf_shift.sdc, ipf_bist.sdc
-     - constraints of the three modes
-   * - ipf_virus.vcd, ipf_ir_map.png
-     - virus stimulus and its IR map
+   * - ipf.sdc
+     - the functional constraints as the final database reads them; constraints/ holds all three modes
 
-BIST passing in simulation on the final netlist is also handed over. It is shown by the testbench's bist run on that
-netlist.
+The virus stimulus is the testbench's virus run (``+test=virus``), which the power and IR checks of ``make signoff``
+run on the final netlist. ``make signoff`` also writes the IR map at 1.25 times the virus power
+(build/flow/ir_scaled.png). BIST passing in simulation on the final netlist is shown by the testbench's bist run on
+that netlist, which is part of sign-off's gate simulation.
 
 Estimates
 ---------

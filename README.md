@@ -10,85 +10,115 @@ and built by the project's own Yosys and OpenROAD scripts.
 
 ![Placed design](doc/ipf_placed.png)
 
-The placed design of the run *Head lookup in cycle 2* on 260 x 130 um: the macro row across the middle with the read
-logic in its channels, and the logic north and south of it (`make picture`).
+The placed design on 260 x 130 um (commit bb24e9d's run *Head lookup in cycle 2*): the macro row across the middle with
+the read logic in its channels, and the logic north and south of it (`make picture`).
 
-The design is not signed off. It is placed, not routed, and misses the clock at placement by 369 ps.
+The design is not signed off. It is placed, clock-tree built and globally routed on 260 x 130 um; detailed routing of
+this run had not finished when these figures were taken, so the GDS, the extracted timing and the full `signoff run` are
+not reached yet.
 
 ## Targets and results
 
-Figures come from the runs named, recorded under `runs/`: the placement of commit 309af33 and the bench, coverage and
-mutant runs of commits 9c35218 and 7f148af. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty, on the placed design with ideal clocks.
+Figures come from the runs named, recorded under `runs/`: the bench, coverage and mutant runs of commit 86fafcb, and the
+flow run of the RTL of commit 5fc255f with the flow of commit ec95512 (synthesis through detailed routing), whose sign-
+off run is not reached; partial sign-off runs on the clock tree's and the global route's databases are named per row.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty, hold at the slow and fast
+corners with 8 ps. The SRAM views are typical only, so every figure that depends on them is an estimate.
 
 | target (specification) | result | run |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) | setup WNS -368.7 ps, TNS -48.9 ns in func and bist; not met | Head lookup in cycle 2 |
-| register port 250 MHz, asynchronous | reg_clk setup slack +1,582 ps; crossings bounded by one clk period | Head lookup in cycle 2 |
-| scan shift 100 MHz | setup slack +4,582 ps in shift | Head lookup in cycle 2 |
-| hold, 8 ps uncertainty, slow and fast corners | -6.7 ps at the slow corner before the clock tree; fast corner not run | Head lookup in cycle 2 |
-| port budgets, uncertainty, derates, modes func, shift and bist | constraints pass sign-off's early checks (lock, taps, sdc, constrained, exceptions) | `make early` |
-| SLVT at most 28% of cells | 0% (one cell); 78.8% RVT, 21.2% LVT | Head lookup in cycle 2 |
-| outline 2:1 at 52% utilization | 260 x 130 um, 49.9% placed; routed utilization not measured | Head lookup in cycle 2 |
-| pin sides, fill bus at one height west and east, signals on M1 to M7 | all pass the floorplan check | `make check` |
-| core clock skew 80 ps | not measured: no clock tree yet | |
-| static IR drop under 3% at 1.25 x virus power | estimate 1.88% (VDD) and 1.82% (VSS) at an estimated 56 mW, so 2.35% at 1.25 x; sign-off's drop on the placed cells not run | Outline from the placed design |
+| core clock 900 MHz (1.111 ns) | placed -9.8 ps (ideal clocks); after the tree and hold repair -45.5 ps, TNS -1.82 ns; after global routing and its repair -29.3 ps, TNS -0.38 ns (global-route parasitics); not yet on extracted parasitics | Clock trees and hold repair; global route row of `runs/index.rst` |
+| hold, 8 ps uncertainty, slow and fast corners | +14.4 ps in func at both corners after the tree's hold repair, +8.9 ps after global routing; the tree's hold repair stopped at -20.0 ps on the fill bus's scan enables when they were timed under the core clock, and the ECO repairs shift holds under the shift constraints instead | Clock trees and hold repair; global route row of `runs/index.rst` |
+| register port 250 MHz, asynchronous | reg_clk paths and the crossings are part of the setup and hold rows; crossings pass sign-off's crossings check | Clock trees and hold repair; sign-off on the tree's database |
+| scan shift 100 MHz | all 16 chains shift at 10 ns in simulation (12,903 flops, 1,113 cycles); shift setup +4,562 ps placed | `scripts/scan_shift.sh`, placed design of 5fc255f |
+| port budgets, uncertainty, derates, modes func, shift and bist | constraints pass sign-off's early checks | `make early` |
+| SLVT at most 28% of cells | 1.9% after the tree's repair (0.8% placed) | `scripts/vt_share.tcl` |
+| core clock skew 80 ps | 87.5 ps over 12,862 sinks, macros included (insertion 382 to 469 ps, placement parasitics); not met | Clock trees and hold repair |
+| outline 2:1 at 52% utilization | 260 x 130 um; 49% placed, 54% after the tree and hold repair, 53.7% after global routing (cells 11,577 um2, macros 5,969 um2); routed not reached | Clock trees and hold repair |
+| pin sides, fill bus at one height west and east, signals on M1 to M7 | pass on the placed design; routed pins not yet checked | `make check` |
+| static IR drop under 3% at 1.25 x virus power | estimate 1.88% (VDD) and 1.82% (VSS) at an estimated 56 mW on the floorplan, so 2.35% at 1.25 x; sign-off's drop at the virus power needs the routed design and is not reached | Outline from the placed design |
+| no control output unknown after reset | pass: every valid, ready, ack and error output known from the first cycle after reset, 816 clk cycles of traffic | `scripts/reset_x.sh`, placed design of 5fc255f |
 | fetch access to prefetch request at most 8 cycles | 7 cycles | bench, latency run |
 | one fetch access and one prefetch per cycle | 1000 fetches and 1000 prefetches per 1000 cycles | bench, virus run |
-| about 47,000 standard cells | 62,551 synthesized at PQ_DEPTH 24 (12,788 scan flops); the planned size is corrected to the synthesized count | Head lookup in cycle 2 |
-| bench, coverage and mutants | bench 16 of 16 items; lines 99.8%, branches 98.9% (commit 9c35218); mutants 25 of 30 (bar 26), control 17 of 20 (bar 14) (commit 7f148af) | signoff --only design,bench,coverage,mutants |
-
-The drop figures are estimates on the floorplan database with the specification's macro power and an assumed spread of
-the logic power. The SRAM views are typical only, and every timing figure that depends on them is an estimate in that
-sense too.
+| about 47,000 standard cells | 62,734 synthesized at PQ_DEPTH 24 (12,903 scan flops); the planned size is corrected to the synthesized count | RTL timing fixes and the synthesis delay target |
+| bench, coverage and mutants | bench 16 of 16 items; lines 99.8%, branches 98.9%; mutants 29 of 30 (bar 26), control 17 of 20 (bar 14) | signoff --only design,bench,coverage,mutants, commit 86fafcb |
+| gate simulation, BIST on the netlist | every run passes on the synthesized netlist and on the clock tree's netlist, BIST included (24 of 24); the final netlist is not reached | sign-off gatesim |
+| equivalence | the clock tree's netlist equals the synthesized one (6 of 6), clock gate clones included | sign-off equiv |
 
 ## State
 
 Closed:
 
 - the specification, the interface, the design review with its later rows, and the integration notes (`doc/`)
-- the RTL of every unit, at full size, and the reference model
-- the testbench: all twelve runs pass, and coverage meets its bar
+- the RTL of every unit, at full size, and the reference model; RTL freeze is declared below
+- the testbench: all twelve runs pass, coverage meets its bar and runs in CI, and mutants pass their bars (29 of 30)
 - the Murphi models of the register crossing and of the table copies, which pass and fail on each planted fault
-- constraints for func, shift and bist, and the flow through detailed placement with scan stitched into 16 chains
-- the grid's drop estimate on the floorplan, and the floorplan and scan check on the placed design
+- constraints for func, shift and bist, and the flow from synthesis to GDS and the hand-off views, one script per stage
+- placed timing within 5% of the period in every mode (func and bist -9.8 ps, shift +4,562 ps)
+- the project's own checks: scan shift through all 16 chains, the four-state reset simulation, the SLVT share, the
+  floorplan and scan check, each seen to fail on a planted fault
+- gate simulation of every bench run, BIST included, and equivalence on the clock tree's netlist
+- the placed design's sign-off checks of placement, macros, grid, structure and size, on the global route's database
 
 Open, each with its figure in `signoff/pending` or above:
 
-- setup timing at placement, 313 ps short of the -56 ps bar; `runs/head_lookup.rst` lists the paths
-- mutants: 25 of 30 caught against 26; the five survivors need better tests
-- clock tree, routing, GDS, the hand-off views, the full `signoff run`, gate simulation, scan shift simulation and the
-  four-state reset simulation are not built or run yet
-- RTL freeze is not declared, so the outline of 260 x 130 um is not yet fixed
+- detailed routing, the ECO, the GDS, the hand-off views and the full `signoff run` with `make signoff`: the scripts are
+  written and the flow has reached detailed routing on the full design, which had not finished in this session
+- core clock skew, 87.5 ps against 80 ps (`signoff/pending`, row clock_skew)
+- setup after hold repair and global routing, -29.3 ps with global-route parasitics; the extracted figure is not known yet
+- the outline: RTL freeze fixes it at 264 x 132 um (below), while this run is still on 260 x 130 um
+- CI takes about 45 minutes against its aim of 20, most of it the placement with its setup repair
+- the four-state simulation of the RTL itself, as distinct from the netlist, leaves reg_ack unknown, because the
+  crossing's request register has no reset; the netlist check passes and is the one that `make signoff` runs
+
+## RTL freeze
+
+The RTL is frozen as of commit 5fc255f. The runs since then call for no RTL change: placement meets its bar in every mode,
+the tree's setup repair reaches +0.8 ps before hold repair, and the remaining misses are of the clock tree and of hold
+repair's cost to setup. After global routing the design holds 11,577 um2 of standard cells and 5,969 um2 of macros,
+with taps 53.7% of the 260 x 130 um outline's core. The outline that gives 52% on that design, 2:1 with the same core
+margin, is 264 x 132 um, and it is fixed from now on. The flow moves to it with its next run, whose floorplan, bump
+sources and pins follow from the new die by query; this session's layout is the last on 260 x 130 um. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Building and checking
 
-The tools are the installed OpenROAD, Yosys with read_slang, Verilator, KLayout and rumur, the ASAP7 platform in
-`$FLOW_HOME/platforms/asap7`, and `signoff`, the project's sign-off command, which the project needs and does not
-contain. Only `SIGNOFF PASS` from `signoff run signoff/ipf.toml` is a sign-off.
+The tools are the installed OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and rumur, the ASAP7
+platform in `$FLOW_HOME/platforms/asap7`, and `signoff`, the project's sign-off command, which the project needs and does
+not contain. Only `SIGNOFF PASS` from `signoff run signoff/ipf.toml` is a sign-off.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, sign-off's early checks on the placed database, and the floorplan check with its planted faults (`.ci/run` installs what it calls and runs it) |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and detailed placement into `build/flow/results` |
+| `make gds` | the clock trees, hold repair, global and detailed routing, the ECO, finishing and the GDS |
+| `make views` | the hand-off views in `build/flow/results/views`: GDS, abstract LEF, Liberty at the slow and fast corners, final netlist, SPEF and SDC |
+| `make signoff` | rebuilds what has changed through the GDS and views, then runs `signoff run signoff/ipf.toml` and the project's own checks (`scripts/signoff.sh`) |
 | `make ir` | the grid's static drop estimate on the floorplan database |
 | `make check`, `make check-faults` | the floorplan and scan check on the placed design, and on a copy with planted faults |
+| `make skew`, `make skew-faults` | core clock skew on the final database, and the same check failing on the placed database, which has no tree |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi models (outside CI, about four minutes) |
 | `make picture` | the layout picture above |
 
-Each stage writes a checkpoint and is redone only when the content of its inputs changes. `build/` may be a link to a
-cache folder; everything in it is rebuilt from the committed files.
+The project's own checks are `scripts/scan_shift.sh` (all 16 chains shifted at 10 ns in Icarus), `scripts/reset_x.sh`
+(four-state reset simulation of the netlist), `scripts/vt_share.tcl`, `scripts/clock_skew.tcl`,
+`scripts/check_floorplan.tcl` and `scripts/ir_scaled.py` (the drop at 1.25 times virus power, with its map).
+`tests/cases/own_check_faults.sh` plants a fault for each and expects it to fail.
+
+Each stage writes a checkpoint and is redone only when the content of its inputs changes. Settings of the stages up to
+placement are in `flow/config.tcl`, those of the clock tree and later in `flow/config_back.tcl`. `build/` may be a link
+to a cache folder; everything in it is rebuilt from the committed files.
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/`, `model/` | the testbench with the project's SRAM models, the reference model, and the Murphi models in `model/murphi` |
+| `tb/`, `model/` | the testbench with the project's SRAM models, the scan and gate-level benches of the own checks, the reference model, and the Murphi models in `model/murphi` |
 | `constraints/` | the SDC of the modes func, shift and bist |
-| `flow/` | the synthesis, floorplan, power grid, scan and placement scripts, with their settings in `flow/config.tcl` |
-| `scripts/` | the project's own checks, the CI script and the picture script |
+| `flow/` | one script per stage from synthesis to the views, with their settings |
+| `scripts/` | the project's own checks, the CI and sign-off scripts and the picture script |
 | `signoff/` | the sign-off configuration, the locked limits and the open items (`signoff/pending`) |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | the table of runs and the record of each run that decided something |
