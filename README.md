@@ -20,9 +20,9 @@ not reached yet.
 ## Targets and results
 
 Figures come from the runs named, recorded under `runs/`: the bench, coverage and mutant runs of commit 86fafcb, and the
-flow run of the RTL of commit 5fc255f with the flow of commit ec95512 (synthesis through detailed routing), whose sign-
-off run is not reached; partial sign-off runs on the clock tree's and the global route's databases are named per row.
-Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty, hold at the slow and fast
+flow run of the RTL of commit 5fc255f with the flow of commit ec95512 (synthesis through detailed routing), whose
+sign-off run is not reached; partial sign-off runs on the clock tree's and the global route's databases are named per
+row. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty, hold at the slow and fast
 corners with 8 ps. The SRAM views are typical only, so every figure that depends on them is an estimate.
 
 | target (specification) | result | run |
