@@ -8,13 +8,14 @@ Prefetcher*. The block finds the heads of basic blocks in the fetch stream, time
 pairs the missed block with an earlier head that would have hidden that latency. When that head is fetched again, the
 block issues prefetch requests for its paired destinations and for the blocks that follow them.
 
-The block is flat, in ASAP7 at 900 MHz, with nine single-port SRAM macros and, by synthesis of the whole design, 61,518
+The block is flat, in ASAP7 at 900 MHz, with nine single-port SRAM macros and, by synthesis of the whole design, 62,725
 standard cells. It also carries two pipeline stages of the core's 600-bit L2-to-L1I fill bus, which crosses it from west
 to east. Its ports, handshakes and registers are specified in *Comillan-IPF Interface*, and this document refers to
 registers by name only.
 
-The cell counts come from synthesis, the utilization from placement, and the drop on the grid from an estimate on the
-floorplan database of the first outline, each in its record under runs/. No clock tree or routing has been run. Every
+The cell counts come from synthesis, the utilization from placement and global routing, and the drop on the grid from
+an estimate on the floorplan database of the first outline, each in its record under runs/. The clock tree and global
+routing have been run on the 260 x 130 um outline; detailed routing and extraction have not yet given figures. Every
 other size, power and drop figure in this document is an estimate from the arithmetic shown beside it, and the records
 under runs/ will replace them as the runs are made.
 
@@ -1064,7 +1065,7 @@ Sizes and margins
      - value
      - basis
    * - standard cells
-     - 47,000 planned, 61,518 synthesized
+     - 47,000 planned, 62,725 synthesized
      - requirements, synthesis at PQ_DEPTH = 24
    * - prefetch queue depth
      - PQ_DEPTH = 24 lines
@@ -1076,11 +1077,11 @@ Sizes and margins
      - 5,969 um2
      - macro LEF
    * - outline
-     - 260 x 130 um, 33,800 um2, core 32,962 um2
-     - 2:1, sized from the placed design
+     - 260 x 130 um, 33,800 um2, core 32,923 um2; 264 x 132 um from RTL freeze on
+     - 2:1, sized from the placed design, then from the globally routed design
    * - utilization
-     - 49% placed, target 52%, about 990 um2 spare
-     - placement at PQ_DEPTH = 24
+     - 49% placed, 53.7% after the clock tree, hold repair and global routing on 260 x 130 um, 52% on 264 x 132 um
+     - placement and global routing at PQ_DEPTH = 24
    * - pins
      - 214 north, 111 south, 600 west, 600 east
      - port list
