@@ -1,8 +1,8 @@
 Comillan-IPF Integration Notes
 ==============================
 
-Comillan-IPF is delivered as a hard block, one copy in the front end of each of the 96 cores. Its outline is 260 x 130
-um, sized from the placed design and fixed at RTL freeze, and it is fed from the chip's bump array through its own M8
+Comillan-IPF is delivered as a hard block, one copy in the front end of each of the 96 cores. Its outline is 264 x 132
+um, fixed at RTL freeze from the globally routed design (the layouts so far are on the earlier 260 x 130 um), and it is fed from the chip's bump array through its own M8
 and M9 mesh. The core's fill bus passes through it from west to east. These notes give what chip integration needs to
 place, clock, reset, power and check it. Port budgets and handshake rules are in *Comillan-IPF Interface*, and the
 floorplan in *Comillan-IPF Specification*, section Floorplan.
@@ -178,7 +178,9 @@ Estimates
 ---------
 
 None of the views has been built yet. The following figures are estimates until the runs named in runs/ replace them:
-the cell count and area, the utilization and with it the outline, the power and currents, the IR drop, the clock
-insertion delays, the register-port latency, and every timing figure that involves a macro, because the macros' views
-are typical only. Synthesis gives 61,518 cells against the planned 47,000, and the 260 x 130 um outline places them at
-49% of the core, which leaves room for the clock tree and repair before the 52% target.
+the power and currents, the IR drop, the clock insertion delays, the register-port latency, and every timing figure
+that involves a macro, because the macros' views are typical only. Synthesis gives 62,725 cells against the planned
+47,000. After the clock tree, hold repair and global routing the design holds 11,577 um2 of standard cells and 5,969 um2
+of macros, 53.7% of the 260 x 130 um core with taps, and the frozen outline of 264 x 132 um brings that to 52%. The
+clock tree's insertion delay is 382 to 469 ps at the slow corner with placement parasitics (runs/, Clock trees and hold
+repair).
