@@ -103,9 +103,9 @@ Clocks
 
 clk (1.111 ns) enters at the middle of the north edge and reg_clk (4.0 ns) on the south edge. They are asynchronous to
 each other, and both run at 10 ns in the shift mode. The block's own clock tree holds core-clock skew within 80 ps over
-every clk sink, the macros included. The insertion delays of clk and reg_clk have not been measured yet. They will be
-taken from the first routed database, recorded in runs/, and carried in the Liberty model, and the top balances its
-tree to the clk pin with that figure.
+every clk sink, the macros included, as its target; the first tree gives 87.5 ps, so the target is not met yet. The
+insertion delay of clk is 382 to 469 ps at the slow corner on that tree, with placement parasitics. The routed figures
+will be recorded in runs/ and carried in the Liberty model, and the top balances its tree to the clk pin with them.
 
 Resets
 ------
