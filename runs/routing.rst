@@ -1,0 +1,43 @@
+Global and detailed routing
+===========================
+
+This run continues from the tree and hold repair of ``runs/clock_tree.rst`` (RTL of commit 5fc255f) with
+``flow/route_global.tcl`` and ``flow/route_detail.tcl`` at 8 threads (flow of commit ec95512).
+
+Global route
+------------
+
+Signals use M2 to M7 and clocks M4 to M7, with a capacity adjustment of 0.25 on every layer. The router needed three
+extra iterations and ended with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              692817        338410           48.85%             0 /  0 /  0
+    M3              940576        413151           43.93%             0 /  0 /  0
+    M4              727751        310365           42.65%             0 /  0 /  0
+    M5              739228        129425           17.51%             0 /  0 /  0
+    M6              521182        221724           42.54%             0 /  0 /  0
+    M7              479178         10547            2.20%             0 /  0 /  0
+    Total          4100732       1423622           34.72%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 980019 um
+
+On global-route parasitics the design read -136.4 ps (TNS -34.5 ns, 1,485 endpoints) before the stage's repair, about
+90 ps worse than after the tree, and -29.3 ps (TNS -0.38 ns) after it, with hold at +8.9 ps. M5 and M7 carry little:
+the fill bus runs on M4 and M6, and the vertical signal demand stays on M3.
+
+Detailed route
+--------------
+
+The first attempt stopped at once, because the router no longer takes ``-top_routing_layer`` (DRT-0510); the layers now
+come from ``set_routing_layers``. The second has run pin access (8 minutes) and track assignment and is in its first
+iteration::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 30% with 9971 violations.
+        elapsed time = 00:12:47, memory = 21453.82 (MB).
+        Completing 70% with 19316 violations.
+        elapsed time = 00:49:38, memory = 24979.91 (MB).
+
+The first iteration of a flat 62,000-cell design with 866,269 route guides takes over an hour at 8 threads and 25 to
+29 GB, so detailed routing, the ECO, finishing, the GDS and the full sign-off run did not finish within this session.
+The lightly used M5 and M7 suggest a higher capacity reserve on M2 and M3 for the next run, so that more of the
+wiring moves up and the router's first iteration has fewer conflicts to resolve.
