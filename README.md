@@ -10,8 +10,11 @@ and built by the project's own Yosys and OpenROAD scripts.
 
 ![Placed design](doc/ipf_placed.png)
 
-The placed design on 260 x 130 um (commit bb24e9d's run *Head lookup in cycle 2*): the macro row across the middle with
-the read logic in its channels, and the logic north and south of it (`make picture`).
+The placed design on 260 x 130 um (RTL of commit 5fc255f, run *target 850 ps*, `make picture`), with each unit's
+registers in its own colour and the other cells in grey: the macro row across the middle, the miss tracker (yellow) to
+the west, the history (green) across the north, the expander (blue) and the prefetch queue (orange) to the north-east,
+the update engine (purple) south of the row, the registers and counters (teal), BIST engine (navy) and register port
+(brown) in the south-east, and the fill bus's two columns (dark red) on the west and east edges.
 
 The design is not signed off. It is placed, clock-tree built and globally routed on 260 x 130 um; detailed routing of
 this run had not finished when these figures were taken, so the GDS, the extracted timing and the full `signoff run` are
