@@ -21,6 +21,8 @@ speed script            placed        -22.7     -0.08      -6.6    not run   not
 clock tree trial        tree, hold    -69.0     -0.56      -8.7    not run   not    54% (17,769)
 clock tree              tree, hold    -45.5     -1.82      +14.4   not run   not    54% (17,645)
 global route            routed (gr)   -29.3     -0.38      +8.9    0         not    54% (17,683)
+detailed route, iter 0  routing       not rd    not rd     not rd  0         40,613 54% (17,683)
+CI check, 7c783d1       placed        -9.8      -0.15      -6.7    not run   not    49% (16,279)
 ======================  ============  ========  =========  ======  ========  =====  ===============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -36,3 +38,6 @@ The target 850 ps and speed script rows (synthesis_target.rst) place the RTL of 
 850 ps, with the default and the speed script. The clock tree rows (clock_tree.rst) continue from the target 850 ps
 placement, the trial from the placement repair row; their hold is after hold repair, in func. The global route row is
 the same run after ``flow/route_global.tcl``. "not rd" marks a figure the run's reports do not give.
+The detailed route row (routing.rst) is the first iteration of the router on that database; the run had not finished
+when the session ended. The CI check row is ``.ci/run`` from a clean clone of 7c783d1 with an empty HOME, at 4 threads
+like the target 850 ps run, which it reproduces exactly; it ended ``ci: 5 passed, 0 failed`` in 34 minutes.

@@ -37,7 +37,16 @@ iteration::
         Completing 70% with 19316 violations.
         elapsed time = 00:49:38, memory = 24979.91 (MB).
 
-The first iteration of a flat 62,000-cell design with 866,269 route guides takes over an hour at 8 threads and 25 to
-29 GB, so detailed routing, the ECO, finishing, the GDS and the full sign-off run did not finish within this session.
-The lightly used M5 and M7 suggest a higher capacity reserve on M2 and M3 for the next run, so that more of the
-wiring moves up and the router's first iteration has fewer conflicts to resolve.
+The first iteration took 101 minutes at 8 threads and up to 30 GB, and left 40,613 markers, most of them end-of-line
+keep-outs and shorts on M2::
+
+    [INFO DRT-0199]   Number of violations = 40613.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing      156      0   1066      0   2729      0    984      0    263      0     49      0     21
+    Short                0      1   3665    177   1630     30    897     35    214     27    199      1      5
+    eolKeepOut           0      0  12183      0   1852      0   1833      0    195      0     24      0     27
+    Total wire length = 829003 um.
+
+The router's later iterations, the ECO, finishing, the GDS and the full sign-off run did not finish within this
+session. M2 holds most of the markers while M5 and M7 carry 74 and 6 mm of the 829 mm, so the next run reserves more of
+M2 and M3 in global routing, to move wiring up and give the first iteration fewer conflicts.
