@@ -28,16 +28,8 @@ Detailed route
 --------------
 
 The first attempt stopped at once, because the router no longer takes ``-top_routing_layer`` (DRT-0510); the layers now
-come from ``set_routing_layers``. The second has run pin access (8 minutes) and track assignment and is in its first
-iteration::
-
-    [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 30% with 9971 violations.
-        elapsed time = 00:12:47, memory = 21453.82 (MB).
-        Completing 70% with 19316 violations.
-        elapsed time = 00:49:38, memory = 24979.91 (MB).
-
-The first iteration took 101 minutes at 8 threads and up to 30 GB, and left 40,613 markers, most of them end-of-line
+come from ``set_routing_layers``. The second ran pin access (8 minutes) and track assignment, and its first iteration
+took 101 minutes at 8 threads and up to 30 GB, and left 40,613 markers, most of them end-of-line
 keep-outs and shorts on M2::
 
     [INFO DRT-0199]   Number of violations = 40613.
