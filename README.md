@@ -66,11 +66,13 @@ Closed:
 Open, each with its figure in `signoff/pending` or above:
 
 - detailed routing, the ECO, the GDS, the hand-off views and the full `signoff run` with `make signoff`: the scripts are
-  written and the flow has reached detailed routing on the full design, which had not finished in this session
+  written and the flow has reached detailed routing on the full design, whose first iteration took 101 minutes and left
+  40,613 markers, most on M2; it had not finished in this session (`runs/routing.rst`)
 - core clock skew, 87.5 ps against 80 ps (`signoff/pending`, row clock_skew)
 - setup after hold repair and global routing, -29.3 ps with global-route parasitics; the extracted figure is not known yet
 - the outline: RTL freeze fixes it at 264 x 132 um (below), while this run is still on 260 x 130 um
-- CI takes about 45 minutes against its aim of 20, most of it the placement with its setup repair
+- CI passes from a clean clone (commit 7c783d1, five of five steps) but takes 34 minutes against its aim of 20, most of
+  it synthesis and placement with its setup repair
 - the four-state simulation of the RTL itself, as distinct from the netlist, leaves reg_ack unknown, because the
   crossing's request register has no reset; the netlist check passes and is the one that `make signoff` runs
 
