@@ -12,7 +12,7 @@ set cluster_size 20
 set cluster_diameter 50
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10
-set balance_passes 6
+set balance_passes 5
 set setup_margin 0
 # share of the violating endpoints that setup repair works on
 set setup_repair_percent 10

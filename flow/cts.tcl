@@ -243,8 +243,9 @@ proc latency_range {iterms} {
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
 }
 
-# gated branches: the tree builder balances them only coarsely, so a clock gate whose registers sit
-# late moves a level up the tree, and one whose registers sit early gets buffers ahead of it
+# gated branches: the tree builder balances them only coarsely, so a clock gate whose registers sit early gets
+# buffers ahead of it. A late gate is left where it is, because moving it up the tree loads the net above, and that
+# made the prefetch queue's branches later still.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set gates {}
@@ -254,33 +255,23 @@ foreach inst [$block getInsts] {
   }
 }
 set added 0
-set raised 0
 for {set pass 0} {$pass < $balance_passes} {incr pass} {
   set target [lindex [latency_range $free_clocks] 2]
   set changed 0
   foreach gate $gates {
     lassign [latency_range [tree_sinks [[$gate findITerm GCLK] getNet]]] early late
-    set middle [expr {($early + $late) / 2}]
-    set pin [$gate findITerm CLK]
-    set driver [driver_of [$pin getNet]]
-    if {$pass == 0 && $middle > $target + $balance_tolerance && [string match BUF* [[$driver getMaster] getName]]} {
-      $pin disconnect
-      $pin connect [[$driver findITerm A] getNet]
-      incr raised
-      incr changed
-    } elseif {$pass > 0 && $middle < $target - $balance_tolerance} {
-      buffer_ahead $pin $balance_buffer clock_balance_$added
+    if {($early + $late) / 2 < $target - $balance_tolerance} {
+      buffer_ahead [$gate findITerm CLK] $balance_buffer clock_balance_$added
       incr added
       incr changed
     }
   }
-  if {$pass > 0 && !$changed} {
+  if {!$changed} {
     break
   }
   estimate_parasitics -placement
 }
-puts [format "clock balance: %d gates a level up, %d buffers ahead of gates, register tree at %.1f ps" \
-  $raised $added $target]
+puts [format "clock balance: %d buffers ahead of gates, register tree at %.1f ps" $added $target]
 global_connect
 detailed_placement
 

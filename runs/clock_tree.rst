@@ -58,3 +58,17 @@ under every clone. It made the skew worse, 164.2 ps (390.9 to 555.0 ps), because
 and the history's entry gates came out latest; setup after the tree's repair was -7.0 ps. The flow keeps the gated
 subtrees. Sizing the clones to their load, or balancing them by buffers rather than by raising a gate onto a busier
 net, is the next attempt.
+
+Balancing by buffers only
+-------------------------
+
+A third tree, on the same placement, kept the gated subtrees and left out the balancing step's move of a late gate up
+the tree, so that only early gates get buffers ahead of them (53 buffers). Without setup repair, on placement
+parasitics::
+
+    clock skew: insertion 381.8 ps at u_history.g_entry\[1\].stamp\[3\]$_DFF_P_/CLK, 446.5 ps at u_history.g_entry\[15\].entry\[16\]$_DFF_P_/CLK
+    clock skew: pass, 64.7 ps within the specification's 80 ps
+
+The prefetch queue's branches, which the move had made the latest at 469.4 ps, no longer lead. ``flow/cts.tcl`` now
+balances this way. The routed run of this session was built with the earlier tree, so its skew stays at 87.5 ps until
+the next run.

@@ -36,7 +36,7 @@ corners with 8 ps. The SRAM views are typical only, so every figure that depends
 | scan shift 100 MHz | all 16 chains shift at 10 ns in simulation (12,903 flops, 1,113 cycles); shift setup +4,562 ps placed | `scripts/scan_shift.sh`, placed design of 5fc255f |
 | port budgets, uncertainty, derates, modes func, shift and bist | constraints pass sign-off's early checks | `make early` |
 | SLVT at most 28% of cells | 1.9% after the tree's repair (0.8% placed) | `scripts/vt_share.tcl` |
-| core clock skew 80 ps | 87.5 ps over 12,862 sinks, macros included (insertion 382 to 469 ps, placement parasitics); not met | Clock trees and hold repair |
+| core clock skew 80 ps | 87.5 ps over 12,862 sinks, macros included (insertion 382 to 469 ps, placement parasitics) on the routed run's tree; the tree script now balances by buffers only and gives 64.7 ps on the same placement | Clock trees and hold repair |
 | outline 2:1 at 52% utilization | 260 x 130 um; 49% placed, 54% after the tree and hold repair, 53.7% after global routing (cells 11,577 um2, macros 5,969 um2); routed not reached | Clock trees and hold repair |
 | pin sides, fill bus at one height west and east, signals on M1 to M7 | pass on the placed design; routed pins not yet checked | `make check` |
 | static IR drop under 3% at 1.25 x virus power | estimate 1.88% (VDD) and 1.82% (VSS) at an estimated 56 mW on the floorplan, so 2.35% at 1.25 x; sign-off's drop at the virus power needs the routed design and is not reached | Outline from the placed design |
@@ -68,7 +68,8 @@ Open, each with its figure in `signoff/pending` or above:
 - detailed routing, the ECO, the GDS, the hand-off views and the full `signoff run` with `make signoff`: the scripts are
   written and the flow has reached detailed routing on the full design, whose first iteration took 101 minutes and left
   40,613 markers, most on M2; it had not finished in this session (`runs/routing.rst`)
-- core clock skew, 87.5 ps against 80 ps (`signoff/pending`, row clock_skew)
+- core clock skew, 87.5 ps against 80 ps on the routed run's tree (`signoff/pending`, row clock_skew); the changed
+  balancing gives 64.7 ps on a trial tree and is not yet through routing
 - setup after hold repair and global routing, -29.3 ps with global-route parasitics; the extracted figure is not known yet
 - the outline: RTL freeze fixes it at 264 x 132 um (below), while this run is still on 260 x 130 um
 - CI passes from a clean clone (commit 7c783d1, five of five steps) but takes 34 minutes against its aim of 20, most of
