@@ -39,6 +39,6 @@ keep-outs and shorts on M2::
     eolKeepOut           0      0  12183      0   1852      0   1833      0    195      0     24      0     27
     Total wire length = 829003 um.
 
-The router's later iterations, the ECO, finishing, the GDS and the full sign-off run did not finish within this
-session. M2 holds most of the markers while M5 and M7 carry 74 and 6 mm of the 829 mm, so the next run reserves more of
+The second iteration reached 20% in 27 minutes, still at 40,613 markers, so it would not have ended within this
+session; it was stopped, and the ECO, finishing, the GDS and the full sign-off run were not reached. M2 holds most of the markers while M5 and M7 carry 74 and 6 mm of the 829 mm, so the next run reserves more of
 M2 and M3 in global routing, to move wiring up and give the first iteration fewer conflicts.

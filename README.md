@@ -17,8 +17,8 @@ the update engine (purple) south of the row, the registers and counters (teal), 
 (brown) in the south-east, and the fill bus's two columns (dark red) on the west and east edges.
 
 The design is not signed off. It is placed, clock-tree built and globally routed on 260 x 130 um; detailed routing of
-this run had not finished when these figures were taken, so the GDS, the extracted timing and the full `signoff run` are
-not reached yet.
+this run was stopped in its second iteration, so the GDS, the extracted timing and the full `signoff run` are not
+reached yet.
 
 ## Targets and results
 
@@ -67,7 +67,8 @@ Open, each with its figure in `signoff/pending` or above:
 
 - detailed routing, the ECO, the GDS, the hand-off views and the full `signoff run` with `make signoff`: the scripts are
   written and the flow has reached detailed routing on the full design, whose first iteration took 101 minutes and left
-  40,613 markers, most on M2; it had not finished in this session (`runs/routing.rst`)
+  40,613 markers, most on M2; its second iteration was too slow to end within this session and was stopped
+  (`runs/routing.rst`)
 - core clock skew, 87.5 ps against 80 ps on the routed run's tree (`signoff/pending`, row clock_skew); the changed
   balancing gives 64.7 ps on a trial tree and is not yet through routing
 - setup after hold repair and global routing, -29.3 ps with global-route parasitics; the extracted figure is not known yet
