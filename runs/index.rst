@@ -22,6 +22,7 @@ clock tree trial        tree, hold    -69.0     -0.56      -8.7    not run   not
 clock tree              tree, hold    -45.5     -1.82      +14.4   not run   not    54% (17,645)
 global route            routed (gr)   -29.3     -0.38      +8.9    0         not    54% (17,683)
 detailed route, iter 0  routing       not rd    not rd     not rd  0         40,613 54% (17,683)
+M2/M3 reserve, iter 0   routing (gr)  -139.2    -28.2      not rd  0         not rd 54% (17,645)
 CI check, 7c783d1       placed        -9.8      -0.15      -6.7    not run   not    49% (16,279)
 ======================  ============  ========  =========  ======  ========  =====  ===============
 
@@ -41,3 +42,5 @@ the same run after ``flow/route_global.tcl``. "not rd" marks a figure the run's 
 The detailed route row (routing.rst) is the first iteration of the router on that database; the run had not finished
 when the session ended. The CI check row is ``.ci/run`` from a clean clone of 7c783d1 with an empty HOME, at 4 threads
 like the target 850 ps run, which it reproduces exactly; it ended ``ci: 5 passed, 0 failed`` in 34 minutes.
+The M2/M3 reserve row is a second global route of the clock tree's database with half of M2 and 40% of M3 reserved,
+without the stage's repair, and the router's first iteration on it, stopped at 70% (routing.rst).

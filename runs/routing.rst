@@ -42,3 +42,38 @@ keep-outs and shorts on M2::
 The second iteration reached 20% in 27 minutes, still at 40,613 markers, so it would not have ended within this
 session; it was stopped, and the ECO, finishing, the GDS and the full sign-off run were not reached. M2 holds most of the markers while M5 and M7 carry 74 and 6 mm of the 829 mm, so the next run reserves more of
 M2 and M3 in global routing, to move wiring up and give the first iteration fewer conflicts.
+
+Reserve on M2 and M3
+--------------------
+
+A second global route of the same clock-tree database reserved half of M2 and 40% of M3 (0.25 elsewhere), without the
+stage's repair, to move wiring off M2. It needed all 30 extra iterations (12 minutes) and ended with no overflow:
+
+======  ==================  ==================
+layer   demand, 0.25 all    demand, M2 0.5 M3 0.4
+======  ==================  ==================
+M2      338,410 (48.9%)     262,880 (57.3%)
+M3      413,151 (43.9%)     376,237 (52.1%)
+M4      310,365 (42.7%)     372,043 (51.1%)
+M5      129,425 (17.5%)     189,957 (25.7%)
+M6      221,724 (42.5%)     235,367 (45.2%)
+M7      10,547 (2.2%)       29,296 (6.1%)
+======  ==================  ==================
+
+Wire length rose from 980 to 1,021 mm. Setup on global-route parasitics before repair was -139.2 ps, against -136.4 ps.
+The router's first iteration on this global route, also at 8 threads, was compared with the first run's at the same
+points; it was stopped at 70% when the session ended:
+
+==========  ========================  ========================
+progress    0.25 on every layer       M2 0.5, M3 0.4
+==========  ========================  ========================
+30%         12:47, 9,971 markers      12:18, 7,918 markers
+40%         19:16                     17:48
+60%         41:06, 19,316 markers     37:55, 15,249 markers
+70%         49:38                     47:00
+==========  ========================  ========================
+
+The reserve cuts the markers by about a fifth and the time by 5 to 8% so far, for 4% more wire. It is a step, not a
+cure: the first iteration still takes well over an hour. The flow's settings keep 0.25 until a whole detailed route
+has confirmed the change; the next run routes with the reserve and compares the final marker count and the time of the
+later iterations, which the first run's 40,613 markers made the slow part.
