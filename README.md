@@ -80,13 +80,14 @@ Open, each with its figure in `signoff/pending` or above:
 
 ## RTL freeze
 
-The RTL is frozen as of commit 5fc255f. The runs since then call for no RTL change: placement meets its bar in every mode,
-the tree's setup repair reaches +0.8 ps before hold repair, and the remaining misses are of the clock tree and of hold
-repair's cost to setup. After global routing the design holds 11,577 um2 of standard cells and 5,969 um2 of macros,
+The RTL is frozen as of commit 5fc255f. The runs since then call for no RTL change: placement meets its bar in every
+mode, the tree's setup repair reaches +0.8 ps before hold repair, and the remaining misses are of the clock tree and of
+hold repair's cost to setup. After global routing the design holds 11,577 um2 of standard cells and 5,969 um2 of macros,
 with taps 53.7% of the 260 x 130 um outline's core. The outline that gives 52% on that design, 2:1 with the same core
-margin, is 264 x 132 um, and it is fixed from now on. The flow moves to it with its next run, whose floorplan, bump
-sources and pins follow from the new die by query; this session's layout is the last on 260 x 130 um. Later RTL
-changes need a reason from a report, a review or a failing test.
+margin, is 264 x 132 um, and it is fixed from now on. The flow moves to it with its next run, and this session's layout
+is the last on 260 x 130 um. The pins and bump sites follow the die by query, but the macro row's height in
+flow/config.tcl, the floorplan check's centre line and the bump sources in signoff/ipf.toml were derived for a 130 um
+die and are redone with it. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Building and checking
 
