@@ -54,14 +54,15 @@ set synth_load_ff 3.9
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 
-# floorplan
-set die_width 260.0
-set die_height 130.0
+# floorplan: the outline fixed at RTL freeze, 2:1 and 52% on the routed cells of the last run on 260 x 130 um
+set die_width 264.0
+set die_height 132.0
 # four rows, so the rows keep the M2 track pattern that starts at the die's edge
 set core_margin 1.08
 set row_height 0.27
 set site_width 0.054
-# a multiple of the row height and of the M4 pitch, 0.12 um below the centre line y = 60
+# a multiple of the row height and of the M4 pitch, 0.12 um below the middle bump row's line y = 60
+# (bumps at 20, 60 and 100 um on a 132 um die)
 set macro_row_y 38.88
 set pair_channel 10.0
 set back_gap 3.24

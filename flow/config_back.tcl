@@ -24,7 +24,9 @@ set slvt_limit 0.28
 
 # global routing
 set min_clock_layer M4
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M2 and M3 carry the cells' pin access, which global routing does not see: reserving 65% and 50% of them,
+# and 15% above, moved wiring up and shortened it (runs/routing.rst)
+set layer_adjustments {M2 0.65 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set congestion_iterations 30
 
 # detailed routing
@@ -42,4 +44,9 @@ proc drc_markers {file} {
 }
 
 # finishing
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# a filler of each threshold voltage, since the filler must carry its neighbours' implant
+# (DPL-0050 with the R fillers alone)
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
