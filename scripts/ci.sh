@@ -17,13 +17,23 @@ step() {
     failed=$((failed + 1))
     tail -n 40 "$logs/$name.log"
     echo "ci: $name failed"
+    return 1
   fi
 }
 
 placed=build/flow/results/3_3_place_dp.odb
 
-step function signoff run signoff/ipf.toml --only lock,design,bench,coverage,mutants --out "$logs/function"
+# function checks beside the flow
+step function signoff run signoff/ipf.toml --only lock,design,bench,coverage,mutants --out "$logs/function" \
+  > "$logs/function.out" 2>&1 &
+function_job=$!
 step flow make place
+if wait "$function_job"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
+cat "$logs/function.out"
 step early signoff run signoff/ipf.toml --early "$placed" --out "$logs/early"
 step floorplan env DB="$placed" openroad -no_init -exit scripts/check_floorplan.tcl
 
