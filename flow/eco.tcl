@@ -14,8 +14,14 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_db $results/5_2_route.odb
-read_spef -corner slow $results/5_2_route.spef
-read_spef -corner fast $results/5_2_route.spef
+
+# a resized cell loses its nets' parasitics, so they are read again after each change of cells
+proc annotate_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::results/5_2_route.spef
+  }
+}
+annotate_parasitics
 set ::clock_tree_built 1
 read_sdc constraints/ipf_func.sdc
 set_propagated_clock [all_clocks]
@@ -35,9 +41,152 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "before the ECO: setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 
-# placement and connections of every instance before the repair
+# clock skew is mended by threshold voltage, since the flavours of a cell share one layout and a swap
+# needs no new wires; the margin is for the final extraction
+set skew_limit 80.0
+set skew_margin 5.0
+set skew_target [expr {$skew_limit - $skew_margin}]
+set skew_sinks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set iterm [$inst findITerm clk]
+  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    set iterm [$inst findITerm CLK]
+  } else {
+    continue
+  }
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] && [get_name [lindex $clocks 0]] eq "clk"} {
+    lappend skew_sinks [list $inst $iterm $pin]
+  }
+}
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc swap_vt {inst step} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base tag]} {
+    return 0
+  }
+  set order {R L SL}
+  set index [expr {[lsearch $order $tag] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return 0
+  }
+  replace_cell [$inst getName] ${base}_ASAP7_75t_[lindex $order $index]
+  return 1
+}
+
+set skew_swaps 0
+for {set pass 0} {$pass < 12} {incr pass} {
+  set arrivals {}
+  foreach sink $skew_sinks {
+    lappend arrivals [list [get_property [lindex $sink 2] arrival_max_rise] $sink]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set earliest [lindex $arrivals 0 0]
+  set latest [lindex $arrivals end 0]
+  set line [format "clock skew: pass %d, %.1f to %.1f ps, skew %.1f ps" $pass $earliest $latest [expr {$latest - $earliest}]]
+  puts $line
+  set channel [open $file a]
+  puts $channel $line
+  close $channel
+  if {$latest - $earliest <= $skew_target} {
+    break
+  }
+
+  # late sinks get faster drivers and early sinks slower ones, from the leaf up while a driver serves only its side
+  set swapped 0
+  foreach {side step} {late 1 early -1} {
+    set members {}
+    set level {}
+    foreach entry $arrivals {
+      lassign $entry arrival sink
+      if {($side eq "late" && $arrival > $earliest + $skew_target) ||
+          ($side eq "early" && $arrival < $latest - $skew_target)} {
+        dict set members [[lindex $sink 0] getName] 1
+        set driver [clock_driver [lindex $sink 1]]
+        if {$driver ne "NULL"} {
+          dict set level [$driver getName] $driver
+        }
+      }
+    }
+    while {[dict size $level]} {
+      set parents {}
+      dict for {name inst} $level {
+        dict set members $name 1
+        if {[swap_vt $inst $step]} {
+          incr swapped
+          continue
+        }
+        set input [clock_input $inst]
+        if {$input eq "NULL"} {
+          continue
+        }
+        set parent [clock_driver $input]
+        if {$parent ne "NULL"} {
+          dict set parents [$parent getName] $parent
+        }
+      }
+      set level {}
+      dict for {name parent} $parents {
+        set own 1
+        foreach load [[[clock_output $parent] getNet] getITerms] {
+          if {![$load isOutputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+            set own 0
+            break
+          }
+        }
+        if {$own} {
+          dict set level $name $parent
+        }
+      }
+    }
+  }
+  if {!$swapped} {
+    break
+  }
+  incr skew_swaps $swapped
+  annotate_parasitics
+}
+puts "clock skew: $skew_swaps threshold-voltage swaps"
+
+# placement and connections of every instance before the repair; a change of threshold voltage
+# keeps the layout, so it is no change here
 proc instance_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+  return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
 }
 proc net_pins {net} {
   set pins {}
