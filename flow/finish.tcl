@@ -45,9 +45,10 @@ set ::clock_tree_built 1
 read_sdc constraints/ipf_func.sdc
 set_propagated_clock [all_clocks]
 
+# report_design_area writes to the log only, so the report starts with the slack
 set file $reports/final.rpt
-report_design_area > $file
-report_worst_slack -max >> $file
+report_design_area
+report_worst_slack -max > $file
 report_tns >> $file
 report_worst_slack -min >> $file
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $file
