@@ -23,7 +23,12 @@ step() {
 }
 
 # sign-off's own checks, every level and mode
-step signoff signoff run signoff/ipf.toml --out "$flow_dir/signoff"
+# RECORD=1 renews runs/signoff.csv from this run
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+step signoff signoff run signoff/ipf.toml --out "$flow_dir/signoff" "${record[@]}"
 
 # the project's checks of what sign-off does not measure
 step scan_shift env DB="$final" SCAN_WORK="$flow_dir/scan_shift" scripts/scan_shift.sh
