@@ -2,7 +2,7 @@ Comillan-IPF Integration Notes
 ==============================
 
 Comillan-IPF is delivered as a hard block, one copy in the front end of each of the 96 cores. Its outline is 264 x 132
-um, fixed at RTL freeze from the globally routed design (the layouts so far are on the earlier 260 x 130 um), and it is fed from the chip's bump array through its own M8
+um, fixed at RTL freeze from the globally routed design, and it is fed from the chip's bump array through its own M8
 and M9 mesh. The core's fill bus passes through it from west to east. These notes give what chip integration needs to
 place, clock, reset, power and check it. Port budgets and handshake rules are in *Comillan-IPF Interface*, and the
 floorplan in *Comillan-IPF Specification*, section Floorplan.
@@ -12,7 +12,7 @@ Placement and bumps
 
 The block has 6 x 3 bump sites at a 40 um pitch, the first at (20, 20) um from its lower left corner, with VDD where
 column i plus row j is even, counted from the west and the south. The block must be placed so that each site lies on a
-bump of its own rail in the chip's array. The outline is 6.5 by 3.25 pitches, so the sites move against the placed
+bump of its own rail in the chip's array. The outline is 6.6 by 3.3 pitches, so the sites move against the placed
 outline's lower left corner when the block is mirrored.
 
 .. list-table::
@@ -29,22 +29,22 @@ outline's lower left corner when the block is mirrored.
      - i + j is even
    * - MX
      - 20 + 40 i
-     - 30 + 40 j
+     - 32 + 40 j
      - i + j is even
    * - MY
-     - 40 + 40 i
+     - 44 + 40 i
      - 20 + 40 j
      - i + j is odd
    * - R180
-     - 40 + 40 i
-     - 30 + 40 j
+     - 44 + 40 i
+     - 32 + 40 j
      - i + j is odd
 
 Each of the 18 bumps lands on a 16 um square over the block's M9 straps of its own rail. The chip's array has a
 further column of bumps on one side edge of the block, on the east edge when it is placed R0 or MX and on the west edge
-when it is placed MY or R180. Their landings reach 8 um into the block, where the LEF obstructs M8 and M9, so the top
-must leave those three bumps out or land them clear of the block. The array's rows below and above the block land at
-least 2 um outside it.
+when it is placed MY or R180. Their landings reach 12 um into the block, where the LEF obstructs M8 and M9, so the top
+must leave those three bumps out or land them clear of the block. The array's rows below and above the block land
+outside it, and the nearer of them touches its north edge (R0, MY) or its south edge (MX, R180).
 
 Signals use M1 to M7, and M8 and M9 carry the block's power mesh. The LEF obstructs M1 to M9 over the whole block apart
 from its signal pins and its 18 landing squares, which are its supply pins, so nothing of the top is routed over it.

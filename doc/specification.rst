@@ -866,19 +866,17 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is 260 x 130 um (33,800 um2), 2:1. The core lies 1.08 um inside each edge, so that the rows keep the M2
-track pattern, and is 257.84 x 127.84 um (32,962 um2). The outline is sized from the placed design. At PQ_DEPTH = 24 the
-placed cells, taps and macros take 49% of this core, that is about 16,150 um2, of which the macros take 8 x 16.72 x 42.0
-+ 8.36 x 42.0 = 5,969 um2 and the standard cells and taps about 10,180 um2. The target of 52% allows 0.52 x 32,962 =
-17,140 um2, which leaves about 990 um2, 6% of the placed area, for the clock tree and for repair and hold buffers. A 250
-x 125 um outline would put the same placement at about 53%. These areas are estimates from the placed utilization. The
-outline is fixed at RTL freeze.
+The outline is 264 x 132 um (34,848 um2), 2:1, and is fixed at RTL freeze. The core starts 1.08 um inside the west and
+south edges, so that the rows keep the M2 track pattern, and holds 480 rows of 4,848 sites, 261.79 x 129.60 um (33,928
+um2). The outline was sized from the globally routed design of the last run on the earlier 260 x 130 um outline, which
+held 11,577 um2 of standard cells and taps and 5,969 um2 of macros (8 x 16.72 x 42.0 + 8.36 x 42.0), 17,546 um2 in all,
+or 52% of this core. On this outline the placed design takes 48% and the globally routed design 52% (17,637 um2).
 
 Macro row
 ~~~~~~~~~
 
 The macros form one row across the block, from y = 38.88 to 80.88 um. Its centre lies 0.12 um below the middle bump row
-at y = 60 um, so that its edges fall on the row and M4 grids, and about 5 um below the die's centre line. The fakeram
+at y = 60 um, so that its edges fall on the row and M4 grids, and about 6 um below the die's centre line. The fakeram
 pins are all on one vertical edge on M4, so the ways of a pair face each other across a 10 um channel. Even ways are
 placed MY with their pins east, odd ways R0 with their pins west. Each channel holds its two ways' read registers,
 input multiplexers and tag compare, so only the selected 64 bits of each pair leave it. The age macro is placed R0 and
@@ -896,62 +894,62 @@ faces the centre channel west of it, which holds its read register and the final
      - x to (um)
    * - W0
      - MY
-     - 29.08
-     - 45.80
+     - 31.10
+     - 47.82
    * - channel W0 W1
      -
-     - 45.80
-     - 55.80
+     - 47.82
+     - 57.78
    * - W1
      - R0
-     - 55.80
-     - 72.52
+     - 57.78
+     - 74.50
    * - W2
      - MY
-     - 75.76
-     - 92.48
+     - 77.76
+     - 94.48
    * - channel W2 W3
      -
-     - 92.48
-     - 102.48
+     - 94.48
+     - 104.49
    * - W3
      - R0
-     - 102.48
-     - 119.20
+     - 104.49
+     - 121.21
    * - centre channel
      -
-     - 119.20
-     - 129.20
+     - 121.21
+     - 131.22
    * - AGE
      - R0
-     - 129.20
-     - 137.56
+     - 131.22
+     - 139.58
    * - W4
      - MY
-     - 140.80
-     - 157.52
+     - 142.78
+     - 159.50
    * - channel W4 W5
      -
-     - 157.52
-     - 167.52
+     - 159.50
+     - 169.51
    * - W5
      - R0
-     - 167.52
-     - 184.24
+     - 169.51
+     - 186.23
    * - W6
      - MY
-     - 187.48
-     - 204.20
+     - 189.49
+     - 206.21
    * - channel W6 W7
      -
-     - 204.20
-     - 214.20
+     - 206.21
+     - 216.22
    * - W7
      - R0
-     - 214.20
-     - 230.92
+     - 216.22
+     - 232.94
 
-The row spans 201.84 um and leaves 29.08 um at each end, more than the 14 um needed for the rows there to get taps.
+The row spans 201.84 um and leaves 31.1 um at each end, more than the 14 um needed for the rows there to get taps.
 Each pair channel is 420 um2. Its wrapper logic, about 1,000 cells with 128 read-register flops, takes about 134 um2,
 or 32% of the channel (estimate).
 
@@ -961,8 +959,8 @@ Logic bands
 North of the row lies the functional logic below its pins: access tracker, history, miss tracker, lookup select, table
 control, update engine, expander and prefetch queue. South of the row lie the register port's front end and crossing,
 settings and counters, and the BIST engine, which reaches the macros' multiplexers through the channels. The north band
-is 48.0 um high and the south band 37.8 um, about 11,800 and 9,300 um2 once the fill-bus columns are taken out, and the
-rows beside the ends of the macro row add about 2,400 um2 (estimate). The north units hold most of the cells and flops,
+is 49.8 um high and the south band 37.8 um, about 12,400 and 9,400 um2 once the fill-bus columns are taken out, and the
+rows beside the ends of the macro row add about 2,500 um2 (estimate). The north units hold most of the cells and flops,
 the five front-end units alone about 45,400 cells by unit synthesis, against about 8,000 for the whole periphery in the
 south band. The placed design shows the north band's local density and whether table control and the update engine,
 which reach the macros through the channels from either side, must move south.
@@ -981,11 +979,11 @@ Pins
    * - north
      - 214
      - M5
-     - miss, fill, clk and rst_n, fetch, prefetch, spread evenly from x = 4 to 256 um, so clk lies near x = 129 um
+     - miss, fill, clk and rst_n, fetch, prefetch, spread evenly from x = 4 to 260 um, so clk lies near x = 131 um
    * - south
      - 111
      - M5
-     - scan, reg_clk and reg_rst_n, register port, spread evenly from x = 8 to 252 um
+     - scan, reg_clk and reg_rst_n, register port, spread evenly from x = 8 to 256 um
    * - west
      - 600
      - M4, M6
@@ -996,18 +994,18 @@ Pins
      - fbus_out, bit i at the height of fbus_in[i]
 
 The north edge carries four 53-pin interfaces (valid, ready and a 51-bit address each) and clk and rst_n, one pin every
-1.18 um, about 24 M5 tracks. The south edge carries 76 register-port pins, reg_clk and reg_rst_n, and 33 scan pins, one
-every 2.22 um. Within an interface the bits ascend from west to east. Each side edge carries its 600 pins in two bands
-of 28.8 um, 57.6 um of its 130 um.
+1.20 um, about 25 M5 tracks. The south edge carries 76 register-port pins, reg_clk and reg_rst_n, and 33 scan pins, one
+every 2.25 um. Within an interface the bits ascend from west to east. Each side edge carries its 600 pins in two bands
+of 28.8 um, 57.6 um of its 132 um.
 
 Fill bus
 ~~~~~~~~
 
 The fill bus never crosses the macro row. Each of its two bands is centred between the macro row and the core's edge.
-Bit i lies at height y(i) = 119.30 - 0.096 i um for i from 0 to 299 and y(i) = 34.38 - 0.096 (i - 300) um for i from 300
+Bit i lies at height y(i) = 120.30 - 0.096 i um for i from 0 to 299 and y(i) = 34.38 - 0.096 (i - 300) um for i from 300
 to 599, each rounded to the nearest track of its layer, M4 for even i and M6 for odd i. A pair of bits therefore takes
-0.192 um, four M4 tracks and three M6 tracks, and each band is 28.8 um high. The north band runs from y = 90.6 to
-119.3 um, 9.7 um above the macro row and 9.6 um below the core's top edge. The south band runs from y = 5.7 to 34.4 um,
+0.192 um, four M4 tracks and three M6 tracks, and each band is 28.8 um high. The north band runs from y = 91.6 to
+120.3 um, 10.7 um above the macro row and 10.4 um below the core's top edge. The south band runs from y = 5.7 to 34.4 um,
 4.5 um below the macro row and 4.6 um above the core's bottom edge. Stage one is a column of flops at the west edge and
 stage two a column at the east edge, each about 6 um wide (estimate). Each stage-one flop drives its bit's track east
 through a buffer placed beside it, and any repeater stays on that track. Each bit therefore runs straight east on one
@@ -1035,9 +1033,9 @@ Bumps
 The block is fed from a bump array of 40 um pitch. Bump (i, j) lies at (20 + 40 i, 20 + 40 j) um from the block's lower
 left corner, for i from 0 to 5 and j from 0 to 2, and it is VDD where i + j is even and VSS otherwise. That gives 9 VDD
 and 9 VSS bumps, about 9.9 mA per bump at the virus power. Each bump lands on a 16 um square, and its feed points are
-its rail's M9 straps under that square. The middle bump row, y = 60 um, runs along the macro row. The outline is 6.5 by
-3.25 pitches and the array keeps its phase from the lower left corner, so no bump lands on the 32 um east of the last
-landing (x = 228 to 260 um) or on the 22 um north of the top row's landings (y = 108 to 130 um).
+its rail's M9 straps under that square. The middle bump row, y = 60 um, runs along the macro row. The outline is 6.6 by
+3.3 pitches and the array keeps its phase from the lower left corner, so no bump lands on the 36 um east of the last
+landing (x = 228 to 264 um) or on the 24 um north of the top row's landings (y = 108 to 132 um).
 
 Grid
 ~~~~
@@ -1048,11 +1046,11 @@ M8 (horizontal) and M9 (vertical) form the mesh that the bumps feed. A resistive
 the macros at the die edge and a mesh of about 10 ohm/sq, gave 5 to 6% at the virus power, so the mesh needs about three
 times that conductance. The starting point is 1.6 um M8 and M9 straps of each rail every 15 um or less, so that every
 16 um landing square covers at least one strap of each rail wherever it falls. The estimate on the floorplan database
-with bump sources, recorded as *Static IR estimate on the floorplan database*, gives 10.4 mV on VDD and 9.6 mV on VSS at
-the estimated 56 mW, against 15.1 mV, with the worst node in the centre channel beside the age macro. It was made on
-the first outline, 240 x 120 um, and has not been repeated on the 260 x 130 um outline. The hot spot is
-expected in the macro channels, where the read registers and the clock buffers at the macro pins crowd the M5 to M7
-straps.
+with bump sources (``make ir``) gives 11.4 mV (1.81%) on VDD and 11.4 mV (1.80%) on VSS at the estimated 56 mW on the
+264 x 132 um outline, against 15.1 mV. On the first outline, 240 x 120 um, recorded as *Static IR estimate on the
+floorplan database*, it gave 10.4 and 9.6 mV, with the worst node in the centre channel beside the age macro. The hot
+spot is expected in the macro channels, where the read registers and the clock buffers at the macro pins crowd the M5
+to M7 straps. Sign-off's own drop on the routed design, at the virus power it computes, replaces these estimates.
 
 Sizes and margins
 -----------------
@@ -1071,28 +1069,28 @@ Sizes and margins
      - PQ_DEPTH = 24 lines
      - accepted value nearest the planned cells
    * - placed area
-     - about 16,150 um2, 10,180 um2 of it cells and taps
-     - estimate from the placed utilization
+     - 16,266 um2, 10,297 um2 of it cells and taps; 17,637 um2 after global routing
+     - placement and global routing on 264 x 132 um
    * - macro area
      - 5,969 um2
      - macro LEF
    * - outline
-     - 260 x 130 um, 33,800 um2, core 32,923 um2; 264 x 132 um from RTL freeze on
-     - 2:1, sized from the placed design, then from the globally routed design
+     - 264 x 132 um, 34,848 um2, core 33,928 um2
+     - 2:1, sized from the globally routed design at RTL freeze
    * - utilization
-     - 49% placed, 53.7% after the clock tree, hold repair and global routing on 260 x 130 um, 52% on 264 x 132 um
+     - 48% placed, 52% after the clock tree, hold repair and global routing
      - placement and global routing at PQ_DEPTH = 24
    * - pins
      - 214 north, 111 south, 600 west, 600 east
      - port list
    * - pin spacing
-     - 1.18 um north, 2.22 um south, two 28.8 um bands on each side edge
+     - 1.20 um north, 2.25 um south, two 28.8 um bands on each side edge
      - floorplan settings
    * - macro row
-     - 201.84 um, 29.08 um free at each end
+     - 201.84 um, 31.1 um free at each end
      - macro LEF, floorplan settings
    * - fill-bus clearance to the macro row
-     - 9.7 um north, 4.5 um south
+     - 10.7 um north, 4.5 um south
      - floorplan settings
    * - power at SS
      - 56 mW, 89 mA per rail
