@@ -208,10 +208,12 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -start_incremental
-if {$setup_before < 0} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -verbose
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -verbose
 set_dont_use $slvt_cells
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -265,7 +267,6 @@ dict for {name net} $rerouted {
 puts "eco: [llength $touched] instances new or changed, [dict size $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set route_options [list -droute_end_iter $route_iterations \
   -output_drc $reports/5_3_route_drc.rpt -verbose 1]
 if {[dict size $rerouted]} {
