@@ -41,8 +41,41 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "before the ECO: setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 
-# clock skew is mended by threshold voltage, since the flavours of a cell share one layout and a swap
-# needs no new wires; the margin is for the final extraction
+# placement and connections of every instance before the skew step and the repairs; a change of threshold voltage
+# keeps the layout, so it is no change here
+proc instance_state {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+  return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set before {}
+set status {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [instance_state $inst]
+  dict set status [$inst getName] [$inst getPlacementStatus]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+# every change from here on is routed again incrementally
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# clock skew is mended by the threshold voltage of the tree's drivers, whose flavours share one layout, so
+# that a swap needs no new wires, and then by their size; the margin is for the final extraction
 set skew_limit 80.0
 set skew_margin 5.0
 set skew_target [expr {$skew_limit - $skew_margin}]
@@ -94,17 +127,29 @@ proc clock_output {inst} {
   return NULL
 }
 
-proc swap_vt {inst step} {
+proc retune {inst step} {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base tag]} {
     return 0
   }
-  set order {R L SL}
-  set index [expr {[lsearch $order $tag] + $step}]
-  if {$index < 0 || $index >= [llength $order]} {
+  set flavours {R L SL}
+  set index [expr {[lsearch $flavours $tag] + $step}]
+  if {$index >= 0 && $index < [llength $flavours]} {
+    replace_cell [$inst getName] ${base}_ASAP7_75t_[lindex $flavours $index]
+    return 1
+  }
+
+  # past the last flavour a buffer changes size, which moves it and reroutes its nets
+  set sizes {BUFx4 BUFx8 BUFx12 BUFx16f}
+  set index [lsearch $sizes $base]
+  if {$index < 0} {
     return 0
   }
-  replace_cell [$inst getName] ${base}_ASAP7_75t_[lindex $order $index]
+  incr index $step
+  if {$index < 0 || $index >= [llength $sizes]} {
+    return 0
+  }
+  replace_cell [$inst getName] [lindex $sizes $index]_ASAP7_75t_$tag
   return 1
 }
 
@@ -146,7 +191,7 @@ for {set pass 0} {$pass < 12} {incr pass} {
       set parents {}
       dict for {name inst} $level {
         dict set members $name 1
-        if {[swap_vt $inst $step]} {
+        if {[retune $inst $step]} {
           incr swapped
           continue
         }
@@ -180,39 +225,8 @@ for {set pass 0} {$pass < 12} {incr pass} {
   incr skew_swaps $swapped
   annotate_parasitics
 }
-puts "clock skew: $skew_swaps threshold-voltage swaps"
+puts "clock skew: $skew_swaps changes of threshold voltage or size"
 
-# placement and connections of every instance before the repair; a change of threshold voltage
-# keeps the layout, so it is no change here
-proc instance_state {inst} {
-  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
-  return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set before {}
-set status {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [instance_state $inst]
-  dict set status [$inst getName] [$inst getPlacementStatus]
-}
-set connections {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connections [$net getName] [net_pins $net]
-  }
-}
-
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -verbose
 set_dont_use $slvt_cells
 unset_dont_use [get_lib_cells $hold_delay_cells]
