@@ -21,6 +21,11 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# the bump landings are the supply pins, which the abstract must mark as such
+foreach {name type} {VDD POWER VSS GROUND} {
+  [$block findBTerm $name] setSigType $type
+}
+
 # final checks
 if {![design_is_routed -verbose]} {
   error "nets are left unrouted"
