@@ -77,3 +77,40 @@ The reserve cuts the markers by about a fifth and the time by 5 to 8% so far, fo
 cure: the first iteration still takes well over an hour. The flow's settings keep 0.25 until a whole detailed route
 has confirmed the change; the next run routes with the reserve and compares the final marker count and the time of the
 later iterations, which the first run's 40,613 markers made the slow part.
+
+Reserve of 65% on M2, 50% on M3 and 15% above
+-----------------------------------------------
+
+A third global route of the same clock-tree database, at 6 threads, reserved 65% of M2, 50% of M3 and 15% of M4 to M7,
+so that the wiring moves up as well as off M2. It needed its extra iterations once, ended without overflow after
+4.7 minutes of routing, and was stopped in its hold repair:
+
+======  ==================  ==================  ==================
+layer   demand, 0.25 all    M2 0.5, M3 0.4      M2 0.65, M3 0.5, 0.15
+======  ==================  ==================  ==================
+M2      338,410 (48.9%)     262,880 (57.3%)     178,016 (59.5%)
+M3      413,151 (43.9%)     376,237 (52.1%)     332,440 (53.2%)
+M4      310,365 (42.7%)     372,043 (51.1%)     424,287 (52.2%)
+M5      129,425 (17.5%)     189,957 (25.7%)     218,963 (26.3%)
+M6      221,724 (42.5%)     235,367 (45.2%)     264,550 (44.8%)
+M7      10,547 (2.2%)       29,296 (6.1%)       31,537 (5.8%)
+wire    980 mm              1,021 mm            1,008 mm
+======  ==================  ==================  ==================
+
+Setup before the stage's repair read -94.7 ps, against -136.4 and -139.2 ps. The flow took this reserve for the run on
+the frozen outline (``runs/full_pass.rst``), where the router's first iteration took 79:50 at 8 threads and left
+31,177 markers, against 101:43 and 40,613 here:
+
+==========  ========================  ========================
+progress    0.25 on every layer       M2 0.65, M3 0.5, 0.15
+==========  ========================  ========================
+10%         3:38                      2:14
+30%         12:47, 9,971 markers      10:16, 8,322 markers
+50%         26:50                     18:36
+70%         49:38                     39:52, 15,391 markers
+100%        101:43, 40,613 markers    79:50, 31,177 markers
+==========  ========================  ========================
+
+The second run is on the larger outline as well, so the two effects are not separated. M2's end-of-line keep-outs fell
+from 12,183 to 8,124, while M4's shorts and keep-outs rose (1,574 and 2,460, against 897 and 1,833), as M4 took the
+wiring that left M2.
