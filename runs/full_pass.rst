@@ -1,0 +1,73 @@
+First full pass on 264 x 132 um
+===============================
+
+This run takes the frozen RTL (commit 5fc255f) on the frozen outline of 264 x 132 um from synthesis to GDS with
+``make gds`` and then ``make signoff``, at 8 threads, with the flow of commit a936eb6. Against the last run
+(``runs/clock_tree.rst``, ``runs/routing.rst``) it changes the outline, the clock tree's balancing (buffers only), the
+global-route reserve (65% of M2, 50% of M3, 15% above, in place of 25% everywhere) and the ECO's skew step.
+
+Placement
+---------
+
+Synthesis gave the same netlist as before. Placement on the larger core::
+
+    Design area 16266 um^2 48% utilization.
+    func: setup WNS -9.8 ps, TNS -78.2 ps at the slow corner
+    shift: setup WNS 4576.1 ps, TNS 0.0 ps at the slow corner
+
+CI's placement of commit d108002 (``.ci/run`` from a clean clone with an empty HOME, 1,344 s) is bit for bit the same
+database.
+
+Clock trees and hold repair
+---------------------------
+
+The tree cloned 343 gates from 114, hung the nine macros' clock pins beside their nearest register leaves (2.4 to 7.9 um
+away), and put 79 buffers ahead of early gates, with the register tree at 389.5 ps. Setup repair reached +0.4 ps with
+1.7% SLVT.
+
+``scripts/clock_skew.tcl`` on that database (placement parasitics)::
+
+    clock skew: insertion 364.7 ps at u_miss_tracker.alloc_dest\[11\]$_DFF_P_/CLK, 451.9 ps at u_history.pick_dest\[31\]$_DFF_P_/CLK
+    clock skew: FAIL, skew 87.3 ps over the specification's 80 ps
+
+Grouped by their leaf driver, the late sinks are the fill bus's west column (30 leaves of 20 flops at 423 to 452 ps)
+and the earliest are two subtrees of the miss tracker's allocation gate (365 to 370 ps). The bulk lies between 370 and
+410 ps. Hold repair then cleared the functional holds with the kit's delay cells (about 4,200 cells, 2.5% of area),
+with setup at -8.4 ps (TNS -22.5 ps) and hold at +14.8 ps at both corners.
+
+Global route
+------------
+
+With the new reserve, the router needed its extra iterations once and ended without overflow, at 983 mm::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              315203        170156           53.98%             0 /  0 /  0
+    M3              648530        314793           48.54%             0 /  0 /  0
+    M4              849800        407267           47.93%             0 /  0 /  0
+    M5              861724        203534           23.62%             0 /  0 /  0
+    M6              609879        294705           48.32%             0 /  0 /  0
+    M7              570172         33909            5.95%             0 /  0 /  0
+
+M2 carries half the demand of the last run (170,156 against 338,410). On global-route parasitics setup read -76.2 ps
+before the stage's repair (the last run: -136.4 ps) and +0.1 ps after it, with hold at +9.7 ps at both corners and
+utilization at 52% (17,637 um2). The stage's report file kept an earlier run's figures above this run's, because its
+first command writes only to the log; the figures here are from a fresh session on the stage's database.
+
+Detailed route
+--------------
+
+At 8 threads the router's pin access took 6:51 and its first iteration 79:50, leaving 31,177 markers (the last run:
+101:43 and 40,613)::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    661      0    599      0    112      0     26      0
+    EOL                  0      0   1029      0    179      0    498      0     59      0      9      0      3
+    Metal Spacing      137      0    520      0   1427      0   1591      0    335      0     62      0     12
+    Recheck             28      0   3592      0   2574      0   1200      0    417      0    117      0     13
+    Short                0      1   1086     51    622     31   1574     79    606     39    262      1      8
+    eolKeepOut           0      0   8124      0    643      0   2460      0    333      0     48      0      9
+
+Its second iteration reached 10% in 14:46, the pace of the last run's, so the route could not end within the session,
+and a stop would have lost all of it. The run was stopped there and the stage restarted at 14 threads, in rounds of 1,
+2, 4, 8 and 49 iterations, each saved with the key of the stage's inputs so that a later run resumes from the last
+round. At 14 threads the first iteration reached 20% in 2:52 (4:58 at 8 threads) with 19 GB.
