@@ -16,30 +16,30 @@ the west, the history (green) across the north, the expander (blue) and the pref
 the update engine (purple) south of the row, the registers and counters (teal), BIST engine (navy) and register port
 (brown) in the south-east, and the fill bus's two columns (dark red) on the west and east edges.
 
-The design is not signed off. It is placed, clock-tree built and globally routed on 260 x 130 um; detailed routing of
-this run was stopped in its second iteration, so the GDS, the extracted timing and the full `signoff run` are not
-reached yet.
+The design is not signed off. On the frozen 264 x 132 um outline it is placed, clock-tree built and globally routed
+with setup and hold met on global-route parasitics; detailed routing is running in saved rounds, so the GDS, the
+extracted timing and the full `signoff run` are not reached yet.
 
 ## Targets and results
 
 Figures come from the runs named, recorded under `runs/`: the bench, coverage and mutant runs of commit 86fafcb, and the
-flow run of the RTL of commit 5fc255f with the flow of commit ec95512 (synthesis through detailed routing), whose
-sign-off run is not reached; partial sign-off runs on the clock tree's and the global route's databases are named per
-row. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty, hold at the slow and fast
+full pass on 264 x 132 um (`runs/full_pass.rst`), the RTL of commit 5fc255f with the flow of commit a936eb6 through
+global routing, whose sign-off run is not reached; partial sign-off runs on the last run's databases on 260 x 130 um
+are named per row. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty, hold at the slow and fast
 corners with 8 ps. The SRAM views are typical only, so every figure that depends on them is an estimate.
 
 | target (specification) | result | run |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) | placed -9.8 ps (ideal clocks); after the tree and hold repair -45.5 ps, TNS -1.82 ns; after global routing and its repair -29.3 ps, TNS -0.38 ns (global-route parasitics); not yet on extracted parasitics | Clock trees and hold repair; global route row of `runs/index.rst` |
-| hold, 8 ps uncertainty, slow and fast corners | +14.4 ps in func at both corners after the tree's hold repair, +8.9 ps after global routing; the tree's hold repair stopped at -20.0 ps on the fill bus's scan enables when they were timed under the core clock, and the ECO repairs shift holds under the shift constraints instead | Clock trees and hold repair; global route row of `runs/index.rst` |
+| core clock 900 MHz (1.111 ns) | placed -9.8 ps (ideal clocks); after the tree and hold repair -8.4 ps, TNS -22.5 ps; after global routing and its repair +0.1 ps, TNS 0 (global-route parasitics); not yet on extracted parasitics | full pass |
+| hold, 8 ps uncertainty, slow and fast corners | +14.8 ps in func at both corners after the tree's hold repair, +9.7 ps after global routing; the fill bus's scan enables are timed under the shift constraints by the ECO, since under the core clock their setup blocks any delay | full pass |
 | register port 250 MHz, asynchronous | reg_clk paths and the crossings are part of the setup and hold rows; crossings pass sign-off's crossings check | Clock trees and hold repair; sign-off on the tree's database |
 | scan shift 100 MHz | all 16 chains shift at 10 ns in simulation (12,903 flops, 1,113 cycles); shift setup +4,562 ps placed | `scripts/scan_shift.sh`, placed design of 5fc255f |
 | port budgets, uncertainty, derates, modes func, shift and bist | constraints pass sign-off's early checks | `make early` |
-| SLVT at most 28% of cells | 1.9% after the tree's repair (0.8% placed) | `scripts/vt_share.tcl` |
-| core clock skew 80 ps | 87.5 ps over 12,862 sinks, macros included (insertion 382 to 469 ps, placement parasitics) on the routed run's tree; the tree script now balances by buffers only and gives 64.7 ps on the same placement | Clock trees and hold repair |
-| outline 2:1 at 52% utilization | 260 x 130 um; 49% placed, 54% after the tree and hold repair, 53.7% after global routing (cells 11,577 um2, macros 5,969 um2); routed not reached | Clock trees and hold repair |
+| SLVT at most 28% of cells | 1.7% after the tree's repair | full pass, `scripts/vt_share.tcl` on the last run |
+| core clock skew 80 ps | 87.3 ps over all clk sinks, macros included, on the tree (insertion 364.7 to 451.9 ps, placement parasitics), 98.5 ps on global-route parasitics; the ECO's skew step (threshold voltage, then size of the tree's own drivers) took the global route's figure to 71.9 ps in a trial; the routed figure is not reached | full pass, `scripts/clock_skew.tcl` |
+| outline 2:1 at 52% utilization | 264 x 132 um, fixed at RTL freeze; 48% placed, 52% after the tree, hold repair and global routing (17,637 um2); routed not reached | full pass |
 | pin sides, fill bus at one height west and east, signals on M1 to M7 | pass on the placed design; routed pins not yet checked | `make check` |
-| static IR drop under 3% at 1.25 x virus power | estimate 1.88% (VDD) and 1.82% (VSS) at an estimated 56 mW on the floorplan, so 2.35% at 1.25 x; sign-off's drop at the virus power needs the routed design and is not reached | Outline from the placed design |
+| static IR drop under 3% at 1.25 x virus power | estimate 1.81% (VDD) and 1.80% (VSS) at an estimated 56 mW on the 264 x 132 um floorplan, so 2.26% at 1.25 x; sign-off's drop at the virus power needs the routed design and is not reached | `make ir` on the full pass's grid |
 | no control output unknown after reset | pass: every valid, ready, ack and error output known from the first cycle after reset, 816 clk cycles of traffic | `scripts/reset_x.sh`, placed design of 5fc255f |
 | fetch access to prefetch request at most 8 cycles | 7 cycles | bench, latency run |
 | one fetch access and one prefetch per cycle | 1000 fetches and 1000 prefetches per 1000 cycles | bench, virus run |
@@ -57,7 +57,8 @@ Closed:
 - the testbench: all twelve runs pass, coverage meets its bar and runs in CI, and mutants pass their bars (29 of 30)
 - the Murphi models of the register crossing and of the table copies, which pass and fail on each planted fault
 - constraints for func, shift and bist, and the flow from synthesis to GDS and the hand-off views, one script per stage
-- placed timing within 5% of the period in every mode (func and bist -9.8 ps, shift +4,562 ps)
+- placed timing within 5% of the period in every mode (func and bist -9.8 ps, shift +4,576 ps), and setup and hold met
+  after global routing on its parasitics (+0.1 ps and +9.7 ps), on the frozen outline
 - the project's own checks: scan shift through all 16 chains, the four-state reset simulation, the SLVT share, the
   floorplan and scan check, each seen to fail on a planted fault
 - gate simulation of every bench run, BIST included, and equivalence on the clock tree's netlist
@@ -65,18 +66,21 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or above:
 
-- detailed routing, the ECO, the GDS, the hand-off views and the full `signoff run` with `make signoff`: the scripts are
-  written and the flow has reached detailed routing on the full design, whose first iteration took 101 minutes and left
-  40,613 markers, most on M2; its second iteration was too slow to end within this session and was stopped
-  (`runs/routing.rst`)
-- core clock skew, 87.5 ps against 80 ps on the routed run's tree (`signoff/pending`, row clock_skew); the changed
-  balancing gives 64.7 ps on a trial tree and is not yet through routing
-- setup after hold repair and global routing, -29.3 ps with global-route parasitics; the extracted figure is not known yet
-- the outline: RTL freeze fixes it at 264 x 132 um (below), while this run is still on 260 x 130 um
-- CI passes from a clean clone (commit 7c783d1, five of five steps) but takes 34 minutes against its aim of 20, most of
-  it synthesis and placement with its setup repair
+- detailed routing, the ECO, the GDS, the hand-off views and the full `signoff run` with `make signoff`: the full pass
+  reached detailed routing, whose first iteration took 80 minutes at 8 threads and left 31,177 markers; the stage now
+  routes in saved rounds at 14 threads and resumes from its last round (`runs/full_pass.rst`). The ECO passed a dry run
+  on the global route's database, the views were written from a filled copy of the last run's global route, and the
+  kit's deck passed on the grid, cells and fillers (`runs/grid_drc.rst`); none of them has run on a routed database
+- core clock skew, 87.3 ps on the tree and 98.5 ps on global-route parasitics against 80 ps (`signoff/pending`, row
+  clock_skew); the ECO's skew step is meant to close it on the routed database
+- setup and hold on extracted parasitics are not known yet
+- CI passes from a clean clone (commit d108002, five of five steps) in 22.4 minutes against its aim of 20, with the
+  function checks beside the flow; global placement alone takes 14 minutes of it
 - the four-state simulation of the RTL itself, as distinct from the netlist, leaves reg_ack unknown, because the
   crossing's request register has no reset; the netlist check passes and is the one that `make signoff` runs
+- the global route's report file keeps an earlier run's figures above the current ones, since its first command writes
+  only to the log, and the power grid stage leaves the supply terminals without a signal type (finishing sets it);
+  both stage scripts are mended with their next change, because editing them now would redo the running flow
 
 ## RTL freeze
 
@@ -84,10 +88,9 @@ The RTL is frozen as of commit 5fc255f. The runs since then call for no RTL chan
 mode, the tree's setup repair reaches +0.8 ps before hold repair, and the remaining misses are of the clock tree and of
 hold repair's cost to setup. After global routing the design holds 11,577 um2 of standard cells and 5,969 um2 of macros,
 with taps 53.7% of the 260 x 130 um outline's core. The outline that gives 52% on that design, 2:1 with the same core
-margin, is 264 x 132 um, and it is fixed from now on. The flow moves to it with its next run, and this session's layout
-is the last on 260 x 130 um. The pins and bump sites follow the die by query, but the macro row's height in
-flow/config.tcl, the floorplan check's centre line and the bump sources in signoff/ipf.toml were derived for a 130 um
-die and are redone with it. Later RTL changes need a reason from a report, a review or a failing test.
+margin, is 264 x 132 um, and it is fixed from now on. The full pass runs on it. The macro row stays centred on the middle
+bump row (y = 60 um), so its height, the floorplan check's centre line and the bump feed points in signoff/ipf.toml are
+unchanged, and the pins follow the die. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Building and checking
 
