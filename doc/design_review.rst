@@ -169,8 +169,9 @@ the change made or the reason for none, and the testbench runs, models, sign-off
      - The design synthesized to 63,393 cells and placed at 59.1% of the 240 x 120 um core, against 52%.
      - high
      - PQ_DEPTH is 24, the accepted value nearest 47,000 cells, giving 61,518 cells, and the outline is 260 x 130 um,
-       which places the design at 49%. The planned size is corrected to the synthesized count.
-     - floorplan check in CI, *First placements of the full design*
+       which places the design at 49%. The planned size is corrected to the synthesized count. At RTL freeze the
+       outline became 264 x 132 um, which the globally routed design fills to 52%.
+     - floorplan check in CI, *First placements of the full design*, *First full pass on 264 x 132 um*
    * - R3-1
      - A fill zero or one cycle after its own miss does not match it. The miss stays tracked for up to 16,382 cycles,
        later misses of its line and destination block are ignored, and a later fill can pair it with a far older head.
