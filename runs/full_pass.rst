@@ -71,3 +71,26 @@ Its second iteration reached 10% in 14:46, the pace of the last run's, so the ro
 and a stop would have lost all of it. The run was stopped there and the stage restarted at 14 threads, in rounds of 1,
 2, 4, 8 and 49 iterations, each saved with the key of the stage's inputs so that a later run resumes from the last
 round. At 14 threads the first iteration reached 20% in 2:52 (4:58 at 8 threads) with 19 GB.
+
+At 14 threads the first iteration took 45:25 (31,177 markers, as at 8 threads) and the second 75:33, which left 5,293
+markers; the round was saved after 2 hours 1 minute::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    231      0    113      0     13      0      5      0
+    EOL                  0    261      0     49      0    153      0     12      0      0      0      0
+    Metal Spacing       81     98      0    554      0    287      0     26      0      0      0      1
+    Recheck             11    292      0    201      0     22      0      0      0      0      0      0
+    Short                0    160      1    216      8    242      3     14      0      5      0      0
+    eolKeepOut           0   1317      0    193      0    663      0     60      0      0      0      0
+    [INFO DRT-0267] cpu time = 15:48:28, elapsed time = 01:15:33, memory = 32143.23 (MB), peak = 36747.34 (MB)
+
+The second round read that database back, kept its wires and started from its 5,293 markers, but its first iteration
+revisits every net, at 6:18 for the first 10%. A round thus costs about an hour before it mends anything, so the stage
+now runs two short rounds and then the rest in one, and its checkpoint stays valid when only the schedule changes.
+
+Not reached
+-----------
+
+The route had not ended when the session closed, so the ECO, finishing, GDS, views, extracted timing and the sign-off
+run were not reached on this run. The saved round in ``build/flow/results/5_2_route_round.odb`` lets the next
+``make gds`` resume, if the build cache is kept.
