@@ -17,8 +17,8 @@ the update engine (purple) south of the row, the registers and counters (teal), 
 (brown) in the south-east, and the fill bus's two columns (dark red) on the west and east edges.
 
 The design is not signed off. On the frozen 264 x 132 um outline it is placed, clock-tree built and globally routed
-with setup and hold met on global-route parasitics; detailed routing is running in saved rounds, so the GDS, the
-extracted timing and the full `signoff run` are not reached yet.
+with setup and hold met on global-route parasitics; detailed routing has reached 5,293 markers in its first saved
+round, so the GDS, the extracted timing and the full `signoff run` are not reached yet.
 
 ## Targets and results
 
@@ -67,8 +67,9 @@ Closed:
 Open, each with its figure in `signoff/pending` or above:
 
 - detailed routing, the ECO, the GDS, the hand-off views and the full `signoff run` with `make signoff`: the full pass
-  reached detailed routing, whose first iteration took 80 minutes at 8 threads and left 31,177 markers; the stage now
-  routes in saved rounds at 14 threads and resumes from its last round (`runs/full_pass.rst`). The ECO passed a dry run
+  reached detailed routing, whose first iteration took 80 minutes at 8 threads and left 31,177 markers; at 14 threads
+  its first saved round (two iterations, 2 hours) left 5,293, and the stage resumes from its last saved round
+  (`runs/full_pass.rst`). The ECO passed a dry run
   on the global route's database, the views were written from a filled copy of the last run's global route, and the
   kit's deck passed on the grid, cells and fillers (`runs/grid_drc.rst`); none of them has run on a routed database
 - core clock skew, 87.3 ps on the tree and 98.5 ps on global-route parasitics against 80 ps (`signoff/pending`, row
