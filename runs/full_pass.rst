@@ -2,7 +2,8 @@ First full pass on 264 x 132 um
 ===============================
 
 This run takes the frozen RTL (commit 5fc255f) on the frozen outline of 264 x 132 um from synthesis to GDS with
-``make gds`` and then ``make signoff``, at 8 threads, with the flow of commit a936eb6. Against the last run
+``make gds`` and then ``make signoff``, at 8 threads, with the flow of commit 16bb156 through global routing and
+that of commit 0acd7bb, at 14 threads, for detailed routing. Against the last run
 (``runs/clock_tree.rst``, ``runs/routing.rst``) it changes the outline, the clock tree's balancing (buffers only), the
 global-route reserve (65% of M2, 50% of M3, 15% above, in place of 25% everywhere) and the ECO's skew step.
 

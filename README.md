@@ -23,7 +23,7 @@ round, so the GDS, the extracted timing and the full `signoff run` are not reach
 ## Targets and results
 
 Figures come from the runs named, recorded under `runs/`: the bench, coverage and mutant runs of commit 86fafcb, and the
-full pass on 264 x 132 um (`runs/full_pass.rst`), the RTL of commit 5fc255f with the flow of commit a936eb6 through
+full pass on 264 x 132 um (`runs/full_pass.rst`), the RTL of commit 5fc255f with the flow of commit 16bb156 through
 global routing, whose sign-off run is not reached; partial sign-off runs on the last run's databases on 260 x 130 um
 are named per row. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty, hold at the slow and fast
 corners with 8 ps. The SRAM views are typical only, so every figure that depends on them is an estimate.
