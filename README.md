@@ -10,7 +10,7 @@ and built by the project's own Yosys and OpenROAD scripts.
 
 ![Placed design](doc/ipf_placed.png)
 
-The placed design on 260 x 130 um (RTL of commit 5fc255f, run *target 850 ps*, `make picture`), with each unit's
+The placed design on 264 x 132 um (RTL of commit 5fc255f, the full pass, `make picture`), with each unit's
 registers in its own colour and the other cells in grey: the macro row across the middle, the miss tracker (yellow) to
 the west, the history (green) across the north, the expander (blue) and the prefetch queue (orange) to the north-east,
 the update engine (purple) south of the row, the registers and counters (teal), BIST engine (navy) and register port
