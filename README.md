@@ -33,7 +33,7 @@ corners with 8 ps. The SRAM views are typical only, so every figure that depends
 | core clock 900 MHz (1.111 ns) | placed -9.8 ps (ideal clocks); after the tree and hold repair -8.4 ps, TNS -22.5 ps; after global routing and its repair +0.1 ps, TNS 0 (global-route parasitics); not yet on extracted parasitics | full pass |
 | hold, 8 ps uncertainty, slow and fast corners | +14.8 ps in func at both corners after the tree's hold repair, +9.7 ps after global routing; the fill bus's scan enables are timed under the shift constraints by the ECO, since under the core clock their setup blocks any delay | full pass |
 | register port 250 MHz, asynchronous | reg_clk paths and the crossings are part of the setup and hold rows; crossings pass sign-off's crossings check | Clock trees and hold repair; sign-off on the tree's database |
-| scan shift 100 MHz | all 16 chains shift at 10 ns in simulation (12,903 flops, 1,113 cycles); shift setup +4,562 ps placed | `scripts/scan_shift.sh`, placed design of 5fc255f |
+| scan shift 100 MHz | all 16 chains shift at 10 ns in simulation (12,903 flops, 1,113 cycles); shift setup +4,576 ps placed | `scripts/scan_shift.sh` on the placed design of 5fc255f on 260 x 130 um; shift setup from the full pass |
 | port budgets, uncertainty, derates, modes func, shift and bist | constraints pass sign-off's early checks | `make early` |
 | SLVT at most 28% of cells | 1.7% after the tree's repair | full pass, `scripts/vt_share.tcl` on the last run |
 | core clock skew 80 ps | 87.3 ps over all clk sinks, macros included, on the tree (insertion 364.7 to 451.9 ps, placement parasitics), 98.5 ps on global-route parasitics; the ECO's skew step (threshold voltage, then size of the tree's own drivers) took the global route's figure to 71.9 ps in a trial; the routed figure is not reached | full pass, `scripts/clock_skew.tcl` |
@@ -69,9 +69,9 @@ Open, each with its figure in `signoff/pending` or above:
 - detailed routing, the ECO, the GDS, the hand-off views and the full `signoff run` with `make signoff`: the full pass
   reached detailed routing, whose first iteration took 80 minutes at 8 threads and left 31,177 markers; at 14 threads
   its first saved round (two iterations, 2 hours) left 5,293, and the stage resumes from its last saved round
-  (`runs/full_pass.rst`). The ECO passed a dry run
-  on the global route's database, the views were written from a filled copy of the last run's global route, and the
-  kit's deck passed on the grid, cells and fillers (`runs/grid_drc.rst`); none of them has run on a routed database
+  (`runs/full_pass.rst`). The ECO passed a dry run on the global route's database, the views were written from a
+  filled copy of the last run's global route, and the kit's deck passed on the grid, cells and fillers
+  (`runs/grid_drc.rst`); none of them has run on a routed database
 - core clock skew, 87.3 ps on the tree and 98.5 ps on global-route parasitics against 80 ps (`signoff/pending`, row
   clock_skew); the ECO's skew step is meant to close it on the routed database
 - setup and hold on extracted parasitics are not known yet
@@ -103,9 +103,9 @@ not contain. Only `SIGNOFF PASS` from `signoff run signoff/ipf.toml` is a sign-o
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, sign-off's early checks on the placed database, and the floorplan check with its planted faults (`.ci/run` installs what it calls and runs it) |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and detailed placement into `build/flow/results` |
-| `make gds` | the clock trees, hold repair, global and detailed routing, the ECO, finishing and the GDS |
+| `make gds` | the clock trees, hold repair, global and detailed routing, the ECO, finishing and the GDS; detailed routing saves each round and resumes from the last one |
 | `make views` | the hand-off views in `build/flow/results/views`: GDS, abstract LEF, Liberty at the slow and fast corners, final netlist, SPEF and SDC |
-| `make signoff` | rebuilds what has changed through the GDS and views, then runs `signoff run signoff/ipf.toml` and the project's own checks (`scripts/signoff.sh`) |
+| `make signoff` | rebuilds what has changed through the GDS and views, then runs `signoff run signoff/ipf.toml` and the project's own checks (`scripts/signoff.sh`); with `RECORD=1` it renews `runs/signoff.csv` |
 | `make ir` | the grid's static drop estimate on the floorplan database |
 | `make check`, `make check-faults` | the floorplan and scan check on the placed design, and on a copy with planted faults |
 | `make skew`, `make skew-faults` | core clock skew on the final database, and the same check failing on the placed database, which has no tree |
