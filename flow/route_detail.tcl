@@ -55,7 +55,8 @@ while {$round <= [llength $rounds] + 1 && $markers != 0} {
   }
   set markers [drc_markers $reports/5_2_route_drc.rpt]
   incr round
-  write_db $checkpoint
+  write_db $checkpoint.new
+  file rename -force $checkpoint.new $checkpoint
   set channel [open $checkpoint.key w]
   puts $channel $key
   puts $channel "$round $markers"
