@@ -69,9 +69,9 @@ At 8 threads the router's pin access took 6:51 and its first iteration 79:50, le
     eolKeepOut           0      0   8124      0    643      0   2460      0    333      0     48      0      9
 
 Its second iteration reached 10% in 14:46, the pace of the last run's, so the route could not end within the session,
-and a stop would have lost all of it. The run was stopped there and the stage restarted at 14 threads, in rounds of 1,
-2, 4, 8 and 49 iterations, each saved with the key of the stage's inputs so that a later run resumes from the last
-round. At 14 threads the first iteration reached 20% in 2:52 (4:58 at 8 threads) with 19 GB.
+and a stop would have lost all of it. The run was stopped there and the stage restarted at 14 threads, in rounds whose
+last iteration was 1, 2, 4, 8 and 49 (the router counts from 0, so the first round runs two iterations), each saved
+with the key of the stage's inputs so that a later run resumes from the last round. At 14 threads the first iteration reached 20% in 2:52 (4:58 at 8 threads) with 19 GB.
 
 At 14 threads the first iteration took 45:25 (31,177 markers, as at 8 threads) and the second 75:33, which left 5,293
 markers; the round was saved after 2 hours 1 minute::
