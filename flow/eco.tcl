@@ -227,15 +227,18 @@ for {set pass 0} {$pass < 12} {incr pass} {
 }
 puts "clock skew: $skew_swaps changes of threshold voltage or size"
 
+# on extracted parasitics the hold margin only covers the block's own hold at the top level, a few ps, so
+# a clean route leaves the ECO nothing to change and nothing to route again
+set eco_hold_margin 6.0
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -verbose
 set_dont_use $slvt_cells
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # shift paths are repaired in their own mode: freeing scan_en in the functional constraints would
 # also time it against the core clock, and its setup there stops the hold repair
 read_sdc constraints/ipf_shift.sdc
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
 read_sdc constraints/ipf_func.sdc
 
 # only new and resized cells move; the others are locked around legalization
