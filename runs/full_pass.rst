@@ -86,8 +86,9 @@ markers; the round was saved after 2 hours 1 minute::
     [INFO DRT-0267] cpu time = 15:48:28, elapsed time = 01:15:33, memory = 32143.23 (MB), peak = 36747.34 (MB)
 
 The second round read that database back, kept its wires and started from its 5,293 markers, but its first iteration
-revisits every net, at 6:18 for the first 10%. A round thus costs about an hour before it mends anything, so the stage
-now runs two short rounds and then the rest in one, and its checkpoint stays valid when only the schedule changes.
+revisits every net, at 6:18 for the first 10%. That first iteration took 50 minutes and ended with 10,058 markers,
+twice the saved round's, so resuming gains little over the second iteration of a fresh route. The stage now runs two
+short rounds and then the rest in one, and its checkpoint stays valid when only the schedule changes.
 
 Not reached
 -----------
