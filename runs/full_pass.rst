@@ -86,13 +86,13 @@ markers; the round was saved after 2 hours 1 minute::
     [INFO DRT-0267] cpu time = 15:48:28, elapsed time = 01:15:33, memory = 32143.23 (MB), peak = 36747.34 (MB)
 
 The second round read that database back, kept its wires and started from its 5,293 markers, but its first iteration
-revisits every net, at 6:18 for the first 10%. That first iteration took 50 minutes and ended with 10,058 markers,
-twice the saved round's, so resuming gains little over the second iteration of a fresh route. The stage now runs two
-short rounds and then the rest in one, and its checkpoint stays valid when only the schedule changes.
+revisits every net, at 6:18 for the first 10%. That first iteration took 53 minutes and ended with 10,058 markers,
+twice the saved round's, and the second iteration, 55 minutes, ended with 10,059. The resumed router mended nothing
+of the saved wiring. The stage is therefore one pass of the router again, and a route has to end within a session.
 
 Not reached
 -----------
 
 The route had not ended when the session closed, so the ECO, finishing, GDS, views, extracted timing and the sign-off
-run were not reached on this run. The saved round in ``build/flow/results/5_2_route_round.odb`` lets the next
-``make gds`` resume, if the build cache is kept.
+run were not reached on this run. At 14 threads a fresh route takes about two hours to its 5,293 markers, so the next
+run starts it first in its session, from the global route's database in the build cache.

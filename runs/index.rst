@@ -30,6 +30,7 @@ full pass, 264 x 132    tree, hold    -8.4      -0.02      +14.8   not run   not
 full pass, 264 x 132    routed (gr)   +0.1      0.00       +9.7    0         not    52% (17,637)
 full pass, iter 0       routing       not rd    not rd     not rd  0         31,177 52% (17,637)
 full pass, round 1      routing       not rd    not rd     not rd  0         5,293  52% (17,637)
+full pass, resumed      routing       not rd    not rd     not rd  0         10,059 52% (17,637)
 CI check, d108002       placed        -9.8      -0.08      not rd  not run   not    48% (16,266)
 ======================  ============  ========  =========  ======  ========  =====  ===============
 
@@ -55,8 +56,9 @@ The reserve 65/50/15 row is a third global route of the clock tree's database wi
 reserved, stopped in the stage's hold repair; its figures are from before the stage's repair (routing.rst). The full
 pass rows (full_pass.rst) take the frozen RTL through the flow on the frozen 264 x 132 um outline with that reserve;
 their global route figures are from a fresh session on the stage's database, the iteration 0 row is the router's
-first iteration at 8 threads, after which the route was restarted in rounds at 14 threads, and the round 1 row is its
-first saved round, after two iterations.
+first iteration at 8 threads, after which the route was restarted in rounds at 14 threads, the round 1 row is its
+first saved round, after two iterations, and the resumed row a second router pass on that saved database, after two
+more iterations.
 The CI check row of d108002 is ``.ci/run`` from a clean clone with an empty HOME, with the function checks beside the
 flow; it ended ``ci: 5 passed, 0 failed`` in 1,344 s (22.4 minutes), and its placed database is bit for bit the full
 pass's, both at 8 threads.

@@ -17,8 +17,8 @@ the update engine (purple) south of the row, the registers and counters (teal), 
 (brown) in the south-east, and the fill bus's two columns (dark red) on the west and east edges.
 
 The design is not signed off. On the frozen 264 x 132 um outline it is placed, clock-tree built and globally routed
-with setup and hold met on global-route parasitics; detailed routing has reached 5,293 markers in its first saved
-round, so the GDS, the extracted timing and the full `signoff run` are not reached yet.
+with setup and hold met on global-route parasitics; detailed routing reached 5,293 markers in its first two
+iterations, so the GDS, the extracted timing and the full `signoff run` are not reached yet.
 
 ## Targets and results
 
@@ -68,7 +68,8 @@ Open, each with its figure in `signoff/pending` or above:
 
 - detailed routing, the ECO, the GDS, the hand-off views and the full `signoff run` with `make signoff`: the full pass
   reached detailed routing, whose first iteration took 80 minutes at 8 threads and left 31,177 markers; at 14 threads
-  its first saved round (two iterations, 2 hours) left 5,293, and the stage resumes from its last saved round
+  its first two iterations (2 hours) left 5,293. A second router pass on that saved database took the markers to
+  10,058 and 10,059 in two iterations, so the stage is one pass again and must run to its end within a session
   (`runs/full_pass.rst`). The ECO passed a dry run on the global route's database, the views were written from a
   filled copy of the last run's global route, and the kit's deck passed on the grid, cells and fillers
   (`runs/grid_drc.rst`); none of them has run on a routed database
@@ -103,7 +104,7 @@ not contain. Only `SIGNOFF PASS` from `signoff run signoff/ipf.toml` is a sign-o
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, sign-off's early checks on the placed database, and the floorplan check with its planted faults (`.ci/run` installs what it calls and runs it) |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and detailed placement into `build/flow/results` |
-| `make gds` | the clock trees, hold repair, global and detailed routing, the ECO, finishing and the GDS; detailed routing saves each round and resumes from the last one |
+| `make gds` | the clock trees, hold repair, global and detailed routing, the ECO, finishing and the GDS |
 | `make views` | the hand-off views in `build/flow/results/views`: GDS, abstract LEF, Liberty at the slow and fast corners, final netlist, SPEF and SDC |
 | `make signoff` | rebuilds what has changed through the GDS and views, then runs `signoff run signoff/ipf.toml` and the project's own checks (`scripts/signoff.sh`); with `RECORD=1` it renews `runs/signoff.csv` |
 | `make ir` | the grid's static drop estimate on the floorplan database |
