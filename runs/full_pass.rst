@@ -88,7 +88,8 @@ markers; the round was saved after 2 hours 1 minute::
 The second round read that database back, kept its wires and started from its 5,293 markers, but its first iteration
 revisits every net, at 6:18 for the first 10%. That first iteration took 53 minutes and ended with 10,058 markers,
 twice the saved round's, and the second iteration, 55 minutes, ended with 10,059. The resumed router mended nothing
-of the saved wiring. The stage is therefore one pass of the router again, and a route has to end within a session.
+of the saved wiring, and the pass was stopped in its third iteration. The stage is therefore one pass of the router
+again, and a route has to end within a session.
 
 Not reached
 -----------
