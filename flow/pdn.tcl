@@ -102,6 +102,7 @@ for {set i 0} {$i < $columns} {incr i} {
     if {$term eq "NULL"} {
       set term [odb::dbBTerm_create $net [$net getName]]
       $term setIoType INOUT
+      $term setSigType [expr {[$net getName] eq "VDD" ? "POWER" : "GROUND"}]
       set pin [odb::dbBPin_create $term]
       $pin setPlacementStatus FIRM
     }

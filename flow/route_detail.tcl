@@ -13,7 +13,9 @@ if {![grt::have_routes]} {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 file delete $reports/5_2_route_drc.rpt
-detailed_route -droute_end_iter $route_iterations -output_drc $reports/5_2_route_drc.rpt -verbose 1
+# each iteration's markers are written beside the final report, to find where a slow route spends its time
+detailed_route -droute_end_iter $route_iterations -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 1 \
+  -verbose 1
 if {![file exists $reports/5_2_route_drc.rpt]} {
   error "the router wrote no marker report"
 }

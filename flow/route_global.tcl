@@ -71,8 +71,9 @@ estimate_parasitics -global_routing
 write_db $results/5_1_grt.odb
 
 set file $reports/5_1_grt.rpt
-report_design_area > $file
-report_worst_slack -max >> $file
+# report_design_area writes to the log only, so the report starts with the slack
+report_design_area
+report_worst_slack -max > $file
 report_tns >> $file
 report_worst_slack -min >> $file
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $file
