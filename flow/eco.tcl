@@ -230,7 +230,10 @@ puts "clock skew: $skew_swaps changes of threshold voltage or size"
 # on extracted parasitics the hold margin only covers the block's own hold at the top level, a few ps, so
 # a clean route leaves the ECO nothing to change and nothing to route again
 set eco_hold_margin 6.0
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -verbose
+# on the routed database setup is repaired by size and threshold voltage only: rebuffering builds its trees from
+# global routes, which the skew step's resized drivers left stale (RSZ-0074 in the first routed ECO)
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal -verbose
 set_dont_use $slvt_cells
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose

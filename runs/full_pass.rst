@@ -91,8 +91,64 @@ twice the saved round's, and the second iteration, 55 minutes, ended with 10,059
 of the saved wiring, and the pass was stopped in its third iteration. The stage is therefore one pass of the router
 again, and a route has to end within a session.
 
-Not reached
------------
+Rerun on a new machine
+----------------------
+
+The build cache was lost with the machine, so the next session rebuilt the same flow from a clean build folder with
+commit 633082a: through global routing at 8 threads (``make grt``, 31 minutes), then ``make gds`` at 14 threads. The
+commit sets the supply terminals' signal type in the grid stage, starts the global route's report with the slack, and
+has the router write each iteration's markers; none of them changes a placement or a route. Placement, tree, hold
+repair and global route gave the figures above exactly (-9.8 ps placed, +0.4 ps after the tree, 17,637 um2 and +0.1 ps
+after global routing, the same congestion table).
+
+Detailed routing ran as one pass to its end in 1 hour 51 minutes, with no marker left and no antenna violation::
+
+    iteration     0       1      2     3    4    5   6   7
+    markers  31,177   5,293  3,913   173   12    3   3   0
+    minutes    18.9    32.2   28.7  17.4  4.5  3.5 1.8 4.1
+
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 822819 um.
+    Total number of vias = 957435.
+    detailed route: 0 router markers, 0 antenna violations
+
+The first two iterations left the same counts as the last session's (31,177 and 5,293) at the same thread count, in a
+third of the time, so the router repeats and the machine is faster. The iteration-1 markers lay mostly in the north
+third of the core (history and expander) and along the west edge (the fill bus's input column).
+
+First routed ECO
+----------------
+
+On the extracted parasitics of the routed design, before any change, setup read -40.6 ps (TNS -0.94 ns) and hold
++0.3 ps at the slow corner. The ECO's skew step measured 113.3 ps over all clk sinks and took it in five passes, with
+952 changes of threshold voltage or size, to 80.3 ps (374.3 to 454.6 ps), where no driver was left to change::
+
+    clock skew: pass 0, 351.9 to 465.1 ps, skew 113.3 ps
+    clock skew: pass 1, 358.8 to 449.7 ps, skew 90.9 ps
+    clock skew: pass 4, 374.3 to 454.6 ps, skew 80.3 ps
+    clock skew: 952 changes of threshold voltage or size
+
+Setup then read -51.3 ps over 701 endpoints, and the setup repair stopped on an error after 20 moves (-26.4 ps)::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_miss_tracker.miss_line\[12\]$_DFF_P_/QN'
+    and net '_011001_' at grid (26505, 129675): found route to 1 pins, expected 2
+
+Rebuffering builds its trees from global routes, and the skew step's resized drivers had left those stale. The make
+signoff that followed in the chain redid the ECO with the same error, so finishing, GDS, views and the sign-off run were
+not reached. The ECO's setup repair now keeps to size and threshold voltage on the routed database (no rebuffering,
+cloning or buffer removal), and the ECO was started again with it (commit of this record). Its skew step repeated
+the same passes to 80.3 ps; the setup repair then reached +0.1 ps at the slow corner with 76 resized cells (13 up in
+size, 63 in threshold voltage) and 3 pin swaps, and hold repair added one buffer, at a shift-mode scan input::
+
+    [INFO RSZ-0051] Resized 76 instances: 13 up, 0 up match, 0 down, 63 VT
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco: 107 instances new or changed, 142 nets rerouted
+
+The router's pass over those nets had begun when this record was written; the clock skew, timing and sign-off figures
+after it are not read yet.
+
+Not reached in the first session
+--------------------------------
 
 The route had not ended when the session closed, so the ECO, finishing, GDS, views, extracted timing and the sign-off
 run were not reached on this run. At 14 threads a fresh route takes about two hours to its 5,293 markers, so the next

@@ -32,6 +32,8 @@ full pass, iter 0       routing       not rd    not rd     not rd  0         31,
 full pass, round 1      routing       not rd    not rd     not rd  0         5,293  52% (17,637)
 full pass, resumed      routing       not rd    not rd     not rd  0         10,059 52% (17,637)
 CI check, d108002       placed        -9.8      -0.08      not rd  not run   not    48% (16,266)
+full pass, rerun        routed        -40.6     -0.94      +0.3    0         0      52% (17,637)
+full pass, ECO 1        ECO, skew     -51.3     not rd     not rd  0         0      52% (17,637)
 ======================  ============  ========  =========  ======  ========  =====  ===============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -62,3 +64,7 @@ more iterations.
 The CI check row of d108002 is ``.ci/run`` from a clean clone with an empty HOME, with the function checks beside the
 flow; it ended ``ci: 5 passed, 0 failed`` in 1,344 s (22.4 minutes), and its placed database is bit for bit the full
 pass's, both at 8 threads.
+The rerun rows (full_pass.rst) rebuild the full pass on a new machine from a clean build folder with commit 633082a,
+which reproduced every figure through global routing; the routed row is the router's single pass at 14 threads, which
+ended without a marker in 1 hour 51 minutes, read on extracted parasitics before the ECO. The ECO 1 row is the ECO's
+setup after its skew step (113.3 to 80.3 ps), where the setup repair stopped on the resizer's error RSZ-0074.

@@ -16,27 +16,28 @@ the west, the history (green) across the north, the expander (blue) and the pref
 the update engine (purple) south of the row, the registers and counters (teal), BIST engine (navy) and register port
 (brown) in the south-east, and the fill bus's two columns (dark red) on the west and east edges.
 
-The design is not signed off. On the frozen 264 x 132 um outline it is placed, clock-tree built and globally routed
-with setup and hold met on global-route parasitics; detailed routing reached 5,293 markers in its first two
-iterations, so the GDS, the extracted timing and the full `signoff run` are not reached yet.
+The design is not signed off. On the frozen 264 x 132 um outline it is placed, clock-tree built and routed: the
+detailed router ended without a marker in one pass of 1 hour 51 minutes (flow of commit 633082a). On extracted
+parasitics setup reads -40.6 ps and hold +0.3 ps before the ECO, and the first routed ECO stopped in its setup repair
+on a resizer error, so the GDS, the views and the full `signoff run` are not reached yet (`runs/full_pass.rst`).
 
 ## Targets and results
 
 Figures come from the runs named, recorded under `runs/`: the bench, coverage and mutant runs of commit 86fafcb, and the
 full pass on 264 x 132 um (`runs/full_pass.rst`), the RTL of commit 5fc255f with the flow of commit 16bb156 through
-global routing, whose sign-off run is not reached; partial sign-off runs on the last run's databases on 260 x 130 um
+global routing, rerun with commit 633082a through detailed routing, whose sign-off run is not reached; partial sign-off runs on the last run's databases on 260 x 130 um
 are named per row. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty, hold at the slow and fast
 corners with 8 ps. The SRAM views are typical only, so every figure that depends on them is an estimate.
 
 | target (specification) | result | run |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) | placed -9.8 ps (ideal clocks); after the tree and hold repair -8.4 ps, TNS -22.5 ps; after global routing and its repair +0.1 ps, TNS 0 (global-route parasitics); not yet on extracted parasitics | full pass |
-| hold, 8 ps uncertainty, slow and fast corners | +14.8 ps in func at both corners after the tree's hold repair, +9.7 ps after global routing; the fill bus's scan enables are timed under the shift constraints by the ECO, since under the core clock their setup blocks any delay | full pass |
+| core clock 900 MHz (1.111 ns) | placed -9.8 ps (ideal clocks); after the tree and hold repair -8.4 ps, TNS -22.5 ps; after global routing and its repair +0.1 ps, TNS 0 (global-route parasitics); routed, extracted, before the ECO -40.6 ps, TNS -0.94 ns; after the ECO not reached | full pass and its rerun |
+| hold, 8 ps uncertainty, slow and fast corners | +14.8 ps in func at both corners after the tree's hold repair, +9.7 ps after global routing, +0.3 ps routed (extracted, slow corner) before the ECO; the fill bus's scan enables are timed under the shift constraints by the ECO, since under the core clock their setup blocks any delay | full pass |
 | register port 250 MHz, asynchronous | reg_clk paths and the crossings are part of the setup and hold rows; crossings pass sign-off's crossings check | Clock trees and hold repair; sign-off on the tree's database |
 | scan shift 100 MHz | all 16 chains shift at 10 ns in simulation (12,903 flops, 1,113 cycles); shift setup +4,576 ps placed | `scripts/scan_shift.sh` on the placed design of 5fc255f on 260 x 130 um; shift setup from the full pass |
 | port budgets, uncertainty, derates, modes func, shift and bist | constraints pass sign-off's early checks | `make early` |
 | SLVT at most 28% of cells | 1.7% after the tree's repair | full pass, `scripts/vt_share.tcl` on the last run |
-| core clock skew 80 ps | 87.3 ps over all clk sinks, macros included, on the tree (insertion 364.7 to 451.9 ps, placement parasitics), 98.5 ps on global-route parasitics; the ECO's skew step (threshold voltage, then size of the tree's own drivers) took the global route's figure to 71.9 ps in a trial; the routed figure is not reached | full pass, `scripts/clock_skew.tcl` |
+| core clock skew 80 ps | 87.3 ps over all clk sinks, macros included, on the tree (insertion 364.7 to 451.9 ps, placement parasitics), 98.5 ps on global-route parasitics, 113.3 ps routed (extracted); the ECO's skew step (threshold voltage, then size of the tree's own drivers) took the routed figure to 80.3 ps, where it ran out of drivers to change; the final figure waits for the ECO | full pass and its rerun, `scripts/clock_skew.tcl`, ECO log |
 | outline 2:1 at 52% utilization | 264 x 132 um, fixed at RTL freeze; 48% placed, 52% after the tree, hold repair and global routing (17,637 um2); routed not reached | full pass |
 | pin sides, fill bus at one height west and east, signals on M1 to M7 | pass on the placed design; routed pins not yet checked | `make check` |
 | static IR drop under 3% at 1.25 x virus power | estimate 1.81% (VDD) and 1.80% (VSS) at an estimated 56 mW on the 264 x 132 um floorplan, so 2.26% at 1.25 x; sign-off's drop at the virus power needs the routed design and is not reached | `make ir` on the full pass's grid |
@@ -66,23 +67,21 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or above:
 
-- detailed routing, the ECO, the GDS, the hand-off views and the full `signoff run` with `make signoff`: the full pass
-  reached detailed routing, whose first iteration took 80 minutes at 8 threads and left 31,177 markers; at 14 threads
-  its first two iterations (2 hours) left 5,293. A second router pass on that saved database took the markers to
-  10,058 and 10,059 in two iterations, so the stage is one pass again and must run to its end within a session
-  (`runs/full_pass.rst`). The ECO passed a dry run on the global route's database, the views were written from a
-  filled copy of the last run's global route, and the kit's deck passed on the grid, cells and fillers
-  (`runs/grid_drc.rst`); none of them has run on a routed database
-- core clock skew, 87.3 ps on the tree and 98.5 ps on global-route parasitics against 80 ps (`signoff/pending`, row
-  clock_skew); the ECO's skew step is meant to close it on the routed database
-- setup and hold on extracted parasitics are not known yet
+- the ECO, the GDS, the hand-off views and the full `signoff run` with `make signoff`: detailed routing is closed
+  (one pass, no marker, 1 hour 51 minutes at 14 threads on the rerun), but the first routed ECO stopped in its setup
+  repair on the resizer's error RSZ-0074 (rebuffering read the global routes that the skew step's resized drivers had
+  left stale), and so did the `make signoff` behind it. The ECO's setup repair now keeps to size and threshold voltage;
+  in its rerun setup reached +0.1 ps before the reroute of the 142 changed nets, which had not ended at this commit (`runs/full_pass.rst`). The views were written from a filled copy of the
+  last run's global route, and the kit's deck passed on the grid, cells and fillers (`runs/grid_drc.rst`); neither has
+  run on a routed database
+- core clock skew against 80 ps: 87.3 ps on the tree, 98.5 ps on global-route parasitics and 113.3 ps routed; the
+  ECO's skew step took the routed figure to 80.3 ps and had no driver left to change (`signoff/pending`, row
+  clock_skew)
+- setup on extracted parasitics: -40.6 ps before the ECO and -51.3 ps after its skew step, over 701 endpoints
 - CI passes from a clean clone (commit d108002, five of five steps) in 22.4 minutes against its aim of 20, with the
   function checks beside the flow; global placement alone takes 14 minutes of it
 - the four-state simulation of the RTL itself, as distinct from the netlist, leaves reg_ack unknown, because the
   crossing's request register has no reset; the netlist check passes and is the one that `make signoff` runs
-- the global route's report file keeps an earlier run's figures above the current ones, since its first command writes
-  only to the log, and the power grid stage leaves the supply terminals without a signal type (finishing sets it);
-  both stage scripts are mended with their next change, because editing them now would redo the running flow
 
 ## RTL freeze
 
