@@ -138,14 +138,33 @@ signoff that followed in the chain redid the ECO with the same error, so finishi
 not reached. The ECO's setup repair now keeps to size and threshold voltage on the routed database (no rebuffering,
 cloning or buffer removal), and the ECO was started again with it (commit of this record). Its skew step repeated
 the same passes to 80.3 ps; the setup repair then reached +0.1 ps at the slow corner with 76 resized cells (13 up in
-size, 63 in threshold voltage) and 3 pin swaps, and hold repair added one buffer, at a shift-mode scan input::
+size, 63 in threshold voltage) and 3 pin swaps, and the functional hold repair added one buffer, at a scan input (u_update.queue[679], 1.2 ps short of the 6 ps margin)::
 
     [INFO RSZ-0051] Resized 76 instances: 13 up, 0 up match, 0 down, 63 VT
     [INFO RSZ-0032] Inserted 1 hold buffers.
     eco: 107 instances new or changed, 142 nets rerouted
 
-The router's pass over those nets had begun when this record was written; the clock skew, timing and sign-off figures
-after it are not read yet.
+The router, called on the routed database read back in the ECO's own session, revisited every net as in the
+resumed pass of the first session, and its first iteration took the clean route to 9,424 markers in 23 minutes, with
+42 GB of the machine's 47 in use::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    393      0    214      0     13      0      7      0
+    EOL                  0     55      0     95      0    160      0     37      0      4      0      1
+    Metal Spacing      651    992      0    481      0    591      0    216      0     44      0      2
+    Recheck              1    236      0    241      0    197      0     49      0      4      0      0
+    Short                0    636     48    706     22    981     29    167      2     46      0      1
+    eolKeepOut           0    531      0    432      0    950      0    171      0     15      0      3
+
+The resumed pass of the first session went from 10,058 to 10,059 in its next iteration, so this one was stopped at the
+start of its second iteration, with the session near its end. The ECO's changes themselves are small (107 instances,
+142 nets); what breaks the route is a router pass in a new session over a finished route, which also makes the ECO's
+later call for antenna repair unsafe. Finishing, GDS, views and the sign-off run are not reached on this run.
+
+Two ways are open for the next ECO, and neither is tried yet: make only changes that keep every footprint and pin on
+the routed database (threshold voltage swaps, no router call), with sizing, buffering and the skew step moved ahead of
+detailed routing onto global-route parasitics; or run the ECO's repairs in the routing stage's own session after its
+route, where the router holds its state and may route only the changed nets.
 
 Not reached in the first session
 --------------------------------

@@ -34,6 +34,7 @@ full pass, resumed      routing       not rd    not rd     not rd  0         10,
 CI check, d108002       placed        -9.8      -0.08      not rd  not run   not    48% (16,266)
 full pass, rerun        routed        -40.6     -0.94      +0.3    0         0      52% (17,637)
 full pass, ECO 1        ECO, skew     -51.3     not rd     not rd  0         0      52% (17,637)
+full pass, ECO 2        ECO reroute   +0.1      not rd     +6.2    0         9,424  52% (17,637)
 ======================  ============  ========  =========  ======  ========  =====  ===============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -68,3 +69,6 @@ The rerun rows (full_pass.rst) rebuild the full pass on a new machine from a cle
 which reproduced every figure through global routing; the routed row is the router's single pass at 14 threads, which
 ended without a marker in 1 hour 51 minutes, read on extracted parasitics before the ECO. The ECO 1 row is the ECO's
 setup after its skew step (113.3 to 80.3 ps), where the setup repair stopped on the resizer's error RSZ-0074.
+The ECO 2 row is the rerun with setup repair by size and threshold voltage only: its WNS and hold are the
+resizer's own figures on the annotated parasitics before the reroute, and its marker count is the router's first
+iteration over the routed database, after which it was stopped.

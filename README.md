@@ -18,8 +18,10 @@ the update engine (purple) south of the row, the registers and counters (teal), 
 
 The design is not signed off. On the frozen 264 x 132 um outline it is placed, clock-tree built and routed: the
 detailed router ended without a marker in one pass of 1 hour 51 minutes (flow of commit 633082a). On extracted
-parasitics setup reads -40.6 ps and hold +0.3 ps before the ECO, and the first routed ECO stopped in its setup repair
-on a resizer error, so the GDS, the views and the full `signoff run` are not reached yet (`runs/full_pass.rst`).
+parasitics setup reads -40.6 ps and hold +0.3 ps before the ECO, and no routed ECO has ended: the first stopped in its setup repair
+on a resizer error, and the second, with setup repaired to +0.1 ps, broke the clean route when its router pass over the
+routed database left 9,424 markers. The GDS, the views and the full `signoff run` are not reached yet
+(`runs/full_pass.rst`).
 
 ## Targets and results
 
@@ -71,7 +73,11 @@ Open, each with its figure in `signoff/pending` or above:
   (one pass, no marker, 1 hour 51 minutes at 14 threads on the rerun), but the first routed ECO stopped in its setup
   repair on the resizer's error RSZ-0074 (rebuffering read the global routes that the skew step's resized drivers had
   left stale), and so did the `make signoff` behind it. The ECO's setup repair now keeps to size and threshold voltage;
-  in its rerun setup reached +0.1 ps before the reroute of the 142 changed nets, which had not ended at this commit (`runs/full_pass.rst`). The views were written from a filled copy of the
+  in its rerun setup reached +0.1 ps, but the router's pass over the routed database, read back in the ECO's session
+  to reroute the 142 changed nets, took the clean route to 9,424 markers in its first iteration (the resumed pass of
+  the first session did the same), and it was stopped. The next ECO either keeps to footprint-preserving threshold
+  voltage swaps with no router call, with sizing and the skew step moved ahead of detailed routing, or runs in the
+  routing stage's own session; neither is tried yet (`runs/full_pass.rst`). The views were written from a filled copy of the
   last run's global route, and the kit's deck passed on the grid, cells and fillers (`runs/grid_drc.rst`); neither has
   run on a routed database
 - core clock skew against 80 ps: 87.3 ps on the tree, 98.5 ps on global-route parasitics and 113.3 ps routed; the
