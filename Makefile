@@ -127,7 +127,11 @@ $(STAMPS)/hold.sha: $(RESULTS)/4_1_cts.odb flow/hold.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/4_cts.odb: $(STAMPS)/hold.sha
 	$(call stage,4_2_hold,$(OPENROAD) flow/hold.tcl)
 
-$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb flow/route_global.tcl $(SDC) $(CONFIG_BACK)
+$(STAMPS)/skew.sha: $(RESULTS)/4_cts.odb flow/skew.tcl flow/skew_step.tcl $(SDC) $(CONFIG_BACK)
+$(RESULTS)/4_3_skew.odb: $(STAMPS)/skew.sha
+	$(call stage,4_3_skew,$(OPENROAD) flow/skew.tcl)
+
+$(STAMPS)/grt.sha: $(RESULTS)/4_3_skew.odb flow/route_global.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(call stage,5_1_grt,$(OPENROAD) flow/route_global.tcl)
 
@@ -136,7 +140,7 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	$(call stage,5_2_route,$(OPENROAD) flow/route_detail.tcl)
 $(RESULTS)/5_2_route.spef: $(RESULTS)/5_2_route.odb
 
-$(STAMPS)/eco.sha: $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef flow/eco.tcl $(SDC) $(CONFIG_BACK)
+$(STAMPS)/eco.sha: $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef flow/eco.tcl flow/skew_step.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.sha
 	$(call stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
 

@@ -74,174 +74,26 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
-# clock skew is mended by the threshold voltage of the tree's drivers, whose flavours share one layout, so
-# that a swap needs no new wires, and then by their size; the margin is for the final extraction
-set skew_limit 80.0
-set skew_margin 5.0
-set skew_target [expr {$skew_limit - $skew_margin}]
-set skew_sinks {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set iterm [$inst findITerm clk]
-  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-    set iterm [$inst findITerm CLK]
-  } else {
-    continue
-  }
-  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] && [get_name [lindex $clocks 0]] eq "clk"} {
-    lappend skew_sinks [list $inst $iterm $pin]
-  }
-}
+# on the routed database clock skew is mended by threshold voltage alone: the flavours of a cell share one
+# layout, so that a swap needs no new wires; the margin is for the final extraction
+source flow/skew_step.tcl
+balance_skew 75.0 {vt} annotate_parasitics $file
 
-proc clock_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return NULL
-  }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return NULL
-}
-
-proc clock_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc clock_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc retune {inst step} {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base tag]} {
-    return 0
-  }
-  set flavours {R L SL}
-  set index [expr {[lsearch $flavours $tag] + $step}]
-  if {$index >= 0 && $index < [llength $flavours]} {
-    replace_cell [$inst getName] ${base}_ASAP7_75t_[lindex $flavours $index]
-    return 1
-  }
-
-  # past the last flavour a buffer changes size, which moves it and reroutes its nets
-  set sizes {BUFx4 BUFx8 BUFx12 BUFx16f}
-  set index [lsearch $sizes $base]
-  if {$index < 0} {
-    return 0
-  }
-  incr index $step
-  if {$index < 0 || $index >= [llength $sizes]} {
-    return 0
-  }
-  replace_cell [$inst getName] [lindex $sizes $index]_ASAP7_75t_$tag
-  return 1
-}
-
-set skew_swaps 0
-for {set pass 0} {$pass < 12} {incr pass} {
-  set arrivals {}
-  foreach sink $skew_sinks {
-    lappend arrivals [list [get_property [lindex $sink 2] arrival_max_rise] $sink]
-  }
-  set arrivals [lsort -real -index 0 $arrivals]
-  set earliest [lindex $arrivals 0 0]
-  set latest [lindex $arrivals end 0]
-  set line [format "clock skew: pass %d, %.1f to %.1f ps, skew %.1f ps" $pass $earliest $latest [expr {$latest - $earliest}]]
-  puts $line
-  set channel [open $file a]
-  puts $channel $line
-  close $channel
-  if {$latest - $earliest <= $skew_target} {
-    break
-  }
-
-  # late sinks get faster drivers and early sinks slower ones, from the leaf up while a driver serves only its side
-  set swapped 0
-  foreach {side step} {late 1 early -1} {
-    set members {}
-    set level {}
-    foreach entry $arrivals {
-      lassign $entry arrival sink
-      if {($side eq "late" && $arrival > $earliest + $skew_target) ||
-          ($side eq "early" && $arrival < $latest - $skew_target)} {
-        dict set members [[lindex $sink 0] getName] 1
-        set driver [clock_driver [lindex $sink 1]]
-        if {$driver ne "NULL"} {
-          dict set level [$driver getName] $driver
-        }
-      }
-    }
-    while {[dict size $level]} {
-      set parents {}
-      dict for {name inst} $level {
-        dict set members $name 1
-        if {[retune $inst $step]} {
-          incr swapped
-          continue
-        }
-        set input [clock_input $inst]
-        if {$input eq "NULL"} {
-          continue
-        }
-        set parent [clock_driver $input]
-        if {$parent ne "NULL"} {
-          dict set parents [$parent getName] $parent
-        }
-      }
-      set level {}
-      dict for {name parent} $parents {
-        set own 1
-        foreach load [[[clock_output $parent] getNet] getITerms] {
-          if {![$load isOutputSignal] && ![dict exists $members [[$load getInst] getName]]} {
-            set own 0
-            break
-          }
-        }
-        if {$own} {
-          dict set level $name $parent
-        }
-      }
-    }
-  }
-  if {!$swapped} {
-    break
-  }
-  incr skew_swaps $swapped
-  annotate_parasitics
-}
-puts "clock skew: $skew_swaps changes of threshold voltage or size"
-
-# on extracted parasitics the hold margin only covers the block's own hold at the top level, a few ps, so
-# a clean route leaves the ECO nothing to change and nothing to route again
-set eco_hold_margin 6.0
-# on the routed database setup is repaired by size and threshold voltage only: rebuffering builds its trees from
-# global routes, which the skew step's resized drivers left stale (RSZ-0074 in the first routed ECO)
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -skip_buffering \
-  -skip_gate_cloning -skip_buffer_removal -verbose
+# setup is repaired by threshold voltage alone, for the same reason; sizing and buffering were done on
+# global-route parasitics ahead of detailed routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -sequence vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 set_dont_use $slvt_cells
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# hold needs delay cells, whose nets the router must then add to the finished route, so only a violation
+# of the constraints' own uncertainty is repaired here
+repair_timing -hold -hold_margin 0 -verbose
 
 # shift paths are repaired in their own mode: freeing scan_en in the functional constraints would
 # also time it against the core clock, and its setup there stops the hold repair
 read_sdc constraints/ipf_shift.sdc
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+repair_timing -hold -hold_margin 0 -verbose
 read_sdc constraints/ipf_func.sdc
 
 # only new and resized cells move; the others are locked around legalization

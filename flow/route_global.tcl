@@ -13,7 +13,7 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
-read_db $results/4_cts.odb
+read_db $results/4_3_skew.odb
 set ::clock_tree_built 1
 read_sdc constraints/ipf_func.sdc
 set_propagated_clock [all_clocks]
@@ -46,7 +46,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -verbose
+# the extracted setup of the last full pass was 40.6 ps worse than these parasitics showed, and the routed
+# ECO can only swap threshold voltage, so sizing and buffering are done here with a margin
+set route_setup_margin 30
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $setup_repair_percent -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
