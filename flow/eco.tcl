@@ -55,10 +55,8 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 set before {}
-set status {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [instance_state $inst]
-  dict set status [$inst getName] [$inst getPlacementStatus]
 }
 set connections {}
 foreach net [$block getNets] {
@@ -66,13 +64,6 @@ foreach net [$block getNets] {
     dict set connections [$net getName] [net_pins $net]
   }
 }
-
-# every change from here on is routed again incrementally
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 # on the routed database clock skew is mended by threshold voltage alone: the flavours of a cell share one
 # layout, so that a swap needs no new wires; the margin is for the final extraction
@@ -84,71 +75,97 @@ balance_skew 75.0 {vt} annotate_parasitics $file
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 set_dont_use $slvt_cells
-unset_dont_use [get_lib_cells $hold_delay_cells]
 
-# hold needs delay cells, whose nets the router must then add to the finished route, so only a violation
-# of the constraints' own uncertainty is repaired here
-repair_timing -hold -hold_margin 0 -verbose
+# hold by threshold voltage as well: on each violating path the driver with the most setup slack takes the next
+# slower flavour, because a delay cell would need the router on the finished route. The slack is read after
+# the paths are collected, since a timing update frees the path objects.
+proc slower_flavour {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base tag]} {
+    return ""
+  }
+  set slower [expr {$tag eq "SL" ? "L" : "R"}]
+  return ${base}_ASAP7_75t_$slower
+}
 
-# shift paths are repaired in their own mode: freeing scan_en in the functional constraints would
-# also time it against the core clock, and its setup there stops the hold repair
+proc repair_hold_by_vt {mode setup_guard file} {
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]
+    set drivers {}
+    foreach path $paths {
+      set pins {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend pins $pin
+        }
+      }
+      lappend drivers $pins
+    }
+    set swapped {}
+    foreach pins $drivers {
+      set best ""
+      set best_slack $setup_guard
+      foreach pin $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[dict exists $swapped [$inst getName]] || [slower_flavour $inst] eq ""} {
+          continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack > $best_slack} {
+          set best $inst
+          set best_slack $slack
+        }
+      }
+      if {$best ne ""} {
+        dict set swapped [$best getName] [slower_flavour $best]
+      }
+    }
+    set line [format "hold by threshold voltage, %s: pass %d, %d violating endpoints, worst %.1f ps, %d swaps" $mode \
+      $pass [llength $paths] [sta::time_sta_ui [sta::worst_slack_cmd min]] [dict size $swapped]]
+    puts $line
+    set channel [open $file a]
+    puts $channel $line
+    close $channel
+    if {![dict size $swapped]} {
+      break
+    }
+    dict for {name master} $swapped {
+      replace_cell $name $master
+    }
+    annotate_parasitics
+  }
+}
+repair_hold_by_vt func 30.0 $file
+
+# shift paths are repaired in their own mode: freeing scan_en in the functional constraints would also time it
+# against the core clock
 read_sdc constraints/ipf_shift.sdc
-repair_timing -hold -hold_margin 0 -verbose
+set_propagated_clock [all_clocks]
+repair_hold_by_vt shift 30.0 $file
 read_sdc constraints/ipf_func.sdc
+set_propagated_clock [all_clocks]
 
-# only new and resized cells move; the others are locked around legalization
-set touched {}
+# the routed ECO keeps every footprint, placement and connection, so the finished route stands
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
-    lappend touched $inst
-  } else {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $status $name]} {
-    $inst setPlacementStatus [dict get $status $name]
-  }
-}
-global_connect
-
-# wires of every net whose pins changed or moved are rerouted
-set rerouted {}
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set rerouted [$net getName] $net
-    }
+    incr changed
   }
 }
 foreach net [$block getNets] {
   if {![$net isSpecial] && (![dict exists $connections [$net getName]] ||
       [dict get $connections [$net getName]] ne [net_pins $net])} {
-    dict set rerouted [$net getName] $net
+    incr changed
   }
 }
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $touched] instances new or changed, [dict size $rerouted] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
-
-set route_options [list -droute_end_iter $route_iterations \
-  -output_drc $reports/5_3_route_drc.rpt -verbose 1]
-if {[dict size $rerouted]} {
-  detailed_route {*}$route_options
+if {$changed} {
+  error "the ECO changed $changed footprints, placements or connections"
 }
 set antennas [check_antennas -report_file $reports/5_3_antennas.rpt]
 if {$antennas > 0} {
-  repair_antennas -jumper_only
-  detailed_route {*}$route_options
-  set antennas [check_antennas -report_file $reports/5_3_antennas.rpt]
+  error "$antennas nets break the antenna rules after the ECO"
 }
 if {![design_is_routed -verbose]} {
   error "nets are left unrouted after the ECO"
@@ -156,4 +173,9 @@ if {![design_is_routed -verbose]} {
 check_placement -verbose
 write_db $results/5_3_eco.odb
 
-puts "eco: [drc_markers $reports/5_3_route_drc.rpt] router markers, $antennas antenna violations"
+report_worst_slack -max >> $file
+report_tns >> $file
+report_worst_slack -min >> $file
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "after the ECO: setup WNS %.1f ps, hold WNS %.1f ps" $setup_after $hold_after]
