@@ -54,6 +54,17 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 
+# the worst hold paths here run from a flop's output straight to the next scan input (+7.5 ps in the last run), and
+# the worst hold fell 9.4 ps from these parasitics to extraction in the full pass; the routed ECO cannot slow their
+# launch flops by threshold voltage, and the functional repair above stops on the scan enables, so they are
+# repaired in the shift mode, where their setup is free
+read_sdc constraints/ipf_shift.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin -verbose
+read_sdc constraints/ipf_func.sdc
+set_propagated_clock [all_clocks]
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt

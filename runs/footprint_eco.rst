@@ -1,0 +1,68 @@
+Skew step before routing and a footprint-keeping ECO
+===================================================
+
+The last full pass (full_pass.rst) routed without a marker, but its ECO could not end: the skew step and setup repair
+resized cells on the routed database, and the router's pass over the finished route, read back in the ECO's session,
+took it to 9,424 markers. This run moves everything that changes a footprint ahead of detailed routing and keeps the
+routed ECO to threshold voltage swaps, whose flavours share one layout. It rebuilds from an empty build cache with the
+frozen RTL on the 264 x 132 um outline, at 8 threads through global routing and 14 for detailed routing.
+
+Placement and the tree
+----------------------
+
+Synthesis, placement, the tree and hold repair repeat the last full pass exactly: placed -9.8 ps (TNS -0.08 ns),
+after the tree's hold repair -8.4 ps (TNS -22.5 ps) and hold +14.8 ps.
+
+Skew step on global-route parasitics
+------------------------------------
+
+The skew step first ran inside the global route's stage, after repair_design, with the parasitics estimated again
+after each pass. The setup repair that followed stopped at once, twice::
+
+    clock skew: 1749 changes (vt and size)
+    [INFO RSZ-0099] Repairing 187 out of 1875 (10.00%) violating endpoints...
+    [ERROR EST-0104] inconsistent parasitics state
+
+The second try rerouted the changed drivers' nets with an incremental global route before each estimate, and ended
+the same way. Short trials on the tree's database, each with a global route, an estimate and one pass of setup repair,
+found the cause: 21 cells changed by replace_cell or by the database's swapMaster between the estimate and the repair
+stop repair_timing on EST-0104, clock buffers and data buffers alike, with or without an incremental route between;
+with no change, or with placement parasitics, the same repair runs. The step therefore has a stage of its own
+(``flow/skew.tcl``, 4_3_skew), on a trial global route of the tree's database, and the global route stage starts from
+its database in a new session.
+
+The step took the skew over all clk sinks from 98.5 ps to 65.0 ps in four passes. The changes of the fifth pass
+left 67.2 ps, and the step stops when a pass makes the skew worse, so it ended there with 1,742 changes of threshold
+voltage and size::
+
+    clock skew: pass 0, 374.0 to 472.5 ps, skew 98.5 ps
+    clock skew: pass 1, 381.1 to 457.7 ps, skew 76.6 ps
+    clock skew: pass 4, 397.9 to 463.0 ps, skew 65.0 ps
+    clock skew: pass 5, 395.7 to 463.0 ps, skew 67.2 ps
+
+Global route
+------------
+
+Setup read -112.7 ps before the stage's repair (the last full pass: -76.2 ps), because the slower early sinks moved
+the capture of the paths into them. The setup repair now works to a 30 ps margin, for the 40.6 ps by which the last
+extraction read worse than these parasitics, and reached +6.2 ps with 1,065 cells resized (127 up in size, 938 in
+threshold voltage) and 165 buffers. Hold repair found 553 endpoints under its 15 ps margin and added only two
+buffers, since the scan enables' hold, which the functional constraints leave free for this step (-46.7 ps at
+u_fill_bus.stage_one_q[579]), cannot be met without their setup. Hold read +7.5 ps in func afterwards, against +9.7 ps
+in the last full pass. The route has no overflow at 987 mm, and utilization is 52% (17,630 um2).
+
+Detailed route, first try
+-------------------------
+
+Detailed routing started from this database at 14 threads. Its first iteration left 30,832 markers (the full pass:
+31,177). The session ended during the second iteration, and the stop ended the run and the build cache with it, so
+nothing after the global route's database was kept.
+
+Second try
+----------
+
+The next session rebuilt from an empty cache with one change to the global route's stage: after the functional hold
+repair, the constraints of the shift mode are read and hold is repaired again, so that the scan paths from a flop's
+output to the next scan input get the stage's 15 ps margin while their setup, at the shift clock, is free. Those
+paths held the worst hold here (+7.5 ps), the routed ECO cannot slow their RVT launch flops by threshold voltage, and
+the worst hold fell 9.4 ps from global-route parasitics to extraction in the full pass.
