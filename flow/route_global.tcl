@@ -50,6 +50,8 @@ estimate_parasitics -global_routing
 # ECO can only swap threshold voltage, so sizing and buffering are done here with a margin
 set route_setup_margin 30
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $setup_repair_percent -verbose
+# the kit's delay cells, barred with the other small cells, are freed for hold repair as in the hold stage
+unset_dont_use [get_lib_cells $hold_delay_cells]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
@@ -62,10 +64,62 @@ read_sdc constraints/ipf_shift.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# a scan input that repair leaves under the margin gets a delay cell of its own in front of it, the smallest that
+# lifts it to the margin and the expected fall to extraction, placed at its flop; only that input's connection moves
+set si_hold_target [expr {$hold_margin + 10.0}]
+proc si_hold_ends {limit} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $limit] {
+    set pin [get_property $path endpoint]
+    if {[regexp {/SI$} [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+global_route -start_incremental
+set si_hold_cells {}
+set units [$block getDbUnitsPerMicron]
+foreach pin [si_hold_ends $hold_margin] {
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  insert_buffer -buffer_cell [lindex [get_lib_cells [lindex $hold_delay_cells 0]] 0] -load_pins $pin \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name si_hold_[expr {[llength $si_hold_cells] / 2}]
+  # the new cell is the driver of the scan input's net
+  set buffer ""
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [[$iterm getInst] getName]
+    }
+  }
+  if {![string match si_hold_* $buffer]} {
+    error "no delay cell drives [get_full_name $pin] after its insertion"
+  }
+  lappend si_hold_cells $buffer $pin
+}
+# the next delay cell replaces one that falls short
+foreach pattern [lrange $hold_delay_cells 1 end] {
+  estimate_parasitics -placement
+  set short {}
+  foreach {buffer pin} $si_hold_cells {
+    if {[get_property $pin slack_min] < $si_hold_target} {
+      replace_cell $buffer [lindex [get_lib_cells $pattern] 0]
+      lappend short $buffer
+    }
+  }
+  if {![llength $short]} {
+    break
+  }
+}
+puts [format "scan input delay cells: %d" [expr {[llength $si_hold_cells] / 2}]]
+foreach {buffer pin} $si_hold_cells {
+  puts [format "  %s %s before %s, hold %.1f ps" $buffer [[[$block findInst $buffer] getMaster] getName] \
+    [get_full_name $pin] [get_property $pin slack_min]]
+}
 read_sdc constraints/ipf_func.sdc
 set_propagated_clock [all_clocks]
 
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 

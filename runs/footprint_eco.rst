@@ -61,8 +61,34 @@ nothing after the global route's database was kept.
 Second try
 ----------
 
-The next session rebuilt from an empty cache with one change to the global route's stage: after the functional hold
-repair, the constraints of the shift mode are read and hold is repaired again, so that the scan paths from a flop's
-output to the next scan input get the stage's 15 ps margin while their setup, at the shift clock, is free. Those
-paths held the worst hold here (+7.5 ps), the routed ECO cannot slow their RVT launch flops by threshold voltage, and
-the worst hold fell 9.4 ps from global-route parasitics to extraction in the full pass.
+The next session rebuilt from an empty cache. Synthesis, placement, the tree, hold repair and the skew step repeated
+the first try exactly (skew 98.5 to 65.0 ps, 1,742 changes; hold +14.8 ps), and so did the global route's stage
+with one added step: after the functional hold repair, the constraints of the shift mode were read and hold
+repaired again, so that the scan paths from a flop's output to the next scan input get the stage's 15 ps margin
+while their setup, at the shift clock, is free. Those paths held the worst hold (+7.5 ps), the routed ECO cannot
+slow their RVT launch flops by threshold voltage, and the worst hold fell 9.4 ps from global-route parasitics to
+extraction in the full pass. Setup and the route came out as in the first try (+6.2 ps, no overflow), but the
+shift repair inserted nothing, and two fill-bus scan inputs stayed at 7.5 and 7.6 ps::
+
+    u_fill_bus.stage_one_q[589] QN (fast corner, clock at 221.9 ps) -> u_fill_bus.stage_one_q[592] SI
+    (clock at 264.4 ps, less 22.7 ps of reconvergence): 41.9 ps of clock-to-output, 0.1 ps of wire, +7.5 ps
+
+The kit's delay cells are barred with the other small cells, and the global route's stage, unlike the hold stage,
+had not freed them. A trial on this database, rerouted, with the delay cells freed still inserted nothing; it counted 46
+endpoints under the margin, the worst at +6.5 ps. The stage therefore now frees the delay cells and then puts a delay cell of
+its own in front of each scan input that repair leaves under the margin, the smallest of the kit's four that lifts
+it to 25 ps (the margin and the expected fall to extraction), placed at its flop, within the incremental global
+route. In the trial that took two cells (HB4 and HB3, to +28.6 and +25.3 ps) and the worst hold of the shift mode to
++15.05 ps.
+
+The rerun of the global route's stage with both changes kept setup at +6.2 ps and the route as before (no overflow,
+987 mm). With the delay cells free, the functional hold repair, which still times the scan enables, took their worst
+from -46.7 to -8.9 ps, and resized 114 cells. In the shift mode two scan inputs stayed under the margin, and the new
+step gave each an HB2 cell::
+
+    scan input delay cells: 2
+      si_hold_027100 HB2xp67_ASAP7_75t_R before u_fill_bus.stage_one_q[592]$_DFF_P_/SI, hold 31.1 ps
+      si_hold_127101 HB2xp67_ASAP7_75t_R before u_fill_bus.stage_one_q[586]$_DFF_P_/SI, hold 31.9 ps
+
+Hold in func then read +14.6 ps (first try +7.5 ps), and utilization stayed at 52% (17,643 um2). Detailed routing
+started from this database at 14 threads; its first iteration took 18 minutes and left 30,994 markers.
