@@ -71,10 +71,68 @@ source flow/skew_step.tcl
 balance_skew 75.0 {vt} annotate_parasitics $file
 
 # setup is repaired by threshold voltage alone, for the same reason; sizing and buffering were done on
-# global-route parasitics ahead of detailed routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -sequence vt_swap \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
-set_dont_use $slvt_cells
+# global-route parasitics ahead of detailed routing. The resizer's own setup repair cannot run here: its threshold
+# voltage swap calls the global router's incremental update, which has no global route on this database, and
+# stopped the ECO on a segmentation fault (grt::GlobalRouter::addDirtyNet). So on each violating path the driver
+# with the most hold slack takes the next faster flavour, the same move that the resizer makes.
+proc faster_flavour {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base tag]} {
+    return ""
+  }
+  set faster [expr {$tag eq "R" ? "L" : "SL"}]
+  return ${base}_ASAP7_75t_$faster
+}
+
+proc repair_setup_by_vt {margin hold_guard file} {
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
+    set drivers {}
+    foreach path $paths {
+      set pins {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend pins $pin
+        }
+      }
+      lappend drivers $pins
+    }
+    set swapped {}
+    foreach pins $drivers {
+      set best ""
+      set best_slack $hold_guard
+      foreach pin $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[dict exists $swapped [$inst getName]] || [faster_flavour $inst] eq ""} {
+          continue
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack > $best_slack} {
+          set best $inst
+          set best_slack $slack
+        }
+      }
+      if {$best ne ""} {
+        dict set swapped [$best getName] [faster_flavour $best]
+      }
+    }
+    set line [format "setup by threshold voltage: pass %d, %d endpoints under %.1f ps, worst %.1f ps, %d swaps" \
+      $pass [llength $paths] $margin [sta::time_sta_ui [sta::worst_slack_cmd max]] [dict size $swapped]]
+    puts $line
+    set channel [open $file a]
+    puts $channel $line
+    close $channel
+    if {![dict size $swapped]} {
+      break
+    }
+    dict for {name master} $swapped {
+      replace_cell $name $master
+    }
+    annotate_parasitics
+  }
+}
+repair_setup_by_vt $setup_margin 10.0 $file
 
 # hold by threshold voltage as well: on each violating path the driver with the most setup slack takes the next
 # slower flavour, because a delay cell would need the router on the finished route. The slack is read after
