@@ -60,7 +60,8 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $f
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $file
 report_checks -path_delay min -scenes slow -group_path_count 5 -format end >> $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-report_cell_usage >> $file
+# report_cell_usage takes no redirection, so the cell count has a file of its own
+report_cell_usage -file $reports/final_cells.rpt
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

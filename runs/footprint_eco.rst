@@ -92,3 +92,31 @@ step gave each an HB2 cell::
 
 Hold in func then read +14.6 ps (first try +7.5 ps), and utilization stayed at 52% (17,643 um2). Detailed routing
 started from this database at 14 threads; its first iteration took 18 minutes and left 30,994 markers.
+
+Detailed route and the ECO
+--------------------------
+
+The router ended without a marker in 1 hour 42 minutes of its own (1 hour 48 minutes for the stage with the
+extraction): 30,994 markers after the first iteration, 5,686, 3,871, 176, 4 and 3 after the next, and none after the
+last; the peak memory was 38.7 GB. On the extracted parasitics, before the ECO, setup read -3.6 ps (TNS -12.8 ps,
+five endpoints; the full pass: -40.6 ps and -0.94 ns), hold +0.4 ps (full pass +0.3 ps) and the skew over all clk
+sinks 80.1 ps (373.6 to 453.7 ps; full pass 113.3 ps)::
+
+    worst slack max -3.63
+    tns max -12.83
+    worst slack min 0.41
+    clock skew: pass 0, 373.6 to 453.7 ps, skew 80.1 ps
+
+The ECO's skew step made no change: each driver on the late side was already at the fastest flavour and each on the
+early side at the slowest, and no parent drives only one side. Its setup repair, the resizer's threshold-voltage
+swap alone, stopped the ECO at its first move on a segmentation fault inside the global router's incremental update
+(grt::GlobalRouter::addDirtyNet, called from the database's swapMaster), which has no global route on the routed
+database. A single replace_cell on the same database, tried alone, ran. The ECO now repairs setup with its own
+swaps, as it does hold: on each path under the margin, the driver with the most hold slack above 10 ps takes the next
+faster flavour. Five swaps took setup to +3.1 ps; hold stayed at +0.4 ps in func and +6.8 ps in shift, with nothing
+to repair::
+
+    setup by threshold voltage: pass 0, 5 endpoints under 0.0 ps, worst -3.6 ps, 5 swaps
+    setup by threshold voltage: pass 1, 0 endpoints under 0.0 ps, worst 3.1 ps, 0 swaps
+    hold by threshold voltage, func: pass 0, 0 violating endpoints, worst 0.4 ps, 0 swaps
+    hold by threshold voltage, shift: pass 0, 0 violating endpoints, worst 6.8 ps, 0 swaps
