@@ -110,8 +110,13 @@ picture: $(RESULTS)/3_3_place_dp.odb
 	DB=$< DEF=$(RESULTS)/3_3_place_dp.def $(OPENROAD) scripts/write_def.tcl > $(LOGS)/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/3_3_place_dp.def doc/ipf_placed.png $(PICTURE_LEFS) >> $(LOGS)/picture.log 2>&1
 
+# the README's picture of the routed design, made by klayout from the final GDS
+picture-routed: $(RESULTS)/final.gds
+	$(PYTHON_EXE) scripts/routed_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp doc/ipf_routed.png \
+		> $(LOGS)/picture_routed.log 2>&1
+
 # clock tree, routing, ECO and finishing
-.PHONY: cts grt route eco final gds views skew skew-faults signoff
+.PHONY: cts grt route eco final gds views skew skew-faults signoff picture-routed
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb

@@ -35,6 +35,11 @@ CI check, d108002       placed        -9.8      -0.08      not rd  not run   not
 full pass, rerun        routed        -40.6     -0.94      +0.3    0         0      52% (17,637)
 full pass, ECO 1        ECO, skew     -51.3     not rd     not rd  0         0      52% (17,637)
 full pass, ECO 2        ECO reroute   +0.1      not rd     +6.2    0         9,424  52% (17,637)
+footprint ECO, 1st      routed (gr)   +6.2      0.00       +7.5    0         not    52% (17,630)
+footprint ECO, iter 0   routing       not rd    not rd     not rd  0         30,832 52% (17,630)
+footprint ECO, 2nd      routed (gr)   +6.2      0.00       +14.6   0         not    52% (17,643)
+footprint ECO, 2nd      routed        -3.6      -0.01      +0.4    0         0      52% (17,643)
+footprint ECO, 2nd      ECO, final    +3.1      0.00       +0.4    0         0      52% (17,643)
 ======================  ============  ========  =========  ======  ========  =====  ===============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -72,3 +77,11 @@ setup after its skew step (113.3 to 80.3 ps), where the setup repair stopped on 
 The ECO 2 row is the rerun with setup repair by size and threshold voltage only: its WNS and hold are the
 resizer's own figures on the annotated parasitics before the reroute, and its marker count is the router's first
 iteration over the routed database, after which it was stopped.
+The footprint ECO rows (footprint_eco.rst) move the skew step and all sizing ahead of detailed routing, into a
+stage of its own on a trial global route, and keep the routed ECO to threshold voltage swaps. The first try's global
+route and the router's first iteration on it are from the session that ended during the second iteration. The
+second try rebuilt from an empty cache with the shift-mode hold step in the global route's stage; its routed row is
+the router's single pass at 14 threads (no marker, 1 hour 42 minutes), read on extracted parasitics before the ECO,
+and its final row is after the ECO and the fillers, from the finishing stage's extraction (``final.rpt``); the ECO
+keeps every footprint, placement and connection, so the route's count of no markers stands.
+
