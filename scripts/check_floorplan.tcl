@@ -57,13 +57,20 @@ judge outline [expr {abs($width - 2 * $height) < 0.01 && abs($width - $die_width
   [format "%.2f x %.2f um" $width $height]
 set used 0.0
 set cells 0
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # fillers of the finished layout carry only the rails and are no part of the utilization
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fillers
+    continue
+  }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   incr cells
 }
 set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
-judge utilization [expr {$utilization <= 52.0}] [format "%.1f%% of the core (%d instances, %.0f um2), target 52%%" $utilization $cells $used]
+judge utilization [expr {$utilization <= 52.0}] [format "%.2f%% of the core (%d instances, %.0f um2; %d fillers not counted), target 52%%" \
+  $utilization $cells $used $fillers]
 
 # macro row: order, orientation, centre line, end margins
 set macros {}

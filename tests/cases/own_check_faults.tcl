@@ -15,7 +15,12 @@ set block [ord::get_db_block]
 # the flops of a chain in order, through buffers and inverters on the scan path
 proc chain_flops {block chain} {
   set flops {}
-  set nets [list [[$block findBTerm [format {scan_in\[%d\]} $chain]] getNet]]
+  # the port's name is escaped in the placed database and plain in the finished one
+  set port [$block findBTerm [format {scan_in\[%d\]} $chain]]
+  if {$port eq "NULL"} {
+    set port [$block findBTerm [format {scan_in[%d]} $chain]]
+  }
+  set nets [list [$port getNet]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -23,9 +28,15 @@ proc chain_flops {block chain} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-        lappend nets [[$inst findITerm QN] getNet]
+        set next [[$inst findITerm QN] getNet]
       } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+        set next [[$inst findITerm Y] getNet]
+      } else {
+        continue
+      }
+      # an output left open ends the walk
+      if {$next ne "NULL"} {
+        lappend nets $next
       }
     }
   }

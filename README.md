@@ -16,40 +16,48 @@ the west, the history (green) across the north, the expander (blue) and the pref
 the update engine (purple) south of the row, the registers and counters (teal), BIST engine (navy) and register port
 (brown) in the south-east, and the fill bus's two columns (dark red) on the west and east edges.
 
-The design is not signed off. On the frozen 264 x 132 um outline it is placed, clock-tree built and routed: the
-detailed router ended without a marker in one pass of 1 hour 51 minutes (flow of commit 633082a). On extracted
-parasitics setup reads -40.6 ps and hold +0.3 ps before the ECO, and no routed ECO has ended: the first stopped in its setup repair
-on a resizer error, and the second, with setup repaired to +0.1 ps, broke the clean route when its router pass over the
-routed database left 9,424 markers. The GDS, the views and the full `signoff run` are not reached yet
-(`runs/full_pass.rst`).
+![Routed design](doc/ipf_routed.png)
+
+The routed design (the footprint ECO run, `make picture-routed`): the signal layers M2 (grey) to M7 (purple) from the
+final GDS; the grid's M8 and M9 straps are left out. The fakeram macros have no layout of their own, so the macro row
+shows only the wiring over it.
+
+The design is not signed off. The first full `make signoff` from an empty build folder ran every check to a verdict
+(RTL of commit 5fc255f, flow of commit c98e25c; `runs/footprint_eco.rst`): `SIGNOFF FAIL` with 26 checks passed and
+three failed. Timing is met on extracted parasitics in every mode and corner (setup +3.1 ps, hold +0.4 ps), and
+the routing, DRC, LVS, IR drop, power, gate simulation and equivalence checks pass. The three failures are listed
+in `signoff/pending`: the final netlist is not proved equal to the RTL (rtl), the clock pins' slew and the port
+registers' skew at the typical and fast corners (clocks), and the slew of the scan enable's net into the clock gates'
+clones (electrical). A second run with those rows is under way at the time of this commit (see State).
 
 ## Targets and results
 
-Figures come from the runs named, recorded under `runs/`: the bench, coverage and mutant runs of commit 86fafcb, and the
-full pass on 264 x 132 um (`runs/full_pass.rst`), the RTL of commit 5fc255f with the flow of commit 16bb156 through
-global routing, rerun with commit 633082a through detailed routing, whose sign-off run is not reached; partial sign-off runs on the last run's databases on 260 x 130 um
-are named per row. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty, hold at the slow and fast
+Figures come from the runs named, recorded under `runs/`: the bench, coverage and mutant runs of commit 86fafcb, the
+full pass on 264 x 132 um (`runs/full_pass.rst`) for the figures before routing, and the footprint ECO run
+(`runs/footprint_eco.rst`): the RTL of commit 5fc255f with the flow of commit c98e25c, from an empty build folder
+through routing, the ECO, the GDS, the views and `make signoff`, whose sign-off figures are in `runs/signoff.csv`.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty, hold at the slow and fast
 corners with 8 ps. The SRAM views are typical only, so every figure that depends on them is an estimate.
 
 | target (specification) | result | run |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) | placed -9.8 ps (ideal clocks); after the tree and hold repair -8.4 ps, TNS -22.5 ps; after global routing and its repair +0.1 ps, TNS 0 (global-route parasitics); routed, extracted, before the ECO -40.6 ps, TNS -0.94 ns; after the ECO not reached | full pass and its rerun |
-| hold, 8 ps uncertainty, slow and fast corners | +14.8 ps in func at both corners after the tree's hold repair, +9.7 ps after global routing, +0.3 ps routed (extracted, slow corner) before the ECO; the fill bus's scan enables are timed under the shift constraints by the ECO, since under the core clock their setup blocks any delay | full pass |
-| register port 250 MHz, asynchronous | reg_clk paths and the crossings are part of the setup and hold rows; crossings pass sign-off's crossings check | Clock trees and hold repair; sign-off on the tree's database |
-| scan shift 100 MHz | all 16 chains shift at 10 ns in simulation (12,903 flops, 1,113 cycles); shift setup +4,576 ps placed | `scripts/scan_shift.sh` on the placed design of 5fc255f on 260 x 130 um; shift setup from the full pass |
+| core clock 900 MHz (1.111 ns) | met: +3.1 ps, TNS 0, on extracted parasitics after the ECO (before it -3.6 ps on five endpoints); sign-off's slack check passes in func, shift and bist at every corner (54 of 54) | footprint ECO run, `final.rpt` and sign-off |
+| hold, 8 ps uncertainty, slow and fast corners | met: +0.4 ps in func and +6.8 ps in shift after the ECO, extracted; sign-off's slack check passes | footprint ECO run |
+| register port 250 MHz, asynchronous | reg_clk paths are part of the setup and hold rows; the crossings pass sign-off's crossings check on the final netlist (9 of 9) | footprint ECO run |
+| scan shift 100 MHz | all 16 chains shift at 10 ns on the final netlist in simulation (12,903 flops, 1,113 cycles); sign-off's slack check passes in shift | `scripts/scan_shift.sh` and sign-off, footprint ECO run |
 | port budgets, uncertainty, derates, modes func, shift and bist | constraints pass sign-off's early checks | `make early` |
-| SLVT at most 28% of cells | 1.7% after the tree's repair | full pass, `scripts/vt_share.tcl` on the last run |
-| core clock skew 80 ps | 87.3 ps over all clk sinks, macros included, on the tree (insertion 364.7 to 451.9 ps, placement parasitics), 98.5 ps on global-route parasitics, 113.3 ps routed (extracted); the ECO's skew step (threshold voltage, then size of the tree's own drivers) took the routed figure to 80.3 ps, where it ran out of drivers to change; the final figure waits for the ECO | full pass and its rerun, `scripts/clock_skew.tcl`, ECO log |
-| outline 2:1 at 52% utilization | 264 x 132 um, fixed at RTL freeze; 48% placed, 52% after the tree, hold repair and global routing (17,637 um2); routed not reached | full pass |
-| pin sides, fill bus at one height west and east, signals on M1 to M7 | pass on the placed design; routed pins not yet checked | `make check` |
-| static IR drop under 3% at 1.25 x virus power | estimate 1.81% (VDD) and 1.80% (VSS) at an estimated 56 mW on the 264 x 132 um floorplan, so 2.26% at 1.25 x; sign-off's drop at the virus power needs the routed design and is not reached | `make ir` on the full pass's grid |
-| no control output unknown after reset | pass: every valid, ready, ack and error output known from the first cycle after reset, 816 clk cycles of traffic | `scripts/reset_x.sh`, placed design of 5fc255f |
+| SLVT at most 28% of cells | 2.8% of 76,115 cells on the final database | footprint ECO run, `scripts/vt_share.tcl` |
+| core clock skew 80 ps | 59.1 ps over all clk sinks, macros included, on the final database (`scripts/clock_skew.tcl`); the ECO's own measure on the routed parasitics read 80.1 ps, and sign-off's skew of the port registers fails at the typical and fast corners (61.4 and 68.9 ps against 55.6 ps), listed in `signoff/pending` | footprint ECO run |
+| outline 2:1 at 52% utilization | 264 x 132 um, fixed at RTL freeze; 52.00% of the core with cells, taps and macros (17,643 um2), fillers not counted | footprint ECO run, `scripts/check_floorplan.tcl` |
+| pin sides, fill bus at one height west and east, signals on M1 to M7 | pass on the final database | `scripts/check_floorplan.tcl` in `make signoff` |
+| static IR drop under 3% at 1.25 x virus power | 2.58% (VDD) and 2.37% (VSS) at 1.25 x, from sign-off's static drop of 12.98 and 11.96 mV on the routed design; sign-off's ir check passes | footprint ECO run, `scripts/ir_scaled.py` |
+| no control output unknown after reset | pass on the final netlist: every valid, ready, ack and error output known from the first cycle after reset, 816 clk cycles of traffic | `scripts/reset_x.sh`, footprint ECO run |
 | fetch access to prefetch request at most 8 cycles | 7 cycles | bench, latency run |
 | one fetch access and one prefetch per cycle | 1000 fetches and 1000 prefetches per 1000 cycles | bench, virus run |
 | about 47,000 standard cells | 62,734 synthesized at PQ_DEPTH 24 (12,903 scan flops); the planned size is corrected to the synthesized count | RTL timing fixes and the synthesis delay target |
 | bench, coverage and mutants | bench 16 of 16 items; lines 99.8%, branches 98.9%; mutants 29 of 30 (bar 26), control 17 of 20 (bar 14) | signoff --only design,bench,coverage,mutants, commit 86fafcb |
-| gate simulation, BIST on the netlist | every run passes on the synthesized netlist and on the clock tree's netlist, BIST included (24 of 24); the final netlist is not reached | sign-off gatesim |
-| equivalence | the clock tree's netlist equals the synthesized one (6 of 6), clock gate clones included | sign-off equiv |
+| gate simulation, BIST on the netlist | every bench run passes on the synthesized and the final netlist, BIST included (24 of 24) | sign-off gatesim, footprint ECO run |
+| equivalence | the final netlist equals the synthesized one (6 of 6); against the RTL, 1 output and 3,218 registers are not proved equal, 316 of them proved to differ, cause not found (`signoff/pending`) | sign-off equiv and rtl, footprint ECO run |
 
 ## State
 
@@ -60,32 +68,38 @@ Closed:
 - the testbench: all twelve runs pass, coverage meets its bar and runs in CI, and mutants pass their bars (29 of 30)
 - the Murphi models of the register crossing and of the table copies, which pass and fail on each planted fault
 - constraints for func, shift and bist, and the flow from synthesis to GDS and the hand-off views, one script per stage
-- placed timing within 5% of the period in every mode (func and bist -9.8 ps, shift +4,576 ps), and setup and hold met
-  after global routing on its parasitics (+0.1 ps and +9.7 ps), on the frozen outline
-- the project's own checks: scan shift through all 16 chains, the four-state reset simulation, the SLVT share, the
-  floorplan and scan check, each seen to fail on a planted fault
-- gate simulation of every bench run, BIST included, and equivalence on the clock tree's netlist
-- the placed design's sign-off checks of placement, macros, grid, structure and size, on the global route's database
+- placed timing within 5% of the period in every mode (func and bist -9.8 ps, shift +4,576 ps), on the frozen outline
+- the back end on the frozen outline: the clock tree, hold repair, the skew step ahead of routing (`flow/skew.tcl`),
+  global routing with its sizing and hold repair, detailed routing without a marker in one pass (1 hour 42 minutes
+  at 14 threads), the footprint-keeping ECO, fillers, the GDS and the hand-off views, from an empty build folder
+- timing on extracted parasitics in every mode and corner: setup +3.1 ps, hold +0.4 ps (sign-off's slack, corners,
+  constrained, exceptions and sdc checks pass)
+- sign-off's layout and deck checks on the final database and GDS: placement, macros, grid, routing, DRC, LVS,
+  parasitics, power and IR drop; and its logic and function checks but rtl: size, structure, crossings, equivalence
+  with the synthesized netlist, gate simulation (24 of 24), bench, coverage and mutants
+- the project's own checks on the final database: scan shift through all 16 chains, the four-state reset simulation
+  of the netlist, the SLVT share (2.8%), clock skew (59.1 ps), the floorplan and scan check, and the drop at 1.25
+  times the virus power (2.58%), each seen to fail on a planted fault
 
 Open, each with its figure in `signoff/pending` or above:
 
-- the ECO, the GDS, the hand-off views and the full `signoff run` with `make signoff`: detailed routing is closed
-  (one pass, no marker, 1 hour 51 minutes at 14 threads on the rerun), but the first routed ECO stopped in its setup
-  repair on the resizer's error RSZ-0074 (rebuffering read the global routes that the skew step's resized drivers had
-  left stale), and so did the `make signoff` behind it. The ECO's setup repair now keeps to size and threshold voltage;
-  in its rerun setup reached +0.1 ps, but the router's pass over the routed database, read back in the ECO's session
-  to reroute the 142 changed nets, took the clean route to 9,424 markers in its first iteration (the resumed pass of
-  the first session did the same), and it was stopped. The next ECO either keeps to footprint-preserving threshold
-  voltage swaps with no router call, with sizing and the skew step moved ahead of detailed routing, or runs in the
-  routing stage's own session; neither is tried yet (`runs/full_pass.rst`). The views were written from a filled copy of the
-  last run's global route, and the kit's deck passed on the grid, cells and fillers (`runs/grid_drc.rst`); neither has
-  run on a routed database
-- core clock skew against 80 ps: 87.3 ps on the tree, 98.5 ps on global-route parasitics and 113.3 ps routed; the
-  ECO's skew step took the routed figure to 80.3 ps and had no driver left to change (`signoff/pending`, row
-  clock_skew)
-- setup on extracted parasitics: -40.6 ps before the ECO and -51.3 ps after its skew step, over 701 endpoints
+- rtl: the final netlist is not proved equal to the RTL. fetch_ready and 3,218 registers' next states are not
+  proved, 316 registers proved to differ (u_history's youngest entry and evicted line, its pick and stamps,
+  u_miss_tracker.search_limit, u_mbist.ram_addr_q), and 569 RTL registers have no partner. The final netlist equals
+  the synthesized one and passes every bench run, so the difference lies between the RTL and synthesis; whether it is
+  a real difference or one of reading or of unreachable states is not yet found. This is the first recorded run of
+  the check
+- clocks: the slew at 26 clock pins reads 65.7 ps at the typical corner against 60 ps, and the skew of the clk port
+  registers 61.4 ps (typical) and 68.9 ps (fast) against 55.6 ps, while it passes at the slow corner (52.8 ps)
+- electrical: 70 pins over the 0.32 ns slew limit at the slow corner, worst 0.458 ns, on the scan enable's net into
+  the clones of the miss tracker's clock gates, which the tree's stage makes after its repair_design; the fix is a
+  repair_design with the scan enable free after the clones exist, ahead of detailed routing, so a new route
+- the ECO's setup repair is the ECO's own threshold-voltage swap, because the resizer's swap on the routed database
+  stopped on a segmentation fault in the global router's incremental update; the ECO's skew step found no driver to
+  change (each late driver at the fastest flavour, each early one at the slowest)
 - CI passes from a clean clone (commit d108002, five of five steps) in 22.4 minutes against its aim of 20, with the
-  function checks beside the flow; global placement alone takes 14 minutes of it
+  function checks beside the flow; global placement alone took 14 minutes of it on the machine of that run; not
+  measured again on the present machine, whose cores were taken by the flow in this session
 - the four-state simulation of the RTL itself, as distinct from the netlist, leaves reg_ack unknown, because the
   crossing's request register has no reset; the netlist check passes and is the one that `make signoff` runs
 
@@ -109,7 +123,7 @@ not contain. Only `SIGNOFF PASS` from `signoff run signoff/ipf.toml` is a sign-o
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, sign-off's early checks on the placed database, and the floorplan check with its planted faults (`.ci/run` installs what it calls and runs it) |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and detailed placement into `build/flow/results` |
-| `make gds` | the clock trees, hold repair, global and detailed routing, the ECO, finishing and the GDS |
+| `make gds` | the clock trees, hold repair, the skew step, global and detailed routing, the ECO, finishing and the GDS |
 | `make views` | the hand-off views in `build/flow/results/views`: GDS, abstract LEF, Liberty at the slow and fast corners, final netlist, SPEF and SDC |
 | `make signoff` | rebuilds what has changed through the GDS and views, then runs `signoff run signoff/ipf.toml` and the project's own checks (`scripts/signoff.sh`); with `RECORD=1` it renews `runs/signoff.csv` |
 | `make ir` | the grid's static drop estimate on the floorplan database |
@@ -117,7 +131,7 @@ not contain. Only `SIGNOFF PASS` from `signoff run signoff/ipf.toml` is a sign-o
 | `make skew`, `make skew-faults` | core clock skew on the final database, and the same check failing on the placed database, which has no tree |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi models (outside CI, about four minutes) |
-| `make picture` | the layout picture above |
+| `make picture`, `make picture-routed` | the layout pictures above, from the placed DEF and the final GDS |
 
 The project's own checks are `scripts/scan_shift.sh` (all 16 chains shifted at 10 ns in Icarus), `scripts/reset_x.sh`
 (four-state reset simulation of the netlist), `scripts/vt_share.tcl`, `scripts/clock_skew.tcl`,
