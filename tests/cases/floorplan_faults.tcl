@@ -67,4 +67,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# utilization over the target: unplaced logic cells added to 53% of the core, while fillers stay uncounted
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE_SPACER"} {
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set extra [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_R]
+set size [expr {double([$extra getWidth]) * [$extra getHeight] / $dbu / $dbu}]
+set count [expr {int(ceil((0.53 * $core_area - $used) / $size))}]
+for {set i 0} {$i < $count} {incr i} {
+  odb::dbInst_create $block $extra utilization_fault_$i
+}
+puts [format "utilization fault: %d cells of %.3f um2 added to %.0f um2" $count $size $used]
+
 write_db $results/floorplan_faults.odb
