@@ -120,3 +120,46 @@ to repair::
     setup by threshold voltage: pass 1, 0 endpoints under 0.0 ps, worst 3.1 ps, 0 swaps
     hold by threshold voltage, func: pass 0, 0 violating endpoints, worst 0.4 ps, 0 swaps
     hold by threshold voltage, shift: pass 0, 0 violating endpoints, worst 6.8 ps, 0 swaps
+
+Finishing, views and the first whole sign-off run
+-------------------------------------------------
+
+The finishing stage stopped once on its own report (report_cell_usage takes no redirection) and ran after that fix:
+497,064 fillers, and on its extraction setup +3.1 ps, TNS 0 and hold +0.4 ps in func. The GDS (klayout from the
+final DEF and the cells' layouts) and the views followed. ``RECORD=1 make signoff`` then ran sign-off and the
+project's checks on them, the first whole run of either on this design. Sign-off's verdict::
+
+    SIGNOFF FAIL ipf (not signed off): 26 passed; failed: rtl, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, levels, record
+
+Passed: lock, design, size, structure, bench (16 of 16), coverage, equiv (6 of 6), grid, lvs (7 of 7), mutants,
+placement, gatesim (24 of 24), macros, drc (3 of 3), crossings (9 of 9), parasitics, slack (54 of 54), corners,
+power (69.0 mW), ir, constrained, exceptions, sdc, routing, goals and faults. The failures, excerpted::
+
+    FAIL  electrical   10 of 19 items passed
+            fail slew/func/SS: 70 pins over; worst u_miss_tracker.g_entry[11].u_gate.u_cell_clone_6/SE 0.4576 ns
+                 (at most 0.32)
+    FAIL  rtl          4 of 6 items passed
+            fail outputs: 1 of 689 outputs differ from the RTL: fetch_ready
+            fail registers: 3218 of 13111 registers' next states differ from the RTL: u_expand.claimed[1][0], ...
+            note: 569 registers of the RTL have no partner: u_expand.buf_size[1][3], ...
+            note: 168 registers of the final netlist have no partner: u_expand.buf_delta[0][258], ...
+    FAIL  clocks       17 of 24 items passed
+            fail slew/func/TT: 65.746 ps (at most 60), u_history.range_copy[67]$_DFF_P_/CLK; 26 of 12913 pins over
+            fail port_skew/func/TT/clk: 0.06143 ns (at most 0.05555), u_fill_bus.stage_one_q[4]$_DFF_P_/CLK at
+                 0.3341, mean 0.2727; 11 of 1464 port registers over
+            fail port_skew/func/FF/clk: 0.068909 ns (at most 0.05555), ...; 111 of 1464 port registers over
+
+The rtl check's list of points not proved holds 316 registers proved to differ, 20 undecided and 2,902 unmatched,
+with 737 registers on one side only. The final netlist equals the synthesized one and passes every bench run in gate
+simulation, so the difference lies between the RTL and synthesis; its cause is not found. The electrical failure sits
+on one BUFx16f of the scan enable's tree that drives 92 loads from y = 28 to 119 um with 67 fF of wire, among them
+the clones of the miss tracker's clock gates, which the tree's stage makes after its repair_design; the global
+route's stage repairs with the scan enable held constant.
+
+Of the project's checks, scan shift (16 chains), reset_x, the SLVT share (2.8%), clock skew (59.1 ps within 80 ps)
+and the drop at 1.25 times the virus power (2.58% and 2.37%) passed. Two failed on the finished database for
+reasons of their own: the floorplan check counted the fillers into the utilization (93.6%), and the planted scan
+faults could not find the scan ports, whose names are escaped in the placed database and plain in the finished one.
+Both were fixed, the floorplan check with a planted utilization fault of its own (53.00%, fails), and every row that
+failed was listed in the open items.
