@@ -163,3 +163,22 @@ reasons of their own: the floorplan check counted the fillers into the utilizati
 faults could not find the scan ports, whose names are escaped in the placed database and plain in the finished one.
 Both were fixed, the floorplan check with a planted utilization fault of its own (53.00%, fails), and every row that
 failed was listed in the open items.
+
+Second sign-off run
+-------------------
+
+``make signoff`` again on the same build (nothing was rebuilt), with the three failing checks in the open items and
+the two own checks fixed, ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN ipf (not signed off): 27 passed; open: rtl, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, levels
+    signoff: 8 passed, 0 failed
+
+The floorplan check passed at 52.00% of the core (17,643 um2, 497,064 fillers not counted), and every planted fault
+of the project's checks failed as expected.
+
+What the next route needs, from this run: a repair_design with the scan enable free after the clock gates' clones
+exist (electrical), the clock pins' slew and the port registers' skew at the typical and fast corners read and
+repaired in the tree's and the skew step's stages (clocks), and the cause of the rtl check's differences, which lies
+between the RTL and synthesis, found first on the synthesized netlist, which needs no route.

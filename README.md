@@ -28,7 +28,9 @@ three failed. Timing is met on extracted parasitics in every mode and corner (se
 the routing, DRC, LVS, IR drop, power, gate simulation and equivalence checks pass. The three failures are listed
 in `signoff/pending`: the final netlist is not proved equal to the RTL (rtl), the clock pins' slew and the port
 registers' skew at the typical and fast corners (clocks), and the slew of the scan enable's net into the clock gates'
-clones (electrical). A second run with those rows is under way at the time of this commit (see State).
+clones (electrical). The second `make signoff` on the same build, with those rows listed and the project's two
+checks fixed for the finished database, ended `SIGNOFF OPEN ipf (not signed off): 27 passed; open: rtl, clocks,
+electrical`, the record check included, and the project's eight steps passed (`signoff: 8 passed, 0 failed`).
 
 ## Targets and results
 
