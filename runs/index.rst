@@ -83,5 +83,7 @@ route and the router's first iteration on it are from the session that ended dur
 second try rebuilt from an empty cache with the shift-mode hold step in the global route's stage; its routed row is
 the router's single pass at 14 threads (no marker, 1 hour 42 minutes), read on extracted parasitics before the ECO,
 and its final row is after the ECO and the fillers, from the finishing stage's extraction (``final.rpt``); the ECO
-keeps every footprint, placement and connection, so the route's count of no markers stands.
+keeps every footprint, placement and connection; on the final GDS and database, sign-off's drc (the kit's deck) and
+routing checks found nothing. The sign-off figures of that build are in signoff.csv, written by ``RECORD=1 make
+signoff``.
 
