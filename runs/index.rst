@@ -40,6 +40,7 @@ footprint ECO, iter 0   routing       not rd    not rd     not rd  0         30,
 footprint ECO, 2nd      routed (gr)   +6.2      0.00       +14.6   0         not    52% (17,643)
 footprint ECO, 2nd      routed        -3.6      -0.01      +0.4    0         0      52% (17,643)
 footprint ECO, 2nd      ECO, final    +3.1      0.00       +0.4    0         0      52% (17,643)
+CI check, 0fb64eb       placed        -9.8      -0.08      -6.6    not run   not    48% (16,266)
 ======================  ============  ========  =========  ======  ========  =====  ===============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -86,4 +87,7 @@ and its final row is after the ECO and the fillers, from the finishing stage's e
 keeps every footprint, placement and connection; on the final GDS and database, sign-off's drc (the kit's deck) and
 routing checks found nothing. The sign-off figures of that build are in signoff.csv, written by ``RECORD=1 make
 signoff``.
+The CI check row of 0fb64eb is ``.ci/run`` from a clean clone with an empty HOME on the present machine, at the
+default 8 threads with nothing else running; it ended ``ci: 5 passed, 0 failed`` in 573 s (9.6 minutes), and its
+placed database is bit for bit that of the footprint ECO run.
 

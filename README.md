@@ -79,6 +79,8 @@ Closed:
 - sign-off's layout and deck checks on the final database and GDS: placement, macros, grid, routing, DRC, LVS,
   parasitics, power and IR drop; and its logic and function checks but rtl: size, structure, crossings, equivalence
   with the synthesized netlist, gate simulation (24 of 24), bench, coverage and mutants
+- CI from a clean clone with an empty HOME: `ci: 5 passed, 0 failed` in 573 s (9.6 minutes) against the aim of 20
+  (commit 0fb64eb, at 8 threads on the present machine; the 22.4 minutes of commit d108002 were on an earlier machine)
 - the project's own checks on the final database: scan shift through all 16 chains, the four-state reset simulation
   of the netlist, the SLVT share (2.8%), clock skew (59.1 ps), the floorplan and scan check, and the drop at 1.25
   times the virus power (2.58%), each seen to fail on a planted fault
@@ -99,9 +101,6 @@ Open, each with its figure in `signoff/pending` or above:
 - the ECO's setup repair is the ECO's own threshold-voltage swap, because the resizer's swap on the routed database
   stopped on a segmentation fault in the global router's incremental update; the ECO's skew step found no driver to
   change (each late driver at the fastest flavour, each early one at the slowest)
-- CI passes from a clean clone (commit d108002, five of five steps) in 22.4 minutes against its aim of 20, with the
-  function checks beside the flow; global placement alone took 14 minutes of it on the machine of that run; not
-  measured again on the present machine, whose cores were taken by the flow in this session
 - the four-state simulation of the RTL itself, as distinct from the netlist, leaves reg_ack unknown, because the
   crossing's request register has no reset; the netlist check passes and is the one that `make signoff` runs
 
