@@ -25,7 +25,8 @@ shows only the wiring over it.
 The design is not signed off. The first full `make signoff` from an empty build folder ran every check to a verdict
 (RTL of commit 5fc255f, flow of commit c98e25c; `runs/footprint_eco.rst`): `SIGNOFF FAIL` with 26 checks passed and
 three failed. Timing is met on extracted parasitics in every mode and corner (setup +3.1 ps, hold +0.4 ps), and
-the routing, DRC, LVS, IR drop, power, gate simulation and equivalence checks pass. The three failures are listed
+the routing, DRC, LVS, IR drop, power, gate simulation and equivalence (final against synthesized netlist) checks
+pass. The three failures are listed
 in `signoff/pending`: the final netlist is not proved equal to the RTL (rtl), the clock pins' slew and the port
 registers' skew at the typical and fast corners (clocks), and the slew of the scan enable's net into the clock gates'
 clones (electrical). The second `make signoff` on the same build, with those rows listed and the project's two
@@ -112,7 +113,9 @@ hold repair's cost to setup. After global routing the design holds 11,577 um2 of
 with taps 53.7% of the 260 x 130 um outline's core. The outline that gives 52% on that design, 2:1 with the same core
 margin, is 264 x 132 um, and it is fixed from now on. The full pass runs on it. The macro row stays centred on the middle
 bump row (y = 60 um), so its height, the floorplan check's centre line and the bump feed points in signoff/ipf.toml are
-unchanged, and the pins follow the die. Later RTL changes need a reason from a report, a review or a failing test.
+unchanged, and the pins follow the die. On the routed design of the footprint ECO run the outline holds 52.00% of
+the core (17,643 um2 of cells, taps and macros, fillers not counted). The rtl check's differences between the RTL and
+synthesis are open; should their cause be in the RTL, that is a reason from a failing check for a change. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Building and checking
 
