@@ -102,6 +102,8 @@ Open, each with its figure in `signoff/pending` or above:
 - the ECO's setup repair is the ECO's own threshold-voltage swap, because the resizer's swap on the routed database
   stopped on a segmentation fault in the global router's incremental update; the ECO's skew step found no driver to
   change (each late driver at the fastest flavour, each early one at the slowest)
+- `flow/eco.tcl` carries its setup and hold threshold-voltage repairs as two procs of the same shape (found by the
+  duplicates check); merging them changes the ECO stage's input, so it waits for the next rebuild
 - the four-state simulation of the RTL itself, as distinct from the netlist, leaves reg_ack unknown, because the
   crossing's request register has no reset; the netlist check passes and is the one that `make signoff` runs
 
