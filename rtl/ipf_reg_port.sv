@@ -61,9 +61,14 @@ module ipf_reg_port
   assign take = ~reg_rst & ~xreq_q & ~held_q & reg_req & ~reg_ack_q & ~xack_seen & ready_seen;
   assign resend = ~reg_rst & ~xreq_q & held_q & ~xack_seen & ready_seen;
 
-  // the level has no reset, since both resets together drop it through cut_off
+  // the level's reset: reg_rst while core-ready is seen low clears it. In two-valued logic
+  // this is what ack_seen or cut_off do then anyway, so a register-port reset alone with the
+  // core ready still keeps the level until ack is seen; it is there so that an unknown
+  // power-up level resolves once both resets are asserted, and reg_ack is known after reset
   always_ff @(posedge reg_clk) begin
-    if (ack_seen || cut_off) begin
+    if (reg_rst && !ready_seen) begin
+      xreq_q <= 1'b0;
+    end else if (ack_seen || cut_off) begin
       xreq_q <= 1'b0;
     end else if (take || resend) begin
       xreq_q <= 1'b1;

@@ -33,6 +33,7 @@ step signoff signoff run signoff/ipf.toml --out "$flow_dir/signoff" "${record[@]
 # the project's checks of what sign-off does not measure
 step scan_shift env DB="$final" SCAN_WORK="$flow_dir/scan_shift" scripts/scan_shift.sh
 step reset_x env DB="$final" RESET_WORK="$flow_dir/reset_x" scripts/reset_x.sh
+step reset_x_rtl env RTL=1 RESET_WORK="$flow_dir/reset_x_rtl" scripts/reset_x.sh
 step vt_share env DB="$final" openroad -no_init -exit scripts/vt_share.tcl
 step clock_skew env DB="$final" openroad -no_init -exit scripts/clock_skew.tcl
 step floorplan env DB="$final" openroad -no_init -exit scripts/check_floorplan.tcl

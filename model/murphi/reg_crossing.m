@@ -347,7 +347,9 @@ ruleset late_ack : boolean; late_ready : boolean do
     end;
     resp_fresh := false;
 
-    -- xreq has no reset, so both resets together clear it through cut_off
+    -- both resets together clear xreq through cut_off (or ack_seen). The RTL also clears it
+    -- on reg_rst while ready is seen low, which in two-valued logic is the same: with ready low
+    -- a high xreq is dropped by ack_seen or cut_off, and a low one cannot rise during reg_rst
     if ack_seen | cut_off then
       cover "crossing cleared with both resets asserted" reg_rst & cut_off;
       xreq := false;
