@@ -43,21 +43,52 @@ foreach file [concat $synth_libs $macro_libs] {
 read_slang -D SYNTHESIS --top $design {*}$sources
 hierarchy -check -top $design
 
+# the expander's two-word buffers become flops word by word here, before synthesis can widen each
+# into one word of twice the width, so that every flop is named after its RTL word and bit, as the
+# RTL check pairs registers by name
+yosys proc
+yosys flatten
+opt_clean
+memory_collect
+memory_map
+
+# the generic synthesis script without state machine recoding, and with every register of unknown
+# power-up value kept apart from its equals (-keepdc), so that each RTL register has its own flop
+check
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+
 # carry chains as Kogge-Stone prefix trees: the ripple chain of the 51-bit line adders alone
 # took 1.2 ns at the slow corner
-synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
 chformal -remove
 
-# register cells take the names of their registers
-yosys rename -wire
-opt -purge
+# register cells take the names of their registers, bit by bit, so that the RTL check pairs every
+# register with its partner
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge -keepdc
 
 set dont_use_args {}
 foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern
 }
 dfflibmap -liberty $flop_lib {*}$dont_use_args
-opt
+opt -keepdc
 setundef -zero
 
 # map for delay at the slow corner

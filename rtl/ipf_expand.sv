@@ -359,21 +359,39 @@ module ipf_expand
       buf_source[0] <= buf_source[1];
       buf_size[0] <= buf_size[1];
       buf_dests[0] <= buf_dests[1];
-      buf_delta[0] <= buf_delta[1];
     end else if (load_first) begin
       buf_tag[0] <= next_tag;
       buf_source[0] <= lookup.line;
       buf_size[0] <= entry.size;
       buf_dests[0] <= new_dests;
-      buf_delta[0] <= new_delta;
     end
     if (load_second) begin
       buf_tag[1] <= next_tag;
       buf_source[1] <= lookup.line;
       buf_size[1] <= entry.size;
       buf_dests[1] <= new_dests;
-      buf_delta[1] <= new_delta;
     end
+  end
+
+  // a slot's delta has at most the width of the first mode that uses the slot, and the bits above are copies of
+  // its top bit, so each buffer keeps only those bits (97 of 258) and extends their sign again
+  for (genvar k = 0; k < D; k++) begin : g_delta
+    localparam int BITS = k == 0 ? 43 : k == 1 ? 20 : k == 2 ? 13 : k == 3 ? 9 : k == 4 ? 7 : 5;
+    logic [BITS-1:0] kept [2];
+
+    always_ff @(posedge clk) begin
+      if (move) begin
+        kept[0] <= kept[1];
+      end else if (load_first) begin
+        kept[0] <= new_delta[k][BITS-1:0];
+      end
+      if (load_second) begin
+        kept[1] <= new_delta[k][BITS-1:0];
+      end
+    end
+
+    assign buf_delta[0][k] = DELTA_W'($signed(kept[0]));
+    assign buf_delta[1][k] = DELTA_W'($signed(kept[1]));
   end
 
   // destination requests, buffer 0 first; a destination is claimed once it enters the request register. The lowest
