@@ -16,8 +16,12 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
+define_corners slow fast
 foreach lib $slow_libs {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
 }
 if {[catch {read_db $database} message]} {
   fail "cannot read $database: $message"
@@ -27,7 +31,9 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-# routed wires are extracted, a placed design is estimated
+# routed wires are extracted, a placed design is estimated. Extraction alone leaves the timer without wires, so
+# the parasitics go through a SPEF file to both corners; without it the check read 59.1 ps on the footprint ECO
+# run's database where the wired tree has 80.1 ps.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -36,7 +42,15 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [expr {[info exists ::env(SKEW_SPEF)] ? $::env(SKEW_SPEF) : "$reports/clock_skew.spef"}]
+  write_spef $spef
+  foreach corner {slow fast} {
+    if {[catch {read_spef -corner $corner $spef} message]} {
+      fail "cannot read the extracted parasitics: $message"
+    }
+  }
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -68,39 +82,51 @@ if {$macros != 9} {
   fail "found $macros macros instead of nine"
 }
 
-# latency of the rising edge of clk at each sink
-set latencies {}
-foreach name $sinks {
-  set pin [get_pins $name]
-  set clocks [get_property $pin clocks]
-  if {![llength $clocks]} {
-    fail "no clock reaches $name"
+# latency of the rising edge of clk at each sink: the late arrival is the slow corner's, the early one the fast
+# corner's, as no derate is set
+set failures {}
+set passes {}
+foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+  set latencies {}
+  foreach name $sinks {
+    set pin [get_pins $name]
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} {
+      fail "no clock reaches $name"
+    }
+    if {[get_name [lindex $clocks 0]] ne "clk"} {
+      continue
+    }
+    set arrival [get_property $pin $property]
+    if {![string is double -strict $arrival]} {
+      fail "no arrival at $name"
+    }
+    lappend latencies [list $arrival $name]
   }
-  if {[get_name [lindex $clocks 0]] ne "clk"} {
-    continue
+  if {[llength $latencies] < 1000} {
+    fail "only [llength $latencies] sinks of clk"
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    fail "no arrival at $name"
+  set latencies [lsort -real -index 0 $latencies]
+  lassign [lindex $latencies 0] earliest early_pin
+  lassign [lindex $latencies end] latest late_pin
+  set skew [expr {$latest - $earliest}]
+  puts [format "clock skew: clk at the %s corner, %d sinks with %d macros, %s parasitics" $corner \
+    [llength $latencies] $macros [expr {$routed ? "extracted" : "estimated"}]]
+  puts [format "clock skew: insertion %.1f ps at %s, %.1f ps at %s" $earliest $early_pin $latest $late_pin]
+  foreach entry $latencies {
+    lassign $entry latency name
+    if {[string match *u_ram* $name]} {
+      puts [format "clock skew: macro %s at %.1f ps" $name $latency]
+    }
   }
-  lappend latencies [list $arrival $name]
-}
-if {[llength $latencies] < 1000} {
-  fail "only [llength $latencies] sinks of clk"
-}
-set latencies [lsort -real -index 0 $latencies]
-lassign [lindex $latencies 0] earliest early_pin
-lassign [lindex $latencies end] latest late_pin
-set skew [expr {$latest - $earliest}]
-puts [format "clock skew: clk, %d sinks with %d macros" [llength $latencies] $macros]
-puts [format "clock skew: insertion %.1f ps at %s, %.1f ps at %s" $earliest $early_pin $latest $late_pin]
-foreach entry $latencies {
-  lassign $entry latency name
-  if {[string match *u_ram* $name]} {
-    puts [format "clock skew: macro %s at %.1f ps" $name $latency]
+  puts [format "clock skew: %s corner %.1f ps" $corner $skew]
+  if {$skew > $skew_limit} {
+    lappend failures [format "%.1f ps at the %s corner" $skew $corner]
+  } else {
+    lappend passes [format "%.1f ps at the %s corner" $skew $corner]
   }
 }
-if {$skew > $skew_limit} {
-  fail [format "skew %.1f ps over the specification's %.0f ps" $skew $skew_limit]
+if {[llength $failures]} {
+  fail [format "skew %s over the specification's %.0f ps" [join $failures " and "] $skew_limit]
 }
-puts [format "clock skew: pass, %.1f ps within the specification's %.0f ps" $skew $skew_limit]
+puts [format "clock skew: pass, %s, within the specification's %.0f ps" [join $passes " and "] $skew_limit]

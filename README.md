@@ -50,7 +50,7 @@ corners with 8 ps. The SRAM views are typical only, so every figure that depends
 | scan shift 100 MHz | all 16 chains shift at 10 ns on the final netlist in simulation (12,903 flops, 1,113 cycles); sign-off's slack check passes in shift | `scripts/scan_shift.sh` and sign-off, footprint ECO run |
 | port budgets, uncertainty, derates, modes func, shift and bist | constraints pass sign-off's early checks | `make early` |
 | SLVT at most 28% of cells | 2.8% of 76,115 cells on the final database | footprint ECO run, `scripts/vt_share.tcl` |
-| core clock skew 80 ps | 59.1 ps over all clk sinks, macros included, on the final database (`scripts/clock_skew.tcl`); the ECO's own measure on the routed parasitics read 80.1 ps, and sign-off's skew of the port registers fails at the typical and fast corners (61.4 and 68.9 ps against 55.6 ps), listed in `signoff/pending` | footprint ECO run |
+| core clock skew 80 ps | 80.1 ps at the slow and 79.5 ps at the fast corner over all clk sinks, macros included, on extracted parasitics (`scripts/clock_skew.tcl` as corrected after the run; the 59.1 ps that it first reported had no wire parasitics), so the slow corner is over by 0.1 ps, and sign-off's skew of the port registers fails at the typical and fast corners (61.4 and 68.9 ps against 55.6 ps), listed in `signoff/pending` | footprint ECO run |
 | outline 2:1 at 52% utilization | 264 x 132 um, fixed at RTL freeze; 52.00% of the core with cells, taps and macros (17,643 um2), fillers not counted | footprint ECO run, `scripts/check_floorplan.tcl` |
 | pin sides, fill bus at one height west and east, signals on M1 to M7 | pass on the final database | `scripts/check_floorplan.tcl` in `make signoff` |
 | static IR drop under 3% at 1.25 x virus power | 2.58% (VDD) and 2.37% (VSS) at 1.25 x, from sign-off's static drop of 12.98 and 11.96 mV on the routed design; sign-off's ir check passes | footprint ECO run, `scripts/ir_scaled.py` |
@@ -83,7 +83,7 @@ Closed:
 - CI from a clean clone with an empty HOME: `ci: 5 passed, 0 failed` in 573 s (9.6 minutes) against the aim of 20
   (commit 0fb64eb, at 8 threads on the present machine; the 22.4 minutes of commit d108002 were on an earlier machine)
 - the project's own checks on the final database: scan shift through all 16 chains, the four-state reset simulation
-  of the netlist, the SLVT share (2.8%), clock skew (59.1 ps), the floorplan and scan check, and the drop at 1.25
+  of the netlist, the SLVT share (2.8%), clock skew (59.1 ps as first reported, without wire parasitics; 80.1 ps on extracted parasitics, over the limit), the floorplan and scan check, and the drop at 1.25
   times the virus power (2.58%), each seen to fail on a planted fault
 
 Open, each with its figure in `signoff/pending` or above:
