@@ -121,7 +121,11 @@ puts "clock gates: $clones clones of [llength $gates] gates, at most $gate_group
 global_connect
 detailed_placement
 estimate_parasitics -placement
+# the clones' scan enable pins join the scan enable's net here, so its distribution is repaired again with the
+# scan enable free; held at 0, it left one buffer driving 92 pins over 91 um at 0.46 ns slew
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # the tree builder would put the macros on a tree of their own, clocked well before their
 # registers, so their clock pins leave the net now and join the register tree below

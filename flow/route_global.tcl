@@ -39,7 +39,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+# the scan enable's tree is repaired on the route's parasitics too, with the scan enable free
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental
 detailed_placement
