@@ -13,6 +13,13 @@ set cluster_diameter 50
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10
 set balance_passes 5
+# the tree's slew target at the slow corner, on global-route parasitics, for the specification's 60 ps at the
+# typical corner: the leaves' slew at the slow corner was 1.16 to 1.45 times the typical one in the footprint ECO
+# run, so 69.6 ps at the slow corner holds 60 ps at the typical one; 65 ps leaves 7% for extraction
+set clock_slew_target 65.0
+# port registers from the mean, against 5% of the period (55.6 ps): the core skew grew by 15 ps from global-route
+# to extracted parasitics in the footprint ECO run
+set port_skew_target 40.0
 set setup_margin 0
 # share of the violating endpoints that setup repair works on
 set setup_repair_percent 10

@@ -48,6 +48,14 @@ set refresh {
 }
 global_route -start_incremental
 balance_skew 55.0 {vt size} $refresh $file
+set port_registers [port_sinks]
+balance_ports $port_registers $port_skew_target {vt size} $refresh $file
+balance_skew 55.0 {vt size} $refresh $file
+repair_clock_slew $clock_slew_target $refresh $file
+
+# the figures after the repairs
+balance_skew Inf {} $refresh $file
+balance_ports $port_registers Inf {} $refresh $file
 detailed_placement
 global_route -end_incremental
 
