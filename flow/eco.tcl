@@ -70,23 +70,30 @@ foreach net [$block getNets] {
 source flow/skew_step.tcl
 balance_skew 75.0 {vt} annotate_parasitics $file
 
-# setup is repaired by threshold voltage alone, for the same reason; sizing and buffering were done on
+# setup and hold are repaired by threshold voltage alone, for the same reason; sizing and buffering were done on
 # global-route parasitics ahead of detailed routing. The resizer's own setup repair cannot run here: its threshold
 # voltage swap calls the global router's incremental update, which has no global route on this database, and
 # stopped the ECO on a segmentation fault (grt::GlobalRouter::addDirtyNet). So on each violating path the driver
-# with the most hold slack takes the next faster flavour, the same move that the resizer makes.
-proc faster_flavour {inst} {
+# with the most slack on the other side takes the next flavour: faster for setup, the same move that the resizer
+# makes, and slower for hold, because a delay cell would need the router on the finished route. The slack is read
+# after the paths are collected, since a timing update frees the path objects.
+proc next_flavour {inst side} {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base tag]} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base tag]} {
     return ""
   }
-  set faster [expr {$tag eq "R" ? "L" : "SL"}]
-  return ${base}_ASAP7_75t_$faster
+  set flavours {R L SL}
+  set index [expr {[lsearch $flavours $tag] + ($side eq "max" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_[lindex $flavours $index]
 }
 
-proc repair_setup_by_vt {margin hold_guard file} {
-  for {set pass 0} {$pass < 8} {incr pass} {
-    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
+proc repair_by_vt {side label limit guard passes file} {
+  set other [expr {$side eq "max" ? "min" : "max"}]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set paths [find_timing_paths -path_delay $side -slack_max $limit -group_path_count 5000 -endpoint_path_count 1]
     set drivers {}
     foreach path $paths {
       set pins {}
@@ -101,24 +108,24 @@ proc repair_setup_by_vt {margin hold_guard file} {
     set swapped {}
     foreach pins $drivers {
       set best ""
-      set best_slack $hold_guard
+      set best_slack $guard
       foreach pin $pins {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[dict exists $swapped [$inst getName]] || [faster_flavour $inst] eq ""} {
+        if {[dict exists $swapped [$inst getName]] || [next_flavour $inst $side] eq ""} {
           continue
         }
-        set slack [get_property $pin slack_min]
+        set slack [get_property $pin slack_$other]
         if {$slack > $best_slack} {
           set best $inst
           set best_slack $slack
         }
       }
       if {$best ne ""} {
-        dict set swapped [$best getName] [faster_flavour $best]
+        dict set swapped [$best getName] [next_flavour $best $side]
       }
     }
-    set line [format "setup by threshold voltage: pass %d, %d endpoints under %.1f ps, worst %.1f ps, %d swaps" \
-      $pass [llength $paths] $margin [sta::time_sta_ui [sta::worst_slack_cmd max]] [dict size $swapped]]
+    set line [format "%s by threshold voltage: pass %d, %d endpoints under %.1f ps, worst %.1f ps, %d swaps" \
+      $label $pass [llength $paths] $limit [sta::time_sta_ui [sta::worst_slack_cmd $side]] [dict size $swapped]]
     puts $line
     set channel [open $file a]
     puts $channel $line
@@ -132,75 +139,14 @@ proc repair_setup_by_vt {margin hold_guard file} {
     annotate_parasitics
   }
 }
-repair_setup_by_vt $setup_margin 10.0 $file
-
-# hold by threshold voltage as well: on each violating path the driver with the most setup slack takes the next
-# slower flavour, because a delay cell would need the router on the finished route. The slack is read after
-# the paths are collected, since a timing update frees the path objects.
-proc slower_flavour {inst} {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base tag]} {
-    return ""
-  }
-  set slower [expr {$tag eq "SL" ? "L" : "R"}]
-  return ${base}_ASAP7_75t_$slower
-}
-
-proc repair_hold_by_vt {mode setup_guard file} {
-  for {set pass 0} {$pass < 6} {incr pass} {
-    set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]
-    set drivers {}
-    foreach path $paths {
-      set pins {}
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} {
-          lappend pins $pin
-        }
-      }
-      lappend drivers $pins
-    }
-    set swapped {}
-    foreach pins $drivers {
-      set best ""
-      set best_slack $setup_guard
-      foreach pin $pins {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[dict exists $swapped [$inst getName]] || [slower_flavour $inst] eq ""} {
-          continue
-        }
-        set slack [get_property $pin slack_max]
-        if {$slack > $best_slack} {
-          set best $inst
-          set best_slack $slack
-        }
-      }
-      if {$best ne ""} {
-        dict set swapped [$best getName] [slower_flavour $best]
-      }
-    }
-    set line [format "hold by threshold voltage, %s: pass %d, %d violating endpoints, worst %.1f ps, %d swaps" $mode \
-      $pass [llength $paths] [sta::time_sta_ui [sta::worst_slack_cmd min]] [dict size $swapped]]
-    puts $line
-    set channel [open $file a]
-    puts $channel $line
-    close $channel
-    if {![dict size $swapped]} {
-      break
-    }
-    dict for {name master} $swapped {
-      replace_cell $name $master
-    }
-    annotate_parasitics
-  }
-}
-repair_hold_by_vt func 30.0 $file
+repair_by_vt max setup $setup_margin 10.0 8 $file
+repair_by_vt min "func hold" 0 30.0 6 $file
 
 # shift paths are repaired in their own mode: freeing scan_en in the functional constraints would also time it
 # against the core clock
 read_sdc constraints/ipf_shift.sdc
 set_propagated_clock [all_clocks]
-repair_hold_by_vt shift 30.0 $file
+repair_by_vt min "shift hold" 0 30.0 6 $file
 read_sdc constraints/ipf_func.sdc
 set_propagated_clock [all_clocks]
 
