@@ -172,17 +172,19 @@ $(RESULTS)/final.gds: $(STAMPS)/gds.sha
 # hand-off views; each Liberty corner is written in a session of its own
 VIEWS := $(RESULTS)/views
 views: $(VIEWS)/ipf.gds $(VIEWS)/ipf.v $(VIEWS)/ipf.lef $(VIEWS)/ipf.spef $(VIEWS)/ipf.sdc \
-	$(VIEWS)/ipf_slow.lib $(VIEWS)/ipf_fast.lib
+	$(foreach mode,func shift bist,$(VIEWS)/ipf_$(mode).sdc) $(VIEWS)/ipf_slow.lib $(VIEWS)/ipf_typical.lib $(VIEWS)/ipf_fast.lib
 
 $(STAMPS)/views.sha: $(RESULTS)/final.odb $(RESULTS)/final.spef flow/views.tcl $(SDC) $(CONFIG_BACK)
 $(VIEWS)/ipf.v: $(STAMPS)/views.sha
 	$(call stage,7_views,$(OPENROAD) flow/views.tcl)
-$(VIEWS)/ipf.lef $(VIEWS)/ipf.spef $(VIEWS)/ipf.sdc: $(VIEWS)/ipf.v
+$(VIEWS)/ipf.lef $(VIEWS)/ipf.spef $(VIEWS)/ipf.sdc $(foreach mode,func shift bist,$(VIEWS)/ipf_$(mode).sdc): $(VIEWS)/ipf.v
 
 $(STAMPS)/liberty.sha: $(RESULTS)/final.odb $(RESULTS)/final.spef flow/view_liberty.tcl $(SDC) $(CONFIG_BACK)
 $(VIEWS)/ipf_slow.lib: $(STAMPS)/liberty.sha
 	$(call stage,7_liberty_slow,env CORNER=slow $(OPENROAD) flow/view_liberty.tcl)
-$(VIEWS)/ipf_fast.lib: $(VIEWS)/ipf_slow.lib
+$(VIEWS)/ipf_typical.lib: $(VIEWS)/ipf_slow.lib
+	$(call stage,7_liberty_typical,env CORNER=typical $(OPENROAD) flow/view_liberty.tcl)
+$(VIEWS)/ipf_fast.lib: $(VIEWS)/ipf_typical.lib
 	$(call stage,7_liberty_fast,env CORNER=fast $(OPENROAD) flow/view_liberty.tcl)
 
 $(VIEWS)/ipf.gds: $(RESULTS)/final.gds

@@ -8,7 +8,8 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib [dict get [list slow $slow_libs fast $fast_libs] $corner] {
+set typical_libs [concat [corner_libs TT $vt_tags] $macro_libs]
+foreach lib [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner] {
   read_liberty $lib
 }
 read_db $results/final.odb

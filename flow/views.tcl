@@ -32,3 +32,10 @@ write_verilog -remove_cells $physical $views/$design.v
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 file copy -force $results/final.spef $views/$design.spef
 write_sdc -no_timestamp $views/$design.sdc
+
+# each mode's constraints as the final database reads them
+foreach mode $modes {
+  read_sdc constraints/${design}_$mode.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views/${design}_$mode.sdc
+}
