@@ -5,7 +5,9 @@ import os
 import re
 import sys
 
-# usage: ir_scaled.py SIGNOFF_FOLDER PNG
+# usage: ir_scaled.py SIGNOFF_FOLDER PNG [RESULTS_FOLDER]
+# the map's macro outlines and bump landings come from the flow's results (bump_sources.tsv and the final GDS),
+# by default the results folder beside the sign-off folder; without them the map is drawn bare.
 # static drop is linear in the load current, so the drop at 1.25 times the virus power is 1.25 times the drop that
 # sign-off's ir check reports at the virus power.
 SCALE = 1.25
@@ -13,6 +15,7 @@ LIMIT_PCT = 3.0
 SUPPLY_V = 0.63
 NETS = {"VDD": "power", "VSS": "ground"}
 BIN_UM = 2.0
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def fail(text):
@@ -66,9 +69,94 @@ def read_map(path, die_width, die_height):
     return nodes
 
 
-if len(sys.argv) != 3:
-    fail("usage: ir_scaled.py SIGNOFF_FOLDER PNG")
+def flow_settings(names):
+    settings = {}
+    path = os.path.join(ROOT, "flow", "config.tcl")
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
+            if match and match.group(1) in names:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    missing = [name for name in names if name not in settings]
+    if missing:
+        raise ValueError("%s sets no %s" % (path, ", ".join(missing)))
+    return settings
+
+
+def read_landings(path):
+    # feed points lie on one strap under each landing, at the landing's centre height; the landing's centre is the
+    # bump site nearest that strap
+    settings = flow_settings(("bump_first", "bump_pitch", "bump_landing"))
+    first, pitch, side = (float(settings[name]) for name in ("bump_first", "bump_pitch", "bump_landing"))
+    points = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, start=1):
+            words = line.split()
+            if len(words) != 4:
+                raise ValueError("%s line %d unread" % (path, number))
+            points.setdefault((words[0], float(words[2])), []).append(float(words[3]))
+    landings = {}
+    for (net, x), heights in points.items():
+        heights.sort()
+        group = [heights[0]]
+        for y in heights[1:] + [math.inf]:
+            if y - group[-1] > pitch / 2.0:
+                centre_y = 0.5 * (group[0] + group[-1])
+                centre_x = first + round((x - first) / pitch) * pitch
+                landings.setdefault(net, []).append((centre_x, centre_y))
+                group = []
+            group.append(y)
+    return landings, side
+
+
+def read_macros(results, voltage_map):
+    masters = flow_settings(("macro_masters",))["macro_masters"].split()
+    sizes = {}
+    for master in masters:
+        lef = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef", master + ".lef")
+        with open(lef) as stream:
+            match = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", stream.read())
+        if match is None:
+            raise ValueError("%s gives no SIZE" % lef)
+        sizes[master] = (float(match.group(1)), float(match.group(2)))
+    candidates = [os.path.join(results, "final.gds"), os.path.join(results, "views", "ipf.gds")]
+    gds = next((path for path in candidates if os.path.exists(path)), None)
+    if gds is None:
+        raise ValueError("no GDS at %s" % " or ".join(candidates))
+    layout = db.Layout()
+    layout.read(gds)
+    boxes = []
+    for instance in layout.top_cell().each_inst():
+        size = sizes.get(instance.cell.name)
+        if size is not None:
+            box = db.Box(0, 0, int(round(size[0] / layout.dbu)), int(round(size[1] / layout.dbu)))
+            boxes.append(box.transformed(instance.trans).to_dtype(layout.dbu))
+    if not boxes:
+        raise ValueError("no instance of %s in %s" % (", ".join(masters), gds))
+
+    # the macros' own nodes in the map name them
+    names = {}
+    with open(voltage_map, newline="") as stream:
+        rows = csv.reader(stream)
+        header = [word.strip().lower() for word in next(rows)]
+        columns = [header.index(word) for word in ("instance", "x location", "y location")]
+        for row in rows:
+            x, y = float(row[columns[1]]), float(row[columns[2]])
+            for index, box in enumerate(boxes):
+                if box.left < x < box.right and box.bottom < y < box.top:
+                    names[index] = row[columns[0]].replace("\\", "")
+    labels = []
+    for index, box in enumerate(boxes):
+        name = names.get(index, "")
+        way = re.match(r"g_way\[(\d+)\]", name)
+        labels.append("W" + way.group(1) if way else "AGE" if name.startswith("u_age") else name.split(".")[0])
+    return list(zip(boxes, labels))
+
+
+if len(sys.argv) not in (3, 4):
+    fail("usage: ir_scaled.py SIGNOFF_FOLDER PNG [RESULTS_FOLDER]")
 folder, png = sys.argv[1], sys.argv[2]
+results = sys.argv[3] if len(sys.argv) == 4 else os.path.join(folder, os.pardir, "results")
 
 # sign-off's report: the ir check must have run, and the placement check gives the die
 try:
@@ -142,6 +230,45 @@ for panel, net in enumerate(NETS):
     canvas.shapes(frame_layer).insert(db.DBox(left, 0.0, left + die_width, die_height))
     canvas.shapes(text_layer).insert(db.DText("%s %.2f%% at 1.25 x virus power" % (net, scaled[net]), left, die_height + 4.0))
 
+# macro row, bump landings and each rail's worst node over the maps; a missing layout leaves the map bare and is
+# reported, since the verdict rests on the maps alone
+notes = []
+macro_layer = picture.layer(102, 0)
+landing_layer = picture.layer(103, 0)
+worst_layer = picture.layer(104, 0)
+try:
+    macros = read_macros(results, os.path.join(folder, "ir", "VDD.voltage.csv"))
+except (OSError, ValueError, RuntimeError, StopIteration, IndexError) as error:
+    macros = []
+    notes.append("no macro outlines (%s)" % error)
+try:
+    landings, landing_side = read_landings(os.path.join(results, "bump_sources.tsv"))
+except (OSError, ValueError) as error:
+    landings, landing_side = {}, 0.0
+    notes.append("no bump landings (%s)" % error)
+for panel, net in enumerate(NETS):
+    left = panel * (die_width + gap)
+    for box, label in macros:
+        canvas.shapes(macro_layer).insert(box.moved(left, 0.0))
+        name = db.DText(label, left + box.center().x, box.top + 1.0)
+        name.halign = db.HAlign.HAlignCenter
+        canvas.shapes(text_layer).insert(name)
+    half = landing_side / 2.0
+    for x, y in landings.get(net, []):
+        canvas.shapes(landing_layer).insert(db.DBox(left + x - half, y - half, left + x + half, y + half))
+    x, y = hot[net]
+    scaled_mv = SCALE * worst[net]
+    canvas.shapes(worst_layer).insert(db.DBox(left + x - 2.0, y - 2.0, left + x + 2.0, y + 2.0))
+    canvas.shapes(worst_layer).insert(db.DBox(left + x - 0.4, y - 5.0, left + x + 0.4, y + 5.0))
+    canvas.shapes(worst_layer).insert(db.DBox(left + x - 5.0, y - 0.4, left + x + 5.0, y + 0.4))
+    label_y = y - 32.0 if y > 40.0 else y + 10.0
+    leader_low, leader_high = sorted((y, label_y + 6.0))
+    canvas.shapes(worst_layer).insert(db.DBox(left + x - 0.2, leader_low, left + x + 0.2, leader_high))
+    label_x = left + min(max(x - 10.0, 0.0), die_width - 75.0)
+    canvas.shapes(text_layer).insert(db.DText("worst %.1f mV, %.2f%%" % (scaled_mv, scaled[net]), label_x, label_y))
+    canvas.shapes(text_layer).insert(db.DText("squares: %s bump landings; outlines: macros; cross: worst node" % net,
+                                              left, -24.0))
+
 # key: one swatch a level, from no drop to the limit, and the level over it
 for level in range(LEVELS + 1):
     x = level * (2 * die_width + gap) / (LEVELS + 1)
@@ -179,12 +306,22 @@ for layer_number in (100, 101):
     properties.fill_color = 0xffffff
     properties.dither_pattern = 1
     view.insert_layer(view.end_layers(), properties)
+for layer_number, color, width in ((102, 0x1c2b8b, 2), (103, 0x000000, 2), (104, 0x000000, 1)):
+    properties = lay.LayerPropertiesNode()
+    properties.source = "%d/0@%d" % (layer_number, index + 1)
+    properties.frame_color = color
+    properties.fill_color = color
+    properties.dither_pattern = 0 if layer_number == 104 else 1
+    properties.width = width
+    view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, 1400, 460)
+view.save_image(png, 1600, 560)
 if not os.path.exists(png):
     fail("no map written to %s" % png)
 
+for text in notes:
+    print("ir_scaled: map drawn with %s" % text)
 verdict = "pass" if passed else "FAIL"
 print("ir_scaled: %s, drop at 1.25 times virus power VDD %.2f%%, VSS %.2f%% of %.2f V (limit %.0f%% a rail), "
       "from %.2f and %.2f mV at virus power, worst at (%.1f, %.1f) and (%.1f, %.1f) um; map %s"

@@ -38,6 +38,7 @@ step vt_share env DB="$final" openroad -no_init -exit scripts/vt_share.tcl
 step clock_skew env DB="$final" openroad -no_init -exit scripts/clock_skew.tcl
 step floorplan env DB="$final" openroad -no_init -exit scripts/check_floorplan.tcl
 step ir_scaled "$PYTHON_EXE" scripts/ir_scaled.py "$flow_dir/signoff" "$flow_dir/ir_scaled.png"
+step read_views "$PYTHON_EXE" scripts/read_views.py "$flow_dir/results/views" "$flow_dir/views_report.txt" "$flow_dir/signoff/report.json"
 step own_check_faults env DB="$final" FAULT_DIR="$flow_dir/own_check_faults" tests/cases/own_check_faults.sh
 
 echo "signoff: $passed passed, $failed failed"

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: DB=placed.odb FAULT_DIR=folder tests/cases/own_check_faults.sh
-# each of the scan, reset, Vt and IR scripts must fail on its planted faults, and the IR script must pass on its
-# good case.
+# each of the scan, reset, Vt, IR and views scripts must fail on its planted faults, and the IR script must pass on
+# its good case.
 set -u
 
 flow_dir=${FLOW_DIR:-build/flow}
@@ -46,6 +46,15 @@ expect fail ir_unread "$PYTHON_EXE" scripts/ir_scaled.py tests/cases/ir_scaled/u
 expect fail ir_mismatch "$PYTHON_EXE" scripts/ir_scaled.py tests/cases/ir_scaled/mismatch "$faults/ir_mismatch.png"
 expect fail ir_corner "$PYTHON_EXE" scripts/ir_scaled.py tests/cases/ir_scaled/corner "$faults/ir_corner.png"
 expect fail ir_missing "$PYTHON_EXE" scripts/ir_scaled.py tests/cases/ir_scaled/absent "$faults/ir_absent.png"
+
+# the views' read-back must fail with one pin moved off its edge
+if python3 tests/cases/read_views/make_bad_views.py "$flow_dir/results/views" "$faults/bad_views" > "$faults/make_views.log" 2>&1; then
+  expect fail views_pin_off_edge "$PYTHON_EXE" scripts/read_views.py "$faults/bad_views" "$faults/bad_views.txt" \
+    "$flow_dir/signoff/report.json"
+else
+  echo "views_pin_off_edge: NOT AS EXPECTED, the faulty views were not written ($faults/make_views.log)"
+  missed=$((missed + 1))
+fi
 
 if [ $missed -ne 0 ]; then
   echo "own check faults: $missed not as expected"
