@@ -3,7 +3,8 @@ Comillan-IPF Design Review
 
 The plan was reviewed against the requirements before design work began, and the revised plan was reviewed a second
 time. Rows M-1 to M-5 record the changes of the architecture made after that review, during design. The parts changed
-by M-4 and M-5 were reviewed again, and rows R3-1 to R3-5 give the result. Each row gives a failing case, its severity,
+by M-4 and M-5 were reviewed again, and rows R3-1 to R3-5 give the result. Rows C-1 to C-6 record the causes found
+during closure that changed the design or its flow. Each row gives a failing case, its severity,
 the change made or the reason for none, and the testbench runs, models, sign-off checks or records that cover it.
 
 .. list-table::
@@ -206,3 +207,44 @@ the change made or the reason for none, and the testbench runs, models, sign-off
      - low
      - One wording of the wait everywhere, the crossing model's bound of 14 reg_clk edges, and a rule for the master.
      - Murphi crossing model, core_reset and reg_reset
+   * - C-1
+     - The request level of the register crossing had no reset, so from an unknown power-up state reg_ack, reg_err
+       and pf_valid stayed unknown after both resets in the four-state simulation of the RTL.
+     - medium
+     - reg_rst clears the level while core-ready is seen low. In two-valued logic ack_seen or cut_off do the same
+       then, so the crossing's behaviour is unchanged.
+     - four-state reset simulation of the RTL and of the netlist (``make signoff``), Murphi crossing model,
+       reg_reset
+   * - C-2
+     - Each slot's delta in the expander's two buffers held 43 bits, of which the bits above the slot's widest field
+       were copies of its top bit. Synthesis merged the copies and equal registers elsewhere, and widened the
+       two-word buffers into one word, so the RTL check could not pair 569 registers and left fetch_ready unproved.
+     - low
+     - The buffers keep the 97 significant bits of each and extend the sign again. Synthesis maps the buffers word by
+       word, names every flop by its register and bit, and keeps registers of unknown power-up value apart.
+     - sign-off's rtl and equiv checks, bench
+   * - C-3
+     - The project's clock-skew check extracted the routed wires but never gave them to the timer, so it read 59.1 ps
+       where the tree had 80.1 ps.
+     - medium
+     - The extracted parasitics are read back through SPEF at the slow and fast corners.
+     - ``make skew``, ``make signoff``
+   * - C-4
+     - The clock-gate clones join the scan enable's net after the tree stage repaired it, and later repairs held the
+       scan enable constant, so one buffer drove 92 pins at 0.46 ns.
+     - medium
+     - The tree and global-route stages repair the scan enable's tree with the scan enable free.
+     - sign-off's electrical check
+   * - C-5
+     - The skew passes slow early clock drivers, and two full leaves went to RVT at 65.7 ps slew at the typical
+       corner.
+     - low
+     - Each clock driver is held to 65 ps at the slow corner after the skew passes, the figure that keeps 60 ps at
+       the typical corner.
+     - sign-off's clocks check
+   * - C-6
+     - The tree was balanced at the slow corner only, and the fill bus's edge columns, reached over long wires, were
+       68.9 ps late at the fast corner against a port-register limit of 55.6 ps.
+     - medium
+     - The skew step holds the port registers within 40 ps of their mean at the slow and fast corners.
+     - sign-off's clocks check

@@ -64,6 +64,14 @@ corners with 8 ps. The SRAM views are typical only, so every figure that depends
 
 ## State
 
+A closing run from an empty build folder is under way on the RTL and flow of commit 292b2f0 (`runs/index.rst` will
+carry its rows). It carries a fix at the cause of each open class below: synthesis that keeps every RTL register as its
+own named flop and an expander that stores only each slot's significant delta bits (rtl: the check passes on the
+synthesized netlist), a reset for the register crossing's request level (the four-state simulation of the RTL passes),
+the scan enable repaired after the clock-gate clones exist (electrical), and a skew step that balances the port
+registers at the slow and fast corners and holds each clock driver to a slew target (clocks). The figures below are
+those of the footprint ECO run until the closing run's replace them.
+
 Closed:
 
 - the specification, the interface, the design review with its later rows, and the integration notes (`doc/`)
