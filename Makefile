@@ -116,7 +116,7 @@ picture-routed: $(RESULTS)/final.gds
 		> $(LOGS)/picture_routed.log 2>&1
 
 # clock tree, routing, ECO and finishing
-.PHONY: cts grt route eco final gds views skew skew-faults signoff picture-routed
+.PHONY: cts grt route eco final gds views skew skew-faults bist-gate bist-faults signoff picture-routed
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
@@ -197,6 +197,13 @@ skew: $(RESULTS)/final.odb
 
 skew-faults: $(RESULTS)/3_3_place_dp.odb
 	! DB=$< $(OPENROAD) scripts/clock_skew.tcl
+
+# BIST in gate simulation on the final netlist, and the same check failing when its planted fault plants nothing
+bist-gate: $(RESULTS)/final.odb
+	DB=$< scripts/bist_gate.sh
+
+bist-faults: $(RESULTS)/final.odb
+	DB=$< tests/cases/bist_gate_faults.sh
 
 # sign-off and the project's own checks, from a rebuild through GDS and the views
 signoff: $(RESULTS)/final.gds views

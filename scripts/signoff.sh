@@ -34,6 +34,7 @@ step signoff signoff run signoff/ipf.toml --out "$flow_dir/signoff" "${record[@]
 step scan_shift env DB="$final" SCAN_WORK="$flow_dir/scan_shift" scripts/scan_shift.sh
 step reset_x env DB="$final" RESET_WORK="$flow_dir/reset_x" scripts/reset_x.sh
 step reset_x_rtl env RTL=1 RESET_WORK="$flow_dir/reset_x_rtl" scripts/reset_x.sh
+step bist_gate env DB="$final" BIST_WORK="$flow_dir/bist_gate" scripts/bist_gate.sh
 step vt_share env DB="$final" openroad -no_init -exit scripts/vt_share.tcl
 step clock_skew env DB="$final" openroad -no_init -exit scripts/clock_skew.tcl
 step floorplan env DB="$final" openroad -no_init -exit scripts/check_floorplan.tcl
