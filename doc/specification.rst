@@ -1020,19 +1020,101 @@ Budget
 The limit is 3% of 0.63 V, 18.9 mV, on each rail at 1.25 times the power-virus power. Static drop scales with the load
 current, so at the virus power that sign-off computes the limit is 18.9 / 1.25 = 15.1 mV, or 2.4%.
 
-The virus is a testbench run of about 20,000 cycles with a hitting head with six destinations as often as the slots
-allow, a fill and a table update wherever they fit, and random fill-bus data. Each 256x64 macro counts 3.0 mW and the
-256x32 macro 2.0 mW, spread over its footprint, so the macros come to 26 mW. The kit's Liberty carries a placeholder
-macro power of about 2.4 mW a macro at 900 MHz, which is not counted on top. Logic and clock come to about 30 mW at SS
-(estimate), so the block takes about 56 mW, 89 mA per rail at 0.63 V and 111 mA at 1.25 times. That is 1.7 W/mm2 on
-average and 4.3 W/mm2 over each 256x64 macro. The IR figures built on these powers are estimates.
+The virus is the testbench run virus. After a set-up that teaches the table two sources, each a 28-line block with six
+single-line destinations, it runs 20,000 cycles. A fetch access is presented in every cycle and pf_ready stays high.
+Every 32 cycles the fetch stream passes one source and then a four-line filler block whose head is new each time, and
+six misses and six fills are presented, placed so that every fill finds a head old enough to pair with. The fill-bus
+input takes new random data in every cycle. The activity below is counted over the last 17,984 cycles, the window of
+the run's throughput figures, on the RTL. The testbench sees only the ports, so the table accesses are counted at the
+macros' enables in a copy of the testbench with the counters of tests/measurements/virus_table_counts.patch added
+(``scripts/virus_tables.sh``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - quantity
+     - per 1,000 cycles
+     - figure
+   * - fetch accesses
+     - 1,000
+     - fetch_per_kcycle
+   * - prefetch requests
+     - 1,000
+     - prefetch_per_kcycle
+   * - misses and fills, each
+     - 187
+     - miss_per_kcycle, fill_per_kcycle
+   * - table lookups, each reading all nine macros
+     - 88
+     - age_reads_per_kcycle
+   * - table writes, each writing one way macro and the age macro
+     - 218
+     - age_writes_per_kcycle
+   * - macro reads and writes, nine macros together
+     - 793 and 437
+     - table_reads_per_kcycle, table_writes_per_kcycle
+   * - fill-bus input bits that change
+     - 50.0%
+     - fbus_toggle_pct
+
+Lookups and writes take 31% of the table slots. Each way macro is therefore enabled in about 11% of the cycles and the
+age macro in 31%. The lookup rate is set by the fetch stream, which brings about three heads every 32 cycles.
+
+Sign-off computes the power of this workload at SS in mode func, averaged over the whole run, and
+``scripts/power_groups.py`` splits it by group from sign-off's power of each instance, with the clock tree and the
+fill bus's tracks traced on the final netlist. On the footprint ECO run it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - group, leakage apart
+     - cells
+     - mW
+     - share
+   * - macros, Liberty power and the limits' macro power
+     - 9
+     - 47.84
+     - 69.3%
+   * - clock tree: buffers, inverters and clock gates
+     - 2,922
+     - 4.75
+     - 6.9%
+   * - fill bus: stage flops, track drivers, track and port repeaters
+     - 6,623
+     - 7.93
+     - 11.5%
+   * - other logic, registers included
+     - 66,570
+     - 6.80
+     - 9.9%
+   * - leakage of all cells and macros
+     -
+     - 1.70
+     - 2.5%
+   * - total
+     -
+     - 69.01
+     -
+
+That is 110 mA per rail at 0.63 V and 137 mA at 1.25 times, 1.98 W/mm2 on average. Most of the fill bus's power is in
+the 4,823 repeaters and port buffers on its tracks, switching at a 50% toggle rate. The registers' clock-pin power
+stays with the registers, because sign-off gives one internal figure per instance. Logic and clock come to 20.0 mW.
+
+The plan counts each 256x64 macro at 3.0 mW and the 256x32 macro at 2.0 mW, spread over its footprint, 26 mW in all.
+Sign-off counts each macro's power from the kit's Liberty, which charges the clock pin 1.35 pJ on every edge whatever
+the access (2.56 mW a macro with leakage), and adds the limits' macro power on top. A way macro thus counts 5.55 mW and
+the age macro 4.56 mW, 49.0 mW in all, although the virus enables the macros in only 11 to 31% of the cycles. The
+static drop that sign-off reports rests on 23 mW more macro current than the plan, all of it over the macro row where
+the worst node lies, so it is conservative. The macro powers, and every IR figure built on them, are estimates.
 
 Bumps
 ~~~~~
 
 The block is fed from a bump array of 40 um pitch. Bump (i, j) lies at (20 + 40 i, 20 + 40 j) um from the block's lower
 left corner, for i from 0 to 5 and j from 0 to 2, and it is VDD where i + j is even and VSS otherwise. That gives 9 VDD
-and 9 VSS bumps, about 9.9 mA per bump at the virus power. Each bump lands on a 16 um square, and its feed points are
+and 9 VSS bumps, about 12.2 mA per bump at the virus power that sign-off computes. Each bump lands on a 16 um square, and its feed points are
 its rail's M9 straps under that square. The middle bump row, y = 60 um, runs along the macro row. The outline is 6.6 by
 3.3 pitches and the array keeps its phase from the lower left corner, so no bump lands on the 36 um east of the last
 landing (x = 228 to 264 um) or on the 24 um north of the top row's landings (y = 108 to 132 um).
@@ -1092,9 +1174,9 @@ Sizes and margins
    * - fill-bus clearance to the macro row
      - 10.7 um north, 4.5 um south
      - floorplan settings
-   * - power at SS
-     - 56 mW, 89 mA per rail
-     - estimate
+   * - power at SS, virus workload
+     - 69.0 mW, 110 mA per rail
+     - sign-off's power check, footprint ECO run (estimate: macro power)
    * - IR limit at virus power
      - 15.1 mV, 2.4%
      - requirement
