@@ -1,19 +1,87 @@
 Comillan-IPF Integration Notes
 ==============================
 
-Comillan-IPF is delivered as a hard block, one copy in the front end of each of the 96 cores. Its outline is 264 x 132
-um, fixed at RTL freeze from the globally routed design, and it is fed from the chip's bump array through its own M8
-and M9 mesh. The core's fill bus passes through it from west to east. These notes give what chip integration needs to
-place, clock, reset, power and check it. Port budgets and handshake rules are in *Comillan-IPF Interface*, and the
-floorplan in *Comillan-IPF Specification*, section Floorplan.
+Comillan-IPF is delivered as a hard block of 264 x 132 um, one copy in the front end of each of the 96 cores. It is
+fed from the chip's bump array through its own M8 and M9 mesh, and the core's fill bus passes through it from west to
+east. These notes give what chip integration needs to place, connect, clock, reset, power and test it. The ports,
+handshakes and registers are specified in *Comillan-IPF Interface*, and the floorplan in *Comillan-IPF Specification*,
+section Floorplan.
 
-Placement and bumps
--------------------
+The block is not signed off. The figures of the layout, clocks, power and IR drop below come from the footprint ECO
+run (*Skew step before routing and a footprint-keeping ECO*), which built the RTL of commit 5fc255f with the flow of
+commit c98e25c from an empty build folder through the views and ``make signoff``. Its second sign-off run ended
+``SIGNOFF OPEN`` with the rtl, clocks and electrical checks open (see Limitations and open items). The macros' power is
+an estimate and their views are typical only, so the power, the IR drop and every timing figure that involves a macro
+are estimates.
+
+Placement
+---------
+
+The block is placed in each core's front end with its north edge toward the fetch, miss, fill and prefetch logic, the
+fill bus's L2 end on its west edge and its L1I end on its east edge. The 96 copies take 3.35 mm2 of outline. Each copy
+must sit on the chip's bump array as Bumps gives, in any of the four orientations listed there. MX puts the front-end
+ports on the south edge and the register port on the north edge, and MY puts fbus_in on the east edge, so that the
+bus runs from east to west. The LEF has no SYMMETRY statement, which many placers read as R0 only, so a mirrored
+placement must be allowed in the chip's flow.
+
+The routed block fills 52.00% of its core (17,643 um2 of cells, taps and macros, fillers not counted). The nine SRAM
+macros, fakeram_256x64 for ways 0 to 7 (g_way[i].u_way.u_ram) and fakeram7_256x32 for the ages (u_age.u_ram), have no
+layout of their own and are empty cells in the block's GDS, which the chip's GDS fills with the memory layout.
+
+The front end must present the fill of a line at least two cycles after the miss of that line, counted between the
+two handshakes. A fill zero or one cycle after its miss does not match it, so the pair that the miss would have made is
+lost, and the miss stays tracked for up to 16,382 cycles, during which later misses of its line and of its destination
+block are ignored. The fetch-to-prefetch latency is 7 cycles without contention, against a limit of 8 (the
+testbench's latency run).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 12 72
+
+   * - edge
+     - pins
+     - layer
+     - content, west to east or north to south, with centres in um
+   * - north
+     - 214
+     - M5
+     - miss (x = 4.0 to 66.5), fill (67.7 to 130.2), clk (131.4), rst_n (132.6), fetch (133.8 to 196.3), prefetch
+       (197.5 to 260.0)
+   * - south
+     - 111
+     - M5
+     - scan_en (8.0), scan_in (10.2 to 43.5), scan_out (45.7 to 78.9), reg_req, reg_write, reg_ack and reg_err (85.5
+       to 92.1), reg_addr (94.4 to 109.8), reg_clk (112.1), reg_rdata (114.3 to 182.9), reg_rst_n (185.2), reg_wdata
+       (187.4 to 256.0)
+   * - west
+     - 600
+     - M4, M6
+     - fbus_in, bits 0 to 299 from y = 120.3 down to 91.6, bits 300 to 599 from 34.4 down to 5.6, even bits on M4
+       and odd bits on M6
+   * - east
+     - 600
+     - M4, M6
+     - fbus_out, each bit at the height and on the layer of its fbus_in bit
+
+Within an interface, valid and ready (or req, write, ack and err) come first and the bits of each bus ascend from west
+to east. The front end connects on the north edge, and the register master and scan on the south edge. Every input is
+budgeted for a BUFx4_ASAP7_75t_R driver and every output for a 10 fF load. The south edge differs from the order that
+*Comillan-IPF Specification*, section Pins, gives, which puts reg_clk and reg_rst_n between scan and the register
+port. The table gives the LEF, which is what the chip connects to.
+
+Signals use M1 to M7, and M8 and M9 carry the block's power mesh. The LEF obstructs M1 to M9 over the whole outline,
+so nothing of the top is routed over the block.
+
+Bumps
+-----
 
 The block has 6 x 3 bump sites at a 40 um pitch, the first at (20, 20) um from its lower left corner, with VDD where
-column i plus row j is even, counted from the west and the south. The block must be placed so that each site lies on a
-bump of its own rail in the chip's array. The outline is 6.6 by 3.3 pitches, so the sites move against the placed
-outline's lower left corner when the block is mirrored.
+column i plus row j is even, counted from the west and the south. That gives 9 VDD and 9 VSS sites. The block must be
+placed so that each site lies on a bump of its own rail in the chip's array. The outline is 6.6 by 3.3 pitches, so the
+sites move against the placed outline's lower left corner when the block is mirrored.
 
 .. list-table::
    :header-rows: 1
@@ -40,82 +108,162 @@ outline's lower left corner when the block is mirrored.
      - 32 + 40 j
      - i + j is odd
 
-Each of the 18 bumps lands on a 16 um square over the block's M9 straps of its own rail. The chip's array has a
-further column of bumps on one side edge of the block, on the east edge when it is placed R0 or MX and on the west edge
-when it is placed MY or R180. Their landings reach 12 um into the block, where the LEF obstructs M8 and M9, so the top
-must leave those three bumps out or land them clear of the block. The array's rows below and above the block land
-outside it, and the nearer of them touches its north edge (R0, MY) or its south edge (MX, R180).
+Each bump lands on a 16 um square centred on its site. The block's supply pins are not those squares but the pieces of
+its M9 straps under them, one piece of 1.6 x 16 um per bump, running north to south through the square. In R0 a VDD
+piece lies 2.5 um east of its site and a VSS piece 4.1 um west of it, and the offsets mirror with the block. The block's
+drop was computed with each rail fed at five points along each piece, 3.2 um apart, so the chip's connection from each
+bump should reach its piece along that length.
 
-Signals use M1 to M7, and M8 and M9 carry the block's power mesh. The LEF obstructs M1 to M9 over the whole block apart
-from its signal pins and its 18 landing squares, which are its supply pins, so nothing of the top is routed over it.
+The chip's array has a further column of bumps on one side edge of the block, on the east edge when it is placed R0 or
+MX and on the west edge when it is placed MY or R180. Their landings reach 12 um into the block, where the LEF
+obstructs M8 and M9, so the top must leave those three bumps out or land them clear of the block. The array's rows
+below and above the block land outside it, and the nearer of them touches its north edge (R0, MY) or its south edge
+(MX, R180).
 
-Pins
-----
+IR drop
+-------
+
+The specification's limit is 3% of 0.63 V, 18.9 mV, on each rail at 1.25 times the power-virus power, from the bumps to
+the cells. The drops of the chip's bumps, package and top-level grid up to the block's landings add to the block's own
+drop, so the limit is shared between the levels. The block's own drop is sign-off's static drop on the routed design,
+from ideal sources at its landings, at the virus power that sign-off computes, and scaled to 1.25 times by
+``scripts/ir_scaled.py`` (footprint ECO run).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 12 66
+   :widths: 50 25 25
 
-   * - edge
-     - pins
-     - layer
-     - content, west to east or north to south
-   * - north
-     - 214
-     - M5
-     - miss, fill, clk and rst_n, fetch, prefetch
-   * - south
-     - 111
-     - M5
-     - scan, reg_clk and reg_rst_n, register port
-   * - west
-     - 600
-     - M4, M6
-     - fbus_in, in two bands clear of the macro row
-   * - east
-     - 600
-     - M4, M6
-     - fbus_out, each bit at the height of its fbus_in bit
+   * - drop
+     - VDD
+     - VSS
+   * - block's own, at the virus power
+     - 12.98 mV, 2.06%
+     - 11.96 mV, 1.90%
+   * - block's own, at 1.25 times the virus power
+     - 16.23 mV, 2.58%
+     - 14.95 mV, 2.37%
+   * - left to the levels above, at 1.25 times the virus power
+     - 2.67 mV, 0.42%
+     - 3.95 mV, 0.63%
 
-The front end connects on the north edge. Each interface is a valid/ready channel on clk with a 51-bit line address. The
-register master and scan connect on the south edge. Every input is budgeted for a BUFx4_ASAP7_75t_R driver and every
-output for a 10 fF load.
-
-Front end
----------
-
-The front end must present the fill of a line at least two cycles after the miss of that line, counted between the
-two handshakes. A fill zero or one cycle after its miss does not match it, so the pair that the miss would have made is
-lost, and the miss stays tracked for up to 16,382 cycles, during which later misses of its line and of its destination
-block are ignored. The fetch-to-prefetch latency is 7 cycles without contention, against a limit of 8.
+The levels above must hold their drop at the block's landings to the last row while each rail carries 137 mA, 15.2 mA
+per bump on average. The worst node of the block lies over the macro row. The macro current behind these figures is
+higher than the plan's (see Power), so the block's share is conservative.
 
 Fill bus
 --------
 
-fbus_out repeats fbus_in exactly two clk cycles later, in every functional and BIST cycle, with no reset and no gate.
-The block's two stages are part of the bus's pipeline, so the top counts them in the L2-to-L1I latency. Each end has
-0.555 ns outside the block, which covers the route from the L2 side to the west edge and from the east edge to the L1I.
-Because bit i sits at the same height on both edges, neighbouring blocks and the top can route the bus straight. The
-bus is unknown for two cycles after clk starts and carries scan data in the shift mode.
+fbus_out repeats fbus_in exactly two clk cycles later in the func and bist modes, with no reset, no enable and no clock
+gate, and the register port cannot see it. The block's two stages are part of the bus's pipeline, so the top counts
+them in the L2-to-L1I latency. Stage one is a column of flops at the west edge and stage two a column at the east edge.
+Each stage-one flop drives its bit's track east through a buffer beside it, and any repeater stays on that track, so
+each bit crosses the block within one cycle on one straight track in its band, clear of the macro row. Each end has
+555 ps outside the block, which covers the route from the L2 side to the west edge and from the east edge to the L1I.
+Because bit i sits at the same height and on the same layer on both edges, neighbouring blocks and the top can route
+the bus straight. The Liberty models have no arc from fbus_in to fbus_out, and the arcs of fbus_out start at clk only.
+The bus is unknown for two cycles after clk starts, and in the shift mode its flops are part of scan chains 1 to 15,
+so fbus_out shows scan data.
 
-Clocks
-------
+Clocks and port budgets
+-----------------------
 
-clk (1.111 ns) enters at the middle of the north edge and reg_clk (4.0 ns) on the south edge. They are asynchronous to
-each other, and both run at 10 ns in the shift mode. The block's own clock tree holds core-clock skew within 80 ps over
-every clk sink, the macros included, as its target; the first tree gives 87.5 ps, so the target is not met yet. The
-insertion delay of clk is 382 to 469 ps at the slow corner on that tree, with placement parasitics. The routed figures
-will be recorded in runs/ and carried in the Liberty model, and the top balances its tree to the clk pin with them.
+clk (1.111 ns) enters on the north edge and reg_clk (4.0 ns) on the south edge. They are asynchronous to each other,
+and both run at 10 ns in the shift mode. Each budget below is the input or output delay outside the block in the func
+and bist modes, and counts from the mean clock arrival at the block's port registers of that clock. The top's tree
+must therefore reach the block's clock pin earlier, by the latency in the table, than the registers on the chip's side
+of those ports. The latency is sign-off's mean over the port registers in mode func, counted from the input of the
+outside driver (footprint ECO run). In the shift mode every port has 5.0 ns each way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 10 16 16 16
+
+   * - port group
+     - clock
+     - budget (ps)
+     - latency SS (ps)
+     - latency FF (ps)
+   * - fetch_valid, fetch_ready, fetch_addr
+     - clk
+     - 445
+     - 371.1
+     - 217.1
+   * - miss, fill and prefetch channels
+     - clk
+     - 500
+     - 371.1
+     - 217.1
+   * - fbus_in, fbus_out
+     - clk
+     - 555
+     - 371.1
+     - 217.1
+   * - scan_en, scan_in[15:1], scan_out[15:1]
+     - clk
+     - 500
+     - 371.1
+     - 217.1
+   * - reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_err, reg_rdata
+     - reg_clk
+     - 2,000
+     - 98.3
+     - 57.9
+   * - scan_in[0], scan_out[0]
+     - reg_clk
+     - 500
+     - 98.3
+     - 57.9
+   * - rst_n, reg_rst_n
+     - none
+     - asynchronous
+     -
+     -
+
+At the typical corner the means are 272.7 ps for clk and 71.9 ps for reg_clk. rst_n and reg_rst_n enter two-flop
+synchronizers. Their path inside the block is bounded to one clk period (1,111 ps) and has no hold check, so the top
+need not time them to a clock edge.
+
+The clk port registers spread about their mean by up to 52.8 ps at SS, 61.4 ps at TT and 68.9 ps at FF, the latest being
+the fill bus's stage-one column at the west edge (u_fill_bus.stage_one_q[4], 423.9 ps at SS). The specification holds
+this spread to 5% of the period, 55.6 ps, so TT and FF are open. Over every clk sink, macros included, the skew is
+80.1 ps at SS and 79.5 ps at FF against the specification's 80 ps (the project's clock-skew check on extracted
+parasitics). The Liberty models count the clock latency from the pin and leave out source latency. They give clk a
+latency of 313.2 to 400.3 ps at the slow corner and 184.9 to 280.2 ps at the fast corner, and reg_clk 69.3 to 74.4 ps
+and 47.5 to 50.8 ps.
 
 Resets
 ------
 
-rst_n resets the core domain and reg_rst_n the register port. Both are asynchronous at the pins and synchronized inside,
-so each must be held low for at least four cycles of its own clock with that clock running. A reset takes effect two
-clock edges after the first edge that samples the pin low, and ends two edges after the first edge that samples it
-high. At power-up both resets must be low together for at least 8 reg_clk cycles. After a scan shift both resets must
-be applied before functional use. Either reset may be applied alone at any time during operation, with the effects
-that *Comillan-IPF Interface*, section Resets, gives.
+rst_n resets the core domain and reg_rst_n the register port. Both are asynchronous at the pins and synchronized
+inside, so each must be held low for at least four cycles of its own clock with that clock running. A reset takes
+effect two clock edges after the first edge that samples the pin low, and ends two edges after the first edge that
+samples it high. At power-up both resets must be low together for at least 8 reg_clk cycles, with both clocks running,
+and may then be released in either order. After a scan shift both resets must be applied before functional use.
+Either reset may be applied alone at any time during operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - rst_n alone
+     - fetch_ready, miss_ready and fill_ready are low exactly during the reset, and an access in the first cycle after
+       it is accepted. pf_valid falls at the end of the first reset cycle. Every setting, counter and the BIST status
+       return to their reset values, and a BIST run stops. Table initialization takes the 256 cycles after the reset.
+       The core domain takes no register request in the first 16 cycles after the reset, and then not until it sees
+       the crossing's request level low. fbus_out and the register port's front end are not affected.
+   * - reg_rst_n alone
+     - reg_ack, reg_rdata and reg_err are cleared at the end of the first reset cycle and stay 0 during the reset. No
+       request is taken during the reset, so a request raised and dropped again while the register port is in reset
+       is never taken. A request held high when the reset ends is taken as a new request. An access already crossing
+       completes inside the block without reg_ack. The core domain, its registers and counters are not affected.
+   * - both
+     - the effects of both, and the crossing between the domains is cleared.
+
+A core reset that meets a register access gives reg_ack once for it, with either the answer given before the
+reset, whose effect the reset then clears, or the answer of the same request carried out once after the reset. The
+exact cycles are in *Comillan-IPF Interface*, section Resets.
 
 Register port
 -------------
@@ -125,62 +273,267 @@ within 12 reg_clk cycles of the first reg_clk edge at which reg_req is high, out
 cycles, an estimate from the stage count that no run has measured yet. Across a reset of either domain the bound is 14
 reg_clk edges, counted from the later of reg_req and the end of the reset (*Comillan-IPF Interface*, section
 Handshake). The master may use any reg_clk phase relative to clk, because the block synchronizes every level that
-crosses. The reg_clk period must stay below about 5.9 ns. After a core reset the crossing keeps the core not ready for
-15 clk cycles, counted from the end of the reset, and then until it sees the register side's request dropped, so that a
-request raised on a stale view of the core's state is cut off and sent again rather than run twice (*Comillan-IPF
-Specification*, section Register crossing).
+crosses. The reg_clk period must stay below about 5.9 ns. The crossing's wait after a core reset outlasts a request
+raised on a stale view of the core only while three reg_clk periods and three clk cycles stay under 19 clk cycles
+(*Comillan-IPF Specification*, section Register crossing).
 
 A master that holds reg_req high through a register-port reset has its access carried out again after the reset, in
 addition to the run that the reset may have let complete inside the block, so a write can take effect twice. A master
 that must not repeat a write drops reg_req while reg_rst_n is low and starts the access again after the reset only if
 it still needs it.
 
-Power and IR drop
------------------
+Register map
+~~~~~~~~~~~~
 
-The block takes about 56 mW at SS, 89 mA per rail at 0.63 V, at its power-virus activity (estimate). Its own static
-drop, from ideal sources at its bump landings to its cells, is held within 3% of the supply at 1.25 times that power.
-The drop of the chip's bumps, package and top-level grid up to those landings adds to it, so the chip's IR budget must
-leave the block its 3% and hold the top's own share to what remains. The block draws about 9.9 mA through each bump at
-the virus power.
+reg_addr is a word address. An access to an unmapped address, and a write to a read-only register, returns reg_err = 1
+and changes nothing. A register-port reset changes no register. The fields are given in *Comillan-IPF Interface*,
+section Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 8 14 38
+
+   * - address
+     - name
+     - access
+     - reset
+     - use
+   * - 0x00
+     - ID
+     - RO
+     - 0x4950_4601
+     - block identifier
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0x0000_0003
+     - bit 0 pf_enable, bit 1 learn_enable
+   * - 0x02 to 0x05
+     - PF_LATENCY, DEST_WAIT, UPDATE_WAIT, AGE_REFRESH
+     - RW
+     - 6, 8, 16, 4
+     - learning and expansion settings
+   * - 0x06
+     - STATUS
+     - RO
+     - 0x0000_0001
+     - bit 0 initialization busy, bit 1 BIST running, bit 2 BIST done, bits 3 to 10 fail of ways 0 to 7, bit 11 fail
+       of the age macro
+   * - 0x07
+     - BIST_CONTROL
+     - W
+     - 0
+     - bit 0 written as 1 starts BIST
+   * - 0x08 to 0x10
+     - BIST_FAIL_ADDR0 to 8
+     - RO
+     - 0
+     - first failing address of way 0 to 7 and of the age macro
+   * - 0x20 to 0x38
+     - COUNTER0 to 24
+     - RC
+     - 0
+     - 32-bit event counters, cleared by any write
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST tests all nine macros at once with March C- (10N accesses) over a solid and a checkerboard background, at the
+core clock. It is run from the register port:
+
+1. Wait until STATUS bit 0 is clear. A start during initialization, during a run or while a start is pending completes
+   with reg_err = 0 and is ignored.
+2. Write BIST_CONTROL with bit 0 set. The start clears the done bit, the fail bits and the failing addresses and sets
+   STATUS bit 1.
+3. Read STATUS until bit 2 is set and bit 1 is clear. That happens within 5,200 clk cycles after reg_ack rises for the
+   starting write. The run itself takes 5,126 clk cycles (about 5.7 us), 5,120 of them accesses, so each macro gets
+   5,120 accesses. Initialization then runs for 256 cycles with bit 0 set.
+4. Read the fail bits 3 to 11. For a failing macro, BIST_FAIL_ADDR0 to 8 give the address of its first failing read in
+   test order. These registers read 0 both for a first failure at address 0 and when nothing failed, so only the fail
+   bit tells whether a macro failed.
+
+The ports keep accepting while BIST runs, but no lookup is made and everything learned before the run is lost. The done
+bit, the fail bits and the addresses stay until the next start or a core reset. The testbench's bist run passes on the
+final netlist of the footprint ECO run in gate simulation (``make bist-gate``, also run by ``make signoff``), from a
+random and from an all-ones start. That run takes 10,496 clk cycles in all, with traffic before, during and after the
+BIST, and the counts at the macro pins give each macro 5,120 accesses (2,560 writes and 2,560 reads, every address).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - macro models
+     - STATUS at the first read with done set
+     - STATUS after initialization
+   * - as delivered
+     - 0x0000_0005, nothing failing
+     - 0x0000_0004
+   * - with the stuck-bit fault in the way model
+     - 0x0000_07FD, ways 0 to 7 failing, first failing address 0x00
+     - 0x0000_07FC
+
+Power
+-----
+
+Sign-off computes the power of the virus workload at SS in mode func, averaged over the whole run, and
+``scripts/power_groups.py`` splits it by group (*Comillan-IPF Specification*, section Power grid and IR drop, Budget).
+On the footprint ECO run it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - group, leakage apart
+     - cells
+     - mW
+     - share
+   * - macros, Liberty power and the limits' macro power
+     - 9
+     - 47.84
+     - 69.3%
+   * - clock tree: buffers, inverters and clock gates
+     - 2,922
+     - 4.75
+     - 6.9%
+   * - fill bus: stage flops, track drivers, track and port repeaters
+     - 6,623
+     - 7.93
+     - 11.5%
+   * - other logic, registers included
+     - 66,570
+     - 6.80
+     - 9.9%
+   * - leakage of all cells and macros
+     -
+     - 1.70
+     - 2.5%
+   * - total
+     -
+     - 69.01
+     -
+
+That is 110 mA per rail at 0.63 V, 137 mA at 1.25 times, and 12.2 mA per bump on average. The 96 copies draw 6.6 W at
+this workload. The macro figure counts the kit's Liberty power, which charges every clock edge whatever the access, and
+the specification's macro power at full access on top, 49.0 mW with leakage against the plan's 26 mW, although the
+virus enables each macro in only 11 to 31% of the cycles. It is therefore conservative, and an estimate. No power of a
+typical workload has been computed, so the chip has no figure for ordinary operation yet.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database into build/flow/results/views/. None of them is committed.
+``make views`` builds the views from the final database into build/flow/results/views/. The LEF, the three Liberty
+models and the three modes' SDC are also committed under views/ as generated files, and ``make views`` rebuilds them.
+The netlist, the SPEF and the GDS are built only. The constraints under constraints/ read the sign-off command's own
+procedures, so outside the project the written SDC files are the ones to use.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 38 28 12
 
    * - file
      - content
-   * - ipf.gds
-     - layout; the SRAM macros are empty cells that the chip's GDS fills with the memory compiler's layout
+     - generated by
+     - committed
    * - ipf.lef
-     - abstract with pins, obstructions and supply pins
-   * - ipf_slow.lib, ipf_fast.lib
-     - timing models at the slow and fast corners, each written in a session of its own, with the clock insertion
-       delays and without the outside driver
+     - abstract with the signal pins, the supply pins and obstructions
+     - ``make views``, flow/views.tcl
+     - views/
+   * - ipf_slow.lib, ipf_typical.lib, ipf_fast.lib
+     - timing models at SS, TT and FF in mode func, each written in a session of its own, with the clock latency and
+       without the outside driver
+     - ``make views``, flow/view_liberty.tcl
+     - views/
+   * - ipf_func.sdc, ipf_shift.sdc, ipf_bist.sdc
+     - each mode's constraints as the final database reads them, clocks propagated
+     - ``make views``, flow/views.tcl
+     - views/
+   * - ipf.sdc
+     - the func constraints as the final database reads them
+     - ``make views``, flow/views.tcl
+     - no
    * - ipf.v
      - final netlist, without fill and tap cells
+     - ``make views``, flow/views.tcl
+     - no
    * - ipf.spef
-     - extracted parasitics
-   * - ipf.sdc
-     - the functional constraints as the final database reads them; constraints/ holds all three modes
+     - extracted parasitics of the final database
+     - ``make views``, copied from the extraction in flow/finish.tcl
+     - no
+   * - ipf.gds
+     - layout, with the SRAM macros as empty cells
+     - ``make views``, copied from ``make gds`` (klayout with the platform's def2stream.py)
+     - no
+
+The typical Liberty and the three modes' SDC were added to ``make views`` after the footprint ECO run, whose views
+hold the slow and fast Liberty and ipf.sdc only. ``scripts/read_views.py``, run by ``make signoff``, reads the LEF,
+the netlist's ports and the Liberty models back as the chip reads them, against the pin count and the port budgets. It
+has not read the GDS, the SPEF or any SDC view.
 
 The virus stimulus is the testbench's virus run (``+test=virus``), which the power and IR checks of ``make signoff``
 run on the final netlist. ``make signoff`` also writes the IR map at 1.25 times the virus power
-(build/flow/ir_scaled.png). BIST passing in simulation on the final netlist is shown by the testbench's bist run on
-that netlist, which is part of sign-off's gate simulation.
+(build/flow/ir_scaled.png), with the macros, the bump landings and each rail's worst point marked.
 
-Estimates
----------
+Limitations and open items
+--------------------------
 
-None of the views has been built yet. The following figures are estimates until the runs named in runs/ replace them:
-the power and currents, the IR drop, the clock insertion delays, the register-port latency, and every timing figure
-that involves a macro, because the macros' views are typical only. Synthesis gives 62,725 cells against the planned
-47,000. After the clock tree, hold repair and global routing the design holds 11,577 um2 of standard cells and 5,969 um2
-of macros, 53.7% of the 260 x 130 um core with taps, and the frozen outline of 264 x 132 um brings that to 52%. The
-clock tree's insertion delay is 382 to 469 ps at the slow corner with placement parasitics (runs/, Clock trees and hold
-repair).
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - state
+   * - equivalence with the RTL
+     - The final netlist is not proved equal to the RTL. fetch_ready and 3,218 registers' next states are not
+       proved, 316 of them proved to differ. The final netlist equals the synthesized one and passes every testbench
+       run in gate simulation, so the difference lies between the RTL and synthesis, and its cause is not found.
+   * - clock slew and port skew
+     - Clock-pin slew at the typical corner is 65.7 ps on 26 pins against 60 ps. The clk port registers' spread is
+       61.4 ps at TT and 68.9 ps at FF against 55.6 ps. The skew over every clk sink is 80.1 ps at SS against 80 ps.
+   * - signal slew
+     - 70 pins exceed the 0.32 ns slew limit at SS, worst 0.458 ns, on the scan enable's net into the clones of the
+       miss tracker's clock gates.
+   * - ECO repairs
+     - The ECO repairs setup with threshold-voltage swaps of its own, because the resizer's swap stopped on a
+       segmentation fault on the routed database, and its skew step found no driver to change. flow/eco.tcl keeps its
+       setup and hold repairs as two procs of the same shape until the next rebuild.
+   * - four-state simulation of the RTL
+     - reg_ack stays unknown after both resets, because the crossing's request register has no reset. The same check
+       on the netlist passes.
+   * - fill right after its miss
+     - A fill zero or one cycle after its own miss does not match it (see Placement). This is a known weakness of the
+       design and no test covers it.
+   * - unreachable update logic
+     - The history sends at most one request per cycle, so the update engine's logic for a pair and a size request in
+       one cycle, and the backlog of UPDATE_FULL drops, are unreachable. No test covers it.
+   * - age-only writes
+     - An age-only write can wait without bound under steady traffic, and a request that meets a full queue is dropped
+       even if the head leaves in that cycle. No test covers it.
+   * - specified meeting cases
+     - The outcomes for a miss and a fill of one line in one cycle, a miss allocated as the oldest entry is freed or
+       expires, a fill matching a miss in its allocation cycle, the order of an arriving update's two patches, the
+       update engine at initialization, the first prefetch of a hit without destinations and the DEST_WAIT window of
+       a waiting hit are specified as the RTL gives them, with no test of their own.
+   * - other weaknesses
+     - A lost size request is not counted, and two heads of one set with equal partial tags are one head, as
+       *Comillan-IPF Specification*, section Known weaknesses, gives.
+   * - LEF supply pins
+     - VDD and VSS are 1.6 x 16 um pieces of the M9 straps, not 16 um squares (see Bumps).
+   * - LEF obstructions
+     - The obstruction on each of M1 to M9 is one rectangle over the whole block, which also covers the signal and
+       supply pin shapes. A router that honours it strictly cannot reach the pins.
+   * - LEF orientation
+     - The LEF has no SYMMETRY statement (see Placement).
+   * - south pin order
+     - reg_clk and reg_rst_n lie inside the register port's pins, not between scan and the register port as the
+       specification orders them, and two pin places after scan_out are empty.
+   * - Liberty mode
+     - The models are written in mode func, so scan_en has no arc and the shift mode's timing is not in the model. The
+       shift mode is timed on the netlist with its SPEF and ipf_shift.sdc.
+   * - unread inputs
+     - reg_wdata[31:8] have no arcs, because no register reads them.
+   * - views not read back
+     - The typical Liberty, the GDS, the SPEF and the SDC views have not been read back.
+   * - power of a typical workload
+     - Not computed. Only the virus workload's power at SS exists.
+   * - register-port latency
+     - The usual 5 to 6 reg_clk cycles to reg_ack is an estimate that no run has measured.
