@@ -140,9 +140,11 @@ $(STAMPS)/grt.sha: $(RESULTS)/4_3_skew.odb flow/route_global.tcl $(SDC) $(CONFIG
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(call stage,5_1_grt,$(OPENROAD) flow/route_global.tcl)
 
+# the detailed router's result may depend on its thread count, so the closing run's count is kept
+ROUTE_THREADS ?= 11
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb flow/route_detail.tcl $(CONFIG_BACK)
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
-	$(call stage,5_2_route,$(OPENROAD) flow/route_detail.tcl)
+	$(call stage,5_2_route,env FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route_detail.tcl)
 $(RESULTS)/5_2_route.spef: $(RESULTS)/5_2_route.odb
 
 $(STAMPS)/eco.sha: $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef flow/eco.tcl flow/skew_step.tcl $(SDC) $(CONFIG_BACK)
