@@ -104,3 +104,16 @@ sources.VSS = [
 [[fault]]
 patch = "tests/faults/bist_stuck_bit.patch"
 fails = "bench"
+
+# the committed hand-off views (views/) must equal the ones that make views has just built
+[[rebuilt]]
+committed = "views/ipf.lef"
+built = "build/flow/results/views/ipf.lef"
+
+[[rebuilt]]
+committed = "views/ipf_*.lib"
+built = "build/flow/results/views/ipf_*.lib"
+
+[[rebuilt]]
+committed = "views/ipf_*.sdc"
+built = "build/flow/results/views/ipf_*.sdc"
