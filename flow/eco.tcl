@@ -150,6 +150,43 @@ repair_by_vt min "shift hold" 0 30.0 6 $file
 read_sdc constraints/ipf_func.sdc
 set_propagated_clock [all_clocks]
 
+# slew: the driver of a pin over the limit takes the next faster flavour, whose stronger output sharpens the edge.
+# The closing run's route left 4 pins at 0.323 to 0.337 ns, behind a scan flop's QN and a scan input's port buffer.
+set max_slew_ps 320.0
+proc repair_slew_by_vt {file} {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical *] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $::max_slew_ps} {
+        continue
+      }
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[next_flavour $inst max] ne ""} {
+          dict set drivers [$inst getName] [next_flavour $inst max]
+        }
+      }
+    }
+    set line [format "slew by threshold voltage: pass %d, %d drivers" $pass [dict size $drivers]]
+    puts $line
+    set channel [open $file a]
+    puts $channel $line
+    close $channel
+    if {![dict size $drivers]} {
+      break
+    }
+    dict for {name master} $drivers {
+      replace_cell $name $master
+    }
+    annotate_parasitics
+  }
+}
+repair_slew_by_vt $file
+
 # the routed ECO keeps every footprint, placement and connection, so the finished route stands
 set changed 0
 foreach inst [$block getInsts] {
