@@ -7,10 +7,10 @@ east. These notes give what chip integration needs to place, connect, clock, res
 handshakes and registers are specified in *Comillan-IPF Interface*, and the floorplan in *Comillan-IPF Specification*,
 section Floorplan.
 
-The block is not signed off. The figures of the layout, clocks, power and IR drop below come from the footprint ECO
-run (*Skew step before routing and a footprint-keeping ECO*), which built the RTL of commit 5fc255f with the flow of
-commit c98e25c from an empty build folder through the views and ``make signoff``. Its second sign-off run ended
-``SIGNOFF OPEN`` with the rtl, clocks and electrical checks open (see Limitations and open items). The macros' power is
+The block is not signed off. The figures of the layout, clocks, power and IR drop below come from the closing run
+(*Closing run*), which built the RTL, flow, views and configuration of commit 5c36438 from synthesis through the views
+and ``make signoff``. Its sign-off ended ``SIGNOFF OPEN`` with 28 checks passed and slack and electrical open (see
+Limitations and open items). The macros' power is
 an estimate and their views are typical only, so the power, the IR drop and every timing figure that involves a macro
 are estimates.
 
@@ -24,7 +24,7 @@ ports on the south edge and the register port on the north edge, and MY puts fbu
 bus runs from east to west. The LEF has no SYMMETRY statement, which many placers read as R0 only, so a mirrored
 placement must be allowed in the chip's flow.
 
-The routed block fills 52.00% of its core (17,643 um2 of cells, taps and macros, fillers not counted). The nine SRAM
+The routed block fills 52.50% of its core (17,811 um2 of cells, taps and macros, fillers not counted). The nine SRAM
 macros, fakeram_256x64 for ways 0 to 7 (g_way[i].u_way.u_ram) and fakeram7_256x32 for the ages (u_age.u_ram), have no
 layout of their own and are empty cells in the block's GDS, which the chip's GDS fills with the memory layout.
 
@@ -127,7 +127,7 @@ The specification's limit is 3% of 0.63 V, 18.9 mV, on each rail at 1.25 times t
 the cells. The drops of the chip's bumps, package and top-level grid up to the block's landings add to the block's own
 drop, so the limit is shared between the levels. The block's own drop is sign-off's static drop on the routed design,
 from ideal sources at its landings, at the virus power that sign-off computes, and scaled to 1.25 times by
-``scripts/ir_scaled.py`` (footprint ECO run).
+``scripts/ir_scaled.py`` (closing run; the map is doc/ipf_ir_map.png).
 
 .. list-table::
    :header-rows: 1
@@ -137,16 +137,16 @@ from ideal sources at its landings, at the virus power that sign-off computes, a
      - VDD
      - VSS
    * - block's own, at the virus power
-     - 12.98 mV, 2.06%
+     - 13.04 mV, 2.07%
      - 11.96 mV, 1.90%
    * - block's own, at 1.25 times the virus power
-     - 16.23 mV, 2.58%
+     - 16.30 mV, 2.59%
      - 14.95 mV, 2.37%
    * - left to the levels above, at 1.25 times the virus power
-     - 2.67 mV, 0.42%
+     - 2.60 mV, 0.41%
      - 3.95 mV, 0.63%
 
-The levels above must hold their drop at the block's landings to the last row while each rail carries 137 mA, 15.2 mA
+The levels above must hold their drop at the block's landings to the last row while each rail carries 139 mA, 15.4 mA
 per bump on average. The worst node of the block lies over the macro row. The macro current behind these figures is
 higher than the plan's (see Power), so the block's share is conservative.
 
@@ -172,7 +172,7 @@ and both run at 10 ns in the shift mode. Each budget below is the input or outpu
 and bist modes, and counts from the mean clock arrival at the block's port registers of that clock. The top's tree
 must therefore reach the block's clock pin earlier, by the latency in the table, than the registers on the chip's side
 of those ports. The latency is sign-off's mean over the port registers in mode func, counted from the input of the
-outside driver (footprint ECO run). In the shift mode every port has 5.0 ns each way.
+outside driver (closing run). In the shift mode every port has 5.0 ns each way.
 
 .. list-table::
    :header-rows: 1
@@ -186,50 +186,50 @@ outside driver (footprint ECO run). In the shift mode every port has 5.0 ns each
    * - fetch_valid, fetch_ready, fetch_addr
      - clk
      - 445
-     - 371.1
-     - 217.1
+     - 377.9
+     - 223.1
    * - miss, fill and prefetch channels
      - clk
      - 500
-     - 371.1
-     - 217.1
+     - 377.9
+     - 223.1
    * - fbus_in, fbus_out
      - clk
      - 555
-     - 371.1
-     - 217.1
+     - 377.9
+     - 223.1
    * - scan_en, scan_in[15:1], scan_out[15:1]
      - clk
      - 500
-     - 371.1
-     - 217.1
+     - 377.9
+     - 223.1
    * - reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_err, reg_rdata
      - reg_clk
      - 2,000
-     - 98.3
-     - 57.9
+     - 97.4
+     - 57.0
    * - scan_in[0], scan_out[0]
      - reg_clk
      - 500
-     - 98.3
-     - 57.9
+     - 97.4
+     - 57.0
    * - rst_n, reg_rst_n
      - none
      - asynchronous
      -
      -
 
-At the typical corner the means are 272.7 ps for clk and 71.9 ps for reg_clk. rst_n and reg_rst_n enter two-flop
+At the typical corner the means are 279.0 ps for clk and 71.1 ps for reg_clk. rst_n and reg_rst_n enter two-flop
 synchronizers. Their path inside the block is bounded to one clk period (1,111 ps) and has no hold check, so the top
 need not time them to a clock edge.
 
-The clk port registers spread about their mean by up to 52.8 ps at SS, 61.4 ps at TT and 68.9 ps at FF, the latest being
-the fill bus's stage-one column at the west edge (u_fill_bus.stage_one_q[4], 423.9 ps at SS). The specification holds
-this spread to 5% of the period, 55.6 ps, so TT and FF are open. Over every clk sink, macros included, the skew is
-80.1 ps at SS and 79.5 ps at FF against the specification's 80 ps (the project's clock-skew check on extracted
-parasitics). The Liberty models count the clock latency from the pin and leave out source latency. They give clk a
-latency of 313.2 to 400.3 ps at the slow corner and 184.9 to 280.2 ps at the fast corner, and reg_clk 69.3 to 74.4 ps
-and 47.5 to 50.8 ps.
+The clk port registers spread about their mean by up to 20.7 ps at SS, 24.1 ps at TT and 25.9 ps at FF, the latest being
+the fill bus's stage-one column at the west edge (u_fill_bus.stage_one_q[300], 398.5 ps at SS), within the
+specification's 5% of the period, 55.6 ps. Over every clk sink, macros included, the skew is 58.2 ps at SS and 40.4 ps
+at FF against the specification's 80 ps (the project's clock-skew check on extracted parasitics). The Liberty models
+count the clock latency from the pin and leave out source latency. They give clk a latency of 318.7 to 385.2 ps at the
+slow corner, 238.9 to 289.6 ps at the typical and 192.3 to 241.5 ps at the fast corner, and reg_clk 68.8 to 74.2 ps,
+55.1 to 59.4 ps and 46.7 to 50.3 ps.
 
 Resets
 ------
@@ -354,7 +354,7 @@ core clock. It is run from the register port:
 
 The ports keep accepting while BIST runs, but no lookup is made and everything learned before the run is lost. The done
 bit, the fail bits and the addresses stay until the next start or a core reset. The testbench's bist run passes on the
-final netlist of the footprint ECO run in gate simulation (``make bist-gate``, also run by ``make signoff``), from a
+final netlist of the closing run in gate simulation (``make bist-gate``, also run by ``make signoff``), from a
 random and from an all-ones start. That run takes 10,496 clk cycles in all, with traffic before, during and after the
 BIST, and the counts at the macro pins give each macro 5,120 accesses (2,560 writes and 2,560 reads, every address).
 
@@ -377,7 +377,7 @@ Power
 
 Sign-off computes the power of the virus workload at SS in mode func, averaged over the whole run, and
 ``scripts/power_groups.py`` splits it by group (*Comillan-IPF Specification*, section Power grid and IR drop, Budget).
-On the footprint ECO run it gives:
+On the closing run it gives:
 
 .. list-table::
    :header-rows: 1
@@ -389,30 +389,30 @@ On the footprint ECO run it gives:
      - share
    * - macros, Liberty power and the limits' macro power
      - 9
-     - 47.84
-     - 69.3%
+     - 47.85
+     - 68.4%
    * - clock tree: buffers, inverters and clock gates
-     - 2,922
-     - 4.75
-     - 6.9%
+     - 3,178
+     - 5.46
+     - 7.8%
    * - fill bus: stage flops, track drivers, track and port repeaters
-     - 6,623
-     - 7.93
+     - 7,111
+     - 8.03
      - 11.5%
    * - other logic, registers included
-     - 66,570
-     - 6.80
-     - 9.9%
+     - 66,972
+     - 6.87
+     - 9.8%
    * - leakage of all cells and macros
      -
-     - 1.70
+     - 1.76
      - 2.5%
    * - total
      -
-     - 69.01
+     - 69.96
      -
 
-That is 110 mA per rail at 0.63 V, 137 mA at 1.25 times, and 12.2 mA per bump on average. The 96 copies draw 6.6 W at
+That is 111 mA per rail at 0.63 V, 139 mA at 1.25 times, and 12.3 mA per bump on average. The 96 copies draw 6.7 W at
 this workload. The macro figure counts the kit's Liberty power, which charges every clock edge whatever the access, and
 the specification's macro power at full access on top, 49.0 mW with leakage against the plan's 26 mW, although the
 virus enables each macro in only 11 to 31% of the cycles. It is therefore conservative, and an estimate. No power of a
@@ -464,10 +464,10 @@ procedures, so outside the project the written SDC files are the ones to use.
      - ``make views``, copied from ``make gds`` (klayout with the platform's def2stream.py)
      - no
 
-The typical Liberty and the three modes' SDC were added to ``make views`` after the footprint ECO run, whose views
-hold the slow and fast Liberty and ipf.sdc only. ``scripts/read_views.py``, run by ``make signoff``, reads the LEF,
-the netlist's ports and the Liberty models back as the chip reads them, against the pin count and the port budgets. It
-has not read the GDS, the SPEF or any SDC view.
+``scripts/read_views.py``, run by ``make signoff``, reads the LEF, the netlist's ports and the three Liberty models
+back as the chip reads them, against the pin count and the port budgets; on the closing run it passed, with every pin
+on its interface's edge and the tightest margin 67.0 ps (fbus_in setup at SS). It has not read the GDS, the SPEF or
+any SDC view.
 
 The virus stimulus is the testbench's virus run (``+test=virus``), which the power and IR checks of ``make signoff``
 run on the final netlist. ``make signoff`` also writes the IR map at 1.25 times the virus power
@@ -482,23 +482,19 @@ Limitations and open items
 
    * - item
      - state
-   * - equivalence with the RTL
-     - The final netlist is not proved equal to the RTL. fetch_ready and 3,218 registers' next states are not
-       proved, 316 of them proved to differ. The final netlist equals the synthesized one and passes every testbench
-       run in gate simulation, so the difference lies between the RTL and synthesis, and its cause is not found.
-   * - clock slew and port skew
-     - Clock-pin slew at the typical corner is 65.7 ps on 26 pins against 60 ps. The clk port registers' spread is
-       61.4 ps at TT and 68.9 ps at FF against 55.6 ps. The skew over every clk sink is 80.1 ps at SS against 80 ps.
+   * - hold on one scan input
+     - scan_in[9] to u_update.queue[633]/SI, the first flop of scan chain 9 behind its port buffer, misses hold by
+       4.8 ps at FF and 3.3 ps at TT in every mode. It matters only in the shift mode, and a chip that drives scan_in[9]
+       with at least 5 ps of hold margin at the pin is not affected. The fix is a delay cell ahead of detailed routing.
    * - signal slew
-     - 70 pins exceed the 0.32 ns slew limit at SS, worst 0.458 ns, on the scan enable's net into the clones of the
-       miss tracker's clock gates.
+     - 4 pins exceed the 0.32 ns slew limit at SS, worst 0.337 ns (a scan input behind its port buffer, and the loads
+       of one x1 scan flop's QN); TT and FF pass. The ECO's slew step added after the closing run clears them on a copy
+       of the routed database and has not been through sign-off.
+   * - utilization
+     - The routed design fills 52.50% of the core on the outline fixed at 52%.
    * - ECO repairs
-     - The ECO repairs setup with threshold-voltage swaps of its own, because the resizer's swap stopped on a
-       segmentation fault on the routed database, and its skew step found no driver to change. flow/eco.tcl keeps its
-       setup and hold repairs as two procs of the same shape until the next rebuild.
-   * - four-state simulation of the RTL
-     - reg_ack stays unknown after both resets, because the crossing's request register has no reset. The same check
-       on the netlist passes.
+     - The ECO repairs setup, hold and slew with threshold-voltage swaps of its own, because the resizer's swap
+       stopped on a segmentation fault on the routed database.
    * - fill right after its miss
      - A fill zero or one cycle after its own miss does not match it (see Placement). This is a known weakness of the
        design and no test covers it.
@@ -532,7 +528,7 @@ Limitations and open items
    * - unread inputs
      - reg_wdata[31:8] have no arcs, because no register reads them.
    * - views not read back
-     - The typical Liberty, the GDS, the SPEF and the SDC views have not been read back.
+     - The GDS, the SPEF and the SDC views have not been read back.
    * - power of a typical workload
      - Not computed. Only the virus workload's power at SS exists.
    * - register-port latency

@@ -1063,7 +1063,7 @@ age macro in 31%. The lookup rate is set by the fetch stream, which brings about
 
 Sign-off computes the power of this workload at SS in mode func, averaged over the whole run, and
 ``scripts/power_groups.py`` splits it by group from sign-off's power of each instance, with the clock tree and the
-fill bus's tracks traced on the final netlist. On the footprint ECO run it gives:
+fill bus's tracks traced on the final netlist. On the closing run it gives:
 
 .. list-table::
    :header-rows: 1
@@ -1075,32 +1075,32 @@ fill bus's tracks traced on the final netlist. On the footprint ECO run it gives
      - share
    * - macros, Liberty power and the limits' macro power
      - 9
-     - 47.84
-     - 69.3%
+     - 47.85
+     - 68.4%
    * - clock tree: buffers, inverters and clock gates
-     - 2,922
-     - 4.75
-     - 6.9%
+     - 3,178
+     - 5.46
+     - 7.8%
    * - fill bus: stage flops, track drivers, track and port repeaters
-     - 6,623
-     - 7.93
+     - 7,111
+     - 8.03
      - 11.5%
    * - other logic, registers included
-     - 66,570
-     - 6.80
-     - 9.9%
+     - 66,972
+     - 6.87
+     - 9.8%
    * - leakage of all cells and macros
      -
-     - 1.70
+     - 1.76
      - 2.5%
    * - total
      -
-     - 69.01
+     - 69.96
      -
 
-That is 110 mA per rail at 0.63 V and 137 mA at 1.25 times, 1.98 W/mm2 on average. Most of the fill bus's power is in
-the 4,823 repeaters and port buffers on its tracks, switching at a 50% toggle rate. The registers' clock-pin power
-stays with the registers, because sign-off gives one internal figure per instance. Logic and clock come to 20.0 mW.
+That is 111 mA per rail at 0.63 V and 139 mA at 1.25 times, 2.0 W/mm2 on average. Most of the fill bus's power is in
+the 5,311 repeaters and port buffers on its tracks, switching at a 50% toggle rate. The registers' clock-pin power
+stays with the registers, because sign-off gives one internal figure per instance. Logic and clock come to 21.0 mW.
 
 The plan counts each 256x64 macro at 3.0 mW and the 256x32 macro at 2.0 mW, spread over its footprint, 26 mW in all.
 Sign-off counts each macro's power from the kit's Liberty, which charges the clock pin 1.35 pJ on every edge whatever
@@ -1114,7 +1114,7 @@ Bumps
 
 The block is fed from a bump array of 40 um pitch. Bump (i, j) lies at (20 + 40 i, 20 + 40 j) um from the block's lower
 left corner, for i from 0 to 5 and j from 0 to 2, and it is VDD where i + j is even and VSS otherwise. That gives 9 VDD
-and 9 VSS bumps, about 12.2 mA per bump at the virus power that sign-off computes. Each bump lands on a 16 um square, and its feed points are
+and 9 VSS bumps, about 12.3 mA per bump at the virus power that sign-off computes. Each bump lands on a 16 um square, and its feed points are
 its rail's M9 straps under that square. The middle bump row, y = 60 um, runs along the macro row. The outline is 6.6 by
 3.3 pitches and the array keeps its phase from the lower left corner, so no bump lands on the 36 um east of the last
 landing (x = 228 to 264 um) or on the 24 um north of the top row's landings (y = 108 to 132 um).
@@ -1133,6 +1133,21 @@ with bump sources (``make ir``) gives 11.4 mV (1.81%) on VDD and 11.4 mV (1.80%)
 floorplan database*, it gave 10.4 and 9.6 mV, with the worst node in the centre channel beside the age macro. The hot
 spot is expected in the macro channels, where the read registers and the clock buffers at the macro pins crowd the M5
 to M7 straps. Sign-off's own drop on the routed design, at the virus power it computes, replaces these estimates.
+
+On the closing run sign-off's static drop at the virus power is 13.04 mV (2.07%) on VDD and 11.96 mV (1.90%) on VSS,
+so 2.59% and 2.37% at 1.25 times, against 3%. The map (``scripts/ir_scaled.py``, doc/ipf_ir_map.png) shows both worst
+points in the middle of the macro row: VDD in way 5 at (177.9, 60.0) um and VSS in the age macro at (135.4, 59.7) um.
+Each of those macros lies under the other rail's landing in the middle bump row, which alternates VDD and VSS every
+40 um, so it is 35 to 40 um from every landing of its own rail, and the macro row carries 49.0 of the 70.0 mW on 17% of
+the die. A macro under its own rail's landing sees 5.5 to 6.3 mV, the drop down the M7 to M5 macro grid into its M4
+pins. The fill bus's flops do not meet the macro row, because they sit at the die's edges; the east column is the
+second VDD spot, 2.24% at 1.25 times at (261, 10) um, 40 um east of the last bump column.
+
+Over the macro row the grid takes 20% of the M5 tracks, 29% of M6 and 38% of M7 (23%, 37% and 43% over the macros
+themselves, at 2.16, 2.16 and 3.33 um pair pitch), measured on the footprint ECO run's GDS on the kit's tracks. With
+the signal wires that leaves 68%, 56% and 59% of those tracks free, about 110 M5 and 96 M7 tracks in each pin channel,
+for the eight read buses; the fill bus runs in its own bands clear of the row. The timing with and without the row's
+extra straps is recorded as *Timing with and without the macro row's extra grid*: the final grid gave up no setup.
 
 Sizes and margins
 -----------------
@@ -1175,8 +1190,8 @@ Sizes and margins
      - 10.7 um north, 4.5 um south
      - floorplan settings
    * - power at SS, virus workload
-     - 69.0 mW, 110 mA per rail
-     - sign-off's power check, footprint ECO run (estimate: macro power)
+     - 70.0 mW, 111 mA per rail
+     - sign-off's power check, closing run (estimate: macro power)
    * - IR limit at virus power
      - 15.1 mV, 2.4%
      - requirement

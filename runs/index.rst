@@ -41,6 +41,12 @@ footprint ECO, 2nd      routed (gr)   +6.2      0.00       +14.6   0         not
 footprint ECO, 2nd      routed        -3.6      -0.01      +0.4    0         0      52% (17,643)
 footprint ECO, 2nd      ECO, final    +3.1      0.00       +0.4    0         0      52% (17,643)
 CI check, 0fb64eb       placed        -9.8      -0.08      -6.6    not run   not    48% (16,266)
+closing run             placed        -77.5     -0.19      not rd  not run   not    48% (16,381)
+closing run             tree, hold    -14.7     -0.02      +12.6   not run   not    52% (17,764)
+closing run             routed (gr)   +0.1      0.00       +14.7   0         not    52% (17,811)
+lighter macro grid      routed (gr)   -13.1     -0.02      +14.6   0         not    52% (17,808)
+closing run             routed        -2.8      -0.00      -5.3    0         0      52% (17,811)
+closing run             ECO, final    +0.0      0.00       -5.3    0         0      52% (17,811)
 ======================  ============  ========  =========  ======  ========  =====  ===============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -91,3 +97,8 @@ The CI check row of 0fb64eb is ``.ci/run`` from a clean clone with an empty HOME
 default 8 threads with nothing else running; it ended ``ci: 5 passed, 0 failed`` in 573 s (9.6 minutes), and its
 placed database is bit for bit that of the footprint ECO run.
 
+The closing run rows (closing_run.rst) rebuild from synthesis the RTL and flow of commit 5c36438, with synthesis
+keeping every RTL register, the expander's narrower delta buffers, the port registers balanced at both corners and the
+scan enable repaired after the clock-gate clones; its ECO row is the final database, on which ``make signoff`` ended
+``SIGNOFF OPEN`` with slack and electrical open. The lighter macro grid row (grid_timing.rst) is the same placement with
+the macro row's grid at the core's pitches, for the comparison of timing with and without the row's extra straps.
