@@ -71,7 +71,44 @@ Closed:
 - the specification, the interface, the design review with its closure rows C-1 to C-6, and the integration notes
   for hand-off (`doc/`)
 - the RTL of every unit at full size, and the reference model; the register crossing's request level has its reset
-  and the expander keeps only each slot's significant delta bits, both with their reasons (`## RTL freeze
+  and the expander keeps only each slot's significant delta bits, both with their reasons (RTL freeze, below)
+- the testbench: all twelve runs pass, coverage meets its bar, and the mutant check catches 29 of 30 and 19 of 20 in
+  control logic; the two survivors (way 2's mode-1 decode with a mode bit stuck, and the looked-up bit of the lookup
+  copy) cannot change any output that a write can reach, as `runs/closing_run.rst` explains
+- the Murphi models of the register crossing and of the table copies
+- constraints for func, shift and bist, and the flow from synthesis to GDS and the hand-off views, one script per
+  stage, rebuilt from synthesis in the closing run (detailed routing 2 hours 6 minutes at 11 threads)
+- equivalence of the final netlist with the RTL and with the synthesized netlist; the clock tree's skew, the port
+  registers' skew and the clock-pin slew; setup in every mode and corner; IR drop at 1.25 times the virus power; DRC,
+  LVS and routing
+- the hand-off views: LEF, Liberty at SS, TT and FF, and each mode's SDC, committed under `views/` and compared with
+  the rebuilt ones by sign-off; the netlist, SPEF and GDS by `make views`; read back by `scripts/read_views.py`
+- BIST in gate simulation on the final netlist, with the stuck-bit fault caught there (`make bist-gate`,
+  `make bist-faults`)
+- the project's own checks, each seen to fail on a planted fault: scan shift, the four-state reset simulation of the
+  netlist and of the RTL, the SLVT share, clock skew (now on extracted parasitics at both corners; it had read 59.1 ps
+  without wires on the footprint ECO run), the floorplan and scan check, the IR map, the views' read-back and BIST
+- CI from a clean clone with an empty HOME: `ci: 5 passed, 0 failed` in 9.9 minutes at commit 60c978a, at 8 threads
+  beside a 4-thread flow run
+
+Open, each with its figure in `signoff/pending` or above:
+
+- hold: -4.8 ps at the fast corner on scan_in[9] to u_update.queue[633]/SI, the first flop of chain 9 behind its port
+  buffer; the fix is a delay cell ahead of detailed routing with a larger margin for port-fed scan inputs, so a new
+  route
+- slew: 4 pins at the slow corner, up to 0.337 ns, in the closing run; the ECO's slew step (commit dd71af0, after the
+  closing run) swaps both drivers to LVT, and its final database has no pin over the limit in the flow's own report
+- utilization: 52.50% of the core on the frozen outline, against 52%, after the fixes of this run added 168 um2
+- the south edge's pin order differs from the specification's, because `flow/floorplan.tcl` places reg_clk and
+  reg_rst_n a second time inside the register port's group; the pins are on their side and pass the pin check
+- the ECO's setup, hold and slew repairs are threshold-voltage swaps of the ECO's own, because the resizer's swap on
+  the routed database stopped on a segmentation fault in the global router's incremental update
+- sign-off counts each macro's kit Liberty power and adds the limits' macro power on top (49.0 mW against the plan's
+  26 mW), so the IR figure rests on more macro current than the specification's; no power at a typical workload has
+  been computed
+- release 1.0 (`signoff run signoff/ipf.toml --release` from a clean checkout) has not been run
+
+## RTL freeze
 
 The RTL was frozen as of commit 5fc255f, with the outline of 264 x 132 um that gave 52% on the globally routed design
 of the time. Two changes followed, each with its reason from a check. The rtl check of the footprint ECO run found 322
