@@ -8,9 +8,9 @@ handshakes and registers are specified in *Comillan-IPF Interface*, and the floo
 section Floorplan.
 
 The block is not signed off. The figures of the layout, clocks, power and IR drop below come from the closing run
-(*Closing run*), which built the RTL, flow, views and configuration of commit 5c36438 from synthesis through the views
-and ``make signoff``. Its sign-off ended ``SIGNOFF OPEN`` with 28 checks passed and slack and electrical open (see
-Limitations and open items). The macros' power is
+(*Closing run*), which built the RTL and flow of commit 5c36438 from synthesis through routing, with the ECO,
+finishing, views and ``make signoff`` of commit 65d4899. Its sign-off ended ``SIGNOFF OPEN`` with 29 checks passed
+and slack open on one endpoint (see Limitations and open items). The macros' power is
 an estimate and their views are typical only, so the power, the IR drop and every timing figure that involves a macro
 are estimates.
 
@@ -487,9 +487,7 @@ Limitations and open items
        4.8 ps at FF and 3.3 ps at TT in every mode. It matters only in the shift mode, and a chip that drives scan_in[9]
        with at least 5 ps of hold margin at the pin is not affected. The fix is a delay cell ahead of detailed routing.
    * - signal slew
-     - 4 pins exceed the 0.32 ns slew limit at SS, worst 0.337 ns (a scan input behind its port buffer, and the loads
-       of one x1 scan flop's QN); TT and FF pass. The ECO's slew step added after the closing run clears them on a copy
-       of the routed database and has not been through sign-off.
+     - Met at every corner, but the worst pin has 0.2 ps of margin at SS, after the ECO swapped two drivers to LVT.
    * - utilization
      - The routed design fills 52.50% of the core on the outline fixed at 52%.
    * - ECO repairs

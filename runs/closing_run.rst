@@ -137,6 +137,24 @@ the outputs, and no test was forced for them: way 2's mode-1 decode with mode bi
 of mode 0 with slot-0 confidence, which no write can make, and the lookup copy's looked-up bit loads a constant 1 from
 the first clock edge, before any register that takes it can load.
 
+ECO with its slew step
+----------------------
+
+The ECO stage then ran again on the same routed database with the slew step committed after the first sign-off
+(commit dd71af0)::
+
+    slew by threshold voltage: pass 0, 2 drivers
+    slew by threshold voltage: pass 1, 0 drivers
+    after the ECO: setup WNS 0.0 ps, hold WNS -5.3 ps
+
+Finishing, the views (the three Liberty models changed, the LEF and SDC did not) and ``RECORD=1 make signoff`` followed
+on the files of commit 65d4899::
+
+    SIGNOFF OPEN ipf (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, levels, record
+
+electrical now passes at every corner (worst 0.3198 ns at place15795/A at the slow corner), and every other figure of
+the table above is unchanged. runs/signoff.csv is renewed from this run.
+
 What stays open
 ---------------
 
@@ -146,12 +164,10 @@ global-route estimate. The routed ECO cannot slow the port buffer, already the s
 swap (``func hold by threshold voltage: pass 0, 1 endpoints under 0.0 ps, worst -5.3 ps, 0 swaps``). A delay cell must
 go in ahead of detailed routing, with a larger margin for scan inputs fed straight from a port.
 
-Slew. Four pins at the slow corner, 0.337 ns at ``u_reg_port.reg_rdata_q[24]/SI`` behind the port buffer
-``input20353`` over a long wire and 0.323 ns at three loads of ``g_way[0].u_way.read_q[45]``'s QN, an x1 scan flop
-with five loads. The ECO's slew step committed after this run swaps both drivers to LVT. On a copy of this run's routed
-database it left no pin over 0.32 ns on the route's parasitics, with setup and hold as before
-(``slew by threshold voltage: pass 0, 2 drivers``, then ``pass 1, 0 drivers``); it has not yet run through finishing
-and sign-off.
+Slew (closed by the ECO's slew step above). The first sign-off found four pins at the slow corner, 0.337 ns at
+``u_reg_port.reg_rdata_q[24]/SI`` behind the port buffer ``input20353`` over a long wire and 0.323 ns at three loads of
+``g_way[0].u_way.read_q[45]``'s QN, an x1 scan flop with five loads. The step swapped both drivers to LVT. The worst
+pin now has 0.2 ps of margin, so the next route should give such nets a buffer ahead of detailed routing.
 
 Utilization. The outline stays at 264 x 132 um. The cells grew by 168 um2 from the footprint ECO run: 101 flops that
 synthesis no longer merges, the scan enable's repair buffers and the stronger clock drivers. The routed design fills

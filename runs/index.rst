@@ -47,6 +47,7 @@ closing run             routed (gr)   +0.1      0.00       +14.7   0         not
 lighter macro grid      routed (gr)   -13.1     -0.02      +14.6   0         not    52% (17,808)
 closing run             routed        -2.8      -0.00      -5.3    0         0      52% (17,811)
 closing run             ECO, final    +0.0      0.00       -5.3    0         0      52% (17,811)
+closing run, slew step  ECO, final    +0.0      0.00       -5.3    0         0      52% (17,811)
 ======================  ============  ========  =========  ======  ========  =====  ===============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -100,5 +101,6 @@ placed database is bit for bit that of the footprint ECO run.
 The closing run rows (closing_run.rst) rebuild from synthesis the RTL and flow of commit 5c36438, with synthesis
 keeping every RTL register, the expander's narrower delta buffers, the port registers balanced at both corners and the
 scan enable repaired after the clock-gate clones; its ECO row is the final database, on which ``make signoff`` ended
-``SIGNOFF OPEN`` with slack and electrical open. The lighter macro grid row (grid_timing.rst) is the same placement with
+``SIGNOFF OPEN`` with slack and electrical open, and the slew step row is the ECO run again with its slew step, on
+which it ended ``SIGNOFF OPEN`` with slack alone open. The lighter macro grid row (grid_timing.rst) is the same placement with
 the macro row's grid at the core's pitches, for the comparison of timing with and without the row's extra straps.

@@ -13,7 +13,7 @@ ipf,exceptions,10
 ipf,hold_slack_ns,-0.004782
 ipf,max_delays_ns,11.111
 ipf,period_ns,1.111
-ipf,power_mw,69.9608
+ipf,power_mw,69.9609
 ipf,setup_slack_ns,3.6e-05
 ipf,synth_cells,63724
 ipf,timed_endpoints,83426

@@ -22,19 +22,19 @@ The routed design (the closing run, `make picture-routed`): the signal layers M2
 final GDS; the grid's M8 and M9 straps are left out. The fakeram macros have no layout of their own, so the macro row
 shows only the wiring over it.
 
-The design is not signed off. The closing run rebuilt it from synthesis on the frozen outline (the RTL, flow, views and
-configuration of commit 5c36438; `runs/closing_run.rst`), and `RECORD=1 make signoff` on it ended `SIGNOFF OPEN ipf
-(not signed off): 28 passed; open: slack, electrical`. The rtl check now proves every output and all 13,014 registers
-of the final netlist equal to the RTL, and the clocks check passes at every corner. Two misses are listed in
-`signoff/pending`: hold -4.8 ps at the fast corner on one endpoint, the first flop of scan chain 9 behind its port
-buffer (slack), and 4 pins at up to 0.337 ns against 0.32 ns at the slow corner (electrical). The project's own steps
-passed but one: the routed design fills 52.50% of the core against the 52% of the frozen outline.
+The design is not signed off. The closing run rebuilt it from synthesis on the frozen outline (`runs/closing_run.rst`),
+and its ECO stage ran again with a slew step; `RECORD=1 make signoff` on the result (the files of commit 65d4899)
+ended `SIGNOFF OPEN ipf (not signed off): 29 passed; open: slack`. The rtl check proves every output and all 13,014
+registers of the final netlist equal to the RTL, and the clocks and electrical checks pass at every corner. One miss
+is listed in `signoff/pending`: hold -4.8 ps at the fast corner on one endpoint, the first flop of scan chain 9 behind
+its port buffer. The project's own steps passed but one: the routed design fills 52.50% of the core against the 52%
+of the frozen outline.
 
 ## Targets and results
 
-Figures come from the closing run (`runs/closing_run.rst`, sign-off figures in `runs/signoff.csv`), the RTL, flow,
-views and configuration of commit 5c36438 built from synthesis through routing, the ECO, the GDS, the views and
-`make signoff`, except where a row names another run. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+Figures come from the closing run (`runs/closing_run.rst`, sign-off figures in `runs/signoff.csv`): the RTL and flow
+of commit 5c36438 built from synthesis through routing, and the ECO, finishing, views and `make signoff` of commit
+65d4899 on that route, except where a row names another run. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 33 ps setup uncertainty, hold at the slow, typical and fast corners with 8 ps. The SRAM views are typical only, so every
 figure that depends on them is an estimate.
 
@@ -45,7 +45,7 @@ figure that depends on them is an estimate.
 | register port 250 MHz, asynchronous | reg_clk paths meet setup and hold; the crossings pass sign-off's crossings check on the final netlist (9 of 9) | closing run |
 | scan shift 100 MHz | all 16 chains shift at 10 ns on the final netlist in simulation (13,004 flops, 1,120 cycles); setup in shift passes | `scripts/scan_shift.sh` and sign-off, closing run |
 | port budgets, uncertainty, derates, modes func, shift and bist | sign-off's sdc, constrained and exceptions checks pass (30, 26 and 3 items) | closing run |
-| slew at most 0.32 ns, capacitance, fanout | capacitance passes; slew missed on 4 pins at the slow corner, worst 0.337 ns, the typical and fast corners pass (`signoff/pending`) | closing run |
+| slew at most 0.32 ns, capacitance, fanout | met at every corner, worst 0.3198 ns at the slow corner after the ECO's slew step (0.337 ns on 4 pins before it) | closing run |
 | clock-pin slew at most 60 ps at TT | 45.1 ps | closing run, sign-off clocks |
 | port registers within 5% of the period (55.6 ps) of their mean | 20.7 ps (SS), 24.1 ps (TT), 25.9 ps (FF) | closing run, sign-off clocks |
 | core clock skew 80 ps | 58.2 ps (SS) and 40.4 ps (FF) over all 13,014 registers and 9 macros, on extracted parasitics | closing run, `scripts/clock_skew.tcl` |
@@ -96,8 +96,8 @@ Open, each with its figure in `signoff/pending` or above:
 - hold: -4.8 ps at the fast corner on scan_in[9] to u_update.queue[633]/SI, the first flop of chain 9 behind its port
   buffer; the fix is a delay cell ahead of detailed routing with a larger margin for port-fed scan inputs, so a new
   route
-- slew: 4 pins at the slow corner, up to 0.337 ns, in the closing run; the ECO's slew step (commit dd71af0, after the
-  closing run) swaps both drivers to LVT, and its final database has no pin over the limit in the flow's own report
+- slew margin: the ECO's slew step closed 4 pins at up to 0.337 ns by threshold voltage, and the worst pin now has
+  0.2 ps of margin; such nets want a buffer ahead of detailed routing in the next route
 - utilization: 52.50% of the core on the frozen outline, against 52%, after the fixes of this run added 168 um2
 - the south edge's pin order differs from the specification's, because `flow/floorplan.tcl` places reg_clk and
   reg_rst_n a second time inside the register port's group; the pins are on their side and pass the pin check
