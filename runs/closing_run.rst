@@ -153,7 +153,8 @@ on the files of commit 65d4899::
     SIGNOFF OPEN ipf (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, levels, record
 
 electrical now passes at every corner (worst 0.3198 ns at place15795/A at the slow corner), and every other figure of
-the table above is unchanged. runs/signoff.csv is renewed from this run.
+the table above is unchanged. runs/signoff.csv is renewed from this run. The project's steps again ended
+``signoff: 10 passed, 1 failed``, the floorplan check's utilization the one failure.
 
 What stays open
 ---------------
