@@ -131,7 +131,14 @@ proc place_edge {names y lower upper} {
 }
 
 set north [concat [interface_ports miss_] [interface_ports fill_] clk rst_n [interface_ports fetch_] [interface_ports pf_]]
-set south [concat [interface_ports scan_] reg_clk reg_rst_n [interface_ports reg_]]
+# the register port's clock and reset stand between the scan pins and the port's other pins, once each
+set south [concat [interface_ports scan_] reg_clk reg_rst_n [lsearch -all -inline -not -regexp [interface_ports reg_] {^reg_(clk|rst_n)$}]]
+foreach {side names} [list north $north south $south] {
+  set duplicates [expr {[llength $names] - [llength [lsort -unique $names]]}]
+  if {$duplicates} {
+    error "$duplicates $side pins listed twice"
+  }
+}
 place_edge $north $die_height 4.0 [expr {$die_width - 4.0}]
 place_edge $south 0.0 8.0 [expr {$die_width - 8.0}]
 

@@ -39,9 +39,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-# the scan enable's tree is repaired on the route's parasitics too, with the scan enable free
+# the scan enable's tree is repaired on the route's parasitics too, with the scan enable free. Nets within 10% of the
+# slew limit get a buffer here: the closing run's worst pin came to 0.2 ps under the limit at the slow corner after
+# extraction, on a port buffer's long wire to a scan input, which the routed ECO can only sharpen by threshold voltage
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental
@@ -68,9 +70,20 @@ set_propagated_clock [all_clocks]
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# the scan inputs are lifted in the functional mode with the scan enable free: in the shift mode the timer takes the
+# clock gates' test enable as a constant and blocks the clock behind them, so the scan inputs of gated flops, the
+# first flops of chains 3 and 4 among them, have no hold check there
+read_sdc constraints/ipf_func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
 # a scan input that repair leaves under the margin gets a delay cell of its own in front of it, the smallest that
 # lifts it to the margin and the expected fall to extraction, placed at its flop; only that input's connection moves
 set si_hold_target [expr {$hold_margin + 10.0}]
+# a scan input fed straight from a port, through its port buffer alone, is held to a larger target: in the closing
+# run the first flop of chain 9 left this stage over the margin and fell more than 20 ps to extraction, since the
+# port's input delay follows the mean clock arrival while that flop's own arrival came later
+set si_port_target [expr {$hold_margin + 30.0}]
 proc si_hold_ends {limit} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $limit] {
@@ -81,41 +94,90 @@ proc si_hold_ends {limit} {
   }
   return $pins
 }
-global_route -start_incremental
-set si_hold_cells {}
-set units [$block getDbUnitsPerMicron]
-foreach pin [si_hold_ends $hold_margin] {
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-  insert_buffer -buffer_cell [lindex [get_lib_cells [lindex $hold_delay_cells 0]] 0] -load_pins $pin \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name si_hold_[expr {[llength $si_hold_cells] / 2}]
-  # the new cell is the driver of the scan input's net
-  set buffer ""
-  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [[$iterm getInst] getName]
+# the scan input that each scan_in port reaches, through its port buffer alone
+proc port_fed_si {} {
+  set pins {}
+  foreach port [get_ports scan_in*] {
+    set found 0
+    foreach path [find_timing_paths -from $port -path_delay min -group_path_count 10 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[regexp {/SI$} [get_full_name $pin]]} {
+        lappend pins $pin
+        incr found
+      }
+    }
+    if {$found != 1} {
+      error "[get_full_name $port] reaches $found scan inputs, not one"
     }
   }
-  if {![string match si_hold_* $buffer]} {
-    error "no delay cell drives [get_full_name $pin] after its insertion"
-  }
-  lappend si_hold_cells $buffer $pin
+  return $pins
 }
-# the next delay cell replaces one that falls short
-foreach pattern [lrange $hold_delay_cells 1 end] {
+global_route -start_incremental
+set units [$block getDbUnitsPerMicron]
+# every scan input to lift, with its target
+set targets [dict create]
+foreach pin [si_hold_ends $hold_margin] {
+  dict set targets [get_full_name $pin] [list $pin $si_hold_target]
+}
+set port_fed [port_fed_si]
+set port_short 0
+foreach pin $port_fed {
+  if {[get_property $pin slack_min] < $si_port_target} {
+    dict set targets [get_full_name $pin] [list $pin $si_port_target]
+    incr port_short
+  }
+}
+puts [format "scan inputs fed from a port: %d, %d under %.1f ps" [llength $port_fed] $port_short $si_port_target]
+# a delay cell at each input, then the next larger cell wherever one falls short; an input that the largest cell
+# leaves short gets a second one in front of it, and so on for three rounds
+set si_hold_cells {}
+set short [dict keys $targets]
+for {set round 0} {$round < 3 && [llength $short]} {incr round} {
+  set placed {}
+  foreach name $short {
+    lassign [dict get $targets $name] pin target
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set cell si_hold_[expr {[llength $si_hold_cells] / 2}]
+    insert_buffer -buffer_cell [lindex [get_lib_cells [lindex $hold_delay_cells 0]] 0] -load_pins $pin \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name $cell
+    # the new cell is the driver of the scan input's net
+    set buffer ""
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [[$iterm getInst] getName]
+      }
+    }
+    if {![string match si_hold_* $buffer]} {
+      error "no delay cell drives $name after its insertion"
+    }
+    lappend si_hold_cells $buffer $pin
+    lappend placed $buffer $name
+  }
+  foreach pattern [lrange $hold_delay_cells 1 end] {
+    estimate_parasitics -placement
+    set upsized 0
+    foreach {buffer name} $placed {
+      lassign [dict get $targets $name] pin target
+      if {[get_property $pin slack_min] < $target} {
+        replace_cell $buffer [lindex [get_lib_cells $pattern] 0]
+        incr upsized
+      }
+    }
+    if {!$upsized} {
+      break
+    }
+  }
   estimate_parasitics -placement
   set short {}
-  foreach {buffer pin} $si_hold_cells {
-    if {[get_property $pin slack_min] < $si_hold_target} {
-      replace_cell $buffer [lindex [get_lib_cells $pattern] 0]
-      lappend short $buffer
+  foreach {buffer name} $placed {
+    lassign [dict get $targets $name] pin target
+    if {[get_property $pin slack_min] < $target} {
+      lappend short $name
     }
   }
-  if {![llength $short]} {
-    break
-  }
 }
-puts [format "scan input delay cells: %d" [expr {[llength $si_hold_cells] / 2}]]
+puts [format "scan input delay cells: %d, %d inputs still under their target" [expr {[llength $si_hold_cells] / 2}] \
+  [llength $short]]
 foreach {buffer pin} $si_hold_cells {
   puts [format "  %s %s before %s, hold %.1f ps" $buffer [[[$block findInst $buffer] getMaster] getName] \
     [get_full_name $pin] [get_property $pin slack_min]]
