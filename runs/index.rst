@@ -7,48 +7,48 @@ from the tree on, clocks are propagated and hold is read at both corners. Placem
 global-route rows global-route parasitics, and routed rows extracted parasitics. Overflow and DRC count are measured
 from global and detailed routing on.
 
-======================  ============  ========  =========  ======  ========  =====  ===============
-run                     stage         WNS (ps)  TNS (ns)   hold    overflow  DRC    area
-======================  ============  ========  =========  ======  ========  =====  ===============
-placement, ripple       placed        -838.6    -133.1     -8.3    not run   not    59.3% (16,588)
-placement, prefix       placed        -375.1    -76.8      -7.5    not run   not    59.1% (16,554)
-outline 260 x 130       placed        -327.0    -76.5      -6.6    not run   not    49% (16,217)
-head lookup in cycle 2  placed        -368.7    -48.9      -6.7    not run   not    49.9% (16,440)
-CI check, cd2c053       placed        -373.5    -42.9      -6.7    not run   not    50% (16,531)
-placement repair        placed        -18.5     -0.27      -6.6    not run   not    50% (16,412)
-target 850 ps           placed        -9.8      -0.15      -6.7    not run   not    49% (16,279)
-speed script            placed        -22.7     -0.08      -6.6    not run   not    50% (16,519)
-clock tree trial        tree, hold    -69.0     -0.56      -8.7    not run   not    54% (17,769)
-clock tree              tree, hold    -45.5     -1.82      +14.4   not run   not    54% (17,645)
-global route            routed (gr)   -29.3     -0.38      +8.9    0         not    54% (17,683)
-detailed route, iter 0  routing       not rd    not rd     not rd  0         40,613 54% (17,683)
-M2/M3 reserve, iter 0   routing (gr)  -139.2    -28.2      not rd  0         not rd 54% (17,645)
-CI check, 7c783d1       placed        -9.8      -0.15      -6.7    not run   not    49% (16,279)
-reserve 65/50/15        routing (gr)  -94.7     -24.5      not rd  0         not    54% (17,645)
-full pass, 264 x 132    placed        -9.8      -0.08      not rd  not run   not    48% (16,266)
-full pass, 264 x 132    tree, hold    -8.4      -0.02      +14.8   not run   not    52% (17,616)
-full pass, 264 x 132    routed (gr)   +0.1      0.00       +9.7    0         not    52% (17,637)
-full pass, iter 0       routing       not rd    not rd     not rd  0         31,177 52% (17,637)
-full pass, round 1      routing       not rd    not rd     not rd  0         5,293  52% (17,637)
-full pass, resumed      routing       not rd    not rd     not rd  0         10,059 52% (17,637)
-CI check, d108002       placed        -9.8      -0.08      not rd  not run   not    48% (16,266)
-full pass, rerun        routed        -40.6     -0.94      +0.3    0         0      52% (17,637)
-full pass, ECO 1        ECO, skew     -51.3     not rd     not rd  0         0      52% (17,637)
-full pass, ECO 2        ECO reroute   +0.1      not rd     +6.2    0         9,424  52% (17,637)
-footprint ECO, 1st      routed (gr)   +6.2      0.00       +7.5    0         not    52% (17,630)
-footprint ECO, iter 0   routing       not rd    not rd     not rd  0         30,832 52% (17,630)
-footprint ECO, 2nd      routed (gr)   +6.2      0.00       +14.6   0         not    52% (17,643)
-footprint ECO, 2nd      routed        -3.6      -0.01      +0.4    0         0      52% (17,643)
-footprint ECO, 2nd      ECO, final    +3.1      0.00       +0.4    0         0      52% (17,643)
-CI check, 0fb64eb       placed        -9.8      -0.08      -6.6    not run   not    48% (16,266)
-closing run             placed        -77.5     -0.19      not rd  not run   not    48% (16,381)
-closing run             tree, hold    -14.7     -0.02      +12.6   not run   not    52% (17,764)
-closing run             routed (gr)   +0.1      0.00       +14.7   0         not    52% (17,811)
-lighter macro grid      routed (gr)   -13.1     -0.02      +14.6   0         not    52% (17,808)
-closing run             routed        -2.8      -0.00      -5.3    0         0      52% (17,811)
-closing run             ECO, final    +0.0      0.00       -5.3    0         0      52% (17,811)
-closing run, slew step  ECO, final    +0.0      0.00       -5.3    0         0      52% (17,811)
-======================  ============  ========  =========  ======  ========  =====  ===============
+======================  ============  ========  =========  ======  ========  ======  ==============
+run                     stage         WNS (ps)  TNS (ns)   hold    overflow  DRC     area
+======================  ============  ========  =========  ======  ========  ======  ==============
+placement, ripple       placed        -838.6    -133.1     -8.3    not run   not     59.3% (16,588)
+placement, prefix       placed        -375.1    -76.8      -7.5    not run   not     59.1% (16,554)
+outline 260 x 130       placed        -327.0    -76.5      -6.6    not run   not     49% (16,217)
+head lookup in cycle 2  placed        -368.7    -48.9      -6.7    not run   not     49.9% (16,440)
+CI check, cd2c053       placed        -373.5    -42.9      -6.7    not run   not     50% (16,531)
+placement repair        placed        -18.5     -0.27      -6.6    not run   not     50% (16,412)
+target 850 ps           placed        -9.8      -0.15      -6.7    not run   not     49% (16,279)
+speed script            placed        -22.7     -0.08      -6.6    not run   not     50% (16,519)
+clock tree trial        tree, hold    -69.0     -0.56      -8.7    not run   not     54% (17,769)
+clock tree              tree, hold    -45.5     -1.82      +14.4   not run   not     54% (17,645)
+global route            routed (gr)   -29.3     -0.38      +8.9    0         not     54% (17,683)
+detailed route, iter 0  routing       not rd    not rd     not rd  0         40,613  54% (17,683)
+M2/M3 reserve, iter 0   routing (gr)  -139.2    -28.2      not rd  0         not rd  54% (17,645)
+CI check, 7c783d1       placed        -9.8      -0.15      -6.7    not run   not     49% (16,279)
+reserve 65/50/15        routing (gr)  -94.7     -24.5      not rd  0         not     54% (17,645)
+full pass, 264 x 132    placed        -9.8      -0.08      not rd  not run   not     48% (16,266)
+full pass, 264 x 132    tree, hold    -8.4      -0.02      +14.8   not run   not     52% (17,616)
+full pass, 264 x 132    routed (gr)   +0.1      0.00       +9.7    0         not     52% (17,637)
+full pass, iter 0       routing       not rd    not rd     not rd  0         31,177  52% (17,637)
+full pass, round 1      routing       not rd    not rd     not rd  0         5,293   52% (17,637)
+full pass, resumed      routing       not rd    not rd     not rd  0         10,059  52% (17,637)
+CI check, d108002       placed        -9.8      -0.08      not rd  not run   not     48% (16,266)
+full pass, rerun        routed        -40.6     -0.94      +0.3    0         0       52% (17,637)
+full pass, ECO 1        ECO, skew     -51.3     not rd     not rd  0         0       52% (17,637)
+full pass, ECO 2        ECO reroute   +0.1      not rd     +6.2    0         9,424   52% (17,637)
+footprint ECO, 1st      routed (gr)   +6.2      0.00       +7.5    0         not     52% (17,630)
+footprint ECO, iter 0   routing       not rd    not rd     not rd  0         30,832  52% (17,630)
+footprint ECO, 2nd      routed (gr)   +6.2      0.00       +14.6   0         not     52% (17,643)
+footprint ECO, 2nd      routed        -3.6      -0.01      +0.4    0         0       52% (17,643)
+footprint ECO, 2nd      ECO, final    +3.1      0.00       +0.4    0         0       52% (17,643)
+CI check, 0fb64eb       placed        -9.8      -0.08      -6.6    not run   not     48% (16,266)
+closing run             placed        -77.5     -0.19      not rd  not run   not     48% (16,381)
+closing run             tree, hold    -14.7     -0.02      +12.6   not run   not     52% (17,764)
+closing run             routed (gr)   +0.1      0.00       +14.7   0         not     52% (17,811)
+lighter macro grid      routed (gr)   -13.1     -0.02      +14.6   0         not     52% (17,808)
+closing run             routed        -2.8      -0.00      -5.3    0         0       52% (17,811)
+closing run             ECO, final    +0.0      0.00       -5.3    0         0       52% (17,811)
+closing run, slew step  ECO, final    +0.0      0.00       -5.3    0         0       52% (17,811)
+======================  ============  ========  =========  ======  ========  ======  ==============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
 The records are ir_floorplan.rst (the grid's drop estimate), placement.rst (the first two runs) and outline.rst
