@@ -3,7 +3,7 @@ Comillan-IPF Design Review
 
 The plan was reviewed against the requirements before design work began, and the revised plan was reviewed a second
 time. Rows M-1 to M-5 record the changes of the architecture made after that review, during design. The parts changed
-by M-4 and M-5 were reviewed again, and rows R3-1 to R3-5 give the result. Rows C-1 to C-6 record the causes found
+by M-4 and M-5 were reviewed again, and rows R3-1 to R3-5 give the result. Rows C-1 to C-10 record the causes found
 during closure that changed the design or its flow. Each row gives a failing case, its severity,
 the change made or the reason for none, and the testbench runs, models, sign-off checks or records that cover it.
 
@@ -248,3 +248,30 @@ the change made or the reason for none, and the testbench runs, models, sign-off
      - medium
      - The skew step holds the port registers within 40 ps of their mean at the slow and fast corners.
      - sign-off's clocks check
+   * - C-7
+     - A scan input fed straight from its scan_in port's buffer left the global route over the 15 ps hold margin and
+       missed hold by 4.8 ps at the fast corner after extraction: the port's input delay follows the mean clock
+       arrival, and that flop's own arrival came later.
+     - medium
+     - The global route's delay-cell step lifts the scan input that each scan_in port reaches to 45 ps.
+     - sign-off's slack check (release run, hold +8.5 ps)
+   * - C-8
+     - In the flow's shift-mode sessions the timer takes the clock gates' test enable as a constant and blocks the clock
+       behind them, so the scan inputs of gated flops, the first flops of chains 3 and 4 among them, had no hold check
+       in the delay-cell step.
+     - low
+     - The step runs in the functional mode with scan_en free, where the gates pass the clock.
+     - the release run's global-route log (16 port-fed scan inputs found)
+   * - C-9
+     - The floorplan listed reg_clk and reg_rst_n twice on the south edge, so they landed inside the register port's
+       pins, against the specification's order.
+     - low
+     - Each side's list is checked for repeats, and the two pins stand between scan and the register port.
+     - the views' read-back and the committed LEF (release run)
+   * - C-10
+     - The bench's usual fill-bus pattern toggles 29 of every 30 bits in most cycles, more than the virus's random data,
+       so a run with it drew 73.7 mW against the virus's 70.0 mW.
+     - low
+     - None to the design: the virus keeps the specification's random data, and the IR target's 1.25 times margin
+       covers the pattern; the typical workload takes fill-cycle data (+fbus_fill_data).
+     - ``signoff/ipf_typical.toml`` and the integration notes' Power

@@ -7,10 +7,10 @@ east. These notes give what chip integration needs to place, connect, clock, res
 handshakes and registers are specified in *Comillan-IPF Interface*, and the floorplan in *Comillan-IPF Specification*,
 section Floorplan.
 
-The block is not signed off. The figures of the layout, clocks, power and IR drop below come from the closing run
-(*Closing run*), which built the RTL and flow of commit 5c36438 from synthesis through routing, with the ECO,
-finishing, views and ``make signoff`` of commit 65d4899. Its sign-off ended ``SIGNOFF OPEN`` with 29 checks passed
-and slack open on one endpoint (see Limitations and open items). The macros' power is
+These notes describe release 1.0. Its figures of the layout, clocks, power and IR drop come from the release run
+(*Release run*), which built the flow of commit fc20cd9 from synthesis in a clean checkout with an empty build folder;
+``make signoff`` on it ended ``SIGNOFF PASS`` with 30 checks passed, and the project's own steps passed but the
+utilization (see Limitations and open items). The macros' power is
 an estimate and their views are typical only, so the power, the IR drop and every timing figure that involves a macro
 are estimates.
 
@@ -24,7 +24,7 @@ ports on the south edge and the register port on the north edge, and MY puts fbu
 bus runs from east to west. The LEF has no SYMMETRY statement, which many placers read as R0 only, so a mirrored
 placement must be allowed in the chip's flow.
 
-The routed block fills 52.50% of its core (17,811 um2 of cells, taps and macros, fillers not counted). The nine SRAM
+The routed block fills 52.49% of its core (17,810 um2 of cells, taps and macros, fillers not counted). The nine SRAM
 macros, fakeram_256x64 for ways 0 to 7 (g_way[i].u_way.u_ram) and fakeram7_256x32 for the ages (u_age.u_ram), have no
 layout of their own and are empty cells in the block's GDS, which the chip's GDS fills with the memory layout.
 
@@ -53,9 +53,9 @@ Pins
    * - south
      - 111
      - M5
-     - scan_en (8.0), scan_in (10.2 to 43.5), scan_out (45.7 to 78.9), reg_req, reg_write, reg_ack and reg_err (85.5
-       to 92.1), reg_addr (94.4 to 109.8), reg_clk (112.1), reg_rdata (114.3 to 182.9), reg_rst_n (185.2), reg_wdata
-       (187.4 to 256.0)
+     - scan_en (8.0), scan_in (10.2 to 44.1), scan_out (46.3 to 80.1), reg_clk (82.4), reg_rst_n (84.6), reg_req,
+       reg_write, reg_ack and reg_err (86.9 to 93.7), reg_addr (95.9 to 111.7), reg_rdata (114.0 to 183.9), reg_wdata
+       (186.1 to 256.0)
    * - west
      - 600
      - M4, M6
@@ -68,9 +68,9 @@ Pins
 
 Within an interface, valid and ready (or req, write, ack and err) come first and the bits of each bus ascend from west
 to east. The front end connects on the north edge, and the register master and scan on the south edge. Every input is
-budgeted for a BUFx4_ASAP7_75t_R driver and every output for a 10 fF load. The south edge differs from the order that
-*Comillan-IPF Specification*, section Pins, gives, which puts reg_clk and reg_rst_n between scan and the register
-port. The table gives the LEF, which is what the chip connects to.
+budgeted for a BUFx4_ASAP7_75t_R driver and every output for a 10 fF load. The south edge follows the order that
+*Comillan-IPF Specification*, section Pins, gives, with reg_clk and reg_rst_n between scan and the register port. The
+table gives the LEF of release 1.0, which is what the chip connects to.
 
 Signals use M1 to M7, and M8 and M9 carry the block's power mesh. The LEF obstructs M1 to M9 over the whole outline,
 so nothing of the top is routed over the block.
@@ -127,7 +127,7 @@ The specification's limit is 3% of 0.63 V, 18.9 mV, on each rail at 1.25 times t
 the cells. The drops of the chip's bumps, package and top-level grid up to the block's landings add to the block's own
 drop, so the limit is shared between the levels. The block's own drop is sign-off's static drop on the routed design,
 from ideal sources at its landings, at the virus power that sign-off computes, and scaled to 1.25 times by
-``scripts/ir_scaled.py`` (closing run; the map is doc/ipf_ir_map.png).
+``scripts/ir_scaled.py`` (release run, the same figures as the closing run's; the map is doc/ipf_ir_map.png).
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,7 @@ from ideal sources at its landings, at the virus power that sign-off computes, a
      - 2.60 mV, 0.41%
      - 3.95 mV, 0.63%
 
-The levels above must hold their drop at the block's landings to the last row while each rail carries 139 mA, 15.4 mA
+The levels above must hold their drop at the block's landings to the last row while each rail carries 138 mA, 15.4 mA
 per bump on average. The worst node of the block lies over the macro row. The macro current behind these figures is
 higher than the plan's (see Power), so the block's share is conservative.
 
@@ -172,7 +172,7 @@ and both run at 10 ns in the shift mode. Each budget below is the input or outpu
 and bist modes, and counts from the mean clock arrival at the block's port registers of that clock. The top's tree
 must therefore reach the block's clock pin earlier, by the latency in the table, than the registers on the chip's side
 of those ports. The latency is sign-off's mean over the port registers in mode func, counted from the input of the
-outside driver (closing run). In the shift mode every port has 5.0 ns each way.
+outside driver (release run). In the shift mode every port has 5.0 ns each way.
 
 .. list-table::
    :header-rows: 1
@@ -186,50 +186,52 @@ outside driver (closing run). In the shift mode every port has 5.0 ns each way.
    * - fetch_valid, fetch_ready, fetch_addr
      - clk
      - 445
-     - 377.9
-     - 223.1
+     - 384.2
+     - 225.9
    * - miss, fill and prefetch channels
      - clk
      - 500
-     - 377.9
-     - 223.1
+     - 384.2
+     - 225.9
    * - fbus_in, fbus_out
      - clk
      - 555
-     - 377.9
-     - 223.1
+     - 384.2
+     - 225.9
    * - scan_en, scan_in[15:1], scan_out[15:1]
      - clk
      - 500
-     - 377.9
-     - 223.1
+     - 384.2
+     - 225.9
    * - reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_err, reg_rdata
      - reg_clk
      - 2,000
-     - 97.4
-     - 57.0
+     - 120.1
+     - 71.9
    * - scan_in[0], scan_out[0]
      - reg_clk
      - 500
-     - 97.4
-     - 57.0
+     - 120.1
+     - 71.9
    * - rst_n, reg_rst_n
      - none
      - asynchronous
      -
      -
 
-At the typical corner the means are 279.0 ps for clk and 71.1 ps for reg_clk. rst_n and reg_rst_n enter two-flop
+At the typical corner the means are 283.0 ps for clk and 89.1 ps for reg_clk. rst_n and reg_rst_n enter two-flop
 synchronizers. Their path inside the block is bounded to one clk period (1,111 ps) and has no hold check, so the top
 need not time them to a clock edge.
 
-The clk port registers spread about their mean by up to 20.7 ps at SS, 24.1 ps at TT and 25.9 ps at FF, the latest being
-the fill bus's stage-one column at the west edge (u_fill_bus.stage_one_q[300], 398.5 ps at SS), within the
-specification's 5% of the period, 55.6 ps. Over every clk sink, macros included, the skew is 58.2 ps at SS and 40.4 ps
-at FF against the specification's 80 ps (the project's clock-skew check on extracted parasitics). The Liberty models
-count the clock latency from the pin and leave out source latency. They give clk a latency of 318.7 to 385.2 ps at the
-slow corner, 238.9 to 289.6 ps at the typical and 192.3 to 241.5 ps at the fast corner, and reg_clk 68.8 to 74.2 ps,
-55.1 to 59.4 ps and 46.7 to 50.3 ps.
+The clk port registers spread about their mean by up to 28.5 ps at SS, 32.2 ps at TT and 38.3 ps at FF, the farthest
+being the prefetch queue's u_pf_queue.read_ptr[2] at SS (355.6 ps, early) and the miss tracker's u_miss_tracker.fill_q
+at TT and FF (264.2 ps at FF, late), within the specification's 5% of the period, 55.6 ps. Over every clk sink, macros
+included, the skew is 60.7 ps at SS and 55.4 ps at FF against the specification's 80 ps (the project's clock-skew check
+on extracted parasitics). The Liberty models count the clock latency from the pin and leave out source latency. They
+give clk a rising-edge latency of 315.0 to 381.7 ps at the slow corner, 235.9 to 301.0 ps at the typical and 190.6 to
+256.1 ps at the fast corner, and reg_clk 91.5 to 109.5 ps, 72.2 to 89.4 ps and 60.9 to 77.8 ps. reg_clk's latency
+grew by about 20 ps from the closing run, since its pin now stands at x = 82.4 um, beside the scan pins, as the
+specification orders.
 
 Resets
 ------
@@ -354,7 +356,7 @@ core clock. It is run from the register port:
 
 The ports keep accepting while BIST runs, but no lookup is made and everything learned before the run is lost. The done
 bit, the fail bits and the addresses stay until the next start or a core reset. The testbench's bist run passes on the
-final netlist of the closing run in gate simulation (``make bist-gate``, also run by ``make signoff``), from a
+final netlist of the release run in gate simulation (``make bist-gate``, also run by ``make signoff``), from a
 random and from an all-ones start. That run takes 10,496 clk cycles in all, with traffic before, during and after the
 BIST, and the counts at the macro pins give each macro 5,120 accesses (2,560 writes and 2,560 reads, every address).
 
@@ -377,7 +379,7 @@ Power
 
 Sign-off computes the power of the virus workload at SS in mode func, averaged over the whole run, and
 ``scripts/power_groups.py`` splits it by group (*Comillan-IPF Specification*, section Power grid and IR drop, Budget).
-On the closing run it gives:
+On the release run it gives:
 
 .. list-table::
    :header-rows: 1
@@ -390,33 +392,72 @@ On the closing run it gives:
    * - macros, Liberty power and the limits' macro power
      - 9
      - 47.85
-     - 68.4%
+     - 68.6%
    * - clock tree: buffers, inverters and clock gates
-     - 3,178
-     - 5.46
-     - 7.8%
+     - 3,151
+     - 5.32
+     - 7.6%
    * - fill bus: stage flops, track drivers, track and port repeaters
-     - 7,111
-     - 8.03
-     - 11.5%
+     - 6,994
+     - 7.95
+     - 11.4%
    * - other logic, registers included
-     - 66,972
+     - 67,378
      - 6.87
-     - 9.8%
+     - 9.9%
    * - leakage of all cells and macros
      -
-     - 1.76
+     - 1.77
      - 2.5%
    * - total
      -
-     - 69.96
+     - 69.77
      -
 
-That is 111 mA per rail at 0.63 V, 139 mA at 1.25 times, and 12.3 mA per bump on average. The 96 copies draw 6.7 W at
+That is 111 mA per rail at 0.63 V, 138 mA at 1.25 times, and 12.3 mA per bump on average. The 96 copies draw 6.7 W at
 this workload. The macro figure counts the kit's Liberty power, which charges every clock edge whatever the access, and
 the specification's macro power at full access on top, 49.0 mW with leakage against the plan's 26 mW, although the
-virus enables each macro in only 11 to 31% of the cycles. It is therefore conservative, and an estimate. No power of a
-typical workload has been computed, so the chip has no figure for ordinary operation yet.
+virus enables each macro in only 11 to 31% of the cycles. It is therefore conservative, and an estimate.
+
+At a typical workload the block draws 62.2 mW at SS on the release run's layout (``signoff run
+signoff/ipf_typical.toml --only power``, then ``scripts/power_groups.py``): the bench's random run, a random fetch
+stream of 6,000 accesses with its misses and fills and the register settings changing every 800 cycles, with the fill
+bus carrying a random line in each fill cycle and holding between them (the bench's ``+fbus_fill_data``). The run
+is not a trace of real code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15
+
+   * - group, leakage apart
+     - typical, mW
+     - virus, mW
+   * - macros, Liberty power and the limits' macro power
+     - 47.84
+     - 47.85
+   * - clock tree
+     - 5.17
+     - 5.32
+   * - fill bus
+     - 1.40
+     - 7.95
+   * - other logic, registers included
+     - 6.05
+     - 6.87
+   * - leakage
+     - 1.76
+     - 1.77
+   * - total
+     - 62.22
+     - 69.77
+
+The macro figure hardly moves, because both parts of it are charged whatever the access. Without the macros the
+block draws 13.2 mW at the typical workload and 20.8 mW at the virus. The fill bus's data sets its share: the same
+random run with the bench's usual fill-bus pattern, in which 29 of every 30 bits toggle in most cycles, drew 73.7
+mW on the closing run's layout, its fill bus 12.8 mW, more than the virus with its random data (50% of the bits a
+cycle, 8.0 mW in that layout's fill bus). The IR target at 1.25
+times the virus power (87.5 mW) covers that case as well. A pattern that toggles every bit every cycle was not run;
+the line through the two runs' fill-bus figures puts it near 14 mW, about 76 mW in all, also under 87.5 mW.
 
 Hand-off views
 --------------
@@ -465,8 +506,8 @@ procedures, so outside the project the written SDC files are the ones to use.
      - no
 
 ``scripts/read_views.py``, run by ``make signoff``, reads the LEF, the netlist's ports and the three Liberty models
-back as the chip reads them, against the pin count and the port budgets; on the closing run it passed, with every pin
-on its interface's edge and the tightest margin 67.0 ps (fbus_in setup at SS). It has not read the GDS, the SPEF or
+back as the chip reads them, against the pin count and the port budgets; on the release run it passed, with every pin
+on its interface's edge and the tightest margin 52.3 ps (fill_addr hold at FF; fbus_in setup at SS has 61.0 ps). It has not read the GDS, the SPEF or
 any SDC view.
 
 The virus stimulus is the testbench's virus run (``+test=virus``), which the power and IR checks of ``make signoff``
@@ -482,14 +523,13 @@ Limitations and open items
 
    * - item
      - state
-   * - hold on one scan input
-     - scan_in[9] to u_update.queue[633]/SI, the first flop of scan chain 9 behind its port buffer, misses hold by
-       4.8 ps at FF and 3.3 ps at TT in every mode. It matters only in the shift mode, and a chip that drives scan_in[9]
-       with at least 5 ps of hold margin at the pin is not affected. The fix is a delay cell ahead of detailed routing.
    * - signal slew
-     - Met at every corner, but the worst pin has 0.2 ps of margin at SS, after the ECO swapped two drivers to LVT.
+     - Met at every corner; the worst pin has 6.3 ps of margin at SS (si_hold_426837/A, 0.3137 ns), the input of a
+       scan input's delay cell at the end of its port buffer's wire.
    * - utilization
-     - The routed design fills 52.50% of the core on the outline fixed at 52%.
+     - The routed design fills 52.49% of the core on the outline fixed at 52%. The excess is mostly hold delay cells
+       on scan inputs between flops of different clock leaves; regrouping the chains by leaf reached 51.71% at the
+       global route but upset the clock skew, and is not in this release (*Scan order by leaf buffer*).
    * - ECO repairs
      - The ECO repairs setup, hold and slew with threshold-voltage swaps of its own, because the resizer's swap
        stopped on a segmentation fault on the routed database.
@@ -517,9 +557,6 @@ Limitations and open items
        supply pin shapes. A router that honours it strictly cannot reach the pins.
    * - LEF orientation
      - The LEF has no SYMMETRY statement (see Placement).
-   * - south pin order
-     - reg_clk and reg_rst_n lie inside the register port's pins, not between scan and the register port as the
-       specification orders them, and two pin places after scan_out are empty.
    * - Liberty mode
      - The models are written in mode func, so scan_en has no arc and the shift mode's timing is not in the model. The
        shift mode is timed on the netlist with its SPEF and ipf_shift.sdc.
@@ -528,6 +565,10 @@ Limitations and open items
    * - views not read back
      - The GDS, the SPEF and the SDC views have not been read back.
    * - power of a typical workload
-     - Not computed. Only the virus workload's power at SS exists.
+     - Computed on the bench's random run with fill-cycle data on the fill bus (62.2 mW), not on a trace of real
+       code; the macros' share rests on the kit's placeholder Liberty and the specification's figures.
+   * - fill-bus data above random
+     - Data that toggles more than half the fill bus's bits each cycle draws more than the virus (73.7 mW with the
+       bench's usual pattern); the 1.25 times margin of the IR target covers it.
    * - register-port latency
      - The usual 5 to 6 reg_clk cycles to reg_ack is an estimate that no run has measured.

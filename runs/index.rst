@@ -48,6 +48,13 @@ lighter macro grid      routed (gr)   -13.1     -0.02      +14.6   0         not
 closing run             routed        -2.8      -0.00      -5.3    0         0       52% (17,811)
 closing run             ECO, final    +0.0      0.00       -5.3    0         0       52% (17,811)
 closing run, slew step  ECO, final    +0.0      0.00       -5.3    0         0       52% (17,811)
+release run             placed        -33.8     -0.11      not rd  not run   not     48% (16,379)
+release run             tree, hold    -8.9      -0.01      +12.6   not run   not     52% (17,762)
+release run             routed (gr)   +26.5     0.00       +14.2   0         not     52% (17,810)
+release run             routed        -14.3     not rd     +8.5    0         0       52% (17,810)
+release run             ECO, final    +0.9      0.00       +8.5    0         0       52% (17,810)
+scan order, window 64   tree, hold    -25.3     -0.54      +13.9   not run   not     52% (17,523)
+scan order, window 64   routed (gr)   +28.8     0.00       +15.0   0         not     52% (17,543)
 ======================  ============  ========  =========  ======  ========  ======  ==============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -104,3 +111,9 @@ scan enable repaired after the clock-gate clones; its ECO row is the final datab
 ``SIGNOFF OPEN`` with slack and electrical open, and the slew step row is the ECO run again with its slew step, on
 which it ended ``SIGNOFF OPEN`` with slack alone open. The lighter macro grid row (grid_timing.rst) is the same placement with
 the macro row's grid at the core's pitches, for the comparison of timing with and without the row's extra straps.
+
+The release run rows (release_run.rst) rebuild from synthesis, in a clean checkout with an empty build folder, the
+flow of commit fc20cd9: port-fed scan inputs lifted to 45 ps of hold at the global route, a 10% slew margin there, and
+the south pins in the specification's order. Its routed row is the extracted timing before the ECO; on its final
+database ``make signoff`` ended ``SIGNOFF PASS``. The scan order rows (scan_order.rst) restart from that run's placed
+database with the chains regrouped by leaf buffer after the tree, at 4 threads, and stop at the global route.

@@ -1,0 +1,88 @@
+Scan order by leaf buffer (experiment, global route)
+====================================================
+
+The routed design fills 52.49% of the core on the frozen outline against the 52% at which it was fixed
+(release_run.rst). This run looks for the cells behind the excess, tries one fix for it and judges it at the global
+route. The flow of the experiment is on the branch ``scan-order`` (commit 32f7159), not on main.
+
+Where the area goes
+-------------------
+
+From synthesis (15,007 um2 with macros and taps) to the global route (17,810 um2) the flow adds port buffers, the
+clock tree, setup repair and hold repair; hold repair alone adds about 430 um2 after the tree. Read on the closing
+run's final database, 3,145 of the 4,543 HB4xp67 delay cells (0.102 um2 each, 321 um2 in all, 0.95% of the core)
+drive a scan input. A walk along the chains of the release run's global-route database, sorting each link by whether
+its two flops hang on the same leaf buffer of the tree, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - links between scan flops
+     - without a delay cell
+     - with one
+   * - both flops under one leaf buffer
+     - 4,070
+     - 0
+   * - under different leaf buffers
+     - 5,302
+     - 3,410
+
+No link within a leaf needed a delay cell, since two flops of one leaf see the same clock edge. The chains were
+stitched after placement, before the tree existed, in a serpentine through each strip, so 68% of the links cross
+leaves.
+
+The fix tried
+-------------
+
+``flow/scan_order.tcl`` walks each chain again after the tree is built and before setup and hold repair: the next
+flop is the earliest one, within a window of 64 of the chain's remaining flops, under the leaf buffer of the last
+one, else the earliest remaining one. The ends keep their port connections, so the chains' ports, lengths and
+inversions stay as they were; the scan shift check traces the chains from the database in any order. Windows of 32,
+64 and 128 flops, tried on the release run's tree database, gave 3,317, 2,792 and 2,595 links across leaves, with
+the scan wires (placed centres) growing from 38,925 um to 45,689, 51,403 and 53,584 um.
+
+The run restarted from the release run's placed database at 4 threads, through the global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release run
+     - scan order, window 64
+   * - links across leaves
+     - 8,847
+     - 2,792
+   * - setup after the tree's repair
+     - -0.5 ps (TNS -0.5 ps)
+     - -25.3 ps (TNS -544 ps)
+   * - endpoints under the hold margin after the tree
+     - 3,929
+     - 1,638
+   * - cells after hold repair
+     - 17,762 um2
+     - 17,523 um2
+   * - core clock skew after the skew step (global-route estimate)
+     - 52.7 ps
+     - 89.3 ps, not converging (95.6, 75.7, 77.7, 83.4, 89.3 ps over the passes)
+   * - port skew after the skew step, SS / FF
+     - 15.7 / 20.6 ps
+     - 39.2 / 35.9 ps
+   * - global route: setup, hold, overflow
+     - +26.5 ps, +14.2 ps, 0
+     - +28.8 ps, +15.0 ps, 0
+   * - cells at the global route
+     - 17,810 um2 (52.49%)
+     - 17,543 um2 (51.71%)
+
+Judgement
+---------
+
+The area falls by 267 um2 and the utilization to 51.71%, under the 52%, with timing met at the global route. The
+skew step, however, no longer brings the core tree under the 80 ps of the specification: it started from 95.6 ps
+against 82.7 ps and ended at 89.3 ps. The tree is built before the reordering, so the likeliest source is what
+follows it in the tree stage: the setup repair, which had 25 ps more to repair once the scan flops' outputs carried
+scan wires a third longer, and the threshold-voltage and size changes of the skew step's own passes. The cause has
+not been read yet. The experiment is therefore not merged, and no detailed route was run. The next attempt reads the
+skew step's earliest and latest leaves on this database before anything else.

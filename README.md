@@ -18,51 +18,52 @@ the update engine (purple) south of the row, the registers and counters (teal), 
 
 ![Routed design](doc/ipf_routed.png)
 
-The routed design (the closing run, `make picture-routed`): the signal layers M2 (grey) to M7 (purple) from the
+The routed design (the release run, `make picture-routed`): the signal layers M2 (grey) to M7 (purple) from the
 final GDS; the grid's M8 and M9 straps are left out. The fakeram macros have no layout of their own, so the macro row
 shows only the wiring over it.
 
-The design is not signed off. The closing run rebuilt it from synthesis on the frozen outline (`runs/closing_run.rst`),
-and its ECO stage ran again with a slew step; `RECORD=1 make signoff` on the result (the files of commit 65d4899)
-ended `SIGNOFF OPEN ipf (not signed off): 29 passed; open: slack`. The rtl check proves every output and all 13,014
-registers of the final netlist equal to the RTL, and the clocks and electrical checks pass at every corner. One miss
-is listed in `signoff/pending`: hold -4.8 ps at the fast corner on one endpoint, the first flop of scan chain 9 behind
-its port buffer. The project's own steps passed but one: the routed design fills 52.50% of the core against the 52%
-of the frozen outline.
+**Release 1.0 is commit e000290.** The release run (`runs/release_run.rst`) built the flow of commit fc20cd9 from
+synthesis in a clean checkout with an empty build folder; the commits up to e000290 add its views, its sign-off record
+and files that no flow stage reads, so `make signoff` rebuilt nothing. On that build `RECORD=1 make signoff` ended
+`SIGNOFF PASS ipf: 30 passed`, and `signoff run signoff/ipf.toml --release` ended
+`SIGNOFF PASS ipf: 31 passed; not applicable: frozen, antenna, levels`, with the record's 21 figures within 2% of
+`runs/signoff.csv`. The git tag `release-1.0` marks the commit.
+`signoff/pending` is empty. The project's own steps passed but one: the routed design fills 52.49% of the core
+against the 52% of the frozen outline, a listed miss (below).
 
 ## Targets and results
 
-Figures come from the closing run (`runs/closing_run.rst`, sign-off figures in `runs/signoff.csv`): the RTL and flow
-of commit 5c36438 built from synthesis through routing, and the ECO, finishing, views and `make signoff` of commit
-65d4899 on that route, except where a row names another run. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+Figures come from the release run (`runs/release_run.rst`, sign-off figures in `runs/signoff.csv`): the flow of
+commit fc20cd9 built from synthesis through the views, and `make signoff` of commit 527fbe8 on that build, except
+where a row names another run. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 33 ps setup uncertainty, hold at the slow, typical and fast corners with 8 ps. The SRAM views are typical only, so every
 figure that depends on them is an estimate.
 
 | target (specification) | result | run |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) | met: +0.04 ps, TNS 0, on extracted parasitics after the ECO (before it -2.8 ps on one endpoint); sign-off's setup items pass in func, shift and bist at every corner | closing run |
-| hold, 8 ps uncertainty, every corner | missed on one endpoint: -4.8 ps (FF) and -3.3 ps (TT), +2.0 ps (SS), scan_in[9] to u_update.queue[633]/SI in every mode (`signoff/pending`) | closing run |
-| register port 250 MHz, asynchronous | reg_clk paths meet setup and hold; the crossings pass sign-off's crossings check on the final netlist (9 of 9) | closing run |
-| scan shift 100 MHz | all 16 chains shift at 10 ns on the final netlist in simulation (13,004 flops, 1,120 cycles); setup in shift passes | `scripts/scan_shift.sh` and sign-off, closing run |
-| port budgets, uncertainty, derates, modes func, shift and bist | sign-off's sdc, constrained and exceptions checks pass (30, 26 and 3 items) | closing run |
-| slew at most 0.32 ns, capacitance, fanout | met at every corner, worst 0.3198 ns at the slow corner after the ECO's slew step (0.337 ns on 4 pins before it) | closing run |
-| clock-pin slew at most 60 ps at TT | 45.1 ps | closing run, sign-off clocks |
-| port registers within 5% of the period (55.6 ps) of their mean | 20.7 ps (SS), 24.1 ps (TT), 25.9 ps (FF) | closing run, sign-off clocks |
-| core clock skew 80 ps | 58.2 ps (SS) and 40.4 ps (FF) over all 13,014 registers and 9 macros, on extracted parasitics | closing run, `scripts/clock_skew.tcl` |
-| SLVT at most 28% of cells | 2.6% of 77,261 cells | closing run, `scripts/vt_share.tcl` |
-| outline 2:1 at 52% utilization | 264 x 132 um, fixed at RTL freeze; missed: 52.50% of the core (17,811 um2 of cells, taps and macros) | closing run, `scripts/check_floorplan.tcl` |
-| pin sides, fill bus at one height west and east, signals on M1 to M7 | pass | closing run, `scripts/check_floorplan.tcl` |
-| static IR drop under 3% at 1.25 x virus power | 2.59% (VDD) and 2.37% (VSS), from 13.04 and 11.96 mV at the virus power; map in `doc/ipf_ir_map.png`; sign-off's ir check passes | closing run, `scripts/ir_scaled.py` |
+| core clock 900 MHz (1.111 ns) | met: +0.9 ps, TNS 0, on extracted parasitics after the ECO (before it -14.3 ps, 8 threshold-voltage swaps); sign-off's setup items pass in func, shift and bist at every corner | release run |
+| hold, 8 ps uncertainty, every corner | met: +8.5 ps (FF), +13.6 ps (TT), +15.5 ps (SS) in func, shift and bist | release run |
+| register port 250 MHz, asynchronous | reg_clk paths meet setup and hold; the crossings pass sign-off's crossings check on the final netlist (9 of 9) | release run |
+| scan shift 100 MHz | all 16 chains shift at 10 ns on the final netlist in simulation (13,004 flops, 1,120 cycles); setup and hold in shift pass | `scripts/scan_shift.sh` and sign-off, release run |
+| port budgets, uncertainty, derates, modes func, shift and bist | sign-off's sdc, constrained and exceptions checks pass | release run |
+| slew at most 0.32 ns, capacitance, fanout | met at every corner, worst 0.3137 ns at the slow corner (si_hold_426837/A) | release run |
+| clock-pin slew at most 60 ps at TT | 54.1 ps | release run, sign-off clocks |
+| port registers within 5% of the period (55.6 ps) of their mean | 28.5 ps (SS), 32.2 ps (TT), 38.3 ps (FF) | release run, sign-off clocks |
+| core clock skew 80 ps | 60.7 ps (SS) and 55.4 ps (FF) over all 13,014 registers and 9 macros, on extracted parasitics | release run, `scripts/clock_skew.tcl` |
+| SLVT at most 28% of cells | 3.5% of 77,523 cells | release run, `scripts/vt_share.tcl` |
+| outline 2:1 at 52% utilization | 264 x 132 um, fixed at RTL freeze; missed: 52.49% of the core (17,810 um2 of cells, taps and macros); 51.71% at the global route with the chains regrouped by clock leaf, not merged | release run, `scripts/check_floorplan.tcl`; `runs/scan_order.rst` |
+| pin sides and order, fill bus at one height west and east, signals on M1 to M7 | pass; the south edge now in the specification's order | release run, `scripts/check_floorplan.tcl` |
+| static IR drop under 3% at 1.25 x virus power | 2.59% (VDD) and 2.37% (VSS), from 13.04 and 11.96 mV at the virus power; map in `doc/ipf_ir_map.png`; sign-off's ir check passes | release run, `scripts/ir_scaled.py` |
 | no timing given up to the grid | func setup +1.2 ps with the final grid against -19.9 ps with the macro row's grid at the core pitches, on global-route parasitics (`runs/grid_timing.rst`) | closing run's placement |
-| no control output unknown after reset | pass on the final netlist and on the RTL: 6 of 6 control outputs known from the cycle after reset | `scripts/reset_x.sh`, closing run |
-| BIST passing on the final netlist | all nine macros tested, 5,120 accesses each, STATUS 00000005; the stuck bit fails ways 0 to 7 (STATUS 000007fd), as in RTL | `scripts/bist_gate.sh`, closing run |
+| no control output unknown after reset | pass on the final netlist and on the RTL: 6 of 6 control outputs known from the cycle after reset | `scripts/reset_x.sh`, release run |
+| BIST passing on the final netlist | all nine macros tested, 5,120 accesses each, STATUS 00000005; the stuck bit fails ways 0 to 7 (STATUS 000007fd), as in RTL | `scripts/bist_gate.sh`, release run |
 | fetch access to prefetch request at most 8 cycles | 7 cycles | bench, latency run |
 | one fetch access and one prefetch per cycle | 1000 fetches and 1000 prefetches per 1000 cycles | bench, virus run |
-| about 47,000 standard cells | 63,724 synthesized (13,014 flops); the planned size is corrected to the synthesized count | closing run |
-| bench, coverage and mutants | bench 16 of 16; lines 99.8%, branches 98.95%; mutants 29 of 30 (bar 26), control 19 of 20 (bar 14) | closing run |
-| gate simulation | every bench run passes on the synthesized and the final netlist (24 of 24) | closing run |
-| equivalence | the final netlist equals the synthesized one (6 of 6) and the RTL: 689 of 689 outputs, 13,014 of 13,014 registers | closing run |
-| power at the virus workload | 70.0 mW at SS, 49.0 of them in the macros (estimate) | closing run, `scripts/power_groups.py` |
+| about 47,000 standard cells | 63,724 synthesized (13,014 flops); the planned size is corrected to the synthesized count | release run |
+| bench, coverage and mutants | bench 16 of 16; lines 99.8%, branches 98.95%; mutants 29 of 30 (bar 26), control 19 of 20 (bar 14) | release run |
+| gate simulation | every bench run passes on the synthesized and the final netlist (24 of 24) | release run |
+| equivalence | the final netlist equals the synthesized one (6 of 6) and the RTL: 689 of 689 outputs, 13,014 of 13,014 registers | release run |
+| power at the virus and a typical workload | 69.8 mW at SS at the virus, 49.0 of them in the macros (estimate); 62.2 mW at the bench's random run with fill-cycle data on the fill bus | release run, `scripts/power_groups.py`, `signoff/ipf_typical.toml` |
 
 ## State
 
@@ -77,10 +78,16 @@ Closed:
   copy) cannot change any output that a write can reach, as `runs/closing_run.rst` explains
 - the Murphi models of the register crossing and of the table copies
 - constraints for func, shift and bist, and the flow from synthesis to GDS and the hand-off views, one script per
-  stage, rebuilt from synthesis in the closing run (detailed routing 2 hours 6 minutes at 11 threads)
+  stage, rebuilt from synthesis in a clean checkout in the release run (detailed routing 1 hour 47 minutes at 11
+  threads)
 - equivalence of the final netlist with the RTL and with the synthesized netlist; the clock tree's skew, the port
-  registers' skew and the clock-pin slew; setup in every mode and corner; IR drop at 1.25 times the virus power; DRC,
-  LVS and routing
+  registers' skew and the clock-pin slew; setup and hold in every mode and corner (the scan inputs fed from a port
+  now get 45 ps of hold at the global route); slew with 6.3 ps of margin after a 10% margin at the global route; IR
+  drop at 1.25 times the virus power; DRC, LVS and routing
+- the south edge's pins in the specification's order
+- power at the virus and at a typical workload (`signoff/ipf_typical.toml`, the integration notes' Power)
+- release 1.0: `signoff run signoff/ipf.toml --release` on the release run's build at commit e000290 ended
+  `SIGNOFF PASS` with 31 checks passed (`runs/release_run.rst`)
 - the hand-off views: LEF, Liberty at SS, TT and FF, and each mode's SDC, committed under `views/` and compared with
   the rebuilt ones by sign-off; the netlist, SPEF and GDS by `make views`; read back by `scripts/read_views.py`
 - BIST in gate simulation on the final netlist, with the stuck-bit fault caught there (`make bist-gate`,
@@ -91,22 +98,19 @@ Closed:
 - CI from a clean clone with an empty HOME: `ci: 5 passed, 0 failed` in 9.9 minutes at commit 60c978a, at 8 threads
   beside a 4-thread flow run
 
-Open, each with its figure in `signoff/pending` or above:
+Open (`signoff/pending` is empty):
 
-- hold: -4.8 ps at the fast corner on scan_in[9] to u_update.queue[633]/SI, the first flop of chain 9 behind its port
-  buffer; the fix is a delay cell ahead of detailed routing with a larger margin for port-fed scan inputs, so a new
-  route
-- slew margin: the ECO's slew step closed 4 pins at up to 0.337 ns by threshold voltage, and the worst pin now has
-  0.2 ps of margin; such nets want a buffer ahead of detailed routing in the next route
-- utilization: 52.50% of the core on the frozen outline, against 52%, after the fixes of this run added 168 um2
-- the south edge's pin order differs from the specification's, because `flow/floorplan.tcl` places reg_clk and
-  reg_rst_n a second time inside the register port's group; the pins are on their side and pass the pin check
+- utilization: 52.49% of the core on the frozen outline, against 52%. Most of the excess is hold delay cells on scan
+  inputs between flops of different clock leaves (3,410 such cells at the release run's global route, none within a
+  leaf). Regrouping each chain by leaf after the tree (branch `scan-order`, `runs/scan_order.rst`) reached 51.71% at
+  the global route with timing met, but the skew step then left the core tree at 89.3 ps against 52.7 ps, over the
+  80 ps limit; its cause is not yet read, and the change is not in release 1.0
 - the ECO's setup, hold and slew repairs are threshold-voltage swaps of the ECO's own, because the resizer's swap on
   the routed database stopped on a segmentation fault in the global router's incremental update
 - sign-off counts each macro's kit Liberty power and adds the limits' macro power on top (49.0 mW against the plan's
-  26 mW), so the IR figure rests on more macro current than the specification's; no power at a typical workload has
-  been computed
-- release 1.0 (`signoff run signoff/ipf.toml --release` from a clean checkout) has not been run
+  26 mW), so the IR figure rests on more macro current than the specification's
+- a fill-bus pattern that toggles more bits than random data draws more than the virus (73.7 mW with the bench's
+  usual pattern on the closing run's layout); the 1.25 times margin of the IR target covers it
 
 ## RTL freeze
 
@@ -144,7 +148,9 @@ The project's own checks are `scripts/scan_shift.sh` (all 16 chains shifted at 1
 netlist in Verilator), `scripts/vt_share.tcl`, `scripts/clock_skew.tcl`, `scripts/check_floorplan.tcl`,
 `scripts/ir_scaled.py` (the drop at 1.25 times virus power, with its map) and `scripts/read_views.py`.
 `scripts/power_groups.py` and `scripts/virus_tables.sh` give the virus workload's power by group and its table
-accesses. The detailed router runs at 11 threads (`ROUTE_THREADS`), the other stages at 8 (`FLOW_THREADS`).
+accesses. `signoff run signoff/ipf_typical.toml --only power --out build/flow/power_typical` gives the
+power of a typical workload (the bench's random run with `+fbus_fill_data`), which `scripts/power_groups.py` splits the
+same way. The detailed router runs at 11 threads (`ROUTE_THREADS`), the other stages at 8 (`FLOW_THREADS`).
 `tests/cases/own_check_faults.sh` plants a fault for each and expects it to fail.
 
 Each stage writes a checkpoint and is redone only when the content of its inputs changes. Settings of the stages up to
