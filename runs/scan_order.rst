@@ -81,8 +81,13 @@ Judgement
 
 The area falls by 267 um2 and the utilization to 51.71%, under the 52%, with timing met at the global route. The
 skew step, however, no longer brings the core tree under the 80 ps of the specification: it started from 95.6 ps
-against 82.7 ps and ended at 89.3 ps. The tree is built before the reordering, so the likeliest source is what
-follows it in the tree stage: the setup repair, which had 25 ps more to repair once the scan flops' outputs carried
-scan wires a third longer, and the threshold-voltage and size changes of the skew step's own passes. The cause has
-not been read yet. The experiment is therefore not merged, and no detailed route was run. The next attempt reads the
-skew step's earliest and latest leaves on this database before anything else.
+against 82.7 ps and ended at 89.3 ps. The experiment is therefore not merged, and no detailed route was run.
+
+The cause was read afterwards on the two hold-stage databases, at the slow corner on placement parasitics. The latest
+clk registers are the same in both (u_miss_tracker.fill_q at 450.7 and 450.8 ps), but the earliest moved from
+u_miss_tracker.search_limit[7] at 391.1 ps to u_miss_tracker.g_entry[6].line[43] at 362.8 ps, 28 ps earlier. The path
+from the root to that entry's clock gate (clkbuf_2_1_0_clk, clkbuf_3_2_0_clk, clkbuf_4_4__f_clk, delaybuf_23_clk and
+clkbuf_leaf_38_clk) is LVT in the release run and SLVT here: the tree stage's setup repair, which had 25 ps more to
+repair once the scan flops' outputs carried scan wires a third longer, swapped those clock buffers to a faster
+flavour. The next attempt keeps the tree's buffers out of that repair (dont_touch on the clock nets' drivers) and is
+judged again at the global route.

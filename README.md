@@ -69,7 +69,7 @@ figure that depends on them is an estimate.
 
 Closed:
 
-- the specification, the interface, the design review with its closure rows C-1 to C-6, and the integration notes
+- the specification, the interface, the design review with its closure rows C-1 to C-10, and the integration notes
   for hand-off (`doc/`)
 - the RTL of every unit at full size, and the reference model; the register crossing's request level has its reset
   and the expander keeps only each slot's significant delta bits, both with their reasons (RTL freeze, below)
@@ -95,8 +95,8 @@ Closed:
 - the project's own checks, each seen to fail on a planted fault: scan shift, the four-state reset simulation of the
   netlist and of the RTL, the SLVT share, clock skew (now on extracted parasitics at both corners; it had read 59.1 ps
   without wires on the footprint ECO run), the floorplan and scan check, the IR map, the views' read-back and BIST
-- CI from a clean clone with an empty HOME: `ci: 5 passed, 0 failed` in 9.9 minutes at commit 60c978a, at 8 threads
-  beside a 4-thread flow run
+- CI from a clean clone with an empty HOME: `ci: 5 passed, 0 failed` in 11.4 minutes at commit e000290 (release 1.0),
+  at 8 threads beside the release's sign-off run
 
 Open (`signoff/pending` is empty):
 
@@ -104,7 +104,8 @@ Open (`signoff/pending` is empty):
   inputs between flops of different clock leaves (3,410 such cells at the release run's global route, none within a
   leaf). Regrouping each chain by leaf after the tree (branch `scan-order`, `runs/scan_order.rst`) reached 51.71% at
   the global route with timing met, but the skew step then left the core tree at 89.3 ps against 52.7 ps, over the
-  80 ps limit; its cause is not yet read, and the change is not in release 1.0
+  80 ps limit, because the tree stage's setup repair swapped one branch's clock buffers to SLVT; the change is not in
+  release 1.0, and the next attempt keeps the tree's buffers out of that repair
 - the ECO's setup, hold and slew repairs are threshold-voltage swaps of the ECO's own, because the resizer's swap on
   the routed database stopped on a segmentation fault in the global router's incremental update
 - sign-off counts each macro's kit Liberty power and adds the limits' macro power on top (49.0 mW against the plan's
