@@ -528,8 +528,9 @@ Limitations and open items
        scan input's delay cell at the end of its port buffer's wire.
    * - utilization
      - The routed design fills 52.49% of the core on the outline fixed at 52%. The excess is mostly hold delay cells
-       on scan inputs between flops of different clock leaves; regrouping the chains by leaf reached 51.71% at the
-       global route but upset the clock skew, and is not in this release (*Scan order by leaf buffer*).
+       on scan inputs between flops of different clock leaves; regrouping the chains by leaf reached 51.75% at the
+       global route with the clock skew kept, but has not been routed and is not in this release (*Scan order by
+       leaf buffer*).
    * - ECO repairs
      - The ECO repairs setup, hold and slew with threshold-voltage swaps of its own, because the resizer's swap
        stopped on a segmentation fault on the routed database.

@@ -55,6 +55,8 @@ release run             routed        -14.3     not rd     +8.5    0         0  
 release run             ECO, final    +0.9      0.00       +8.5    0         0       52% (17,810)
 scan order, window 64   tree, hold    -25.3     -0.54      +13.9   not run   not     52% (17,523)
 scan order, window 64   routed (gr)   +28.8     0.00       +15.0   0         not     52% (17,543)
+scan order, 2nd run     tree, hold    -5.7      -0.03      +12.6   not run   not     52% (17,532)
+scan order, 2nd run     routed (gr)   +4.8      0.00       +13.8   0         not     52% (17,558)
 ======================  ============  ========  =========  ======  ========  ======  ==============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -116,4 +118,5 @@ The release run rows (release_run.rst) rebuild from synthesis, in a clean checko
 flow of commit fc20cd9: port-fed scan inputs lifted to 45 ps of hold at the global route, a 10% slew margin there, and
 the south pins in the specification's order. Its routed row is the extracted timing before the ECO; on its final
 database ``make signoff`` ended ``SIGNOFF PASS``. The scan order rows (scan_order.rst) restart from that run's placed
-database with the chains regrouped by leaf buffer after the tree, at 4 threads, and stop at the global route.
+database with the chains regrouped by leaf buffer after the tree and stop at the global route: the first at 4
+threads, the second at 8 with the tree's buffers held out of the tree stage's setup repair.

@@ -3,7 +3,8 @@ Scan order by leaf buffer (experiment, global route)
 
 The routed design fills 52.49% of the core on the frozen outline against the 52% at which it was fixed
 (release_run.rst). This run looks for the cells behind the excess, tries one fix for it and judges it at the global
-route. The flow of the experiment is on the branch ``scan-order`` (commit 32f7159), not on main.
+route. The flow of the experiment is on the branch ``scan-order`` (first run commit 32f7159, second run
+02044c1), not on main.
 
 Where the area goes
 -------------------
@@ -91,3 +92,55 @@ clkbuf_leaf_38_clk) is LVT in the release run and SLVT here: the tree stage's se
 repair once the scan flops' outputs carried scan wires a third longer, swapped those clock buffers to a faster
 flavour. The next attempt keeps the tree's buffers out of that repair (dont_touch on the clock nets' drivers) and is
 judged again at the global route.
+
+Second run
+----------
+
+The tree stage now marks every buffer and inverter that drives a clock net do-not-touch for its setup repair (2,215
+cells) and frees them after it. The run restarted from the same placed database at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release run
+     - first run
+     - second run
+   * - setup after the tree's repair
+     - -0.5 ps
+     - -25.3 ps
+     - -5.0 ps (TNS -23.8 ps)
+   * - endpoints under the hold margin after the tree
+     - 3,929
+     - 1,638
+     - 1,671
+   * - cells after hold repair
+     - 17,762 um2
+     - 17,523 um2
+     - 17,532 um2
+   * - core clock skew after the skew step
+     - 52.7 ps
+     - 89.3 ps
+     - 57.1 ps (66.5, 46.1, 57.1 ps over the passes)
+   * - port skew after the skew step, SS / FF
+     - 15.7 / 20.6 ps
+     - 39.2 / 35.9 ps
+     - 22.9 / 20.7 ps
+   * - global route: setup, hold, overflow
+     - +26.5 ps, +14.2 ps, 0
+     - +28.8 ps, +15.0 ps, 0
+     - +4.8 ps, +13.8 ps, 0
+   * - cells at the global route
+     - 17,810 um2 (52.49%)
+     - 17,543 um2 (51.71%)
+     - 17,558 um2 (51.75%)
+
+Holding the tree's buffers also improved the setup that the repair reached (-5.0 against -25.3 ps), so the first
+run's swaps had traded the clock's balance for little. The utilization at the global route is under 52% with the
+skew back near the release run's. The setup repair at the global route stopped short of its 30 ps margin on two
+endpoints only, u_miss_tracker.expiring[10] (+4.8 ps) and u_miss_tracker.search_limit[14] (+16.4 ps); every other
+endpoint has 26 ps or more. The extracted setup fell by up to about 40 ps from the global route in earlier runs, and
+the routed ECO repairs by threshold voltage only, so those two paths may need a fix of their own before detailed
+routing. The second run was judged at the global route in this session and not routed; routing it, and merging the
+branch with new views, is the next step.

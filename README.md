@@ -103,9 +103,9 @@ Open (`signoff/pending` is empty):
 - utilization: 52.49% of the core on the frozen outline, against 52%. Most of the excess is hold delay cells on scan
   inputs between flops of different clock leaves (3,410 such cells at the release run's global route, none within a
   leaf). Regrouping each chain by leaf after the tree (branch `scan-order`, `runs/scan_order.rst`) reached 51.71% at
-  the global route with timing met, but the skew step then left the core tree at 89.3 ps against 52.7 ps, over the
-  80 ps limit, because the tree stage's setup repair swapped one branch's clock buffers to SLVT; the change is not in
-  release 1.0, and the next attempt keeps the tree's buffers out of that repair
+  the global route, but the tree stage's setup repair swapped one branch's clock buffers to SLVT and the skew step
+  left the core tree at 89.3 ps. A second run with the tree's buffers held out of that repair reached 51.75% at the
+  global route with the skew at 57.1 ps, setup +4.8 ps and hold +13.8 ps; it is not routed, and not in release 1.0
 - the ECO's setup, hold and slew repairs are threshold-voltage swaps of the ECO's own, because the resizer's swap on
   the routed database stopped on a segmentation fault in the global router's incremental update
 - sign-off counts each macro's kit Liberty power and adds the limits' macro power on top (49.0 mW against the plan's
