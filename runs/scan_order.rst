@@ -143,6 +143,6 @@ endpoints only, u_miss_tracker.expiring[10] (+4.8 ps) and u_miss_tracker.search_
 endpoint has 26 ps or more. The extracted setup fell by up to about 40 ps from the global route in earlier runs, and
 the routed ECO repairs by threshold voltage only, so those two paths may need a fix of their own before detailed
 routing. The first ends through a hold delay cell, hold24135 (HB4xp67, 79.6 ps at the slow corner on placement
-parasitics, where the path has +39.1 ps): hold repair put it on the D input for a short path from another start, so
-the fix is to move that delay onto the short path's own branch. The second run was judged at the global route in this session and not routed; routing it, and merging the
+parasitics, where the path has +39.1 ps), which hold repair put on the D input; the short path it serves has not been
+read, and moving that delay onto the short path's own branch is the fix to try. The second run was judged at the global route in this session and not routed; routing it, and merging the
 branch with new views, is the next step.
