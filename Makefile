@@ -124,7 +124,7 @@ eco: $(RESULTS)/5_3_eco.odb
 final: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
 
-$(STAMPS)/cts.sha: $(RESULTS)/3_3_place_dp.odb flow/cts.tcl $(SDC) $(CONFIG_BACK)
+$(STAMPS)/cts.sha: $(RESULTS)/3_3_place_dp.odb flow/cts.tcl flow/netlist.tcl flow/scan_order.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/4_1_cts.odb: $(STAMPS)/cts.sha
 	$(call stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
 
@@ -132,11 +132,11 @@ $(STAMPS)/hold.sha: $(RESULTS)/4_1_cts.odb flow/hold.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/4_cts.odb: $(STAMPS)/hold.sha
 	$(call stage,4_2_hold,$(OPENROAD) flow/hold.tcl)
 
-$(STAMPS)/skew.sha: $(RESULTS)/4_cts.odb flow/skew.tcl flow/skew_step.tcl $(SDC) $(CONFIG_BACK)
+$(STAMPS)/skew.sha: $(RESULTS)/4_cts.odb flow/skew.tcl flow/skew_step.tcl flow/netlist.tcl flow/parasitics.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/4_3_skew.odb: $(STAMPS)/skew.sha
 	$(call stage,4_3_skew,$(OPENROAD) flow/skew.tcl)
 
-$(STAMPS)/grt.sha: $(RESULTS)/4_3_skew.odb flow/route_global.tcl $(SDC) $(CONFIG_BACK)
+$(STAMPS)/grt.sha: $(RESULTS)/4_3_skew.odb flow/route_global.tcl flow/parasitics.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(call stage,5_1_grt,$(OPENROAD) flow/route_global.tcl)
 
@@ -147,7 +147,7 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	$(call stage,5_2_route,env FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route_detail.tcl)
 $(RESULTS)/5_2_route.spef: $(RESULTS)/5_2_route.odb
 
-$(STAMPS)/eco.sha: $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef flow/eco.tcl flow/skew_step.tcl $(SDC) $(CONFIG_BACK)
+$(STAMPS)/eco.sha: $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef flow/eco.tcl flow/skew_step.tcl flow/netlist.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.sha
 	$(call stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
 

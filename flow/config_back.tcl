@@ -28,6 +28,10 @@ set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP
 set hold_buffer_percent 10
 set gate_group_size 20
 set slvt_limit 0.28
+# scan order: how many of a chain's remaining flops are searched for one under the last flop's leaf buffer; windows
+# of 32, 64 and 128 left 3,317, 2,792 and 2,595 links across leaves on the release run's tree, for scan wires of
+# 45.7, 51.4 and 53.6 mm against 38.9 mm (runs/scan_order.rst)
+set scan_order_window 64
 
 # global routing
 set min_clock_layer M4

@@ -1,4 +1,5 @@
 source flow/config_back.tcl
+source flow/netlist.tcl
 set_thread_count $threads
 
 source $platform/liberty_suppressions.tcl
@@ -141,15 +142,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 # the clock port above a net when only buffers lie between, so no clock gate does
 proc free_tree_port {net} {
   while {![llength [$net getBTerms]]} {
@@ -279,6 +271,9 @@ puts [format "clock balance: %d buffers ahead of gates, register tree at %.1f ps
 global_connect
 detailed_placement
 
+# the scan chains in the order of the tree's leaves, ahead of the repairs
+source flow/scan_order.tcl
+
 # the port budgets follow the built tree, so the constraints are read again
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -292,7 +287,28 @@ unset_dont_use $slvt_cells
 foreach pattern $dont_use {
   set_dont_use [get_lib_cells */$pattern]
 }
+# the tree's buffers and inverters are held out of this repair. In the first scan-order run it swapped one branch's
+# clock buffers to SLVT, and the skew step could then not bring the core tree under 80 ps.
+set tree_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set driver [driver_of $net]
+    if {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      lappend tree_drivers $driver
+    }
+  }
+}
+if {[llength $tree_drivers] < 100} {
+  error "the tree has [llength $tree_drivers] buffers and inverters on clock nets"
+}
+foreach driver $tree_drivers {
+  $driver setDoNotTouch 1
+}
+puts "setup repair: [llength $tree_drivers] buffers and inverters of the tree held"
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_percent -verbose
+foreach driver $tree_drivers {
+  $driver setDoNotTouch 0
+}
 
 # core cells by threshold voltage
 proc flavour_counts {} {

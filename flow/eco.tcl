@@ -67,6 +67,7 @@ foreach net [$block getNets] {
 
 # on the routed database clock skew is mended by threshold voltage alone: the flavours of a cell share one
 # layout, so that a swap needs no new wires; the margin is for the final extraction
+source flow/netlist.tcl
 source flow/skew_step.tcl
 balance_skew 75.0 {vt} annotate_parasitics $file
 

@@ -17,7 +17,7 @@ read_db $results/4_3_skew.odb
 set ::clock_tree_built 1
 read_sdc constraints/ipf_func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/parasitics.tcl
 
 set block [ord::get_db_block]
 foreach pattern $dont_use {

@@ -17,7 +17,7 @@ read_db $results/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/ipf_func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source flow/parasitics.tcl
 
 foreach pattern $dont_use {
   set_dont_use [get_lib_cells */$pattern]
@@ -38,6 +38,7 @@ estimate_parasitics -global_routing
 # before the parasitics are estimated again. The step has a session of its own because any change of cell made
 # outside the resizer's commands stops a later repair_timing in the same session on EST-0104 (inconsistent
 # parasitics state).
+source flow/netlist.tcl
 source flow/skew_step.tcl
 set file $reports/4_3_skew.rpt
 file delete $file

@@ -1,3 +1,5 @@
+# Needs flow/netlist.tcl (driver_of).
+
 # core clock sinks: register clock pins and the macros' clk pins
 proc skew_sinks {} {
   set sinks {}
@@ -19,21 +21,13 @@ proc skew_sinks {} {
   return $sinks
 }
 
-proc clock_driver_of_net {net} {
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return NULL
-}
-
 proc clock_driver {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     return NULL
   }
-  return [clock_driver_of_net $net]
+  set driver [driver_of $net]
+  return [expr {$driver eq "" ? "NULL" : $driver}]
 }
 
 proc clock_input {inst} {
@@ -269,8 +263,8 @@ proc port_sinks {} {
     } else {
       set net [$bterm getNet]
       while {1} {
-        set driver [clock_driver_of_net $net]
-        if {$driver eq "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
           break
         }
         if {[buffer_cell $driver]} {

@@ -204,57 +204,7 @@ judge routing_layers [expr {$max_routing_layer eq $top_layer && ![llength $high]
   "flow routes signals up to $max_routing_layer, the specification's top is $top_layer, [llength $high] pins above it"
 
 # scan chains: from each scan_in through SI and QN to its scan_out, one clock each
-proc clock_port {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set net [[$driver findITerm $input] getNet]
-  }
-  return ""
-}
-proc is_synchronizer {name} {
-  foreach pattern $::sync_patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-# the next scan flop and the ports that a net reaches, through repair buffers and inverter pairs
-proc scan_reach {net} {
-  set next ""
-  set ports {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach bterm [$net getBTerms] {
-      lappend ports [$bterm getName]
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next $inst
-      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return [list $next $ports]
-}
-
+source flow/netlist.tcl
 set scan_flops 0
 set plain {}
 foreach inst [$block getInsts] {
@@ -269,33 +219,18 @@ judge scan_flops [expr {![llength $plain]}] "$scan_flops scan flops, [llength $p
 set stitched 0
 set chain_faults {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set term [$block findBTerm [format {scan_in[%d]} $chain]]
-  set out [$block findBTerm [format {scan_out[%d]} $chain]]
-  if {$term eq "NULL" || $out eq "NULL"} {
-    lappend chain_faults "$chain: ports missing"
-    continue
-  }
-  set net [$term getNet]
+  set walk [chain_walk $block $chain]
+  set flops [dict get $walk flops]
+  set length [llength $flops]
   set clocks {}
-  set length 0
-  set last ""
-  set ends 0
-  while {$length <= $scan_flops} {
-    lassign [scan_reach $net] next ports
-    if {[$out getName] in $ports} {
-      set ends 1
-    }
-    if {$next eq ""} {
-      break
-    }
-    dict set clocks [clock_port [[$next findITerm CLK] getNet]] 1
-    set last $next
-    incr length
-    set net [[$next findITerm QN] getNet]
+  foreach flop $flops {
+    dict set clocks [clock_port [[$flop findITerm CLK] getNet]] 1
   }
+  set ends [expr {[dict get $walk ending] >= 0}]
   set wanted [expr {$chain == 0 ? "reg_clk" : "clk"}]
-  if {!$ends || !$length || [dict keys $clocks] ne $wanted || ($last ne "" && [is_synchronizer [$last getName]])} {
-    lappend chain_faults "$chain: $length flops, clocks [dict keys $clocks], reaches scan_out $ends"
+  if {[llength [dict get $walk faults]] || !$ends || !$length || [dict keys $clocks] ne $wanted ||
+      [is_synchronizer [[lindex $flops end] getName]]} {
+    lappend chain_faults "$chain: $length flops, clocks [dict keys $clocks], reaches scan_out $ends [dict get $walk faults]"
   }
   incr stitched $length
 }

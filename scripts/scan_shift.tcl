@@ -9,73 +9,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_db $database
 set block [ord::get_db_block]
 
-# the clock port behind a clock pin, through clock gates and buffers
-proc clock_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set pin [$driver findITerm $input]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-      return ""
-    }
-    set net [$pin getNet]
-  }
-  return ""
-}
-
-proc is_synchronizer {name} {
-  foreach pattern $::sync_patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# the scan inputs and ports that a net reaches through buffers and inverters, each with its inversions
-proc scan_reach {net} {
-  set found {}
-  set ports {}
-  set queue [list [list $net 0]]
-  set seen {}
-  while {[llength $queue]} {
-    lassign [lindex $queue 0] net parity
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      lappend ports [list [$bterm getName] $parity]
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list $inst $parity]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
-        lappend queue [list [[$inst findITerm Y] getNet] $parity]
-      } elseif {[regexp {^INV} $master]} {
-        lappend queue [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
-      }
-    }
-  }
-  return [list $found $ports]
-}
+source flow/netlist.tcl
 
 # every scan flop once, for the totals
 set scan_flops 0
@@ -96,48 +30,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend faults "chain $chain has no scan_in or scan_out port"
     continue
   }
-  set net [$in getNet]
-  set length 0
-  set inversions 0
+  set walk [chain_walk $block $chain]
+  lappend faults {*}[dict get $walk faults]
+  set flops [dict get $walk flops]
+  set length [llength $flops]
+  set inversions [dict get $walk inversions]
+  set first [expr {$length ? [[lindex $flops 0] getName] : ""}]
+  set last [expr {$length ? [[lindex $flops end] getName] : ""}]
   set clocks {}
-  set first ""
-  set last ""
-  set ending -1
-  while {1} {
-    lassign [scan_reach $net] found ports
-    if {[llength $found] > 1} {
-      lappend faults "chain $chain forks after $length flops"
-      break
-    }
-    if {![llength $found]} {
-      foreach port $ports {
-        if {[lindex $port 0] eq $out} {
-          set ending [lindex $port 1]
-        }
-      }
-      break
-    }
-    lassign [lindex $found 0] flop parity
-    incr length
-    incr inversions [expr {$parity + 1}]
-    if {$length > $scan_flops} {
-      lappend faults "chain $chain loops"
-      break
-    }
-    if {$first eq ""} {
-      set first [$flop getName]
-    }
-    set last [$flop getName]
-    if {[is_synchronizer $last]} {
-      lappend faults "chain $chain holds the synchronizer flop $last"
+  foreach flop $flops {
+    if {[is_synchronizer [$flop getName]]} {
+      lappend faults "chain $chain holds the synchronizer flop [$flop getName]"
     }
     dict incr clocks [clock_port [[$flop findITerm CLK] getNet]]
-    set net [[$flop findITerm QN] getNet]
   }
-  if {$ending < 0} {
-    lappend faults "chain $chain does not end on $out"
-  } else {
-    incr inversions $ending
+  if {[dict get $walk ending] >= 0} {
+    incr inversions [dict get $walk ending]
   }
   set wanted [expr {$chain == 0 ? "reg_clk" : "clk"}]
   if {[dict keys $clocks] ne $wanted} {
