@@ -136,7 +136,7 @@ $(STAMPS)/skew.sha: $(RESULTS)/4_cts.odb flow/skew.tcl flow/skew_step.tcl flow/n
 $(RESULTS)/4_3_skew.odb: $(STAMPS)/skew.sha
 	$(call stage,4_3_skew,$(OPENROAD) flow/skew.tcl)
 
-$(STAMPS)/grt.sha: $(RESULTS)/4_3_skew.odb flow/route_global.tcl flow/parasitics.tcl $(SDC) $(CONFIG_BACK)
+$(STAMPS)/grt.sha: $(RESULTS)/4_3_skew.odb flow/route_global.tcl flow/hold_branch.tcl flow/netlist.tcl flow/parasitics.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(call stage,5_1_grt,$(OPENROAD) flow/route_global.tcl)
 

@@ -1,4 +1,5 @@
 source flow/config_back.tcl
+source flow/netlist.tcl
 set_thread_count $threads
 
 source $platform/liberty_suppressions.tcl
@@ -58,6 +59,16 @@ repair_timing -setup -setup_margin $route_setup_margin -repair_tns $setup_repair
 # the kit's delay cells, barred with the other small cells, are freed for hold repair as in the hold stage
 unset_dont_use [get_lib_cells $hold_delay_cells]
 unset_case_analysis [get_ports scan_en]
+source flow/hold_branch.tcl
+set refresh_route {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+lift_short_branches $hold_margin $route_setup_margin [expr {$hold_margin + 10.0}] 8 $refresh_route
+global_route -end_incremental
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 
@@ -113,7 +124,6 @@ proc port_fed_si {} {
   return $pins
 }
 global_route -start_incremental
-set units [$block getDbUnitsPerMicron]
 # every scan input to lift, with its target
 set targets [dict create]
 foreach pin [si_hold_ends $hold_margin] {
@@ -128,53 +138,17 @@ foreach pin $port_fed {
   }
 }
 puts [format "scan inputs fed from a port: %d, %d under %.1f ps" [llength $port_fed] $port_short $si_port_target]
-# a delay cell at each input, then the next larger cell wherever one falls short; an input that the largest cell
-# leaves short gets a second one in front of it, and so on for three rounds
+# a delay cell at each scan input, then the next larger cell wherever one falls short; an input that the largest
+# cell leaves short gets a second one in front of it, and so on for three rounds
 set si_hold_cells {}
-set short [dict keys $targets]
+set short {}
+dict for {name value} $targets {
+  lassign $value pin target
+  lappend short [list $pin $pin $target]
+}
 for {set round 0} {$round < 3 && [llength $short]} {incr round} {
-  set placed {}
-  foreach name $short {
-    lassign [dict get $targets $name] pin target
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    set cell si_hold_[expr {[llength $si_hold_cells] / 2}]
-    insert_buffer -buffer_cell [lindex [get_lib_cells [lindex $hold_delay_cells 0]] 0] -load_pins $pin \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name $cell
-    # the new cell is the driver of the scan input's net
-    set buffer ""
-    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer [[$iterm getInst] getName]
-      }
-    }
-    if {![string match si_hold_* $buffer]} {
-      error "no delay cell drives $name after its insertion"
-    }
-    lappend si_hold_cells $buffer $pin
-    lappend placed $buffer $name
-  }
-  foreach pattern [lrange $hold_delay_cells 1 end] {
-    estimate_parasitics -placement
-    set upsized 0
-    foreach {buffer name} $placed {
-      lassign [dict get $targets $name] pin target
-      if {[get_property $pin slack_min] < $target} {
-        replace_cell $buffer [lindex [get_lib_cells $pattern] 0]
-        incr upsized
-      }
-    }
-    if {!$upsized} {
-      break
-    }
-  }
-  estimate_parasitics -placement
-  set short {}
-  foreach {buffer name} $placed {
-    lassign [dict get $targets $name] pin target
-    if {[get_property $pin slack_min] < $target} {
-      lappend short $name
-    }
-  }
+  lassign [lift_hold $short si_hold -Inf {estimate_parasitics -placement}] cells short
+  lappend si_hold_cells {*}$cells
 }
 puts [format "scan input delay cells: %d, %d inputs still under their target" [expr {[llength $si_hold_cells] / 2}] \
   [llength $short]]

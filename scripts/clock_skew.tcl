@@ -41,7 +41,16 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+if {[info exists ::env(SKEW_PARASITICS)] && $::env(SKEW_PARASITICS) eq "global_route"} {
+  # the global route's estimate, as the skew step and the global route see it
+  if {![grt::have_routes]} {
+    fail "$database holds no global route"
+  }
+  source [expr {[info exists ::env(RC_FILE)] ? $::env(RC_FILE) : "flow/parasitics.tcl"}]
+  estimate_parasitics -global_routing
+  set routed 0
+  set estimate "global-route"
+} elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set spef [expr {[info exists ::env(SKEW_SPEF)] ? $::env(SKEW_SPEF) : "$reports/clock_skew.spef"}]
@@ -51,9 +60,11 @@ if {$routed} {
       fail "cannot read the extracted parasitics: $message"
     }
   }
+  set estimate extracted
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+  set estimate placement
 }
 
 # sinks: every register clock pin and every macro clock pin on clk, clock gates excluded
@@ -111,7 +122,7 @@ foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
   lassign [lindex $latencies end] latest late_pin
   set skew [expr {$latest - $earliest}]
   puts [format "clock skew: clk at the %s corner, %d sinks with %d macros, %s parasitics" $corner \
-    [llength $latencies] $macros [expr {$routed ? "extracted" : "estimated"}]]
+    [llength $latencies] $macros $estimate]
   puts [format "clock skew: insertion %.1f ps at %s, %.1f ps at %s" $earliest $early_pin $latest $late_pin]
   foreach entry $latencies {
     lassign $entry latency name

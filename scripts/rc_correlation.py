@@ -88,8 +88,9 @@ def read_spef(path):
 
 
 def read_wires(path):
-    """Each net's wire length in um by layer, from report_wire_length -verbose."""
+    """Each net's wire length in um by layer, and its via count, from report_wire_length -verbose."""
     lengths = {}
+    vias = {}
     try:
         handle = open(path)
     except OSError as error:
@@ -97,24 +98,23 @@ def read_wires(path):
     header = None
     with handle:
         for line in handle:
-            parts = [part.strip() for part in line.strip().split(",")]
-            if parts and parts[0].lower() in ("tool", "net"):
+            parts = line.split()
+            if not parts:
+                continue
+            if parts[0] == "tool":
                 header = parts
                 continue
-            if header is None or len(parts) != len(header):
+            if header is None or parts[0] not in ("grt:", "drt:"):
                 continue
-            row = dict(zip(header, parts))
-            name = row.get("net") or row.get("Net")
-            per_layer = {}
-            for layer in LAYERS:
-                if layer in row:
-                    per_layer[layer] = float(row[layer])
-            if name is None or not per_layer:
+            if len(parts) != len(header):
                 fail(f"{path}: cannot read '{line.strip()}'")
-            lengths[name.replace("\\", "")] = per_layer
+            row = dict(zip(header, parts))
+            name = row["net"].replace("\\", "")
+            lengths[name] = {layer: float(row[f"{layer}_wl"]) for layer in LAYERS if f"{layer}_wl" in row}
+            vias[name] = int(row["#vias"])
     if not lengths:
         fail(f"{path} holds no net")
-    return lengths
+    return lengths, vias
 
 
 def least_squares(rows, targets, columns):
@@ -184,8 +184,8 @@ def main():
 
     est_caps, est_ress = read_spef(f"{arguments.estimate}/estimate.spef")
     ext_caps, ext_ress = read_spef(arguments.spef)
-    gr_wires = read_wires(f"{arguments.estimate}/wires.txt")
-    dr_wires = read_wires(f"{arguments.extracted}/wires.txt")
+    gr_wires, gr_vias = read_wires(f"{arguments.estimate}/wires.txt")
+    dr_wires, dr_vias = read_wires(f"{arguments.extracted}/wires.txt")
     clocks = set()
     if arguments.clock_nets:
         with open(arguments.clock_nets) as handle:

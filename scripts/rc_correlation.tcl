@@ -49,6 +49,15 @@ if {$parasitics eq "global_route"} {
   report_wire_length -net * -detailed_route -verbose -file $out/wires.txt
 }
 
+# clock nets, for the comparison by class
+set channel [open $out/clock_nets.txt w]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    puts $channel [$net getName]
+  }
+}
+close $channel
+
 # setup slack of every endpoint
 set endpoints {}
 foreach pin [concat [all_registers -data_pins] [all_outputs]] {
