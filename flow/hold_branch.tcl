@@ -79,10 +79,10 @@ proc short_branch {endpoint room} {
   return ""
 }
 
-# endpoints under the hold margin whose setup slack has no room for the delay that repair would put on the data
-# input get it on the short paths' own branches instead, a branch a round, where the setup slack has room for it.
-# A delay cell's slow-corner delay is about 2.5 times its fast-corner one.
-proc lift_short_branches {hold_margin setup_margin target rounds refresh} {
+# endpoints under the hold margin whose setup slack has no room for the delay cell that repair may put on the data
+# input, up to the largest, get their delay on the short paths' own branches instead, a branch a round, where the
+# setup slack has room for it. A delay cell's slow-corner delay is about 2.5 times its fast-corner one.
+proc lift_short_branches {hold_margin setup_margin largest_delay target rounds refresh} {
   set ends {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 \
       -endpoint_path_count 1] {
@@ -94,8 +94,7 @@ proc lift_short_branches {hold_margin setup_margin target rounds refresh} {
     if {![regexp {/D$} [get_full_name $pin]] || ![[$inst getMaster] isSequential]} {
       continue
     }
-    set needed [expr {$target - [get_property $pin slack_min]}]
-    if {[get_property $pin slack_max] < $setup_margin + 2.5 * $needed} {
+    if {[get_property $pin slack_max] < $setup_margin + $largest_delay} {
       lappend short [list "" $pin $target]
     }
   }

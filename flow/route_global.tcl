@@ -66,7 +66,8 @@ set refresh_route {
   global_route -start_incremental
 }
 global_route -start_incremental
-lift_short_branches $hold_margin $route_setup_margin [expr {$hold_margin + 10.0}] 8 $refresh_route
+# the largest delay cell took 81.8 ps from the long path of u_miss_tracker.expiring[10] in the scan-order run
+lift_short_branches $hold_margin $route_setup_margin 85.0 [expr {$hold_margin + 10.0}] 6 $refresh_route
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -111,7 +111,7 @@ def read_wires(path):
             row = dict(zip(header, parts))
             name = row["net"].replace("\\", "")
             lengths[name] = {layer: float(row[f"{layer}_wl"]) for layer in LAYERS if f"{layer}_wl" in row}
-            vias[name] = int(row["#vias"])
+            vias[name] = (int(row["#vias"]), int(row["#pins"]))
     if not lengths:
         fail(f"{path} holds no net")
     return lengths, vias
@@ -216,11 +216,13 @@ def main():
             rows = []
             for net in nets:
                 row = dict(gr_wires[net])
+                row["pins"] = float(gr_vias[net][1])
                 rows.append(row)
-            for label, table in (("capacitance fF/um", ext_caps), ("resistance ohm/um", ext_ress)):
-                fit = least_squares(rows, [table[net] for net in nets], LAYERS)
-                text = ", ".join(f"{layer} {value:.4f}" for layer, value in fit.items() if value is not None)
-                print(f"  fit of extracted {label} per um of global-route wire: {text}")
+            for label, table in (("capacitance fF", ext_caps), ("resistance ohm", ext_ress)):
+                for side, values in (("extracted", table), ("estimated", est_caps if table is ext_caps else est_ress)):
+                    fit = least_squares(rows, [values[net] for net in nets], columns)
+                    text = ", ".join(f"{column} {value:.4f}" for column, value in fit.items() if value is not None)
+                    print(f"  fit of the {side} {label} per um of global-route wire and per pin: {text}")
 
 
 if __name__ == "__main__":
