@@ -59,15 +59,13 @@ repair_timing -setup -setup_margin $route_setup_margin -repair_tns $setup_repair
 # the kit's delay cells, barred with the other small cells, are freed for hold repair as in the hold stage
 unset_dont_use [get_lib_cells $hold_delay_cells]
 unset_case_analysis [get_ports scan_en]
+# the largest delay cell took 81.8 ps from the long path of u_miss_tracker.expiring[10] in the scan-order run. The
+# cells are sized on placement parasitics, as the scan-input step does: estimating from the global route between
+# insertions stopped the stage on EST-0104 (inconsistent parasitics state).
 source flow/hold_branch.tcl
-set refresh_route {
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-}
 global_route -start_incremental
-# the largest delay cell took 81.8 ps from the long path of u_miss_tracker.expiring[10] in the scan-order run
-lift_short_branches $hold_margin $route_setup_margin 85.0 [expr {$hold_margin + 10.0}] 6 $refresh_route
+lift_short_branches $hold_margin $route_setup_margin 85.0 [expr {$hold_margin + 10.0}] 6 {estimate_parasitics -placement}
+detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -verbose
