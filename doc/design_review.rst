@@ -4,7 +4,7 @@ Comillan-IPF Design Review
 The plan was reviewed against the requirements before design work began, and the revised plan was reviewed a second
 time. Rows M-1 to M-5 record the changes of the architecture made after that review, during design. The parts changed
 by M-4 and M-5 were reviewed again, and rows R3-1 to R3-5 give the result. Rows C-1 to C-10 record the causes found
-during closure that changed the design or its flow. Each row gives a failing case, its severity,
+during closure that changed the design or its flow, and rows C-11 to C-13 those found for release 1.1. Each row gives a failing case, its severity,
 the change made or the reason for none, and the testbench runs, models, sign-off checks or records that cover it.
 
 .. list-table::
@@ -275,3 +275,17 @@ the change made or the reason for none, and the testbench runs, models, sign-off
      - None to the design: the virus keeps the specification's random data, and the IR target's 1.25 times margin
        covers the pattern; the typical workload takes fill-cycle data (+fbus_fill_data).
      - ``signoff/ipf_typical.toml`` and the integration notes' Power
+   * - C-11
+     - The chains were stitched after placement, before the tree existed, so 8,847 of the 12,988 scan links joined flops
+       under different leaf buffers. The skew between two leaves took a hold delay cell on 3,410 of those links, and
+       the routed design filled 52.49% of the core against 52%.
+     - medium
+     - After the tree each chain is ordered by leaf buffer within a window of 64 flops, with its ends, length and
+       ports kept (2,792 links across leaves).
+     - the floorplan check's utilization and chains, the scan shift check, sign-off's slack check (release 1.1 run)
+   * - C-12
+     - With the scan wires a third longer, the tree stage's setup repair swapped one branch's clock buffers to SLVT,
+       28 ps early, and the skew step left the core tree at 89.3 ps against 80 ps.
+     - medium
+     - The tree's buffers and inverters are held out of that repair.
+     - the clock skew check and sign-off's clocks check (release 1.1 run)

@@ -1,7 +1,7 @@
 # delay cells in front of pins, each judged at its endpoint: the smallest first, then the next larger one while the
-# endpoint's hold is under its target and the pin's setup slack stays over the guard. Entries are
-# {pin endpoint target}; refresh brings the parasitics up to date. Returns the new cells with their pins, and the
-# entries still short.
+# endpoint's hold is under its target and the pin's setup slack, plus the entry's offset, stays over the guard.
+# Entries are {pin endpoint target offset}; refresh brings the parasitics up to date. Returns the new cells with
+# their pins, and the entries still short.
 proc lift_hold {entries prefix guard refresh} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -24,9 +24,11 @@ proc lift_hold {entries prefix guard refresh} {
     uplevel #0 $refresh
     set next {}
     foreach cell $growing {
-      lassign $cell buffer pin endpoint target
-      if {[get_property $pin slack_max] < $guard && [dict exists $previous $buffer]} {
-        replace_cell $buffer [dict get $previous $buffer]
+      lassign $cell buffer pin endpoint target offset
+      if {[get_property $pin slack_max] + $offset < $guard} {
+        if {[dict exists $previous $buffer]} {
+          replace_cell $buffer [dict get $previous $buffer]
+        }
         continue
       }
       if {[get_property $endpoint slack_min] < $target} {
@@ -42,8 +44,8 @@ proc lift_hold {entries prefix guard refresh} {
   }
   uplevel #0 $refresh
   foreach cell $growing {
-    lassign $cell buffer pin endpoint target
-    if {[get_property $pin slack_max] < $guard && [dict exists $previous $buffer]} {
+    lassign $cell buffer pin endpoint target offset
+    if {[get_property $pin slack_max] + $offset < $guard && [dict exists $previous $buffer]} {
       replace_cell $buffer [dict get $previous $buffer]
     }
   }
@@ -63,7 +65,7 @@ proc lift_hold {entries prefix guard refresh} {
 }
 
 # the input of the endpoint's shortest path nearest to the endpoint that has room for the delay, in setup slack
-proc short_branch {endpoint room} {
+proc short_branch {endpoint room offset} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] {
     foreach point [get_property $path points] {
@@ -72,7 +74,7 @@ proc short_branch {endpoint room} {
   }
   # the path objects are gone after the first slack query, the pins stay
   foreach pin [lreverse [lrange $pins 0 end-1]] {
-    if {[get_property $pin direction] eq "input" && [get_property $pin slack_max] >= $room} {
+    if {[get_property $pin direction] eq "input" && [get_property $pin slack_max] + $offset >= $room} {
       return $pin
     }
   }
@@ -81,7 +83,8 @@ proc short_branch {endpoint room} {
 
 # endpoints under the hold margin whose setup slack has no room for the delay cell that repair may put on the data
 # input, up to the largest, get their delay on the short paths' own branches instead, a branch a round, where the
-# setup slack has room for it. A delay cell's slow-corner delay is about 2.5 times its fast-corner one.
+# setup slack has room for it. Cells are sized on placement parasitics, and each endpoint's setup is held to the
+# global route's estimate by the difference between the two, read before the first cell.
 proc lift_short_branches {hold_margin setup_margin largest_delay target rounds refresh} {
   set ends {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 \
@@ -94,23 +97,32 @@ proc lift_short_branches {hold_margin setup_margin largest_delay target rounds r
     if {![regexp {/D$} [get_full_name $pin]] || ![[$inst getMaster] isSequential]} {
       continue
     }
-    if {[get_property $pin slack_max] < $setup_margin + $largest_delay} {
-      lappend short [list "" $pin $target]
+    set setup [get_property $pin slack_max]
+    if {$setup < $setup_margin + $largest_delay} {
+      lappend short [list "" $pin $target $setup]
     }
   }
+  uplevel #0 $refresh
+  set entries {}
+  foreach entry $short {
+    lassign $entry pin endpoint target setup
+    lappend entries [list $pin $endpoint $target [expr {$setup - [get_property $endpoint slack_max]}]]
+  }
+  set short $entries
   set candidates [llength $short]
   set cells {}
   for {set round 0} {$round < $rounds && [llength $short]} {incr round} {
     set entries {}
     set stuck {}
     foreach entry $short {
-      lassign $entry pin endpoint target
+      lassign $entry pin endpoint target offset
       set needed [expr {$target - [get_property $endpoint slack_min]}]
-      set branch [short_branch $endpoint [expr {$setup_margin + 2.5 * $needed}]]
+      set room [expr {$setup_margin + max(2.5 * $needed, 40.0)}]
+      set branch [short_branch $endpoint $room $offset]
       if {$branch eq ""} {
         lappend stuck $entry
       } else {
-        lappend entries [list $branch $endpoint $target]
+        lappend entries [list $branch $endpoint $target $offset]
       }
     }
     if {![llength $entries]} {
@@ -127,9 +139,9 @@ proc lift_short_branches {hold_margin setup_margin largest_delay target rounds r
   puts [format "short branches: %d endpoints under the hold margin without setup room, %d cells placed, %d left to repair" \
     $candidates [expr {[llength $cells] / 2}] [llength $short]]
   foreach entry $short {
-    lassign $entry pin endpoint target
-    puts [format "  %s: setup %.1f ps, hold %.1f ps" [get_full_name $endpoint] [get_property $endpoint slack_max] \
-      [get_property $endpoint slack_min]]
+    lassign $entry pin endpoint target offset
+    puts [format "  %s: setup %.1f ps, hold %.1f ps" [get_full_name $endpoint] \
+      [expr {[get_property $endpoint slack_max] + $offset}] [get_property $endpoint slack_min]]
   }
 }
 set hold_cell_index 0

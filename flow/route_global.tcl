@@ -143,7 +143,7 @@ set si_hold_cells {}
 set short {}
 dict for {name value} $targets {
   lassign $value pin target
-  lappend short [list $pin $pin $target]
+  lappend short [list $pin $pin $target 0.0]
 }
 for {set round 0} {$round < 3 && [llength $short]} {incr round} {
   lassign [lift_hold $short si_hold -Inf {estimate_parasitics -placement}] cells short
