@@ -855,7 +855,10 @@ Scan
 
 Every flop except the synchronizer stages is a scan flop. The kit's SDFH flops have only a QN output, so each chain
 inverts once per flop. Of the 16 chains, chain 0 holds the reg_clk domain and chains 1 to 15 the clk domain. No chain
-mixes clocks, and none ends on a synchronizer. Scan is inserted and stitched by location after global placement. *First
+mixes clocks, and none ends on a synchronizer. Scan is inserted and stitched by location after global placement. Once
+the clock tree is built, each chain is ordered again so that consecutive flops share a leaf buffer where one of the
+next 64 flops allows it, with the chain's first and last flops, length and ports unchanged. A link within one leaf
+needs no hold delay cell. *First
 placements of the full design* counts 12,903 flops at PQ_DEPTH = 32. Chain 0 has about 80 flops and chains 1 to 15 at
 most about 860 each, so a load takes at most about 8.6 us at the 10 ns shift period (estimate, fewer at PQ_DEPTH = 24).
 Clock gates take scan_en on their test enable, and the macro wrappers hold the chip enables low while scan_en is high.
