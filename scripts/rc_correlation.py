@@ -162,6 +162,7 @@ def main():
     parser.add_argument("--worst", type=int, default=20)
     parser.add_argument("--fit", action="store_true")
     parser.add_argument("--clock-nets", help="a file with the clock nets' names, one a line")
+    parser.add_argument("--propose", help="the layer RC file of the estimate, to scale by the fit over all nets")
     arguments = parser.parse_args()
 
     estimate = read_endpoints(f"{arguments.estimate}/endpoints.tsv")
@@ -194,6 +195,7 @@ def main():
     for net in ext_caps:
         if net in est_caps and net in gr_wires and net in dr_wires:
             classes["clock" if net in clocks else "signal"].append(net)
+    classes["all"] = classes["clock"] + classes["signal"]
     for name, nets in classes.items():
         if not nets:
             continue
@@ -218,11 +220,31 @@ def main():
                 row = dict(gr_wires[net])
                 row["pins"] = float(gr_vias[net][1])
                 rows.append(row)
+            fits = {}
             for label, table in (("capacitance fF", ext_caps), ("resistance ohm", ext_ress)):
                 for side, values in (("extracted", table), ("estimated", est_caps if table is ext_caps else est_ress)):
                     fit = least_squares(rows, [values[net] for net in nets], columns)
+                    fits[(label, side)] = fit
                     text = ", ".join(f"{column} {value:.4f}" for column, value in fit.items() if value is not None)
                     print(f"  fit of the {side} {label} per um of global-route wire and per pin: {text}")
+            if arguments.propose and name == "all":
+                kit = {}
+                with open(arguments.propose) as handle:
+                    for line in handle:
+                        match = re.match(r"set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)", line)
+                        if match:
+                            kit[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+                print("  proposed layer RC, the kit's scaled by the extracted fit over the estimated one:")
+                for layer in LAYERS:
+                    if layer not in kit:
+                        continue
+                    ratios = []
+                    for label in ("resistance ohm", "capacitance fF"):
+                        extracted = fits[(label, "extracted")].get(layer)
+                        estimated = fits[(label, "estimated")].get(layer)
+                        ratios.append(extracted / estimated if extracted and estimated else 1.0)
+                    print(f"  set_layer_rc -layer {layer} -resistance {kit[layer][0] * ratios[0]:.5E} "
+                          f"-capacitance {kit[layer][1] * ratios[1]:.5E}   ;# R x{ratios[0]:.3f}, C x{ratios[1]:.3f}")
 
 
 if __name__ == "__main__":

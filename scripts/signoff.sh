@@ -23,12 +23,15 @@ step() {
 }
 
 # sign-off's own checks, every level and mode
-# RECORD=1 renews runs/signoff.csv from this run
-record=()
+# RECORD=1 renews runs/signoff.csv from this run, RELEASE=1 applies the release bars
+options=()
 if [ "${RECORD:-0}" = 1 ]; then
-  record=(--record)
+  options=(--record)
 fi
-step signoff signoff run signoff/ipf.toml --out "$flow_dir/signoff" "${record[@]}"
+if [ "${RELEASE:-0}" = 1 ]; then
+  options+=(--release)
+fi
+step signoff signoff run signoff/ipf.toml --out "$flow_dir/signoff" "${options[@]}"
 
 # the project's checks of what sign-off does not measure
 step scan_shift env DB="$final" SCAN_WORK="$flow_dir/scan_shift" scripts/scan_shift.sh

@@ -135,7 +135,7 @@ not contain. Only `SIGNOFF PASS` from `signoff run signoff/ipf.toml` is a sign-o
 | `make place` | synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and detailed placement into `build/flow/results` |
 | `make gds` | the clock trees, hold repair, the skew step, global and detailed routing, the ECO, finishing and the GDS |
 | `make views` | the hand-off views in `build/flow/results/views`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, final netlist, SPEF and each mode's SDC; `views/` holds the committed copies of the small ones |
-| `make signoff` | rebuilds what has changed through the GDS and views, then runs `signoff run signoff/ipf.toml` and the project's own checks (`scripts/signoff.sh`); with `RECORD=1` it renews `runs/signoff.csv` |
+| `make signoff` | rebuilds what has changed through the GDS and views, then runs `signoff run signoff/ipf.toml` and the project's own checks (`scripts/signoff.sh`); with `RECORD=1` it renews `runs/signoff.csv`, and with `RELEASE=1` sign-off applies the release bars |
 | `make ir` | the grid's static drop estimate on the floorplan database |
 | `make check`, `make check-faults` | the floorplan and scan check on the placed design, and on a copy with planted faults |
 | `make skew`, `make skew-faults` | core clock skew on the final database, and the same check failing on the placed database, which has no tree |
@@ -151,7 +151,14 @@ netlist in Verilator), `scripts/vt_share.tcl`, `scripts/clock_skew.tcl`, `script
 `scripts/power_groups.py` and `scripts/virus_tables.sh` give the virus workload's power by group and its table
 accesses. `signoff run signoff/ipf_typical.toml --only power --out build/flow/power_typical` gives the
 power of a typical workload (the bench's random run with `+fbus_fill_data`), which `scripts/power_groups.py` splits the
-same way. The detailed router runs at 11 threads (`ROUTE_THREADS`), the other stages at 8 (`FLOW_THREADS`).
+same way. `scripts/area_classes.tcl` splits a database's area into logic, flops, clock gates, clock tree, hold
+cells, port and repair buffers, taps and macros. The parasitics' correlation uses three scripts:
+`scripts/correlation_route.tcl` routes a global-route database briefly for an extraction of its own,
+`scripts/rc_correlation.tcl` writes each setup endpoint's slack and each net's wire by layer under the global route's
+estimate (`PARASITICS=global_route`, with the layer RC of `RC_FILE`) or under a SPEF, and `scripts/rc_correlation.py`
+compares two such sides and fits each layer's resistance and capacitance; `SKEW_PARASITICS=global_route` has the clock
+skew check read the global route's estimate. The detailed router runs at 11 threads (`ROUTE_THREADS`), the other
+stages at 8 (`FLOW_THREADS`).
 `tests/cases/own_check_faults.sh` plants a fault for each and expects it to fail.
 
 Each stage writes a checkpoint and is redone only when the content of its inputs changes. Settings of the stages up to
