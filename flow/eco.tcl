@@ -140,7 +140,9 @@ proc repair_by_vt {side label limit guard passes file} {
     annotate_parasitics
   }
 }
-repair_by_vt max setup $setup_margin 10.0 8 $file
+# setup is repaired to 5 ps above zero, since the swaps at zero left the release 1.1 run's route at +0.05 ps
+set eco_setup_margin 5.0
+repair_by_vt max setup $eco_setup_margin 10.0 8 $file
 repair_by_vt min "func hold" 0 30.0 6 $file
 
 # shift paths are repaired in their own mode: freeing scan_en in the functional constraints would also time it
