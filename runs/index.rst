@@ -57,6 +57,13 @@ scan order, window 64   tree, hold    -25.3     -0.54      +13.9   not run   not
 scan order, window 64   routed (gr)   +28.8     0.00       +15.0   0         not     52% (17,543)
 scan order, 2nd run     tree, hold    -5.7      -0.03      +12.6   not run   not     52% (17,532)
 scan order, 2nd run     routed (gr)   +4.8      0.00       +13.8   0         not     52% (17,558)
+release 1.1 run         placed        -33.8     -0.11      not rd  not run   not     48% (16,379)
+release 1.1 run         tree, hold    -5.7      -0.03      +12.6   not run   not     52% (17,532)
+before the step         routed (gr)   +4.8      0.00       +13.8   0         not     52% (17,558)
+short branch, 3rd try   routed (gr)   -37.8     -0.07      +13.8   0         not     52% (17,557)
+release 1.1 run         routed (gr)   +16.4     0.00       +13.8   0         not     52% (17,558)
+release 1.1 run         routed        -9.4      -0.03      +9.2    0         0       52% (17,558)
+release 1.1 run         ECO, final    +5.7      0.00       +9.2    0         0       52% (17,558)
 ======================  ============  ========  =========  ======  ========  ======  ==============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -120,3 +127,10 @@ the south pins in the specification's order. Its routed row is the extracted tim
 database ``make signoff`` ended ``SIGNOFF PASS``. The scan order rows (scan_order.rst) restart from that run's placed
 database with the chains regrouped by leaf buffer after the tree and stop at the global route: the first at 4
 threads, the second at 8 with the tree's buffers held out of the tree stage's setup repair.
+The release 1.1 rows (release_1_1.rst) rebuild from synthesis, in a clean checkout with an empty build folder, the
+flow with the scan order by leaf, the tree's buffers held out of the tree stage's setup repair and the short-branch
+step at the global route. Its global-route stage ran four times before the one kept: first without the step, which
+reproduced the experiment's second run, then three times as the step was corrected; the 3rd try row is the last of
+those, with two cells on an inverter ahead of a data input, and the other two tries stopped in the stage. The routed row is the extraction before the
+ECO, the final row the ECO's own figures after its 18 threshold-voltage swaps; the sign-off figures are in
+signoff.csv.

@@ -68,3 +68,199 @@ Three tries preceded the step as it stands, each judged at the global route:
      - 8 endpoints, 11 cells; ``expiring[10]`` at +23.3 ps, but two cells on the inverter before
        ``expiring[8]``'s data input, judged on the optimistic placement parasitics, took it to -37.8 ps and
        ``expiring[6]`` to -27.2 ps
+
+The step as it stands holds each endpoint's setup to the global route's estimate through the difference between the
+two estimates, read before the first cell, and a branch needs room for at least 40 ps. In this run it found 8
+endpoints and placed 15 cells on their short branches (11 HB1 to HB3, 4 HB4), all 8 reaching the target; the
+functional hold repair that follows found 142 endpoints under the margin, against 150 before the step. At the global
+route ``u_miss_tracker.expiring[10]`` has +26.6 ps or more (it is no longer among the five worst), and the worst
+endpoint is ``u_miss_tracker.search_limit[14]`` at +16.4 ps.
+
+That endpoint needs no hold cell. Its long path runs 30 levels from ``u_miss_tracker.fill_line[27]`` through the
+search limit's adder, nearly all of it SLVT already, and the clocks work against it: the launching flop sits under the
+fill gate's clone with a balance buffer ahead of it, at 424.3 ps, and the capturing one under the search gate's
+clone at 360.7 ps, 63.6 ps earlier. Useful skew on the search gate's branch is the fix at that cause; it was not tried
+in this run. The extracted slack of the endpoint came out at +16.8 ps, 0.4 ps above the global route's figure, so
+it did not limit the run.
+
+Global route against extraction
+-------------------------------
+
+In release 1.0 setup fell from +26.5 ps at the global route to -14.3 ps on extracted parasitics, and the core skew rose
+from 52.4 ps at the skew step to 82.4 ps before the ECO. This run's route was compared net by net and endpoint by
+endpoint with its global route: ``scripts/rc_correlation.tcl`` on the global-route database with the kit's layer RC
+(the flow's setting in this run) and on the routed database with its extraction (``5_2_route.spef``, OpenRCX with
+the kit's rules, before the ECO), ``scripts/clock_skew.tcl`` on both, and ``scripts/rc_correlation.py`` to compare
+them. The routed wire is 16% shorter than the global route's, most of all on M2 (0.66) and M3 (0.77), where the
+global route counts whole GCells; the extracted capacitance is 2.5% under the estimate and the resistance 14% under
+it, so the shorter wire and the extractor's higher capacitance per um nearly cancel:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - nets
+     - wire, global route / routed
+     - capacitance, estimated / extracted
+     - resistance, estimated / extracted
+     - count
+   * - clock
+     - 60,655 / 46,964 um (0.77)
+     - 9,253 / 8,160 fF (0.88)
+     - 2,738 / 2,213 kohm (0.81)
+     - 2,674
+   * - signal
+     - 932,123 / 786,084 um (0.84)
+     - 149,413 / 146,496 fF (0.98)
+     - 36,964 / 31,882 kohm (0.86)
+     - 73,064
+
+The clock tree's insertion is about 22 ps shorter extracted (the earliest register at 401.5 ps against 379.4 ps at
+the slow corner, the macros 23 to 25 ps earlier), but it moves nearly as one: the core skew read by the project's
+check is 73.1 ps at the global route and 72.1 ps extracted at the slow corner, and 54.6 and 62.6 ps at the fast
+corner. Over all 27,355 setup endpoints the median moves by +2.9 ps (10% of them by -8.3 ps or more, 10% by +19.6 ps
+or more). The largest moves are on the macros' address inputs and on ``u_miss_tracker.search_dest``, 30 to 46 ps
+worse extracted. The worst 20 endpoints extracted, with the kit's layer RC (before) and with each layer's
+resistance and capacitance scaled by the ratio of a least-squares fit of the extracted nets to one of the estimated
+nets over their global-route wire by layer (after, ``RC_FILE`` with M2 at 0.75 R and 0.77 C, M3 at 1.15 and 1.16,
+M4 at 1.12 and 1.04, M5 at 1.08 and 1.12, M6 at 0.98 and 1.20, M7 at 1.02 and 1.15), in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - endpoint
+     - global route, before
+     - global route, after
+     - extracted
+     - move, before
+     - move, after
+   * - ``u_miss_tracker.search_limit[14]/D``
+     - 16.4
+     - 15.5
+     - 16.8
+     - +0.4
+     - +1.3
+   * - ``u_miss_tracker.search_dest[41]/D``
+     - 58.9
+     - 48.8
+     - 23.7
+     - -35.2
+     - -25.1
+   * - ``g_way[1].u_way.u_ram/addr_in[0]``
+     - 70.2
+     - 24.5
+     - 23.8
+     - -46.4
+     - -0.7
+   * - ``u_update.queue[53]/D``
+     - 33.3
+     - 21.8
+     - 24.4
+     - -8.9
+     - +2.6
+   * - ``g_way[0].u_way.u_ram/addr_in[0]``
+     - 70.8
+     - 25.9
+     - 25.0
+     - -45.9
+     - -1.0
+   * - ``g_way[1].u_way.u_ram/addr_in[1]``
+     - 60.2
+     - 22.1
+     - 25.2
+     - -35.0
+     - +3.1
+   * - ``u_history.g_entry[10].entry[26]/D``
+     - 34.1
+     - 20.7
+     - 26.6
+     - -7.6
+     - +5.9
+   * - ``g_way[0].u_way.u_ram/addr_in[1]``
+     - 61.2
+     - 24.0
+     - 26.6
+     - -34.6
+     - +2.6
+   * - ``u_history.g_entry[5].entry[50]/D``
+     - 30.1
+     - 10.1
+     - 27.0
+     - -3.1
+     - +16.9
+   * - ``u_history.g_entry[12].entry[26]/D``
+     - 32.5
+     - 19.5
+     - 27.2
+     - -5.3
+     - +7.7
+   * - ``u_history.g_entry[15].entry[50]/D``
+     - 35.2
+     - 12.7
+     - 28.5
+     - -6.7
+     - +15.9
+   * - ``u_history.pair_copy[54]/D``
+     - 37.4
+     - 16.9
+     - 28.9
+     - -8.6
+     - +12.0
+   * - ``u_lookup.lookup[102]/D``
+     - 35.5
+     - 2.4
+     - 29.9
+     - -5.6
+     - +27.5
+   * - ``u_miss_tracker.search_dest[45]/D``
+     - 61.6
+     - 52.8
+     - 31.3
+     - -30.3
+     - -21.4
+   * - ``u_history.g_entry[10].entry[32]/D``
+     - 35.4
+     - 21.1
+     - 31.4
+     - -3.9
+     - +10.3
+   * - ``u_history.g_entry[15].entry[55]/D``
+     - 30.4
+     - 16.0
+     - 31.5
+     - +1.0
+     - +15.5
+   * - ``u_update.queue[253]/D``
+     - 33.8
+     - 31.9
+     - 32.4
+     - -1.4
+     - +0.5
+   * - ``u_history.g_entry[6].entry[26]/D``
+     - 32.2
+     - 18.1
+     - 32.4
+     - +0.2
+     - +14.3
+   * - ``u_history.g_entry[5].entry[48]/D``
+     - 32.4
+     - 12.9
+     - 32.7
+     - +0.2
+     - +19.7
+   * - ``u_history.g_entry[10].entry[29]/D``
+     - 35.1
+     - 20.8
+     - 32.8
+     - -2.4
+     - +12.0
+
+Before, the worst 20 move by -13.9 ps on average and by -46.4 ps at most; after, by +6.0 ps and +27.5 ps. The fit
+brings the macros' address inputs within 3 ps, but reads the history's entries up to 27.5 ps pessimistic and leaves
+``search_dest`` 21 to 25 ps optimistic, and it takes the slow-corner skew estimate to 78.7 ps (fast 61.1 ps). One
+setting per layer therefore does not bring every figure within 10 ps: what moves on the address inputs and on
+``search_dest`` is not a matter of the layers' RC alone. The flow keeps the kit's layer RC, and the aim of
+about 10 ps on each of the worst 20 endpoints is not met (14 of the 20 are within 10 ps before the change, 9 after).
+Reading those paths net by net on both sides is the next step. The skew is within 10 ps at both corners before the
+change.
