@@ -4,7 +4,7 @@ Comillan-IPF Design Review
 The plan was reviewed against the requirements before design work began, and the revised plan was reviewed a second
 time. Rows M-1 to M-5 record the changes of the architecture made after that review, during design. The parts changed
 by M-4 and M-5 were reviewed again, and rows R3-1 to R3-5 give the result. Rows C-1 to C-10 record the causes found
-during closure that changed the design or its flow, and rows C-11 to C-13 those found for release 1.1. Each row gives a failing case, its severity,
+during closure that changed the design or its flow, and rows C-11 to C-14 those found for release 1.1. Each row gives a failing case, its severity,
 the change made or the reason for none, and the testbench runs, models, sign-off checks or records that cover it.
 
 .. list-table::
@@ -289,3 +289,16 @@ the change made or the reason for none, and the testbench runs, models, sign-off
      - medium
      - The tree's buffers and inverters are held out of that repair.
      - the clock skew check and sign-off's clocks check (release 1.1 run)
+   * - C-13
+     - Hold repair at the global route puts its delay cell on a register's data input. Where the short path joins the
+       long one in the last gates, the long path pays the cell too: u_miss_tracker.expiring[10] fell from about 87 ps
+       to +4.8 ps of setup behind an 82 ps cell.
+     - medium
+     - Ahead of that repair, an endpoint under the hold margin without setup room for the largest cell gets its delay
+       on the short paths' own branches, where the setup slack has room for it.
+     - the global route's log (8 endpoints, 15 cells), sign-off's slack check (release 1.1 run)
+   * - C-14
+     - The routed ECO repaired setup to zero, and the release 1.1 route ended at +0.05 ps, under release 1.0's figure.
+     - low
+     - The ECO repairs setup to 5 ps above zero.
+     - sign-off's slack check (release 1.1 run)

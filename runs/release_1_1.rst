@@ -264,3 +264,163 @@ setting per layer therefore does not bring every figure within 10 ps: what moves
 about 10 ps on each of the worst 20 endpoints is not met (14 of the 20 are within 10 ps before the change, 9 after).
 Reading those paths net by net on both sides is the next step. The skew is within 10 ps at both corners before the
 change.
+
+Run
+---
+
+The run built the flow from synthesis in a clean clone with an empty build folder, at 8 threads and 11 for detailed
+routing, as commits landed: synthesis and placement at 53cbb64, the tree, hold and skew stages at fbab057, the global
+route and detailed routing at 5893886, the ECO, finishing and the views at ec63568, which set the ECO's setup margin.
+No later commit changes a stage's input (``make signoff`` rebuilt nothing). Placement reproduced release 1.0's
+exactly (-33.8 ps, TNS -105.8 ps, 16,379 um2), since no input of those stages changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - stage
+     - result
+   * - placement
+     - func and bist -33.8 ps (TNS -105.8 ps), shift +4,606.3 ps; 48% (16,379 um2); 15 minutes from synthesis
+   * - tree
+     - 343 clock-gate clones, 288 balance buffers; scan order as above; setup -5.0 ps after repair, SLVT 2.9%; 6 minutes
+   * - hold repair
+     - setup -5.7 ps, hold +12.6 ps; 17,532 um2; 5 minutes
+   * - skew step
+     - core skew 57.1 ps; port registers within 22.9 ps (SS) and 20.7 ps (FF) of their mean; 9 minutes
+   * - global route
+     - setup +16.4 ps (TNS 0), hold +13.8 ps, overflow 0; 17,558 um2 (51.75%); 8 endpoints on short branches with 15
+       cells, 12 scan-input delay cells; 23 minutes
+   * - detailed route
+     - 2 hours 4 minutes of routing at 11 threads (peak 35.4 GB); 31,419, 5,468, 3,769, 151, 30, 7 and 0 markers
+   * - ECO
+     - before: setup -9.4 ps, hold +9.2 ps (func) and +12.3 ps (shift), core skew 72.1 ps (under the ECO's 75 ps, no
+       swap); 18 threshold-voltage swaps for setup in five passes, none for hold or slew; after: setup +5.7 ps, hold
+       +9.2 ps; 9 minutes
+   * - final, extracted
+     - setup +5.7 ps (TNS 0), hold +9.2 ps; SLVT 3.2% of 74,877 cells
+   * - views
+     - LEF unchanged from release 1.0; Liberty at SS, TT and FF and the modes' SDC renewed; 7 minutes
+
+The first ECO of this route repaired setup to zero and ended at +0.05 ps, under release 1.0's +0.9 ps; the ECO now
+repairs to 5 ps above zero, which took 10 more swaps.
+
+Against release 1.0
+-------------------
+
+Release 1.0's area is read on its global-route database, rebuilt from the same placed database with the flow of its
+tag (``release-1.0``, commit e000290), which reproduced its +26.5 ps and 17,810 um2; its ECO keeps every footprint, so
+that area is its final one. Fillers are left out. Release 1.0's other figures are from release_run.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - logic
+     - 4,780.0 um2 (46,145 cells)
+     - 4,779.3 um2 (46,145 cells)
+   * - flops
+     - 4,742.9 um2 (13,014)
+     - 4,742.9 um2 (13,014)
+   * - clock gates
+     - 119.9 um2 (457)
+     - 119.9 um2 (457)
+   * - clock tree
+     - 511.4 um2 (2,694)
+     - 529.6 um2 (2,694)
+   * - hold cells
+     - 476.4 um2 (4,673)
+     - 215.1 um2 (2,116)
+   * - port buffers
+     - 152.8 um2 (1,497)
+     - 152.8 um2 (1,497)
+   * - repair buffers
+     - 919.5 um2 (9,043)
+     - 910.6 um2 (8,954)
+   * - taps and macros
+     - 138.5 and 5,969.0 um2
+     - 138.5 and 5,969.0 um2
+   * - utilization (the floorplan check)
+     - 52.49% (17,810.4 um2)
+     - 51.75% (17,557.7 um2)
+   * - scan links across leaves, scan wire (placed centres)
+     - 8,847, 38,925 um
+     - 2,792, 51,403 um
+   * - global route: setup, hold
+     - +26.5 ps, +14.2 ps
+     - +16.4 ps, +13.8 ps
+   * - extracted before the ECO: setup, hold, skew
+     - -14.3 ps, +8.5 ps, 82.4 ps
+     - -9.4 ps, +9.2 ps, 72.1 ps
+   * - ECO swaps
+     - 8 skew, 8 setup, 2 slew
+     - 18 setup
+   * - final (the flow's extraction): setup, hold
+     - +0.9 ps, +8.5 ps
+     - +5.7 ps, +9.2 ps
+   * - SLVT share
+     - 3.5% of 77,523 cells
+     - 3.2% of 74,877 cells
+   * - routing markers by iteration
+     - 30,875, 5,289, 3,977, 207, 8, 1, 1, 0
+     - 31,419, 5,468, 3,769, 151, 30, 7, 0
+   * - detailed routing
+     - 1 hour 47 minutes at 11 threads
+     - 2 hours 4 minutes at 11 threads
+
+The hold cells fall by 2,557 and 261.3 um2, the whole of the gain. The clock tree has 18.2 um2 more in the same
+number of cells, since the tree stage's setup repair no longer resizes the tree's buffers; which resizes make up
+that figure was not read.
+
+Five worst setup paths
+----------------------
+
+On the final database with the finishing stage's extraction, at the slow corner in func (``scripts/path_shares.tcl``),
+the data path from the launching flop's output to the endpoint, split into the cells' delay and the wires':
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 33 8 8 12 12
+
+   * - start
+     - end
+     - slack, ps
+     - stages
+     - cells, ps
+     - wires, ps
+   * - ``u_miss_tracker.miss_line[10]``
+     - ``u_history.u_find_gate.u_cell_clone_4/ENA``
+     - 5.7
+     - 12
+     - 676.2 (93%)
+     - 54.6 (7%)
+   * - ``u_miss_tracker.miss_line[10]``
+     - ``u_history.u_find_gate.u_cell_clone_7/ENA``
+     - 9.3
+     - 12
+     - 676.2 (92%)
+     - 55.9 (8%)
+   * - ``u_miss_tracker.miss_line[10]``
+     - ``u_history.u_find_gate.u_cell_clone_6/ENA``
+     - 9.3
+     - 12
+     - 676.2 (92%)
+     - 55.7 (8%)
+   * - ``u_miss_tracker.miss_line[10]``
+     - ``u_history.u_find_gate.u_cell_clone_5/ENA``
+     - 9.3
+     - 12
+     - 676.2 (92%)
+     - 55.5 (8%)
+   * - ``u_expand.push_line[6]``
+     - ``u_pf_queue.g_slot[18].u_gate.u_cell_clone_2/ENA``
+     - 12.4
+     - 15
+     - 702.8 (91%)
+     - 66.5 (9%)
+
+Four of the five are the history's find enable, which the miss tracker's line compare drives into the clones of one
+clock gate; a gate's enable is due ahead of the clock edge, so those paths have less time than a flop's.
