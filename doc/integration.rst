@@ -7,10 +7,12 @@ east. These notes give what chip integration needs to place, connect, clock, res
 handshakes and registers are specified in *Comillan-IPF Interface*, and the floorplan in *Comillan-IPF Specification*,
 section Floorplan.
 
-These notes describe release 1.0. Its figures of the layout, clocks, power and IR drop come from the release run
-(*Release run*), which built the flow of commit fc20cd9 from synthesis in a clean checkout with an empty build folder;
-``make signoff`` on it ended ``SIGNOFF PASS`` with 30 checks passed, and the project's own steps passed but the
-utilization (see Limitations and open items). The macros' power is
+These notes describe release 1.1. Its figures of the layout, clocks, power and IR drop come from the release 1.1
+run (*Release 1.1 run*), which built the flow from synthesis in a clean checkout with an empty build folder;
+@SIGNOFFLINE@ Release 1.1 differs from release 1.0 in its gate netlist and layout: the scan chains are ordered by
+clock leaf after the tree, which leaves fewer hold delay cells. The RTL, the ports and each chain's ends and length are
+unchanged, but the order of the flops within a chain is new, so test patterns must be generated from this release's
+netlist. The macros' power is
 an estimate and their views are typical only, so the power, the IR drop and every timing figure that involves a macro
 are estimates.
 
@@ -24,7 +26,7 @@ ports on the south edge and the register port on the north edge, and MY puts fbu
 bus runs from east to west. The LEF has no SYMMETRY statement, which many placers read as R0 only, so a mirrored
 placement must be allowed in the chip's flow.
 
-The routed block fills 52.49% of its core (17,810 um2 of cells, taps and macros, fillers not counted). The nine SRAM
+The routed block fills 51.75% of its core (17,558 um2 of cells, taps and macros, fillers not counted). The nine SRAM
 macros, fakeram_256x64 for ways 0 to 7 (g_way[i].u_way.u_ram) and fakeram7_256x32 for the ages (u_age.u_ram), have no
 layout of their own and are empty cells in the block's GDS, which the chip's GDS fills with the memory layout.
 
@@ -526,11 +528,6 @@ Limitations and open items
    * - signal slew
      - Met at every corner; the worst pin has 6.3 ps of margin at SS (si_hold_426837/A, 0.3137 ns), the input of a
        scan input's delay cell at the end of its port buffer's wire.
-   * - utilization
-     - The routed design fills 52.49% of the core on the outline fixed at 52%. The excess is mostly hold delay cells
-       on scan inputs between flops of different clock leaves; regrouping the chains by leaf reached 51.75% at the
-       global route with the clock skew kept, but has not been routed and is not in this release (*Scan order by
-       leaf buffer*).
    * - ECO repairs
      - The ECO repairs setup, hold and slew with threshold-voltage swaps of its own, because the resizer's swap
        stopped on a segmentation fault on the routed database.

@@ -190,6 +190,45 @@ proc repair_slew_by_vt {file} {
 }
 repair_slew_by_vt $file
 
+# clock pins are held to the skew step's target at the slow corner, the figure that keeps the specification's 60 ps
+# at the typical corner; the release 1.1 route left u_reg_reset.first_q at 70.5 ps there, 63.0 ps at the typical one
+proc repair_clock_slew_by_vt {limit file} {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+      if {![string is double -strict $slew] || $slew <= $limit} {
+        continue
+      }
+      set driver [driver_of [$clock getNet]]
+      if {$driver ne "" && [next_flavour $driver max] ne ""} {
+        dict set drivers [$driver getName] [next_flavour $driver max]
+      }
+    }
+    set line [format "clock slew by threshold voltage: pass %d, %d drivers" $pass [dict size $drivers]]
+    puts $line
+    set channel [open $file a]
+    puts $channel $line
+    close $channel
+    if {![dict size $drivers]} {
+      break
+    }
+    dict for {name master} $drivers {
+      replace_cell $name $master
+    }
+    annotate_parasitics
+  }
+}
+repair_clock_slew_by_vt $clock_slew_target $file
+
 # the routed ECO keeps every footprint, placement and connection, so the finished route stands
 set changed 0
 foreach inst [$block getInsts] {
