@@ -424,3 +424,20 @@ the data path from the launching flop's output to the endpoint, split into the c
 
 Four of the five are the history's find enable, which the miss tracker's line compare drives into the clones of one
 clock gate; a gate's enable is due ahead of the clock edge, so those paths have less time than a flop's.
+
+Sign-off
+--------
+
+The first ``RECORD=1 make signoff`` on the build ended::
+
+    FAIL  clocks       21 of 24 items passed, 1654 s
+            fail slew/func/TT: 63.002 ps (at most 60), u_reg_reset.first_q$_DFF_P_/CLK; 1 of 13014 pins over
+    SIGNOFF FAIL ipf (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, record
+
+Every other check passed: setup +5.7 ps and hold +9.2 ps (FF), +18.2 ps (TT), +26.6 ps (SS) in func, shift and bist,
+port registers within 38.5 ps (SS), 43.3 ps (TT) and 47.9 ps (FF) of their mean, IR 2.07% (VDD) and 1.90% (VSS) at
+the virus power, 69.71 mW. The pin, the first stage of the register port's reset synchronizer, read 70.5 ps at the
+slow corner, where the next pin read 61.6 ps; the skew step's slew repair had left 10 drivers over its 65 ps target.
+In release 1.0 the same pin read 54.1 ps at the typical corner. The ECO now gives the driver of any register's clock
+pin over 65 ps at the slow corner the next faster flavour (design review C-5's figure); here it swapped one driver,
+and the ECO, finishing and the views were run again (commit 7062957).
