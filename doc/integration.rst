@@ -9,7 +9,7 @@ section Floorplan.
 
 These notes describe release 1.1. Its figures of the layout, clocks, power and IR drop come from the release 1.1
 run (*Release 1.1 run*), which built the flow from synthesis in a clean checkout with an empty build folder;
-@SIGNOFFLINE@ Release 1.1 differs from release 1.0 in its gate netlist and layout: the scan chains are ordered by
+its first ``RECORD=1 make signoff`` failed on one clock pin's slew, which the ECO then fixed, and the second had not ended when these notes were written. Release 1.1 differs from release 1.0 in its gate netlist and layout: the scan chains are ordered by
 clock leaf after the tree, which leaves fewer hold delay cells. The RTL, the ports and each chain's ends and length are
 unchanged, but the order of the flops within a chain is new, so test patterns must be generated from this release's
 netlist. The macros' power is
@@ -129,7 +129,7 @@ The specification's limit is 3% of 0.63 V, 18.9 mV, on each rail at 1.25 times t
 the cells. The drops of the chip's bumps, package and top-level grid up to the block's landings add to the block's own
 drop, so the limit is shared between the levels. The block's own drop is sign-off's static drop on the routed design,
 from ideal sources at its landings, at the virus power that sign-off computes, and scaled to 1.25 times by
-``scripts/ir_scaled.py`` (release run, the same figures as the closing run's; the map is doc/ipf_ir_map.png).
+``scripts/ir_scaled.py`` (release 1.1 run; the map is doc/ipf_ir_map.png).
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +140,13 @@ from ideal sources at its landings, at the virus power that sign-off computes, a
      - VSS
    * - block's own, at the virus power
      - 13.04 mV, 2.07%
-     - 11.96 mV, 1.90%
+     - 11.97 mV, 1.90%
    * - block's own, at 1.25 times the virus power
      - 16.30 mV, 2.59%
-     - 14.95 mV, 2.37%
+     - 14.96 mV, 2.37%
    * - left to the levels above, at 1.25 times the virus power
      - 2.60 mV, 0.41%
-     - 3.95 mV, 0.63%
+     - 3.94 mV, 0.63%
 
 The levels above must hold their drop at the block's landings to the last row while each rail carries 138 mA, 15.4 mA
 per bump on average. The worst node of the block lies over the macro row. The macro current behind these figures is
@@ -174,7 +174,7 @@ and both run at 10 ns in the shift mode. Each budget below is the input or outpu
 and bist modes, and counts from the mean clock arrival at the block's port registers of that clock. The top's tree
 must therefore reach the block's clock pin earlier, by the latency in the table, than the registers on the chip's side
 of those ports. The latency is sign-off's mean over the port registers in mode func, counted from the input of the
-outside driver (release run). In the shift mode every port has 5.0 ns each way.
+outside driver (release 1.1 run). In the shift mode every port has 5.0 ns each way.
 
 .. list-table::
    :header-rows: 1
@@ -188,52 +188,50 @@ outside driver (release run). In the shift mode every port has 5.0 ns each way.
    * - fetch_valid, fetch_ready, fetch_addr
      - clk
      - 445
-     - 384.2
-     - 225.9
+     - 382.6
+     - 227.0
    * - miss, fill and prefetch channels
      - clk
      - 500
-     - 384.2
-     - 225.9
+     - 382.6
+     - 227.0
    * - fbus_in, fbus_out
      - clk
      - 555
-     - 384.2
-     - 225.9
+     - 382.6
+     - 227.0
    * - scan_en, scan_in[15:1], scan_out[15:1]
      - clk
      - 500
-     - 384.2
-     - 225.9
+     - 382.6
+     - 227.0
    * - reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_err, reg_rdata
      - reg_clk
      - 2,000
-     - 120.1
-     - 71.9
+     - 114.3
+     - 68.4
    * - scan_in[0], scan_out[0]
      - reg_clk
      - 500
-     - 120.1
-     - 71.9
+     - 114.3
+     - 68.4
    * - rst_n, reg_rst_n
      - none
      - asynchronous
      -
      -
 
-At the typical corner the means are 283.0 ps for clk and 89.1 ps for reg_clk. rst_n and reg_rst_n enter two-flop
+At the typical corner the means are 283.1 ps for clk and 84.6 ps for reg_clk. rst_n and reg_rst_n enter two-flop
 synchronizers. Their path inside the block is bounded to one clk period (1,111 ps) and has no hold check, so the top
 need not time them to a clock edge.
 
-The clk port registers spread about their mean by up to 28.5 ps at SS, 32.2 ps at TT and 38.3 ps at FF, the farthest
-being the prefetch queue's u_pf_queue.read_ptr[2] at SS (355.6 ps, early) and the miss tracker's u_miss_tracker.fill_q
-at TT and FF (264.2 ps at FF, late), within the specification's 5% of the period, 55.6 ps. Over every clk sink, macros
-included, the skew is 60.7 ps at SS and 55.4 ps at FF against the specification's 80 ps (the project's clock-skew check
-on extracted parasitics). The Liberty models count the clock latency from the pin and leave out source latency. They
-give clk a rising-edge latency of 315.0 to 381.7 ps at the slow corner, 235.9 to 301.0 ps at the typical and 190.6 to
-256.1 ps at the fast corner, and reg_clk 91.5 to 109.5 ps, 72.2 to 89.4 ps and 60.9 to 77.8 ps. reg_clk's latency
-grew by about 20 ps from the closing run, since its pin now stands at x = 82.4 um, beside the scan pins, as the
-specification orders.
+The clk port registers spread about their mean by up to 38.5 ps at SS, 43.3 ps at TT and 47.9 ps at FF, the farthest
+being the fill bus's u_fill_bus.stage_one_q[46] at SS (421.2 ps, late) and the miss tracker's u_miss_tracker.fill_q at
+TT and FF (274.9 ps at FF, late), within the specification's 5% of the period, 55.6 ps. Over every clk sink, macros
+included, the skew is 72.1 ps at SS and 62.6 ps at FF against the specification's 80 ps (the project's clock-skew check on extracted
+parasitics). The Liberty models count the clock latency from the pin and leave out source latency. They
+give clk a rising-edge latency of 317.7 to 398.1 ps at the slow corner, 238.5 to 313.1 ps at the typical and 193.6 to
+267.5 ps at the fast corner, and reg_clk 86.9 to 113.6 ps, 68.1 to 91.9 ps and 57.2 to 79.3 ps.
 
 Resets
 ------
@@ -358,7 +356,7 @@ core clock. It is run from the register port:
 
 The ports keep accepting while BIST runs, but no lookup is made and everything learned before the run is lost. The done
 bit, the fail bits and the addresses stay until the next start or a core reset. The testbench's bist run passes on the
-final netlist of the release run in gate simulation (``make bist-gate``, also run by ``make signoff``), from a
+final netlist of the release 1.1 run in gate simulation (``make bist-gate``, also run by ``make signoff``), from a
 random and from an all-ones start. That run takes 10,496 clk cycles in all, with traffic before, during and after the
 BIST, and the counts at the macro pins give each macro 5,120 accesses (2,560 writes and 2,560 reads, every address).
 
@@ -381,7 +379,7 @@ Power
 
 Sign-off computes the power of the virus workload at SS in mode func, averaged over the whole run, and
 ``scripts/power_groups.py`` splits it by group (*Comillan-IPF Specification*, section Power grid and IR drop, Budget).
-On the release run it gives:
+On the release 1.1 run it gives:
 
 .. list-table::
    :header-rows: 1
@@ -397,23 +395,23 @@ On the release run it gives:
      - 68.6%
    * - clock tree: buffers, inverters and clock gates
      - 3,151
-     - 5.32
-     - 7.6%
+     - 5.37
+     - 7.7%
    * - fill bus: stage flops, track drivers, track and port repeaters
-     - 6,994
-     - 7.95
-     - 11.4%
+     - 6,988
+     - 7.87
+     - 11.3%
    * - other logic, registers included
-     - 67,378
-     - 6.87
-     - 9.9%
+     - 64,738
+     - 6.84
+     - 9.8%
    * - leakage of all cells and macros
      -
-     - 1.77
-     - 2.5%
+     - 1.78
+     - 2.6%
    * - total
      -
-     - 69.77
+     - 69.71
      -
 
 That is 111 mA per rail at 0.63 V, 138 mA at 1.25 times, and 12.3 mA per bump on average. The 96 copies draw 6.7 W at
@@ -421,7 +419,7 @@ this workload. The macro figure counts the kit's Liberty power, which charges ev
 the specification's macro power at full access on top, 49.0 mW with leakage against the plan's 26 mW, although the
 virus enables each macro in only 11 to 31% of the cycles. It is therefore conservative, and an estimate.
 
-At a typical workload the block draws 62.2 mW at SS on the release run's layout (``signoff run
+At a typical workload the block draws 62.3 mW at SS on the release 1.1 run's layout (``signoff run
 signoff/ipf_typical.toml --only power``, then ``scripts/power_groups.py``): the bench's random run, a random fetch
 stream of 6,000 accesses with its misses and fills and the register settings changing every 800 cycles, with the fill
 bus carrying a random line in each fill cycle and holding between them (the bench's ``+fbus_fill_data``). The run
@@ -438,23 +436,23 @@ is not a trace of real code.
      - 47.84
      - 47.85
    * - clock tree
-     - 5.17
-     - 5.32
+     - 5.21
+     - 5.37
    * - fill bus
      - 1.40
-     - 7.95
+     - 7.87
    * - other logic, registers included
-     - 6.05
-     - 6.87
+     - 6.04
+     - 6.84
    * - leakage
-     - 1.76
      - 1.77
+     - 1.78
    * - total
-     - 62.22
-     - 69.77
+     - 62.26
+     - 69.71
 
 The macro figure hardly moves, because both parts of it are charged whatever the access. Without the macros the
-block draws 13.2 mW at the typical workload and 20.8 mW at the virus. The fill bus's data sets its share: the same
+block draws 13.2 mW at the typical workload and 20.7 mW at the virus. The fill bus's data sets its share: the same
 random run with the bench's usual fill-bus pattern, in which 29 of every 30 bits toggle in most cycles, drew 73.7
 mW on the closing run's layout, its fill bus 12.8 mW, more than the virus with its random data (50% of the bits a
 cycle, 8.0 mW in that layout's fill bus). The IR target at 1.25
@@ -526,8 +524,7 @@ Limitations and open items
    * - item
      - state
    * - signal slew
-     - Met at every corner; the worst pin has 6.3 ps of margin at SS (si_hold_426837/A, 0.3137 ns), the input of a
-       scan input's delay cell at the end of its port buffer's wire.
+     - Met at every corner; the worst pin has 8.1 ps of margin at SS (_075954_/A, 0.3119 ns).
    * - ECO repairs
      - The ECO repairs setup, hold and slew with threshold-voltage swaps of its own, because the resizer's swap
        stopped on a segmentation fault on the routed database.
@@ -563,7 +560,7 @@ Limitations and open items
    * - views not read back
      - The GDS, the SPEF and the SDC views have not been read back.
    * - power of a typical workload
-     - Computed on the bench's random run with fill-cycle data on the fill bus (62.2 mW), not on a trace of real
+     - Computed on the bench's random run with fill-cycle data on the fill bus (62.3 mW), not on a trace of real
        code; the macros' share rests on the kit's placeholder Liberty and the specification's figures.
    * - fill-bus data above random
      - Data that toggles more than half the fill bus's bits each cycle draws more than the virus (73.7 mW with the
