@@ -9,7 +9,7 @@ section Floorplan.
 
 These notes describe release 1.1. Its figures of the layout, clocks, power and IR drop come from the release 1.1
 run (*Release 1.1 run*), which built the flow from synthesis in a clean checkout with an empty build folder;
-its first ``RECORD=1 make signoff`` failed on one clock pin's slew, which the ECO then fixed, and the second had not ended when these notes were written. Release 1.1 differs from release 1.0 in its gate netlist and layout: the scan chains are ordered by
+``RECORD=1 make signoff`` on it ended ``SIGNOFF FAIL`` with 29 checks passed, on one clock pin's slew at the typical corner (see Limitations and open items), so release 1.1 is not signed off. Release 1.1 differs from release 1.0 in its gate netlist and layout: the scan chains are ordered by
 clock leaf after the tree, which leaves fewer hold delay cells. The RTL, the ports and each chain's ends and length are
 unchanged, but the order of the flops within a chain is new, so test patterns must be generated from this release's
 netlist. The macros' power is
@@ -525,6 +525,9 @@ Limitations and open items
      - state
    * - signal slew
      - Met at every corner; the worst pin has 8.1 ps of margin at SS (_075954_/A, 0.3119 ns).
+   * - clock-pin slew
+     - u_reg_reset.first_q's clock pin has 61.5 ps of slew at the typical corner against the specification's 60 ps;
+       release 1.1 is not signed off until it is fixed.
    * - ECO repairs
      - The ECO repairs setup, hold and slew with threshold-voltage swaps of its own, because the resizer's swap
        stopped on a segmentation fault on the routed database.

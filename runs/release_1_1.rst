@@ -441,3 +441,17 @@ slow corner, where the next pin read 61.6 ps; the skew step's slew repair had le
 In release 1.0 the same pin read 54.1 ps at the typical corner. The ECO now gives the driver of any register's clock
 pin over 65 ps at the slow corner the next faster flavour (design review C-5's figure); here it swapped one driver,
 and the ECO, finishing and the views were run again (commit 7062957).
+
+The second ``RECORD=1 make signoff``, at commit 58c8c1f, ended::
+
+    FAIL  clocks       21 of 24 items passed, 1931 s
+            fail slew/func/TT: 61.513 ps (at most 60), u_reg_reset.first_q$_DFF_P_/CLK; 1 of 13014 pins over
+    SIGNOFF FAIL ipf (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, record
+
+The faster flavour took 1.5 ps off the pin, not enough; its figures are otherwise those of the first run (setup
++5.707 ps, hold +9.214 ps, 69.714 mW) and renew signoff.csv. The miss stands in signoff/pending. The project's own
+steps on that final database, run beside the sign-off, passed: scan shift through 16 chains, the four-state reset
+simulation of the netlist and of the RTL, BIST in gate simulation (STATUS 00000005; 000007fd with the stuck bit), the
+SLVT share (3.2% of 74,877 cells), the clock skew (72.1 ps at SS, 62.6 ps at FF) and the floorplan check
+(utilization 51.75%). The IR map, the views' read-back and the planted faults of the own checks, which read the
+sign-off's report, were not run on it. ``signoff run --release`` was not run.

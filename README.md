@@ -22,7 +22,7 @@ The routed design (the release 1.1 run, `make picture-routed`): the signal layer
 final GDS; the grid's M8 and M9 straps are left out. The fakeram macros have no layout of their own, so the macro row
 shows only the wiring over it.
 
-**Release 1.1 is built but not yet signed off.** The release 1.1 run (`runs/release_1_1.rst`) built the flow of commit 7062957 from synthesis in a clean checkout with an empty build folder. Its first `RECORD=1 make signoff` ended `SIGNOFF FAIL ipf: 29 passed; failed: clocks` on one clock pin's slew at the typical corner; the ECO's clock-pin slew step (commit 7062957) fixed the pin, and the second `RECORD=1 make signoff`, at commit 58c8c1f, had not ended when this commit was made. The routed design fills 51.75% of the core, under the 52% of the frozen outline (52.49% in release 1.0). Release 1.0 stays the released design, at its tag `release-1.0` (commit e000290).
+**Release 1.1 is built but not signed off.** The release 1.1 run (`runs/release_1_1.rst`) built the flow of commit 7062957 from synthesis in a clean checkout with an empty build folder. On that build `RECORD=1 make signoff` at commit 58c8c1f ended `SIGNOFF FAIL ipf (not signed off): 29 passed; failed: clocks`: one clock pin, u_reg_reset.first_q, has 61.5 ps of slew at the typical corner against 60 ps, listed in `signoff/pending`. Every other check passed, and the routed design fills 51.75% of the core, under the 52% of the frozen outline (52.49% in release 1.0). Release 1.0 stays the released design, at its tag `release-1.0` (commit e000290).
 
 ## Targets and results
 
@@ -40,8 +40,8 @@ estimate. Release 1.0's figures are in `runs/release_run.rst`.
 | scan shift 100 MHz | all 16 chains shift at 10 ns on the final netlist in simulation (13,004 flops, 1,120 cycles); setup and hold in shift pass | `scripts/scan_shift.sh` and sign-off, release 1.1 run |
 | port budgets, uncertainty, derates, modes func, shift and bist | sign-off's sdc, constrained and exceptions checks pass | release 1.1 run |
 | slew at most 0.32 ns, capacitance, fanout | met at every corner, worst 0.3119 ns at the slow corner (_075954_/A) | release 1.1 run |
-| clock-pin slew at most 60 ps at TT | 63.0 ps at u_reg_reset.first_q in the first sign-off, over the limit; the ECO's clock-pin slew step took that pin from 70.5 to under 65 ps at the slow corner, and the second sign-off's figure is not recorded at this commit | release 1.1 run, sign-off clocks |
-| port registers within 5% of the period (55.6 ps) of their mean | 38.5 ps (SS), 43.3 ps (TT), 47.9 ps (FF), from the first sign-off (28.5, 32.2 and 38.3 ps in release 1.0) | release 1.1 run, sign-off clocks |
+| clock-pin slew at most 60 ps at TT | missed: 61.5 ps at u_reg_reset.first_q (63.0 ps before the ECO's clock-pin slew step), every other pin at most 60 ps; in `signoff/pending` | release 1.1 run, sign-off clocks |
+| port registers within 5% of the period (55.6 ps) of their mean | 38.5 ps (SS), 43.3 ps (TT), 47.9 ps (FF), against 28.5, 32.2 and 38.3 ps in release 1.0 | release 1.1 run, sign-off clocks |
 | core clock skew 80 ps | 72.1 ps (SS) and 62.6 ps (FF), against 60.7 and 55.4 ps in release 1.0, over all 13,014 registers and 9 macros, on extracted parasitics | release 1.1 run, `scripts/clock_skew.tcl` |
 | SLVT at most 28% of cells | 3.2% of 74,877 cells | release 1.1 run, `scripts/vt_share.tcl` |
 | outline 2:1 at 52% utilization | 264 x 132 um, fixed at RTL freeze; met: 51.75% of the core (17,558 um2 of cells, taps and macros), against 52.49% in release 1.0 | release 1.1 run, `scripts/check_floorplan.tcl` |
@@ -94,7 +94,11 @@ Closed:
 - CI from a clean clone with an empty HOME: `ci: 5 passed, 0 failed` in 18.9 minutes at commit 5830c6e, beside
   the release 1.1 run's sign-off
 
-Open (`signoff/pending` is empty):
+Open (`signoff/pending` has one row):
+
+- clock-pin slew at the typical corner: u_reg_reset.first_q at 61.5 ps against 60 ps; the ECO's swap of its driver to
+  a faster flavour took it from 63.0 ps, and a stronger or nearer driver is the next fix. Release 1.1's sign-off run
+  and tag wait for it
 
 - correlation of the global route with extraction: on the release 1.1 run the core skew agrees within 1 ps at the
   slow corner and 8 ps at the fast one, but of the 20 worst setup endpoints extracted only 14 lie within 10 ps of the
