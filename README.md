@@ -79,8 +79,8 @@ Closed:
 - the two miss-tracker endpoints left under the global route's setup margin by the scan-order experiment:
   u_miss_tracker.expiring[10] by the short-branch step (C-13); u_miss_tracker.search_limit[14] stays at +16.4 ps at
   the global route, held back by 63.6 ps of clock skew against it, and came out at +16.8 ps extracted
-- equivalence of the final netlist with the RTL and with the synthesized netlist; the clock tree's skew, the port
-  registers' skew and the clock-pin slew; setup and hold in every mode and corner; slew; IR drop at 1.25 times the
+- equivalence of the final netlist with the RTL and with the synthesized netlist; the clock tree's skew and the port
+  registers' skew; setup and hold in every mode and corner; slew; IR drop at 1.25 times the
   virus power; DRC, LVS and routing
 - power at the virus and at a typical workload (`signoff/ipf_typical.toml`, the integration notes' Power)
 - the project's own steps on the release 1.1 build's final database, run beside its second sign-off: scan shift, the four-state reset simulation of the netlist and of the RTL, BIST in gate simulation, the SLVT share, clock skew and the floorplan check pass
