@@ -116,7 +116,7 @@ picture-routed: $(RESULTS)/final.gds
 		> $(LOGS)/picture_routed.log 2>&1
 
 # clock tree, routing, ECO and finishing
-.PHONY: cts grt route eco final gds views skew skew-faults bist-gate bist-faults signoff picture-routed
+.PHONY: cts grt route eco final gds views skew skew-faults synchronizers bist-gate bist-faults signoff picture-routed
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
@@ -132,7 +132,7 @@ $(STAMPS)/hold.sha: $(RESULTS)/4_1_cts.odb flow/hold.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/4_cts.odb: $(STAMPS)/hold.sha
 	$(call stage,4_2_hold,$(OPENROAD) flow/hold.tcl)
 
-$(STAMPS)/skew.sha: $(RESULTS)/4_cts.odb flow/skew.tcl flow/skew_step.tcl flow/netlist.tcl flow/parasitics.tcl $(SDC) $(CONFIG_BACK)
+$(STAMPS)/skew.sha: $(RESULTS)/4_cts.odb flow/skew.tcl flow/skew_step.tcl flow/synchronizers.tcl flow/netlist.tcl flow/parasitics.tcl $(SDC) $(CONFIG_BACK)
 $(RESULTS)/4_3_skew.odb: $(STAMPS)/skew.sha
 	$(call stage,4_3_skew,$(OPENROAD) flow/skew.tcl)
 
@@ -199,6 +199,10 @@ skew: $(RESULTS)/final.odb
 
 skew-faults: $(RESULTS)/3_3_place_dp.odb
 	! DB=$< $(OPENROAD) scripts/clock_skew.tcl
+
+# each synchronizer stage beside its next one
+synchronizers: $(RESULTS)/final.odb
+	DB=$< $(OPENROAD) scripts/check_synchronizers.tcl
 
 # BIST in gate simulation on the final netlist, and the same check failing when its planted fault plants nothing
 bist-gate: $(RESULTS)/final.odb

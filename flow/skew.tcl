@@ -23,6 +23,16 @@ foreach pattern $dont_use {
   set_dont_use [get_lib_cells */$pattern]
 }
 
+source flow/netlist.tcl
+
+# synchronizer stages together, before the trial route: a first stage that lies farther than the reach from its
+# next stage moves beside it (flow/synchronizers.tcl)
+source flow/synchronizers.tcl
+set file $reports/4_3_skew.rpt
+file delete $file
+gather_synchronizers $synchronizer_reach $file
+check_synchronizers $synchronizer_reach
+
 # a trial global route, for its parasitics only
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
@@ -38,10 +48,7 @@ estimate_parasitics -global_routing
 # before the parasitics are estimated again. The step has a session of its own because any change of cell made
 # outside the resizer's commands stops a later repair_timing in the same session on EST-0104 (inconsistent
 # parasitics state).
-source flow/netlist.tcl
 source flow/skew_step.tcl
-set file $reports/4_3_skew.rpt
-file delete $file
 set refresh {
   global_route -end_incremental
   estimate_parasitics -global_routing

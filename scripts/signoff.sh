@@ -40,6 +40,7 @@ step reset_x_rtl env RTL=1 RESET_WORK="$flow_dir/reset_x_rtl" scripts/reset_x.sh
 step bist_gate env DB="$final" BIST_WORK="$flow_dir/bist_gate" scripts/bist_gate.sh
 step vt_share env DB="$final" openroad -no_init -exit scripts/vt_share.tcl
 step clock_skew env DB="$final" openroad -no_init -exit scripts/clock_skew.tcl
+step synchronizers env DB="$final" openroad -no_init -exit scripts/check_synchronizers.tcl
 step floorplan env DB="$final" openroad -no_init -exit scripts/check_floorplan.tcl
 step ir_scaled "$PYTHON_EXE" scripts/ir_scaled.py "$flow_dir/signoff" "$flow_dir/ir_scaled.png"
 step read_views "$PYTHON_EXE" scripts/read_views.py "$flow_dir/results/views" "$flow_dir/views_report.txt" "$flow_dir/signoff/report.json"

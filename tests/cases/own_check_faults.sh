@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: DB=placed.odb FAULT_DIR=folder tests/cases/own_check_faults.sh
-# each of the scan, reset, Vt, IR and views scripts must fail on its planted faults, and the IR script must pass on
+# each of the scan, reset, Vt, synchronizer, IR and views scripts must fail on its planted faults, and the IR script must pass on
 # its good case.
 set -u
 
@@ -28,7 +28,7 @@ expect() {
   fi
 }
 
-for fault in scan_enable scan_structure reset vt; do
+for fault in scan_enable scan_structure reset vt synchronizer; do
   if ! FAULT=$fault DB="$database" FAULT_DIR="$faults" openroad -no_init -exit tests/cases/own_check_faults.tcl \
        > "$faults/make_$fault.log" 2>&1; then
     echo "$fault: NOT AS EXPECTED, the faulty database was not written ($faults/make_$fault.log)"
@@ -40,6 +40,7 @@ expect fail scan_enable env DB="$faults/scan_enable_fault.odb" SCAN_WORK="$fault
 expect fail scan_structure env DB="$faults/scan_structure_fault.odb" SCAN_WORK="$faults/scan_structure" scripts/scan_shift.sh
 expect fail reset env DB="$faults/reset_fault.odb" RESET_WORK="$faults/reset" scripts/reset_x.sh
 expect fail vt env DB="$faults/vt_fault.odb" openroad -no_init -exit scripts/vt_share.tcl
+expect fail synchronizer env DB="$faults/synchronizer_fault.odb" openroad -no_init -exit scripts/check_synchronizers.tcl
 expect pass ir_good "$PYTHON_EXE" scripts/ir_scaled.py tests/cases/ir_scaled/pass "$faults/ir_pass.png"
 expect fail ir_over "$PYTHON_EXE" scripts/ir_scaled.py tests/cases/ir_scaled/over "$faults/ir_over.png"
 expect fail ir_unread "$PYTHON_EXE" scripts/ir_scaled.py tests/cases/ir_scaled/unread "$faults/ir_unread.png"

@@ -1,6 +1,6 @@
 source flow/config.tcl
 
-# a placed database with the faults of one kind (FAULT) that the scan, reset or Vt check must catch
+# a placed database with the faults of one kind (FAULT) that the scan, reset, Vt or synchronizer check must catch
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$results/3_3_place_dp.odb"}]
 set fault $::env(FAULT)
 set faults $::env(FAULT_DIR)
@@ -107,7 +107,20 @@ if {$fault eq "vt"} {
   puts "vt fault: $swapped cells turned to SLVT"
 }
 
-if {$fault ni {scan_enable scan_structure reset vt}} {
+# synchronizer stages: the core reset synchronizer's first stage moved 40 um west of its second stage, which only the
+# synchronizer check sees
+if {$fault eq "synchronizer"} {
+  set first [$block findInst {u_core_reset.first_q$_DFF_P_}]
+  if {$first eq "NULL"} {
+    error "no u_core_reset.first_q in $database"
+  }
+  lassign [$first getLocation] x y
+  $first setPlacementStatus PLACED
+  $first setLocation [expr {$x - 40000}] $y
+  puts "synchronizer fault: [$first getName] moved 40 um west"
+}
+
+if {$fault ni {scan_enable scan_structure reset vt synchronizer}} {
   error "no fault of kind $fault"
 }
 write_db $faults/${fault}_fault.odb
