@@ -143,7 +143,80 @@ proc repair_by_vt {side label limit guard passes file} {
 # setup is repaired to 5 ps above zero, since the swaps at zero left the release 1.1 run's route at +0.05 ps
 set eco_setup_margin 5.0
 repair_by_vt max setup $eco_setup_margin 10.0 8 $file
-repair_by_vt min "func hold" 0 30.0 6 $file
+# hold is repaired to the margin that release 1.0 signed off with (+8.5 ps at FF)
+set eco_hold_margin 9.0
+repair_by_vt min "func hold" $eco_hold_margin 30.0 6 $file
+
+# where a hold path's cells have no slower flavour, the launching flop's clock comes later: the buffers between it
+# and its clock gate or the tree above take the next slower flavour, one at a time. The release 1.1 route left
+# u_mbist.fail_addr_q[7] at +5.3 ps at FF, launched under one clone of the BIST engine's clock gate 64 ps before its
+# capture under another, through an RVT scan flop and an RVT gate. A swap stays only if that endpoint's hold improves,
+# no other hold falls under the margin or below the worst before, and setup stays at or above the ECO's setup margin.
+proc launch_clock_buffers {flop} {
+  set buffers {}
+  set driver [clock_driver [$flop findITerm CLK]]
+  while {$driver ne "NULL" && [llength $buffers] < 3 && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    lappend buffers $driver
+    set driver [clock_driver [clock_input $driver]]
+  }
+  return $buffers
+}
+proc repair_hold_by_launch_clock {limit file} {
+  set kept 0
+  set tried 0
+  set paths [find_timing_paths -path_delay min -slack_max $limit -group_path_count 100 -endpoint_path_count 1]
+  set cases {}
+  foreach path $paths {
+    lappend cases [list [get_property $path endpoint] [get_property $path startpoint]]
+  }
+  foreach entry $cases {
+    lassign $entry endpoint startpoint
+    set flop [sta::sta_to_db_inst [get_cells -of_objects $startpoint]]
+    if {[$flop findITerm CLK] eq "NULL"} {
+      continue
+    }
+    foreach buffer [launch_clock_buffers $flop] {
+      set slack [get_property $endpoint slack_min]
+      if {$slack >= $limit} {
+        break
+      }
+      set slower [next_flavour $buffer min]
+      if {$slower eq ""} {
+        continue
+      }
+      set master [[$buffer getMaster] getName]
+      set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      incr tried
+      replace_cell [$buffer getName] $slower
+      annotate_parasitics
+      set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      set after [get_property $endpoint slack_min]
+      if {$after > $slack && $setup >= $::eco_setup_margin && $hold >= min($hold_before, $limit)} {
+        incr kept
+        set verdict kept
+      } else {
+        replace_cell [$buffer getName] $master
+        annotate_parasitics
+        set verdict "taken back"
+      }
+      set line [format "hold by launch clock: %s %s to %s for %s, %.1f to %.1f ps, worst setup %.1f ps, worst hold %.1f ps, %s" \
+        [$buffer getName] $master $slower [get_full_name $endpoint] $slack $after \
+        $setup $hold $verdict]
+      puts $line
+      set channel [open $file a]
+      puts $channel $line
+      close $channel
+    }
+  }
+  set line [format "hold by launch clock: %d endpoints under %.1f ps, %d swaps tried, %d kept" [llength $cases] $limit \
+    $tried $kept]
+  puts $line
+  set channel [open $file a]
+  puts $channel $line
+  close $channel
+}
+repair_hold_by_launch_clock $eco_hold_margin $file
 
 # shift paths are repaired in their own mode: freeing scan_en in the functional constraints would also time it
 # against the core clock
