@@ -4,7 +4,7 @@ Comillan-IPF Design Review
 The plan was reviewed against the requirements before design work began, and the revised plan was reviewed a second
 time. Rows M-1 to M-5 record the changes of the architecture made after that review, during design. The parts changed
 by M-4 and M-5 were reviewed again, and rows R3-1 to R3-5 give the result. Rows C-1 to C-10 record the causes found
-during closure that changed the design or its flow, and rows C-11 to C-14 those found for release 1.1. Each row gives a failing case, its severity,
+during closure that changed the design or its flow, and rows C-11 to C-15 those found for release 1.1. Each row gives a failing case, its severity,
 the change made or the reason for none, and the testbench runs, models, sign-off checks or records that cover it.
 
 .. list-table::
@@ -302,3 +302,14 @@ the change made or the reason for none, and the testbench runs, models, sign-off
      - low
      - The ECO repairs setup to 5 ps above zero.
      - sign-off's slack check (release 1.1 run)
+   * - C-15
+     - Global placement put the register port's reset synchronizer's first stage beside its port's input buffer, 99 um
+       from its second stage with an inverter and a buffer between them, and the tree left its clock pin 75.5 um from
+       its leaf buffer. The pin read 61.5 ps of slew at the typical corner after routing against 60 ps; the skew
+       step's estimate had read 56.0 ps at the slow corner, so its slew repair did not see it.
+     - medium
+     - The skew step moves a synchronizer's first stage that lies more than 10 um from its next stage beside it, with
+       the cells between them, before its trial route. The asynchronous input then crosses the distance under its
+       max-delay bound, and the stages sit together as a synchronizer's should.
+     - sign-off's clocks check, ``scripts/check_synchronizers.tcl`` on the final database and its planted fault
+       (release 1.1 run)

@@ -9,7 +9,8 @@ section Floorplan.
 
 These notes describe release 1.1. Its figures of the layout, clocks, power and IR drop come from the release 1.1
 run (*Release 1.1 run*), which built the flow from synthesis in a clean checkout with an empty build folder;
-``RECORD=1 make signoff`` on it ended ``SIGNOFF FAIL`` with 29 checks passed, on one clock pin's slew at the typical corner (see Limitations and open items), so release 1.1 is not signed off. Release 1.1 differs from release 1.0 in its gate netlist and layout: the scan chains are ordered by
+its release build moved one reset synchronizer's stages together and repaired hold by launch clock in the ECO, and
+``RECORD=1 make signoff`` on it ended ``SIGNOFF PASS`` with 30 checks passed, ``signoff run --release`` with 31. Release 1.1 differs from release 1.0 in its gate netlist and layout: the scan chains are ordered by
 clock leaf after the tree, which leaves fewer hold delay cells. The RTL, the ports and each chain's ends and length are
 unchanged, but the order of the flops within a chain is new, so test patterns must be generated from this release's
 netlist. The macros' power is
@@ -26,7 +27,7 @@ ports on the south edge and the register port on the north edge, and MY puts fbu
 bus runs from east to west. The LEF has no SYMMETRY statement, which many placers read as R0 only, so a mirrored
 placement must be allowed in the chip's flow.
 
-The routed block fills 51.75% of its core (17,558 um2 of cells, taps and macros, fillers not counted). The nine SRAM
+The routed block fills 51.79% of its core (17,570 um2 of cells, taps and macros, fillers not counted). The nine SRAM
 macros, fakeram_256x64 for ways 0 to 7 (g_way[i].u_way.u_ram) and fakeram7_256x32 for the ages (u_age.u_ram), have no
 layout of their own and are empty cells in the block's GDS, which the chip's GDS fills with the memory layout.
 
@@ -143,7 +144,7 @@ from ideal sources at its landings, at the virus power that sign-off computes, a
      - 11.97 mV, 1.90%
    * - block's own, at 1.25 times the virus power
      - 16.30 mV, 2.59%
-     - 14.96 mV, 2.37%
+     - 14.96 mV, 2.38%
    * - left to the levels above, at 1.25 times the virus power
      - 2.60 mV, 0.41%
      - 3.94 mV, 0.63%
@@ -188,50 +189,51 @@ outside driver (release 1.1 run). In the shift mode every port has 5.0 ns each w
    * - fetch_valid, fetch_ready, fetch_addr
      - clk
      - 445
-     - 382.6
-     - 227.0
+     - 381.6
+     - 225.7
    * - miss, fill and prefetch channels
      - clk
      - 500
-     - 382.6
-     - 227.0
+     - 381.6
+     - 225.7
    * - fbus_in, fbus_out
      - clk
      - 555
-     - 382.6
-     - 227.0
+     - 381.6
+     - 225.7
    * - scan_en, scan_in[15:1], scan_out[15:1]
      - clk
      - 500
-     - 382.6
-     - 227.0
+     - 381.6
+     - 225.7
    * - reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_err, reg_rdata
      - reg_clk
      - 2,000
-     - 114.3
-     - 68.4
+     - 120.9
+     - 72.5
    * - scan_in[0], scan_out[0]
      - reg_clk
      - 500
-     - 114.3
-     - 68.4
+     - 120.9
+     - 72.5
    * - rst_n, reg_rst_n
      - none
      - asynchronous
      -
      -
 
-At the typical corner the means are 283.1 ps for clk and 84.6 ps for reg_clk. rst_n and reg_rst_n enter two-flop
-synchronizers. Their path inside the block is bounded to one clk period (1,111 ps) and has no hold check, so the top
+At the typical corner the means are 282.0 ps for clk and 89.7 ps for reg_clk. rst_n and reg_rst_n enter two-flop
+synchronizers, whose two stages sit together: reg_rst_n's first stage lies beside its second near the register port,
+about 100 um from the pin. Their path inside the block is bounded to one clk period (1,111 ps) and has no hold check, so the top
 need not time them to a clock edge.
 
-The clk port registers spread about their mean by up to 38.5 ps at SS, 43.3 ps at TT and 47.9 ps at FF, the farthest
-being the fill bus's u_fill_bus.stage_one_q[46] at SS (421.2 ps, late) and the miss tracker's u_miss_tracker.fill_q at
-TT and FF (274.9 ps at FF, late), within the specification's 5% of the period, 55.6 ps. Over every clk sink, macros
-included, the skew is 72.1 ps at SS and 62.6 ps at FF against the specification's 80 ps (the project's clock-skew check on extracted
+The clk port registers spread about their mean by up to 26.1 ps at SS, 32.4 ps at TT and 37.6 ps at FF, the farthest
+being the miss tracker's u_miss_tracker.fill_q at all three (407.6 ps at SS and 263.3 ps at FF, late), within the
+specification's 5% of the period, 55.6 ps. Over every clk sink, macros
+included, the skew is 50.8 ps at SS and 48.8 ps at FF against the specification's 80 ps (the project's clock-skew check on extracted
 parasitics). The Liberty models count the clock latency from the pin and leave out source latency. They
-give clk a rising-edge latency of 317.7 to 398.1 ps at the slow corner, 238.5 to 313.1 ps at the typical and 193.6 to
-267.5 ps at the fast corner, and reg_clk 86.9 to 113.6 ps, 68.1 to 91.9 ps and 57.2 to 79.3 ps.
+give clk a rising-edge latency of 325.9 to 386.6 ps at the slow corner, 244.5 to 300.4 ps at the typical and 196.7 to
+255.4 ps at the fast corner, and reg_clk 91.3 to 104.0 ps, 72.4 to 82.2 ps and 61.3 to 69.4 ps.
 
 Resets
 ------
@@ -395,14 +397,14 @@ On the release 1.1 run it gives:
      - 68.6%
    * - clock tree: buffers, inverters and clock gates
      - 3,151
-     - 5.37
+     - 5.36
      - 7.7%
    * - fill bus: stage flops, track drivers, track and port repeaters
-     - 6,988
-     - 7.87
-     - 11.3%
+     - 7,116
+     - 7.96
+     - 11.4%
    * - other logic, registers included
-     - 64,738
+     - 64,732
      - 6.84
      - 9.8%
    * - leakage of all cells and macros
@@ -411,7 +413,7 @@ On the release 1.1 run it gives:
      - 2.6%
    * - total
      -
-     - 69.71
+     - 69.79
      -
 
 That is 111 mA per rail at 0.63 V, 138 mA at 1.25 times, and 12.3 mA per bump on average. The 96 copies draw 6.7 W at
@@ -436,11 +438,11 @@ is not a trace of real code.
      - 47.84
      - 47.85
    * - clock tree
-     - 5.21
-     - 5.37
+     - 5.20
+     - 5.36
    * - fill bus
      - 1.40
-     - 7.87
+     - 7.96
    * - other logic, registers included
      - 6.04
      - 6.84
@@ -449,10 +451,10 @@ is not a trace of real code.
      - 1.78
    * - total
      - 62.26
-     - 69.71
+     - 69.79
 
 The macro figure hardly moves, because both parts of it are charged whatever the access. Without the macros the
-block draws 13.2 mW at the typical workload and 20.7 mW at the virus. The fill bus's data sets its share: the same
+block draws 13.3 mW at the typical workload and 20.8 mW at the virus. The fill bus's data sets its share: the same
 random run with the bench's usual fill-bus pattern, in which 29 of every 30 bits toggle in most cycles, drew 73.7
 mW on the closing run's layout, its fill bus 12.8 mW, more than the virus with its random data (50% of the bits a
 cycle, 8.0 mW in that layout's fill bus). The IR target at 1.25
@@ -524,13 +526,15 @@ Limitations and open items
    * - item
      - state
    * - signal slew
-     - Met at every corner; the worst pin has 8.1 ps of margin at SS (_075954_/A, 0.3119 ns).
+     - Met at every corner; the worst pin has 1.5 ps of margin at SS (_073420_/A, 0.3185 ns).
    * - clock-pin slew
-     - u_reg_reset.first_q's clock pin has 61.5 ps of slew at the typical corner against the specification's 60 ps;
-       release 1.1 is not signed off until it is fixed.
+     - Met: at most 52.0 ps at the typical corner (u_table_ctrl.rd2_valid) against 60 ps. The skew step's slew
+       estimate can read a long clock net 14 ps low at the slow corner (u_reg_reset.first_q, 56.0 ps estimated
+       against 70.5 ps extracted in the first build of release 1.1), so a pin near the limit is found only at sign-off.
    * - ECO repairs
      - The ECO repairs setup, hold and slew with threshold-voltage swaps of its own, because the resizer's swap
-       stopped on a segmentation fault on the routed database.
+       stopped on a segmentation fault on the routed database. Hold where a path's cells are already at the slowest
+       flavour is repaired by slowing the launching flop's clock buffers (two swaps in release 1.1).
    * - fill right after its miss
      - A fill zero or one cycle after its own miss does not match it (see Placement). This is a known weakness of the
        design and no test covers it.

@@ -712,7 +712,10 @@ single-cycle paths, so the switch into and out of BIST is timed too. In bist the
 
 The only paths between the clocks are the crossing's three levels and its two words. The levels enter two-flop
 synchronizers. The words are held stable while they cross and are sampled only after their level, and their paths are
-bounded by a maximum data-path delay of one clk period. No multicycle or false path is used inside a clock.
+bounded by a maximum data-path delay of one clk period. No multicycle or false path is used inside a clock. Each
+synchronizer's stages lie within 10 um of each other in the layout, with only buffers and inverters between them:
+the skew step moves a first stage that placement left farther away beside its second stage, and
+``scripts/check_synchronizers.tcl`` checks every pair on the final database.
 
 Resets
 ~~~~~~

@@ -64,6 +64,10 @@ short branch, 3rd try   routed (gr)   -37.8     -0.07      +13.8   0         not
 release 1.1 run         routed (gr)   +16.4     0.00       +13.8   0         not     52% (17,558)
 release 1.1 run         routed        -9.4      -0.03      +9.2    0         0       52% (17,558)
 release 1.1 run         ECO, final    +5.7      0.00       +9.2    0         0       52% (17,558)
+release build           skew step     not rd    not rd     not rd  not run   not     not rd
+release build           routed (gr)   +14.9     0.00       +15.0   0         not     52% (17,570)
+release build           routed        -13.6     -0.05      +5.3    0         0       52% (17,570)
+release build           ECO, final    +6.1      0.00       +9.2    0         0       52% (17,570)
 ======================  ============  ========  =========  ======  ========  ======  ==============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -132,5 +136,6 @@ flow with the scan order by leaf, the tree's buffers held out of the tree stage'
 step at the global route. Its global-route stage ran four times before the one kept: first without the step, which
 reproduced the experiment's second run, then three times as the step was corrected; the 3rd try row is the last of
 those, with two cells on an inverter ahead of a data input, and the other two tries stopped in the stage. The routed row is the extraction before the
-ECO, the final row the ECO's own figures after its 18 threshold-voltage swaps; the sign-off figures are in
-signoff.csv.
+ECO, the final row the ECO's own figures after its 18 threshold-voltage swaps. The release build rows rebuild that
+build folder from the skew step with the synchronizer stages moved together (commit f8023d0), the ECO onward with hold
+repaired to 9 ps by launch clock (commit 63e8efd); its sign-off figures are in signoff.csv.

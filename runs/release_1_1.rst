@@ -455,3 +455,226 @@ simulation of the netlist and of the RTL, BIST in gate simulation (STATUS 000000
 SLVT share (3.2% of 74,877 cells), the clock skew (72.1 ps at SS, 62.6 ps at FF) and the floorplan check
 (utilization 51.75%). The IR map, the views' read-back and the planted faults of the own checks, which read the
 sign-off's report, were not run on it. ``signoff run --release`` was not run.
+
+The release build
+-----------------
+
+The pin's cause was read on that build's final database. ``u_reg_reset.first_q``, the first stage of the register
+port's reset synchronizer, stood at x = 85 um beside the input buffer of reg_rst_n, and its second stage at x = 183 um,
+99 um away with an inverter and a buffer between them; the tree had hung its clock pin on a leaf buffer 75.5 um away,
+on a net of 24 fF of wire. It was the one register clock pin more than 67 um from its driver, and the one synchronizer
+whose stages lay apart (the other four pairs within 1.5 um). The skew step's global-route estimate read 56.0 ps at the
+slow corner on the pin, so its slew repair, with a target of 65 ps, never saw it; extracted it read 70.5 ps.
+
+The skew step now moves a synchronizer's first stage that lies more than 10 um from its next stage beside it, with the
+cells between them, before its trial route (``flow/synchronizers.tcl``, commit f8023d0); the asynchronous input then
+crosses the distance under its max-delay bound. ``scripts/check_synchronizers.tcl`` checks every pair on a database; it
+fails on this build's hold-stage database (``u_reg_reset.first_q`` 99.0 um from its second stage) and on the planted
+fault of ``tests/cases/own_check_faults.sh`` (the core reset's first stage moved 40 um west).
+
+The same build folder was then rebuilt from the skew step at commit f8023d0: no input of synthesis, placement, the tree
+or hold repair changed, so their databases were kept by their stamps. The skew step logged::
+
+    synchronizer stages: u_reg_reset.first_q$_DFF_P_ moved beside u_reg_reset.second_q$_DFF_P_, 99.0 um to 0.3 um
+    synchronizer stages: 5 pairs within 10.0 um
+
+Before the ECO, on extracted parasitics, hold stood at +5.3 ps at the fast corner, under release 1.0's +8.5 ps:
+``u_mbist.fail_addr_q[7]``, launched under one clone of the BIST engine's clock gate 64 ps before its capture under
+another, through an RVT scan flop and an RVT gate, so that the ECO's hold repair by threshold voltage had no slower
+flavour to give. The ECO now repairs hold to 9 ps, and where a path's cells have no slower flavour the buffers between
+the launching flop and its clock gate take the next slower one, each kept only if the endpoint gains and setup and hold
+stay within their margins (commit 63e8efd). Two swaps took it to +9.2 ps::
+
+    hold by launch clock: clkbuf_1_0__f_u_mbist.engine_clk_clone_6 BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_R
+        for u_mbist.fail_addr_q[7]$_SDFFE_PP0P_/D, 5.3 to 7.4 ps, worst setup 6.1 ps, worst hold 7.4 ps, kept
+    hold by launch clock: clkbuf_0_u_mbist.engine_clk_clone_6 BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_R
+        for u_mbist.fail_addr_q[7]$_SDFFE_PP0P_/D, 7.4 to 9.2 ps, worst setup 6.1 ps, worst hold 9.2 ps, kept
+
+The ECO onward was rebuilt at commit 63e8efd; the views were renewed and committed at 8b7dfd7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - stage
+     - result
+   * - skew step
+     - one synchronizer stage moved; core skew 48.0 ps (67.1, 45.8 and 48.0 ps over its passes); port registers within
+       22.5 ps (SS) and 20.8 ps (FF) of their mean; the slew repair left 11 drivers over its 65 ps target; 9 minutes
+   * - global route
+     - setup +14.9 ps (TNS 0), hold +15.0 ps, overflow 0; 17,570 um2 (51.79%); 6 endpoints on short branches with 13
+       cells, 6 scan-input delay cells; 27 minutes
+   * - detailed route
+     - 1 hour 59 minutes at 11 threads (peak 34.7 GB); 30,971, 5,523, 3,993, 121, 1 and 0 markers
+   * - ECO
+     - before: setup -13.6 ps (TNS -45.2 ps), hold +5.3 ps, core skew 50.8 ps (no swap); 12 threshold-voltage swaps
+       for setup in two passes, 2 for hold by launch clock, 1 for slew; after: setup +6.1 ps, hold +9.2 ps; 7 minutes
+   * - final, extracted
+     - setup +6.1 ps (TNS 0), hold +9.2 ps
+   * - views
+     - LEF unchanged; Liberty at SS, TT and FF and the modes' SDC renewed; 8 minutes
+
+The area by class on the final database (``scripts/area_classes.tcl``), against the first build: hold cells 227.2 um2
+(2,232 cells) against 215.1 um2 (2,116), repair buffers 911.2 um2 (8,960) against 910.6 um2 (8,954), logic 4,779.1
+against 4,779.3 um2, every other class equal; 17,570.3 um2 in all, 51.79% of the core.
+
+The correlation of this route with its global route (``scripts/rc_correlation.tcl`` on both sides,
+``scripts/rc_correlation.py``) is worse on the worst endpoints than the first build's: 1 of the worst 20 extracted
+within 10 ps of the global route's figure (mean -35.4 ps, largest -59.6 ps on ``g_way[1].u_way.u_ram/addr_in[0]``),
+against 14 of 20; over all 27,355 endpoints the median moves by +2.8 ps, and the ratios of wire, capacitance and
+resistance for clock and signal nets are those of the first build within 0.01. The worst endpoint was read path by path on both sides. Of its 59.6 ps, 24.4 ps is the
+macro's clock, which arrives at 1,461.2 ps extracted against 1,485.6 ps at the global route (the clock nets' routed
+wire is 0.77 of the global route's). The other 35.2 ps is the data arrival: the data path is 48.9 ps slower, of
+which the launching flop's clock, 13.7 ps earlier extracted, gives back 13.7 ps. Most of the 48.9 ps lies in three
+stages that drive the address net and its fan-out: their loads are 23 to 31% higher extracted (12.2 to 15.0 fF,
+15.7 to 20.6 fF), which the weak drivers (AO21x1, AO21x2, BUFx3) turn into slew (190.7 to 235.6 ps) and 38.5 ps of
+delay. The update queue's endpoints move by 18 to 46 ps the same way, and
+their capture clocks are earlier extracted. So the move on those paths is the clock tree's shorter routed insertion at
+the macros and the capture flops on one side, and the extractor's higher capacitance on short, crowded signal nets on
+the other, which no single per-layer scale fits (the first build's fit made other paths up to 27.5 ps pessimistic).
+The flow's parasitics were not changed for it.
+
+Five worst setup paths of the release build, on the final database with the finishing stage's extraction
+(``scripts/path_shares.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 33 8 8 12 12
+
+   * - start
+     - end
+     - slack, ps
+     - stages
+     - cells, ps
+     - wires, ps
+   * - ``u_miss_tracker.miss_line[19]``
+     - ``u_history.u_find_gate.u_cell_clone_4/ENA``
+     - 6.1
+     - 12
+     - 725.9 (91%)
+     - 67.6 (9%)
+   * - ``fbus_in[191]``
+     - ``u_fill_bus.stage_one_q[191]/D``
+     - 6.5
+     - 3
+     - 434.1 (95%)
+     - 21.4 (5%)
+   * - ``u_miss_tracker.miss_line[19]``
+     - ``u_history.u_find_gate.u_cell_clone_6/ENA``
+     - 7.2
+     - 12
+     - 725.9 (91%)
+     - 70.3 (9%)
+   * - ``u_miss_tracker.miss_line[19]``
+     - ``u_history.u_find_gate.u_cell_clone_7/ENA``
+     - 7.3
+     - 12
+     - 725.9 (91%)
+     - 70.5 (9%)
+   * - ``u_miss_tracker.miss_line[19]``
+     - ``u_history.u_find_gate.u_cell_clone_5/ENA``
+     - 7.4
+     - 12
+     - 725.9 (91%)
+     - 70.1 (9%)
+
+The release build against release 1.0, with the first build's figures where they differ (areas from
+``scripts/area_classes.tcl``, fillers aside; sign-off figures from the two sign-offs below and release_run.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.0
+     - first build
+     - release build
+   * - logic, flops, clock gates
+     - 4,780.0, 4,742.9, 119.9 um2
+     - 4,779.3, 4,742.9, 119.9 um2
+     - 4,779.1, 4,742.9, 119.9 um2
+   * - clock tree
+     - 511.4 um2 (2,694)
+     - 529.6 um2 (2,694)
+     - 529.6 um2 (2,694)
+   * - hold cells
+     - 476.4 um2 (4,673)
+     - 215.1 um2 (2,116)
+     - 227.2 um2 (2,232)
+   * - port buffers, repair buffers
+     - 152.8, 919.5 um2
+     - 152.8, 910.6 um2
+     - 152.8, 911.2 um2
+   * - utilization (the floorplan check)
+     - 52.49% (17,810.4 um2)
+     - 51.75% (17,557.7 um2)
+     - 51.79% (17,570.3 um2)
+   * - setup, sign-off
+     - +0.9 ps
+     - +5.7 ps
+     - +6.1 ps
+   * - hold at FF, TT, SS, sign-off
+     - +8.5 ps at FF
+     - +9.2, +18.2, +26.6 ps
+     - +9.2, +15.0, +19.0 ps
+   * - core skew at SS and FF (the project's check)
+     - 60.7, 55.4 ps
+     - 72.1, 62.6 ps
+     - 50.8, 48.8 ps
+   * - port registers from their mean at SS, TT, FF
+     - 28.5, 32.2, 38.3 ps
+     - 38.5, 43.3, 47.9 ps
+     - 26.1, 32.4, 37.6 ps
+   * - clock-pin slew at TT, worst
+     - at most 60 ps
+     - 61.5 ps (failed)
+     - 52.0 ps
+   * - signal slew at SS, worst
+     - under 0.32 ns
+     - 0.3119 ns
+     - 0.3185 ns
+   * - IR at 1.25 times the virus, VDD and VSS
+     - under 3%
+     - 2.59%, 2.37%
+     - 2.59%, 2.38%
+   * - power at the virus, typical workload, leakage
+     - 69.8, 62.2 mW
+     - 69.71, 62.26, 1.78 mW
+     - 69.79, 62.26, 1.78 mW
+   * - SLVT share
+     - 3.5% of 77,523 cells
+     - 3.2% of 74,877 cells
+     - 3.3% of 74,999 cells
+   * - routing markers by iteration
+     - 30,875, 5,289, 3,977, 207, 8, 1, 1, 0
+     - 31,419, 5,468, 3,769, 151, 30, 7, 0
+     - 30,971, 5,523, 3,993, 121, 1, 0
+   * - detailed routing at 11 threads
+     - 1 hour 47 minutes
+     - 2 hours 4 minutes
+     - 1 hour 59 minutes
+
+The scan wire of the release build was not measured again; the scan order stage is unchanged from the first build,
+which made 2,792 links across leaves and 51,403 um of scan wire.
+
+Sign-off of the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first ``RECORD=1 make signoff`` on the route, before the ECO's hold step, was stopped after its sign-off run: every
+check passed except clocks, whose one failure was the pending row of the clock-pin slew, which no pin met any more
+(``nothing fails under the pending row``); the row was removed (commit 63eae84). ``RECORD=1 make signoff`` at commit
+8b7dfd7, after the ECO's hold step and the renewed views, ended::
+
+    PASS  clocks       24 of 24 items passed, 1898 s
+    SIGNOFF PASS ipf: 30 passed; not applicable: frozen, antenna, levels, record
+    signoff: 12 passed, 0 failed
+
+with setup +6.117 ps, hold +9.207 ps and 69.791 mW in signoff.csv. All 12 of the project's own steps passed on the
+final database: scan shift (16 chains, 13,004 flops, 1,120 cycles), the four-state reset simulation of the netlist
+and of the RTL, BIST in gate simulation (STATUS 00000005; 000007fd with the stuck bit), the SLVT share (3.3%), the
+clock skew (50.8 ps at SS, 48.8 ps at FF), the synchronizer stages (5 pairs within 10 um), the floorplan check
+(51.79%), the IR map (2.59% and 2.38% at 1.25 times), the views' read-back and every planted fault as expected, the
+synchronizer fault among them (``u_core_reset.first_q`` 41.0 um from its second stage). Beside it,
+``signoff run signoff/ipf.toml --release --out build/flow/signoff_release`` ended ``SIGNOFF PASS ipf: 31 passed; not
+applicable: frozen, antenna, levels``, its record check comparing 21 of 21 figures, and the typical workload
+(``signoff/ipf_typical.toml --only power``) read 62.257 mW.

@@ -22,31 +22,30 @@ The routed design (the release 1.1 run, `make picture-routed`): the signal layer
 final GDS; the grid's M8 and M9 straps are left out. The fakeram macros have no layout of their own, so the macro row
 shows only the wiring over it.
 
-**Release 1.1 is built but not signed off.** The release 1.1 run (`runs/release_1_1.rst`) built the flow of commit 7062957 from synthesis in a clean checkout with an empty build folder. On that build `RECORD=1 make signoff` at commit 58c8c1f ended `SIGNOFF FAIL ipf (not signed off): 29 passed; failed: clocks`: one clock pin, u_reg_reset.first_q, has 61.5 ps of slew at the typical corner against 60 ps, listed in `signoff/pending`. Every other check passed, and the routed design fills 51.75% of the core, under the 52% of the frozen outline (52.49% in release 1.0). Release 1.0 stays the released design, at its tag `release-1.0` (commit e000290).
+**Release 1.1 is signed off** (tag `release-1.1`). The release 1.1 run (`runs/release_1_1.rst`) built the flow from synthesis in a clean checkout with an empty build folder; its release build then rebuilt that folder from the skew step with each synchronizer's stages moved together (commit f8023d0) and the ECO onward with hold repaired to 9 ps by launch clock (commit 63e8efd). On it `RECORD=1 make signoff` at commit 8b7dfd7 ended `SIGNOFF PASS ipf: 30 passed` with `signoff/pending` empty, `signoff run signoff/ipf.toml --release` ended `SIGNOFF PASS ipf: 31 passed`, and the project's 12 own steps passed. The routed design fills 51.79% of the core, under the 52% of the frozen outline (52.49% in release 1.0). Release 1.0 stays buildable from its tag `release-1.0` (commit e000290).
 
 ## Targets and results
 
-Figures come from the release 1.1 run (`runs/release_1_1.rst`, sign-off figures in `runs/signoff.csv`), which built
-the flow of commit 7062957 from synthesis in a clean checkout with an empty build folder, except where a row names
-another run. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty, hold at the
+Figures come from the release build of the release 1.1 run (`runs/release_1_1.rst`, The release build; sign-off
+figures in `runs/signoff.csv`), signed off at commit 8b7dfd7, except where a row names another run. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 33 ps setup uncertainty, hold at the
 slow, typical and fast corners with 8 ps. The SRAM views are typical only, so every figure that depends on them is an
 estimate. Release 1.0's figures are in `runs/release_run.rst`.
 
 | target (specification) | result | run |
 |---|---|---|
-| core clock 900 MHz (1.111 ns) | met: +5.7 ps, TNS 0, on extracted parasitics after the ECO (before it -9.4 ps, 18 threshold-voltage swaps for setup and one for a clock pin's slew threshold-voltage swaps); sign-off's setup items pass in func, shift and bist at every corner | release 1.1 run |
-| hold, 8 ps uncertainty, every corner | met: +9.2 ps (FF), +18.2 ps (TT), +26.6 ps (SS) in func, shift and bist | release 1.1 run |
+| core clock 900 MHz (1.111 ns) | met: +6.1 ps, TNS 0, on extracted parasitics after the ECO (before it -13.6 ps; 12 threshold-voltage swaps for setup); sign-off's setup items pass in func, shift and bist at every corner | release 1.1 run |
+| hold, 8 ps uncertainty, every corner | met: +9.2 ps (FF), +15.0 ps (TT), +19.0 ps (SS) in func, shift and bist (release 1.0: +8.5 ps); the ECO took the FF figure from +5.3 ps by slowing one launching clock branch (two swaps) | release 1.1 run |
 | register port 250 MHz, asynchronous | reg_clk paths meet setup and hold; the crossings pass sign-off's crossings check on the final netlist | release 1.1 run |
 | scan shift 100 MHz | all 16 chains shift at 10 ns on the final netlist in simulation (13,004 flops, 1,120 cycles); setup and hold in shift pass | `scripts/scan_shift.sh` and sign-off, release 1.1 run |
 | port budgets, uncertainty, derates, modes func, shift and bist | sign-off's sdc, constrained and exceptions checks pass | release 1.1 run |
-| slew at most 0.32 ns, capacitance, fanout | met at every corner, worst 0.3119 ns at the slow corner (_075954_/A) | release 1.1 run |
-| clock-pin slew at most 60 ps at TT | missed: 61.5 ps at u_reg_reset.first_q (63.0 ps before the ECO's clock-pin slew step), every other pin at most 60 ps; in `signoff/pending` | release 1.1 run, sign-off clocks |
-| port registers within 5% of the period (55.6 ps) of their mean | 38.5 ps (SS), 43.3 ps (TT), 47.9 ps (FF), against 28.5, 32.2 and 38.3 ps in release 1.0 | release 1.1 run, sign-off clocks |
-| core clock skew 80 ps | 72.1 ps (SS) and 62.6 ps (FF), against 60.7 and 55.4 ps in release 1.0, over all 13,014 registers and 9 macros, on extracted parasitics | release 1.1 run, `scripts/clock_skew.tcl` |
-| SLVT at most 28% of cells | 3.2% of 74,877 cells | release 1.1 run, `scripts/vt_share.tcl` |
-| outline 2:1 at 52% utilization | 264 x 132 um, fixed at RTL freeze; met: 51.75% of the core (17,558 um2 of cells, taps and macros), against 52.49% in release 1.0 | release 1.1 run, `scripts/check_floorplan.tcl` |
+| slew at most 0.32 ns, capacitance, fanout | met at every corner, worst 0.3185 ns at the slow corner (_073420_/A) | release 1.1 run |
+| clock-pin slew at most 60 ps at TT | met: 52.0 ps at u_table_ctrl.rd2_valid; u_reg_reset.first_q, 61.5 ps in the first build, sits beside its second stage (design review C-15) | release 1.1 run, sign-off clocks |
+| port registers within 5% of the period (55.6 ps) of their mean | 26.1 ps (SS), 32.4 ps (TT), 37.6 ps (FF), against 28.5, 32.2 and 38.3 ps in release 1.0 | release 1.1 run, sign-off clocks |
+| core clock skew 80 ps | 50.8 ps (SS) and 48.8 ps (FF), against 60.7 and 55.4 ps in release 1.0, over all 13,014 registers and 9 macros, on extracted parasitics | release 1.1 run, `scripts/clock_skew.tcl` |
+| SLVT at most 28% of cells | 3.3% of 74,999 cells | release 1.1 run, `scripts/vt_share.tcl` |
+| outline 2:1 at 52% utilization | 264 x 132 um, fixed at RTL freeze; met: 51.79% of the core (17,570 um2 of cells, taps and macros), against 52.49% in release 1.0 | release 1.1 run, `scripts/check_floorplan.tcl` |
 | pin sides and order, fill bus at one height west and east, signals on M1 to M7 | pass | release 1.1 run, `scripts/check_floorplan.tcl` |
-| static IR drop under 3% at 1.25 x virus power | 2.59% (VDD) and 2.37% (VSS), from 13.04 and 11.97 mV at the virus power; map in `doc/ipf_ir_map.png`; sign-off's ir check passes | release 1.1 run, `scripts/ir_scaled.py` |
+| static IR drop under 3% at 1.25 x virus power | 2.59% (VDD) and 2.38% (VSS), from 13.04 and 11.97 mV at the virus power; map in `doc/ipf_ir_map.png`; sign-off's ir check passes | release 1.1 run, `scripts/ir_scaled.py` |
 | no timing given up to the grid | func setup +1.2 ps with the final grid against -19.9 ps with the macro row's grid at the core pitches, on global-route parasitics (`runs/grid_timing.rst`) | closing run's placement |
 | no control output unknown after reset | pass on the final netlist and on the RTL: 6 of 6 control outputs known from the cycle after reset | `scripts/reset_x.sh`, release 1.1 run |
 | BIST passing on the final netlist | all nine macros tested, 5,120 accesses each, STATUS 00000005; the stuck bit fails ways 0 to 7 (STATUS 000007fd), as in RTL | `scripts/bist_gate.sh`, release 1.1 run |
@@ -56,13 +55,22 @@ estimate. Release 1.0's figures are in `runs/release_run.rst`.
 | bench, coverage and mutants | bench 16 of 16; lines 99.8%, branches 98.95%; mutants 29 of 30 (bar 26), control 19 of 20 (bar 14) | release 1.1 run |
 | gate simulation | every bench run passes on the synthesized and the final netlist (24 of 24) | release 1.1 run |
 | equivalence | the final netlist equals the synthesized one (6 of 6) and the RTL: 689 of 689 outputs, 13,014 of 13,014 registers | release 1.1 run |
-| power at the virus and a typical workload | 69.7 mW at SS at the virus, 49.0 of them in the macros (estimate), and 62.3 mW at the bench's random run with fill-cycle data on the fill bus, against 69.8 and 62.2 mW in release 1.0; leakage 1.78 mW | release 1.1 run, `scripts/power_groups.py`, `signoff/ipf_typical.toml` |
+| power at the virus and a typical workload | 69.8 mW at SS at the virus, 49.0 of them in the macros (estimate), and 62.3 mW at the bench's random run with fill-cycle data on the fill bus, against 69.8 and 62.2 mW in release 1.0; leakage 1.78 mW | release 1.1 run, `scripts/power_groups.py`, `signoff/ipf_typical.toml` |
+
+## Changes from release 1.0
+
+The RTL, the bench, the ports and the outline are unchanged; the gate netlist and the layout are new. The scan chains
+are ordered by clock leaf after the tree, with each chain's ends and length kept, so test patterns must come from this
+release's netlist; the tree's buffers are held out of the tree stage's setup repair; hold delay at the global route
+goes on the short paths' own branches where the shared data input has no setup room; the skew step keeps each
+synchronizer's stages within 10 um; and the routed ECO repairs setup to 5 ps and hold to 9 ps, slowing a launching
+clock branch where a hold path has no slower cell. The design review's rows C-11 to C-15 give the causes.
 
 ## State
 
 Closed:
 
-- the specification, the interface, the design review with its closure rows C-1 to C-14, and the integration notes
+- the specification, the interface, the design review with its closure rows C-1 to C-15, and the integration notes
   for hand-off (`doc/`)
 - the RTL of every unit at full size, and the reference model; the register crossing's request level has its reset
   and the expander keeps only each slot's significant delta bits, both with their reasons (RTL freeze, below)
@@ -72,40 +80,46 @@ Closed:
   reference model are locked for release 1.1 and did not change
 - the Murphi models of the register crossing and of the table copies
 - constraints for func, shift and bist, and the flow from synthesis to GDS and the hand-off views, one script per
-  stage, rebuilt from synthesis in a clean checkout in the release 1.1 run (detailed routing 2 hours 4 minutes at 11
-  threads)
-- utilization: 51.75% of the core on the frozen outline (52.49% in release 1.0), with the scan chains ordered by
-  clock leaf after the tree, which took the hold cells from 476 to 215 um2
+  stage, rebuilt from synthesis in a clean checkout in the release 1.1 run, and from the skew step in its release
+  build (detailed routing 1 hour 59 minutes at 11 threads)
+- utilization: 51.79% of the core on the frozen outline (52.49% in release 1.0), with the scan chains ordered by
+  clock leaf after the tree, which took the hold cells from 476 to 227 um2
+- clock-pin slew: the register port's reset synchronizer had its first stage 99 um from its second and its clock pin
+  61.5 ps at TT in the first build; the skew step now keeps each synchronizer's stages within 10 um
+  (`scripts/check_synchronizers.tcl`, design review C-15), and the worst pin is 52.0 ps
+- hold at FF: +5.3 ps before the release build's ECO on u_mbist.fail_addr_q[7], whose path had no slower flavour; the
+  ECO now slows the launching flop's clock buffers in such a case, to +9.2 ps
 - the two miss-tracker endpoints left under the global route's setup margin by the scan-order experiment:
-  u_miss_tracker.expiring[10] by the short-branch step (C-13); u_miss_tracker.search_limit[14] stays at +16.4 ps at
-  the global route, held back by 63.6 ps of clock skew against it, and came out at +16.8 ps extracted
+  u_miss_tracker.expiring[10] by the short-branch step (C-13); u_miss_tracker.search_limit[14] stays at +14.9 ps at
+  the release build's global route (+16.4 ps in the first), held back by clock skew against it, and +14.2 ps
+  extracted
 - equivalence of the final netlist with the RTL and with the synthesized netlist; the clock tree's skew and the port
   registers' skew; setup and hold in every mode and corner; slew; IR drop at 1.25 times the
   virus power; DRC, LVS and routing
 - power at the virus and at a typical workload (`signoff/ipf_typical.toml`, the integration notes' Power)
-- the project's own steps on the release 1.1 build's final database, run beside its second sign-off: scan shift, the four-state reset simulation of the netlist and of the RTL, BIST in gate simulation, the SLVT share, clock skew and the floorplan check pass
+- the project's 12 own steps on the release build's final database, run by `make signoff` after its sign-off: scan
+  shift, the four-state reset simulation of the netlist and of the RTL, BIST in gate simulation, the SLVT share,
+  clock skew, the synchronizer stages, the floorplan check, the IR map, the views' read-back and the planted faults
 - the hand-off views: LEF, Liberty at SS, TT and FF, and each mode's SDC, committed under `views/` and compared with
   the rebuilt ones by sign-off; the netlist, SPEF and GDS by `make views`; read back by `scripts/read_views.py`
 - BIST in gate simulation on the final netlist, with the stuck-bit fault caught there (`make bist-gate`,
   `make bist-faults`)
 - the project's own checks, each seen to fail on a planted fault: scan shift, the four-state reset simulation of the
-  netlist and of the RTL, the SLVT share, clock skew, the floorplan and scan check, the IR map, the views' read-back
-  and BIST
-- CI from a clean clone with an empty HOME: `ci: 5 passed, 0 failed` in 18.9 minutes at commit 5830c6e, beside
-  the release 1.1 run's sign-off
+  netlist and of the RTL, the SLVT share, clock skew, the synchronizer stages, the floorplan and scan check, the IR
+  map, the views' read-back and BIST
+- CI from a clean clone with an empty HOME: `ci: 5 passed, 0 failed` in 16.2 minutes at commit 8b7dfd7, beside
+  the release build's sign-off
 
-Open (`signoff/pending` has one row):
+Open (`signoff/pending` is empty):
 
-- clock-pin slew at the typical corner: u_reg_reset.first_q at 61.5 ps against 60 ps; the ECO's swap of its driver to
-  a faster flavour took it from 63.0 ps, and a stronger or nearer driver is the next fix. Release 1.1's sign-off run
-  and tag wait for it
-
-- correlation of the global route with extraction: on the release 1.1 run the core skew agrees within 1 ps at the
-  slow corner and 8 ps at the fast one, but of the 20 worst setup endpoints extracted only 14 lie within 10 ps of the
-  global route's figure; the macros' address inputs and u_miss_tracker.search_dest read 30 to 46 ps better at the
-  global route. A fit of each layer's resistance and capacitance to the extracted nets brought the address inputs
-  within 3 ps but made others up to 27.5 ps pessimistic, so the flow keeps the kit's layer RC
-  (`runs/release_1_1.rst`, Global route against extraction)
+- correlation of the global route with extraction, a listed miss: on the first build of the release 1.1 run the core
+  skew agrees within 1 ps at the slow corner and 8 ps at the fast one, but of the 20 worst setup endpoints extracted
+  only 14 lie within 10 ps of the global route's figure, and on the release build only 1 (mean -35.4 ps, largest
+  -59.6 ps at a macro's address input). A fit of each layer's resistance and capacitance brought the address inputs
+  within 3 ps but made others up to 27.5 ps pessimistic, so the flow keeps the kit's layer RC. The worst path read on
+  both sides: the macro's clock arrives 24.4 ps earlier extracted (shorter routed clock wire), and the address net's
+  drivers see 23 to 31% more load extracted; the flow's parasitics are not changed for it
+  (`runs/release_1_1.rst`, Global route against extraction and The release build)
 - u_miss_tracker.search_limit[14]: useful skew on the search gate's branch, its cause, is not tried
 - the ECO's setup, hold and slew repairs are threshold-voltage swaps of the ECO's own, because the resizer's swap on
   the routed database stopped on a segmentation fault in the global router's incremental update
@@ -143,6 +157,7 @@ not contain. Only `SIGNOFF PASS` from `signoff run signoff/ipf.toml` is a sign-o
 | `make ir` | the grid's static drop estimate on the floorplan database |
 | `make check`, `make check-faults` | the floorplan and scan check on the placed design, and on a copy with planted faults |
 | `make skew`, `make skew-faults` | core clock skew on the final database, and the same check failing on the placed database, which has no tree |
+| `make synchronizers` | each synchronizer's stages within 10 um of each other on the final database |
 | `make bist-gate`, `make bist-faults` | BIST in gate simulation on the final netlist with and without the stuck bit, and the check failing when its fault plants nothing |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi models (outside CI, about four minutes) |
@@ -150,7 +165,8 @@ not contain. Only `SIGNOFF PASS` from `signoff run signoff/ipf.toml` is a sign-o
 
 The project's own checks are `scripts/scan_shift.sh` (all 16 chains shifted at 10 ns in Icarus), `scripts/reset_x.sh`
 (four-state reset simulation of the netlist and, with RTL=1, of the RTL), `scripts/bist_gate.sh` (BIST on the final
-netlist in Verilator), `scripts/vt_share.tcl`, `scripts/clock_skew.tcl`, `scripts/check_floorplan.tcl`,
+netlist in Verilator), `scripts/vt_share.tcl`, `scripts/clock_skew.tcl`, `scripts/check_synchronizers.tcl`,
+`scripts/check_floorplan.tcl`,
 `scripts/ir_scaled.py` (the drop at 1.25 times virus power, with its map) and `scripts/read_views.py`.
 `scripts/power_groups.py` and `scripts/virus_tables.sh` give the virus workload's power by group and its table
 accesses. `signoff run signoff/ipf_typical.toml --only power --out build/flow/power_typical` gives the
