@@ -214,3 +214,89 @@ bist-faults: $(RESULTS)/final.odb
 # sign-off and the project's own checks, from a rebuild through GDS and the views
 signoff: $(RESULTS)/final.gds views
 	scripts/signoff.sh
+
+# release 1.2: the functional ECO on release 1.1's final database. The frozen design above is rebuilt as it
+# was; the patches in eco/ go to a copy of the RTL, bench and model, and the ECO's own stages write to build/eco.
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_RESULTS := $(ECO_DIR)/results
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := design.json $(RTL) tb/ipf_tb.sv model/ipf_model_pkg.sv
+ECO_VIEWS := $(ECO_RESULTS)/views
+ECO_ENV := env FLOW_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DIR)/design.json
+
+.PHONY: eco-source eco-synth eco-route eco-final eco-gds eco-views eco-signoff
+eco-source: $(ECO_DIR)/design.json
+eco-synth: $(ECO_RESULTS)/1_synth.v
+eco-route: $(ECO_RESULTS)/5_3_eco.odb
+eco-final: $(ECO_RESULTS)/final.odb
+eco-gds: $(ECO_RESULTS)/final.gds
+eco-views: $(ECO_VIEWS)/ipf.gds $(ECO_VIEWS)/ipf.v $(ECO_VIEWS)/ipf_slow.lib $(ECO_VIEWS)/ipf_typical.lib \
+	$(ECO_VIEWS)/ipf_fast.lib
+
+$(ECO_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define eco_stage
+	@mkdir -p $(ECO_LOGS)
+	@echo "eco $(1): $(2)"
+	@$(2) > $(ECO_LOGS)/$(1).log 2>&1 || { tail -20 $(ECO_LOGS)/$(1).log; exit 1; }
+endef
+
+# the patched copy, and a design description whose sources point into it; the macros' models are not patched
+$(ECO_STAMPS)/source.sha: $(ECO_COPIED) $(ECO_PATCHES) eco/design.jq
+$(ECO_DIR)/design.json: $(ECO_STAMPS)/source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp --parents $(ECO_COPIED) $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	jq --arg source $(ECO_SOURCE) --arg copied "$(ECO_COPIED)" -f eco/design.jq $(ECO_SOURCE)/design.json > $@
+
+# the patched RTL synthesized afresh, for sign-off's equivalence of the ECO's netlist
+$(addprefix $(ECO_SOURCE)/,$(RTL)): $(ECO_DIR)/design.json ;
+$(ECO_STAMPS)/synth.sha: $(ECO_DIR)/design.json $(addprefix $(ECO_SOURCE)/,$(RTL)) flow/synth.tcl \
+	flow/cells/ipf_clock_gate.v $(CONFIG)
+$(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/synth.sha
+	$(call eco_stage,1_synth,$(ECO_ENV) $(YOSYS) -c flow/synth.tcl)
+
+# the change on the frozen final database, then the frozen design's own finishing, GDS and views
+$(ECO_STAMPS)/eco.sha: $(RESULTS)/final.odb eco/release_1_2.tcl $(SDC) $(CONFIG_BACK)
+$(ECO_RESULTS)/5_3_eco.odb: $(ECO_STAMPS)/eco.sha
+	$(call eco_stage,5_3_eco,$(ECO_ENV) START_DB=$(RESULTS)/final.odb $(OPENROAD) eco/release_1_2.tcl)
+
+$(ECO_STAMPS)/final.sha: $(ECO_RESULTS)/5_3_eco.odb flow/finish.tcl $(SDC) $(CONFIG_BACK)
+$(ECO_RESULTS)/final.odb: $(ECO_STAMPS)/final.sha
+	$(call eco_stage,6_final,$(ECO_ENV) $(OPENROAD) flow/finish.tcl)
+$(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.spef: $(ECO_RESULTS)/final.odb
+
+$(ECO_STAMPS)/gds.sha: $(ECO_RESULTS)/final.def
+$(ECO_RESULTS)/final.gds: $(ECO_STAMPS)/gds.sha
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(ECO_RESULTS)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_RESULTS)
+	$(call eco_stage,6_gds,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ipf \
+		-rd in_def=$(ECO_RESULTS)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(ECO_RESULTS)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
+
+$(ECO_STAMPS)/views.sha: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.spef flow/views.tcl $(SDC) $(CONFIG_BACK)
+$(ECO_VIEWS)/ipf.v: $(ECO_STAMPS)/views.sha
+	$(call eco_stage,7_views,$(ECO_ENV) $(OPENROAD) flow/views.tcl)
+
+$(ECO_STAMPS)/liberty.sha: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.spef flow/view_liberty.tcl $(SDC) $(CONFIG_BACK)
+$(ECO_VIEWS)/ipf_slow.lib: $(ECO_STAMPS)/liberty.sha
+	$(call eco_stage,7_liberty_slow,$(ECO_ENV) CORNER=slow $(OPENROAD) flow/view_liberty.tcl)
+$(ECO_VIEWS)/ipf_typical.lib: $(ECO_VIEWS)/ipf_slow.lib
+	$(call eco_stage,7_liberty_typical,$(ECO_ENV) CORNER=typical $(OPENROAD) flow/view_liberty.tcl)
+$(ECO_VIEWS)/ipf_fast.lib: $(ECO_VIEWS)/ipf_typical.lib
+	$(call eco_stage,7_liberty_fast,$(ECO_ENV) CORNER=fast $(OPENROAD) flow/view_liberty.tcl)
+
+$(ECO_VIEWS)/ipf.gds: $(ECO_RESULTS)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the ECO's sign-off and the project's own checks on its database
+eco-signoff: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/1_synth.v eco-views
+	$(ECO_ENV) SIGNOFF_CONFIG=signoff/ipf_eco.toml scripts/signoff.sh

@@ -24,7 +24,7 @@ mkdir -p "$RESET_WORK"
 if [ "${RTL:-0}" = 1 ]; then
   command -v yosys > /dev/null || fail "no yosys"
   command -v jq > /dev/null || fail "no jq"
-  sources=$(jq -r '.files[]' design.json | tr '\n' ' ')
+  sources=$(jq -r '.files[]' "${DESIGN_JSON:-design.json}" | tr '\n' ' ')
   [ -n "$sources" ] || fail "no RTL files in design.json"
   timeout "$limit_s" yosys -q -p "read_slang $sources tb/macros/fakeram_256x64.sv tb/macros/fakeram7_256x32.sv --top ipf; \
     hierarchy -top ipf; proc; opt_clean; write_verilog -noattr $RESET_WORK/rtl.v" > "$RESET_WORK/rtl.log" 2>&1 \

@@ -31,7 +31,7 @@ fi
 if [ "${RELEASE:-0}" = 1 ]; then
   options+=(--release)
 fi
-step signoff signoff run signoff/ipf.toml --out "$flow_dir/signoff" "${options[@]}"
+step signoff signoff run "${SIGNOFF_CONFIG:-signoff/ipf.toml}" --out "$flow_dir/signoff" "${options[@]}"
 
 # the project's checks of what sign-off does not measure
 step scan_shift env DB="$final" SCAN_WORK="$flow_dir/scan_shift" scripts/scan_shift.sh

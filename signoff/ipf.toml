@@ -1,4 +1,4 @@
-include = ["signoff/ipf.limits.toml", "signoff/ipf_block.toml"]
+include = ["signoff/ipf.limits.toml", "signoff/ipf_block.toml", "signoff/ipf_build.toml"]
 
 # power and IR at the virus workload
 [power]

@@ -1,13 +1,8 @@
-# the block's sign-off configuration without its workload, which signoff/ipf.toml (the virus run) and
-# signoff/ipf_typical.toml (the typical run, for power alone) each name
-design = "design.json"
+# the block's sign-off configuration without its design files and workload: signoff/ipf_build.toml names the
+# frozen build's files, which signoff/ipf.toml (the virus run) and signoff/ipf_typical.toml (the typical run, for
+# power alone) sign off, and signoff/ipf_eco.toml names the release 1.2 ECO's
 # a flat design of 62,000 cells and nine macros: every tool gets three times its usual time
 patience = 3
-
-[files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/final.odb"
-gds = "build/flow/results/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -105,15 +100,3 @@ sources.VSS = [
 patch = "tests/faults/bist_stuck_bit.patch"
 fails = "bench"
 
-# the committed hand-off views (views/) must equal the ones that make views has just built
-[[rebuilt]]
-committed = "views/ipf.lef"
-built = "build/flow/results/views/ipf.lef"
-
-[[rebuilt]]
-committed = "views/ipf_*.lib"
-built = "build/flow/results/views/ipf_*.lib"
-
-[[rebuilt]]
-committed = "views/ipf_*.sdc"
-built = "build/flow/results/views/ipf_*.sdc"

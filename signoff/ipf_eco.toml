@@ -1,0 +1,36 @@
+# release 1.2: the functional ECO on release 1.1's final database (CONTROL resets with prefetch off, ID 0x4950_4602),
+# signed off against the same limits as the frozen design
+include = ["signoff/ipf.limits.toml", "signoff/ipf_block.toml"]
+name = "ipf-eco"
+
+# the patched RTL, bench and model that make eco-source copies into build/eco
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/results/1_synth.v"
+odb = "build/eco/results/final.odb"
+gds = "build/eco/results/final.gds"
+
+# power and IR at the virus workload
+[power]
+workload = "test=virus"
+
+# the ECO adds gates and routes their nets, and changes nothing else of release 1.1's layout
+[frozen]
+start = "build/flow/results/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER*"]
+reason = "fill cells are taken out and put back around the new gates by the finishing step"
+
+# the committed release 1.2 views must equal the ones that make eco-views has just built
+[[rebuilt]]
+committed = "views/eco/ipf.lef"
+built = "build/eco/results/views/ipf.lef"
+
+[[rebuilt]]
+committed = "views/eco/ipf_*.lib"
+built = "build/eco/results/views/ipf_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/ipf_*.sdc"
+built = "build/eco/results/views/ipf_*.sdc"
