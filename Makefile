@@ -211,8 +211,9 @@ bist-gate: $(RESULTS)/final.odb
 bist-faults: $(RESULTS)/final.odb
 	DB=$< tests/cases/bist_gate_faults.sh
 
-# sign-off and the project's own checks, from a rebuild through GDS and the views
-signoff: $(RESULTS)/final.gds views
+# sign-off and the project's own checks, from a rebuild through GDS and the views: release 1.1's frozen design,
+# then the release 1.2 ECO on it
+signoff: $(RESULTS)/final.gds views eco-signoff
 	scripts/signoff.sh
 
 # release 1.2: the functional ECO on release 1.1's final database. The frozen design above is rebuilt as it
@@ -233,7 +234,8 @@ eco-synth: $(ECO_RESULTS)/1_synth.v
 eco-route: $(ECO_RESULTS)/5_3_eco.odb
 eco-final: $(ECO_RESULTS)/final.odb
 eco-gds: $(ECO_RESULTS)/final.gds
-eco-views: $(ECO_VIEWS)/ipf.gds $(ECO_VIEWS)/ipf.v $(ECO_VIEWS)/ipf_slow.lib $(ECO_VIEWS)/ipf_typical.lib \
+eco-views: $(ECO_VIEWS)/ipf.gds $(ECO_VIEWS)/ipf.v $(ECO_VIEWS)/ipf.lef $(ECO_VIEWS)/ipf.spef $(ECO_VIEWS)/ipf.sdc \
+	$(foreach mode,func shift bist,$(ECO_VIEWS)/ipf_$(mode).sdc) $(ECO_VIEWS)/ipf_slow.lib $(ECO_VIEWS)/ipf_typical.lib \
 	$(ECO_VIEWS)/ipf_fast.lib
 
 $(ECO_STAMPS)/%.sha: FORCE
@@ -264,9 +266,14 @@ $(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/synth.sha
 	$(call eco_stage,1_synth,$(ECO_ENV) $(YOSYS) -c flow/synth.tcl)
 
 # the change on the frozen final database, then the frozen design's own finishing, GDS and views
-$(ECO_STAMPS)/eco.sha: $(RESULTS)/final.odb eco/release_1_2.tcl $(SDC) $(CONFIG_BACK)
-$(ECO_RESULTS)/5_3_eco.odb: $(ECO_STAMPS)/eco.sha
+$(ECO_STAMPS)/eco.sha: $(RESULTS)/final.odb $(RESULTS)/final.spef eco/release_1_2.tcl $(SDC) $(CONFIG_BACK)
+$(ECO_RESULTS)/5_3_eco_placed.odb: $(ECO_STAMPS)/eco.sha
 	$(call eco_stage,5_3_eco,$(ECO_ENV) START_DB=$(RESULTS)/final.odb $(OPENROAD) eco/release_1_2.tcl)
+$(ECO_RESULTS)/5_3_eco_nets.txt: $(ECO_RESULTS)/5_3_eco_placed.odb
+
+$(ECO_STAMPS)/eco_route.sha: $(ECO_RESULTS)/5_3_eco_placed.odb $(ECO_RESULTS)/5_3_eco_nets.txt eco/route.tcl $(CONFIG_BACK)
+$(ECO_RESULTS)/5_3_eco.odb: $(ECO_STAMPS)/eco_route.sha
+	$(call eco_stage,5_3_eco_route,$(ECO_ENV) $(OPENROAD) eco/route.tcl)
 
 $(ECO_STAMPS)/final.sha: $(ECO_RESULTS)/5_3_eco.odb flow/finish.tcl $(SDC) $(CONFIG_BACK)
 $(ECO_RESULTS)/final.odb: $(ECO_STAMPS)/final.sha
@@ -284,6 +291,8 @@ $(ECO_RESULTS)/final.gds: $(ECO_STAMPS)/gds.sha
 $(ECO_STAMPS)/views.sha: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.spef flow/views.tcl $(SDC) $(CONFIG_BACK)
 $(ECO_VIEWS)/ipf.v: $(ECO_STAMPS)/views.sha
 	$(call eco_stage,7_views,$(ECO_ENV) $(OPENROAD) flow/views.tcl)
+$(ECO_VIEWS)/ipf.lef $(ECO_VIEWS)/ipf.spef $(ECO_VIEWS)/ipf.sdc $(foreach mode,func shift bist,$(ECO_VIEWS)/ipf_$(mode).sdc): \
+	$(ECO_VIEWS)/ipf.v
 
 $(ECO_STAMPS)/liberty.sha: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.spef flow/view_liberty.tcl $(SDC) $(CONFIG_BACK)
 $(ECO_VIEWS)/ipf_slow.lib: $(ECO_STAMPS)/liberty.sha
@@ -297,6 +306,11 @@ $(ECO_VIEWS)/ipf.gds: $(ECO_RESULTS)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# timing at the changed registers on the ECO's extracted parasitics
+$(ECO_STAMPS)/report.sha: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.spef eco/report.tcl $(SDC) $(CONFIG_BACK)
+$(ECO_DIR)/reports/eco_endpoints.rpt: $(ECO_STAMPS)/report.sha
+	$(call eco_stage,eco_report,$(ECO_ENV) $(OPENROAD) eco/report.tcl)
+
 # the ECO's sign-off and the project's own checks on its database
-eco-signoff: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/1_synth.v eco-views
+eco-signoff: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/1_synth.v eco-views $(ECO_DIR)/reports/eco_endpoints.rpt
 	$(ECO_ENV) SIGNOFF_CONFIG=signoff/ipf_eco.toml scripts/signoff.sh

@@ -7,12 +7,14 @@ east. These notes give what chip integration needs to place, connect, clock, res
 handshakes and registers are specified in *Comillan-IPF Interface*, and the floorplan in *Comillan-IPF Specification*,
 section Floorplan.
 
-These notes describe release 1.1. Its figures of the layout, clocks, power and IR drop come from the release 1.1
-run (*Release 1.1 run*), which built the flow from synthesis in a clean checkout with an empty build folder;
+These notes describe releases 1.1 and 1.2. Release 1.2 differs from release 1.1 in two register values and is made as
+an ECO on release 1.1's routed database, as Release 1.2 gives. The figures of the layout, clocks, power and IR drop in
+the other sections are release 1.1's and come from the release 1.1 run (*Release 1.1 run*),
+which built the flow from synthesis in a clean checkout with an empty build folder;
 its release build moved one reset synchronizer's stages together and repaired hold by launch clock in the ECO, and
 ``RECORD=1 make signoff`` on it ended ``SIGNOFF PASS`` with 30 checks passed, ``signoff run --release`` with 31. Release 1.1 differs from release 1.0 in its gate netlist and layout: the scan chains are ordered by
 clock leaf after the tree, which leaves fewer hold delay cells. The RTL, the ports and each chain's ends and length are
-unchanged, but the order of the flops within a chain is new, so test patterns must be generated from this release's
+unchanged, but the order of the flops within a chain is new, so test patterns must be generated from release 1.1's
 netlist. The macros' power is
 an estimate and their views are typical only, so the power, the IR drop and every timing figure that involves a macro
 are estimates.
@@ -254,7 +256,8 @@ Either reset may be applied alone at any time during operation.
    * - rst_n alone
      - fetch_ready, miss_ready and fill_ready are low exactly during the reset, and an access in the first cycle after
        it is accepted. pf_valid falls at the end of the first reset cycle. Every setting, counter and the BIST status
-       return to their reset values, and a BIST run stops. Table initialization takes the 256 cycles after the reset.
+       return to their reset values, and a BIST run stops. In release 1.2 pf_enable is then clear, and the boot
+       software must write CONTROL again (see Release 1.2). Table initialization takes the 256 cycles after the reset.
        The core domain takes no register request in the first 16 cycles after the reset, and then not until it sees
        the crossing's request level low. fbus_out and the register port's front end are not affected.
    * - reg_rst_n alone
@@ -305,13 +308,13 @@ section Registers.
    * - 0x00
      - ID
      - RO
-     - 0x4950_4601
-     - block identifier
+     - by release
+     - block identifier, given for each release in Release 1.2
    * - 0x01
      - CONTROL
      - RW
-     - 0x0000_0003
-     - bit 0 pf_enable, bit 1 learn_enable
+     - by release
+     - bit 0 pf_enable, bit 1 learn_enable, reset value given for each release in Release 1.2
    * - 0x02 to 0x05
      - PF_LATENCY, DEST_WAIT, UPDATE_WAIT, AGE_REFRESH
      - RW
@@ -516,6 +519,104 @@ The virus stimulus is the testbench's virus run (``+test=virus``), which the pow
 run on the final netlist. ``make signoff`` also writes the IR map at 1.25 times the virus power
 (build/flow/ir_scaled.png), with the macros, the bump landings and each rail's worst point marked.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the value of ID and the reset value of CONTROL, and nothing else in the function, the ports or the
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - register
+     - release 1.1
+     - release 1.2
+   * - ID (0x00)
+     - 0x4950_4601
+     - 0x4950_4602
+   * - CONTROL (0x01), reset value
+     - 0x0000_0003, pf_enable and learn_enable set
+     - 0x0000_0002, learn_enable set
+
+Release 1.2 is made as an ECO on release 1.1's final routed database. ``make eco-source`` applies the patches in eco/
+to a copy of the RTL, testbench and model under build/eco/source, and the ECO script adds the changed gates and routes
+their nets on that database. Its sign-off configuration, signoff/ipf_eco.toml, holds it to the same limits as release
+1.1 and checks that release 1.1's ports, pins, pin order, outline, placement and clock tree are kept, apart from the
+fill cells around the new gates. The fill bus, resets and register port given above hold for release 1.2. Its
+placement, pins and bumps are release 1.1's once that check has passed.
+
+Boot software
+~~~~~~~~~~~~~
+
+In release 1.2 the table learns from the end of initialization, but no prefetch request leaves the block until
+software sets pf_enable. After every core reset of a copy, its boot software must read STATUS until bit 0 is clear,
+which marks the end of table initialization, and then write CONTROL = 0x0000_0003, or the bits that the system wants.
+Software tells the releases apart by the value of ID in the table above. A register-port reset alone leaves CONTROL as
+it was and needs no write. On release 1.1 the same write leaves CONTROL unchanged, so one boot sequence serves both
+releases. The sequence, and what the block does before the write, are specified in *Comillan-IPF Interface*, section
+Boot sequence.
+
+Hand-off views of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of release 1.2 are the ECO's. ``make eco-views`` builds them from the ECO's final database into
+build/eco/results/views/, with the same files and scripts as Hand-off views gives for release 1.1. The LEF, the
+Liberty models and the SDC of release 1.2 are committed under views/eco/, where sign-off's rebuilt check compares them
+with the built ones. While views/eco/ holds none, the files under build/eco/results/views/ are the hand-off of release
+1.2. The views under views/ and those that ``make views`` builds into build/flow/results/views/ remain release 1.1's
+and are used for release 1.1 only. Test patterns for release 1.2 must be generated from its own netlist, because the
+ECO changes its gates.
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The timing, power and layout figures of release 1.2 come from the ECO's sign-off run (``make eco-signoff``), which runs
+sign-off with signoff/ipf_eco.toml and the project's own steps on the ECO's final database. That run has not been made,
+so release 1.2 is not yet signed off and no figure of it is known. Each row of the table is completed from that run.
+Release 1.1's figures in the other sections do not stand for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - quantity
+     - release 1.2
+     - from
+   * - sign-off result
+     - not yet run
+     - ``make eco-signoff``
+   * - setup, worst slack and TNS in func, shift and bist at SS
+     - not yet run
+     - sign-off
+   * - hold, worst slack at FF
+     - not yet run
+     - sign-off
+   * - cells added by the ECO, and cells in all
+     - not yet run
+     - the ECO's final database
+   * - utilization of the core
+     - not yet run
+     - ``scripts/check_floorplan.tcl``
+   * - mean clock latency at the port registers, clk and reg_clk, at SS and FF
+     - not yet run
+     - sign-off's clocks check
+   * - core clock skew at SS and FF
+     - not yet run
+     - ``scripts/clock_skew.tcl``
+   * - power at SS, virus workload
+     - not yet run
+     - sign-off's power check
+   * - block's own static IR drop at 1.25 times the virus power, VDD and VSS
+     - not yet run
+     - ``scripts/ir_scaled.py``
+   * - BIST on the final netlist
+     - not yet run
+     - ``scripts/bist_gate.sh``
+   * - tightest port margin of the views read back
+     - not yet run
+     - ``scripts/read_views.py``
+
 Limitations and open items
 --------------------------
 
@@ -574,3 +675,6 @@ Limitations and open items
        bench's usual pattern); the 1.25 times margin of the IR target covers it.
    * - register-port latency
      - The usual 5 to 6 reg_clk cycles to reg_ack is an estimate that no run has measured.
+   * - release 1.2 sign-off
+     - Not yet run, so release 1.2 has no measured timing, power or layout figure (see Release 1.2, Figures of
+       release 1.2).

@@ -6,6 +6,9 @@ and fills come in, and prefetch requests go out. It carries two stages of the co
 port on its own clock for settings, counters and memory BIST, and has a scan port. This document specifies what is seen
 at those ports and registers. The function behind them is specified in *Comillan-IPF Specification*.
 
+The document covers releases 1.1 and 1.2. They have the same ports and function and differ only in the value of ID and
+the reset value of CONTROL, which the register map gives for each release.
+
 Ports
 -----
 
@@ -272,8 +275,9 @@ register. reg_rst_n acts on the register-port domain in the same way on reg_clk 
      - fetch_ready, miss_ready and fill_ready are low exactly during the reset, and an access presented in the first
        cycle after the reset is accepted. pf_valid falls at the end of the first reset cycle, and a request still
        presented in that cycle is a complete request if pf_ready is high. Every register returns to its reset value,
-       every counter and the BIST status clear, and a BIST run stops. Table initialization takes the 256 cycles after
-       the reset, with STATUS bit 0 high. The core domain stays not ready for register requests for 15 cycles after the
+       every counter and the BIST status clear, and a BIST run stops. In release 1.2 the reset value of CONTROL has
+       pf_enable clear (see Boot sequence). Table initialization takes the 256 cycles after the reset, with STATUS bit 0
+       high. The core domain stays not ready for register requests for 15 cycles after the
        reset and then until it sees the crossing's request level low, so it takes no register request in the
        first 16 cycles after the reset. fbus_out is not affected, and the register port's front end keeps its state.
    * - register port alone
@@ -303,7 +307,7 @@ Register map
 
 Access codes are RO (read only), RW (read and write), W (write, reads 0) and RC (read, and any write clears to 0).
 Reserved bits read 0 and ignore writes. Reset values are those after a core reset. A register-port reset changes no
-register.
+register. ID and CONTROL have one value for each release, and every other register is the same in both.
 
 .. list-table::
    :header-rows: 1
@@ -317,12 +321,16 @@ register.
    * - 0x00
      - ID
      - RO
-     - 0x4950_4601
+     - release 1.1: 0x4950_4601
+
+       release 1.2: 0x4950_4602
      - block identifier
    * - 0x01
      - CONTROL
      - RW
-     - 0x0000_0003
+     - release 1.1: 0x0000_0003
+
+       release 1.2: 0x0000_0002
      - bit 0 pf_enable, bit 1 learn_enable
    * - 0x02
      - PF_LATENCY
@@ -498,6 +506,43 @@ counter would count in the same cycle, which is lost. The cycles in which the un
 
 With learn_enable cleared, PAIR_NONE, DELTA_RANGE and PAIR stay unchanged.
 
+Boot sequence
+-------------
+
+In release 1.2 CONTROL resets with learn_enable set and pf_enable clear. The table learns from the end of
+initialization, and no prefetch request leaves the block until software sets pf_enable. After every core reset,
+software runs this sequence on the register port:
+
+1. Read ID to identify the release.
+2. Write PF_LATENCY, DEST_WAIT, UPDATE_WAIT and AGE_REFRESH where values other than their reset values are wanted.
+3. Read STATUS until bit 0 is clear, which marks the end of table initialization.
+4. Write CONTROL with pf_enable set, normally 0x0000_0003, or with the bits that the system wants.
+
+The sequence needs no delay of its own, because a request raised in the first cycles after the reset waits for the core
+domain (see Resets).
+
+The ports keep accepting between the end of the reset and the write. During initialization no head is looked up, as in
+release 1.1. After it, heads are looked up, hits are counted in HEAD_HIT, and size and pair requests train the table.
+Hits are not expanded. No destination lookup is made, no line enters the prefetch queue, pf_valid stays low and
+PF_ISSUED stays 0. Age refresh goes on. From the cycle after the write, each new hit is expanded from a table that holds
+what was learned since initialization ended. A hit that reached the expander while pf_enable was clear is not
+expanded later.
+
+A CONTROL write made while STATUS bit 0 is still set takes effect in the same way. Because no head is looked up before
+initialization ends, prefetching then starts with the first hit after it.
+
+A core reset in mid-traffic returns CONTROL to its reset value, so pf_enable is clear again. The initialization after
+the reset empties the table, which then learns anew, and no prefetch request leaves the block until software runs the
+sequence again. This holds also for a core reset that meets a CONTROL write, which the reset can clear although reg_ack
+rises for it (see Resets).
+
+A register-port reset alone changes no register. CONTROL keeps its value, and prefetching goes on without a new write. A
+CONTROL write in flight at that reset may or may not take effect (see Resets), and software writes it again after the
+reset.
+
+In release 1.1 CONTROL resets with pf_enable set. Prefetching there starts when initialization ends, and the write of
+0x0000_0003 in step 4 leaves CONTROL unchanged. The same sequence therefore serves both releases.
+
 BIST
 ----
 
@@ -618,6 +663,8 @@ table.
      - As described in the BIST section. The ports keep accepting, and the table is empty after the run.
    * - a BIST start during initialization, a run or a pending start
      - The write completes with reg_err = 0 and is ignored.
+   * - a CONTROL write during initialization
+     - As described in the Boot sequence section. The order of the write and the end of initialization is free.
    * - a fetch in the first cycle after a core reset
      - It is taken and is a head. Its lookup is skipped because initialization runs, and it is counted in LOOKUP_SKIP.
    * - a register request across a core reset

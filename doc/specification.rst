@@ -489,8 +489,8 @@ macros' enables, address and data. The macros capture them at the clock edge tha
 The fetch-to-prefetch latency is the number of clk cycles from the fetch handshake of a head that hits to the first
 cycle in which pf_valid is high with that hit's first line. Without contention it is 7 cycles, against the requirement
 of at most 8, and the spare cycle is held for timing fixes. Without contention means that the table is initialized,
-BIST is idle, no urgent write is waiting, the expander is idle, the queue is empty and pf_ready is high. Because
-destinations come first, a source of size 31 also issues its first destination in cycle 7.
+pf_enable is set, BIST is idle, no urgent write is waiting, the expander is idle, the queue is empty and pf_ready is
+high. Because destinations come first, a source of size 31 also issues its first destination in cycle 7.
 
 FETCH is raised in cycle 1, HEAD and LOOKUP_SKIP in cycle 2, and HEAD_HIT in cycle 5. A head that gets its slot is
 looked up from cycle 6, when its copy holds the looked-up bit.
@@ -727,11 +727,12 @@ Resets, gives at the ports. A reset must be held for at least four cycles of its
 while it is held. fetch_ready, miss_ready and fill_ready are registers loaded from the synchronizer's second stage, so
 they are low in exactly the reset cycles, and an access presented in the first cycle after a reset is accepted.
 
-A core reset alone clears the access tracker, history, miss tracker, expander, prefetch queue, update engine, counters,
-settings and BIST status, sets ``now`` to 0, and starts initialization when it ends. It leaves the fill bus and the
-register port's front end alone. A register-port reset alone clears only the front end, including reg_ack, reg_rdata
-and reg_err, and a handshake that was already crossing is completed inside the block without reg_ack. Both resets
-together clear the crossing as well.
+A core reset alone clears the access tracker, history, miss tracker, expander, prefetch queue, update engine, counters
+and BIST status, returns the settings to their reset values, sets ``now`` to 0, and starts initialization when it ends.
+The reset values, which differ between releases for CONTROL, are given in *Comillan-IPF Interface*, section Register
+map. The core reset leaves the fill bus and the register port's front end alone. A register-port reset alone clears
+only the front end, including reg_ack, reg_rdata and reg_err, and a handshake that was already crossing is completed
+inside the block without reg_ack. Both resets together clear the crossing as well.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~

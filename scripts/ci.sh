@@ -27,13 +27,19 @@ placed=build/flow/results/3_3_place_dp.odb
 step function signoff run signoff/ipf.toml --only lock,design,bench,coverage,mutants --out "$logs/function" \
   > "$logs/function.out" 2>&1 &
 function_job=$!
+# the release 1.2 ECO's patched RTL, bench and model
+step eco_function bash -c "make eco-source && signoff run signoff/ipf_eco.toml --only lock,design,bench,coverage,mutants \
+  --out $logs/eco_function" > "$logs/eco_function.out" 2>&1 &
+eco_function_job=$!
 step flow make place
-if wait "$function_job"; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
-fi
-cat "$logs/function.out"
+for job in "$function_job" "$eco_function_job"; do
+  if wait "$job"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+cat "$logs/function.out" "$logs/eco_function.out"
 step early signoff run signoff/ipf.toml --early "$placed" --out "$logs/early"
 step floorplan env DB="$placed" openroad -no_init -exit scripts/check_floorplan.tcl
 
