@@ -138,7 +138,7 @@
      reg_read(REG_PF_LATENCY, data);
      if (data != 32'(DEFAULT_PF_LATENCY)) fail($sformatf("PF_LATENCY reads %h after core reset", data));
      reg_read(REG_COUNTER + 8'(CNT_FETCH), data);
-@@ -1790,6 +1826,64 @@
+@@ -1790,6 +1826,285 @@
      check_counter_relations("contention");
    endtask
  
@@ -200,10 +200,231 @@
 +    check_counters("boot");
 +  endtask
 +
++  // a source that hits just ahead of the boot write issues nothing then or later, and the next hit after the write
++  // issues its own lines alone
++  task automatic run_hit_before_boot();
++    line_t sources [2];
++    line_t dests [2];
++    line_t other;
++    longint issued;
++    restart(0);
++
++    // a long source and a short one, each with one destination
++    other = region_line(16, 99, 8'hf6);
++    for (int k = 0; k < 2; k++) begin
++      sources[k] = region_line(16, 1 + k, 8'h10 + 8'(16 * k));
++      dests[k] = region_line(16, 11 + k, 8'h18 + 8'(16 * k));
++      fetch_block(dests[k], 3, 20);
++      fetch_block(sources[k], k == 0 ? 31 : 6, 20);
++      learn_pair(dests[k]);
++      fetch_block(other, 0, 20);
++    end
++
++    // the long source hits; its 35 lines would still be leaving when the write takes effect, but eight cycles cover
++    // the fetch-to-prefetch latency, so the hit has reached the expander before the request is raised
++    issued = seen_pf;
++    model.last_head_hit = 0;
++    fetch(sources[0]);
++    step(8);
++    if (!model.last_head_hit) begin
++      fail("the long source did not hit in the model before the boot write");
++    end
++    set_control(1, 1);
++
++    // only the short source's hit after the write is expanded
++    expect_hits(sources[1], 6, 20);
++    if (!model.last_head_hit) begin
++      fail("the short source did not hit in the model after the boot write");
++    end
++    fetch_block(other, 0, 20);
++    settle();
++    if (seen_pf - issued != 10) begin
++      fail($sformatf("%0d prefetches around the boot write, 10 expected from the hit after it alone",
++                     seen_pf - issued));
++    end
++    check_counters("hit before the boot write");
++  endtask
++
++  // the boot write made while STATUS still shows initialization takes effect, and prefetching starts with the first
++  // hit after initialization
++  task automatic run_boot_in_initialization();
++    line_t s;
++    line_t d;
++    line_t other;
++    bit [31:0] data;
++    longint issued;
++    core_reset(6);
++    step(4);
++    s = region_line(17, 1, 8'h10);
++    d = region_line(17, 2, 8'h21);
++    other = region_line(17, 99, 8'hf2);
++
++    // the write, with STATUS bit 0 set before and after it
++    reg_read(REG_STATUS, data);
++    if (!data[0]) fail($sformatf("STATUS reads %h before the boot write, initialization expected", data));
++    set_control(1, 1);
++    reg_read(REG_STATUS, data);
++    if (!data[0]) fail($sformatf("STATUS reads %h after the boot write, initialization expected", data));
++
++    // heads during initialization are not looked up
++    fetch_block(s, 6, 4);
++    fetch_block(other, 0, 4);
++    reg_read(REG_STATUS, data);
++    if (!data[0]) fail($sformatf("STATUS reads %h after the heads, initialization expected", data));
++    wait_init_done();
++    reg_read(REG_CONTROL, data);
++    if (data != 32'h3) fail($sformatf("CONTROL reads %h after a write during initialization", data));
++    exact = 1;
++    for (int i = 0; i < NUM_COUNTERS; i++) begin
++      counter_base[i] = 0;
++      model_base[i] = 0;
++    end
++
++    // training issues nothing
++    issued = seen_pf;
++    fetch_block(d, 3, 20);
++    fetch_block(s, 6, 20);
++    learn_pair(d);
++    fetch_block(other, 0, 20);
++    settle();
++    reg_read(REG_COUNTER + 8'(CNT_HEAD_HIT), data);
++    if (data != 32'h0 || seen_pf != issued) begin
++      fail($sformatf("before the first hit: HEAD_HIT %0d and %0d prefetches, none expected", data, seen_pf - issued));
++    end
++
++    // the first hit issues the destination, its own block and the destination's block
++    expect_hits(s, 6, 20);
++    if (!model.last_head_hit) begin
++      fail("s did not hit in the model after initialization");
++    end
++    settle();
++    if (seen_pf - issued != 10) begin
++      fail($sformatf("%0d prefetches from the first hit after initialization, 10 expected", seen_pf - issued));
++    end
++    check_counters("boot write during initialization");
++  endtask
++
++  // a core reset at each offset around a boot write. CONTROL reads 0x3 when the request was raised in or after the
++  // reset, 0x2 when reg_ack rose before rst_n fell, and either in between; with 0x2 no prefetch leaves until the write
++  // is made again.
++  task automatic run_reset_across_boot_write();
++    line_t s;
++    line_t d;
++    line_t other;
++    bit [31:0] data;
++    longint request_cycle;
++    longint request_edge;
++    longint ack_cycle;
++    longint ack_edge;
++    longint reset_end_edge;
++    longint start_edge;
++    longint issued;
++    int n;
++    int raised_in_reset;
++    int acknowledged_before_reset;
++    s = region_line(18, 1, 8'h10);
++    d = region_line(18, 2, 8'h21);
++    other = region_line(18, 99, 8'hf2);
++    raised_in_reset = 0;
++    acknowledged_before_reset = 0;
++    for (int k = 0; k < 18; k++) begin
++      fork
++        begin
++          if (k < 4) begin
++            repeat (4 - k) @(posedge reg_clk);
++          end
++          reg_write_checked(REG_CONTROL, 32'h3);
++        end
++        begin
++          @(posedge reg_req);
++          request_cycle = cycle;
++          request_edge = reg_cycle + 1;
++          n = 0;
++          do begin
++            @(negedge reg_clk);
++            n++;
++          end while (!reg_ack && n < 400);
++          ack_cycle = cycle;
++          ack_edge = reg_cycle;
++        end
++        begin
++          if (k > 4) begin
++            repeat (k - 4) @(posedge reg_clk);
++          end
++          #(0.3 * k);
++          core_reset(12);
++          while (cycle < reset_to) begin
++            @(posedge clk);
++          end
++          reset_end_edge = reg_cycle + 1;
++        end
++      join
++
++      // reg_ack within 14 reg_clk edges of the later of the request and the end of the reset
++      start_edge = request_edge > reset_end_edge ? request_edge : reset_end_edge;
++      if (ack_edge - start_edge > 14) begin
++        fail($sformatf("boot write across a core reset (offset %0d): reg_ack %0d reg_clk edges late", k,
++                       ack_edge - start_edge - 14));
++      end
++
++      // the outcome that the order allows
++      step(2);
++      wait_init_done();
++      reg_read(REG_CONTROL, data);
++      if (request_cycle >= reset_from) begin
++        raised_in_reset++;
++        if (data != 32'h3) begin
++          fail($sformatf("boot write raised in a core reset (offset %0d) left CONTROL at %h", k, data));
++        end
++      end else if (ack_cycle + 3 < reset_from) begin
++        acknowledged_before_reset++;
++        if (data != 32'h2) begin
++          fail($sformatf("core reset after the boot write's reg_ack (offset %0d) left CONTROL at %h", k, data));
++        end
++      end else if (data != 32'h2 && data != 32'h3) begin
++        fail($sformatf("boot write across a core reset (offset %0d) left CONTROL at %h", k, data));
++      end
++      model.pf_enable = data[0];
++      pf_disabled = !data[0];
++      exact = 1;
++      mark_counters();
++
++      // a trained source hits, and issues only once pf_enable is set
++      issued = seen_pf;
++      fetch_block(d, 3, 20);
++      fetch_block(s, 6, 20);
++      learn_pair(d);
++      fetch_block(other, 0, 20);
++      expect_hits(s, 6, 20);
++      if (!model.last_head_hit) begin
++        fail($sformatf("s did not hit in the model after the reset (offset %0d)", k));
++      end
++      settle();
++      if (!data[0]) begin
++        if (seen_pf != issued) begin
++          fail($sformatf("%0d prefetches with CONTROL at 0x2 (offset %0d)", seen_pf - issued, k));
++        end
++        set_control(1, 1);
++        fetch_block(other, 0, 20);
++        expect_hits(s, 6, 20);
++        settle();
++      end
++      if (seen_pf - issued != 10) begin
++        fail($sformatf("%0d prefetches from s after a core reset across the boot write (offset %0d), 10 expected",
++                       seen_pf - issued, k));
++      end
++      check_counters($sformatf("core reset across the boot write, offset %0d", k));
++    end
++    if (raised_in_reset == 0 || acknowledged_before_reset == 0) begin
++      fail($sformatf("boot writes raised in a reset: %0d, acknowledged before one: %0d, both expected",
++                     raised_in_reset, acknowledged_before_reset));
++    end
++  endtask
++
    // core reset alone in mid-traffic, and a short one under a register access
    task automatic run_core_reset();
      line_t s;
-@@ -1802,6 +1896,8 @@
+@@ -1802,6 +2117,8 @@
      real reset_end_time;
      longint fetches_at_ack;
      longint fetches_after_ack;
@@ -212,7 +433,7 @@
      restart();
      mark_counters();
      s = region_line(6, 1, 8'h10);
-@@ -1850,14 +1946,37 @@
+@@ -1850,14 +2167,37 @@
      board.clear();
      reg_read(REG_PF_LATENCY, data);
      if (data != 32'(DEFAULT_PF_LATENCY)) fail($sformatf("PF_LATENCY reads %h after core reset", data));
@@ -250,7 +471,7 @@
      check_counters("after reset");
  
      // a short core reset while a register request is open completes the request once
-@@ -1865,7 +1984,7 @@
+@@ -1865,7 +2205,7 @@
        fork
          begin
            reg_read(REG_ID, data);
@@ -259,7 +480,7 @@
              fail($sformatf("ID read across a short core reset returned %h", data));
            end
          end
-@@ -1975,7 +2094,18 @@
+@@ -1975,7 +2315,18 @@
      line_t other;
      int n;
      longint rises;
@@ -279,7 +500,7 @@
      mark_counters();
      s = region_line(7, 1, 8'h10);
      d = region_line(7, 2, 8'h21);
-@@ -2020,7 +2150,7 @@
+@@ -2020,7 +2371,7 @@
          @(negedge reg_clk);
          n++;
        end while (!reg_ack && n < 400);
@@ -288,7 +509,7 @@
          fail($sformatf("request after register-port reset (phase %0d): ack %b rdata %h err %b", k, reg_ack,
                         reg_rdata, reg_err));
        end
-@@ -2044,6 +2174,10 @@
+@@ -2044,6 +2395,10 @@
        if (data != 32'd9) begin
          fail($sformatf("register-port reset changed PF_LATENCY to %h", data));
        end
@@ -299,7 +520,7 @@
  
        // the core runs on
        fetch_block(s, 10, 20);
-@@ -2200,6 +2334,7 @@
+@@ -2200,6 +2555,7 @@
      fill(region_line(9, 1, 8'h10) + 1);
      fill(region_line(9, 3, 8'h12));
      step(20);
@@ -307,7 +528,7 @@
      fetch_block(region_line(9, 1, 8'h10), 2, 20);
      fetch_block(region_line(9, 2, 8'h11), 1, 20);
      settle();
-@@ -2568,6 +2703,7 @@
+@@ -2568,6 +2924,7 @@
      exact = 0;
      model_on = 0;
      check_ready = 0;
@@ -315,13 +536,16 @@
      reset_from = 0;
      reset_to = 64'h7fff_ffff_ffff;
      previous_reset_from = -1;
-@@ -2621,7 +2757,10 @@
+@@ -2621,7 +2978,13 @@
        "random": run_random();
        "queue": run_queue();
        "coherence": run_coherence();
 -      "core_reset": run_core_reset();
 +      "core_reset": begin
 +        run_boot();
++        run_hit_before_boot();
++        run_boot_in_initialization();
++        run_reset_across_boot_write();
 +        run_core_reset();
 +      end
        "reg_reset": run_reg_reset();

@@ -183,4 +183,6 @@ foreach net $touched {
   puts $channel [$net getName]
 }
 close $channel
+# access points of every pin, new gates included, for the detailed router in the next stage
+pin_access
 write_db $results/5_3_eco_placed.odb
