@@ -58,11 +58,54 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 set write_n [pin_net [register u_reg_port.acc_write_q] QN]
 set valid_n [pin_net [register u_reg_port.acc_valid_q] QN]
-set reset_n [pin_net [register u_core_reset.reset_q] QN]
 set id_bit0 [register "u_regs.acc_rdata_q\[0\]"]
 set id_bit1 [register "u_regs.acc_rdata_q\[1\]"]
 set pf_enable [register "u_regs.settings_q\[29\]"]
 set endpoints [list $id_bit0 $id_bit1 $pf_enable]
+
+# the inverse of the core reset near pf_enable: the reset register's QN net already drives a long tree, so the
+# nearest net of the same polarity behind its buffers and inverter pairs is taken
+proc reset_copies {net inverted} {
+  set copies {}
+  if {!$inverted} {
+    lappend copies $net
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set flip 0
+    } elseif {[regexp {^INV} $master]} {
+      set flip 1
+    } else {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL"} {
+      lappend copies {*}[reset_copies [$output getNet] [expr {$inverted ^ $flip}]]
+    }
+  }
+  return $copies
+}
+lassign [$pf_enable getLocation] target_x target_y
+set reset_n NULL
+set best 0
+foreach net [reset_copies [pin_net [register u_core_reset.reset_q] QN] 0] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+      if {$reset_n eq "NULL" || $distance < $best} {
+        set reset_n $net
+        set best $distance
+      }
+    }
+  }
+}
+puts "inverse core reset for pf_enable: [$reset_n getName], driven [expr {$best / 1000.0}] um from it"
 
 # timing at the changed registers before the change
 set file $reports/5_3_eco.rpt
@@ -81,7 +124,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
-# new gates of the kit's regular flavour, each placed at the middle of the cells that it connects
+# new gates of the kit's regular flavour, each placed at the middle of the cells that it connects; a gate's name
+# ends in its function, so that no gate shares a name with a net in the netlist
 set added {}
 set touched {}
 proc add_gate {name master pins} {
@@ -131,24 +175,24 @@ set high_zero [new_net eco_id_addr_high_zero]
 set read_n [new_net eco_id_read_n]
 set select [new_net eco_id_select]
 set select_n [new_net eco_id_select_n]
-add_gate eco_id_addr_low AND4x1 [list A [lindex $addr_low 0] B [lindex $addr_low 1] C [lindex $addr_low 2] \
+add_gate eco_id_addr_low_and AND4x1 [list A [lindex $addr_low 0] B [lindex $addr_low 1] C [lindex $addr_low 2] \
   D [lindex $addr_low 3] Y $low_zero]
-add_gate eco_id_addr_high AND4x1 [list A [lindex $addr_high 0] B [lindex $addr_high 1] C [lindex $addr_high 2] \
+add_gate eco_id_addr_high_and AND4x1 [list A [lindex $addr_high 0] B [lindex $addr_high 1] C [lindex $addr_high 2] \
   D [lindex $addr_high 3] Y $high_zero]
-add_gate eco_id_read NAND3x1 [list A $low_zero B $high_zero C $write_n Y $read_n]
-add_gate eco_id_select NOR2x1 [list A $read_n B $valid_n Y $select]
-add_gate eco_id_select_n OR2x2 [list A $read_n B $valid_n Y $select_n]
+add_gate eco_id_read_nand NAND3x1 [list A $low_zero B $high_zero C $write_n Y $read_n]
+add_gate eco_id_select_nor NOR2x1 [list A $read_n B $valid_n Y $select]
+add_gate eco_id_select_or OR2x2 [list A $read_n B $valid_n Y $select_n]
 
 # ID 0x4950_4602: read data bit 0 cleared and bit 1 set on an ID read
 lassign [cut_data $id_bit0 eco_id_bit0] old new
-add_gate eco_id_bit0 AND2x2 [list A $old B $select_n Y $new]
+add_gate eco_id_bit0_and AND2x2 [list A $old B $select_n Y $new]
 lassign [cut_data $id_bit1 eco_id_bit1] old new
-add_gate eco_id_bit1 OR2x2 [list A $old B $select Y $new]
+add_gate eco_id_bit1_or OR2x2 [list A $old B $select Y $new]
 
 # CONTROL resets to 0x2: pf_enable cleared while the core reset is asserted. Its clock gate already opens on reset,
 # and the next value is unchanged otherwise.
 lassign [cut_data $pf_enable eco_pf_enable_reset] old new
-add_gate eco_pf_enable_reset AND2x2 [list A $old B $reset_n Y $new]
+add_gate eco_pf_enable_reset_and AND2x2 [list A $old B $reset_n Y $new]
 
 # only the new gates move: the start cells are locked while the placer legalizes them
 set locked {}

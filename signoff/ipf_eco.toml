@@ -19,8 +19,27 @@ workload = "test=virus"
 [frozen]
 start = "build/flow/results/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*"]
-reason = "fill cells are taken out and put back around the new gates by the finishing step"
+
+# the ECO's own targets: its eight gates and their 22 nets, and nothing else moved, removed or resized
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "nets_rerouted"
+max = 22
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # the committed release 1.2 views must equal the ones that make eco-views has just built
 [[rebuilt]]
