@@ -19,6 +19,17 @@ foreach name $names {
     error "net $name is missing or still has wires in the placed ECO database"
   }
 }
+
+# a neighbour that sign-off's routing check found at an end of line of net19369's new wire on M2 (220.154, 18.513),
+# which the obstructions did not hold the router to, is routed again with the ECO's nets
+foreach name {_047732_} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "neighbour $name is missing or has no wire"
+  }
+  odb::dbWire_destroy [$net getWire]
+  lappend names $name
+}
 puts "[llength $names] nets to route"
 
 # a detailed router pass in a new session over a finished route revisits every net and does not converge (the

@@ -20,14 +20,15 @@ workload = "test=virus"
 start = "build/flow/results/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# the ECO's own targets: its eight gates and their 22 nets, and nothing else moved, removed or resized
+# the ECO's own targets: its eight gates, their 22 nets and one neighbour routed again, and nothing else moved,
+# removed or resized
 [[goal]]
 figure = "cells_added"
 max = 8
 
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 23
 
 [[goal]]
 figure = "cells_removed"
