@@ -68,6 +68,12 @@ release build           skew step     not rd    not rd     not rd  not run   not
 release build           routed (gr)   +14.9     0.00       +15.0   0         not     52% (17,570)
 release build           routed        -13.6     -0.05      +5.3    0         0       52% (17,570)
 release build           ECO, final    +6.1      0.00       +9.2    0         0       52% (17,570)
+release 1.2, 1st try    ECO routing   not rd    not rd     not rd  not run   not rd  52% (17,571)
+release 1.2, 2nd try    ECO routing   not rd    not rd     not rd  not run   not rd  52% (17,571)
+release 1.2, 3rd try    ECO routing   not rd    not rd     not rd  not run   2,424   52% (17,571)
+release 1.2, QN reset   ECO, final    -45.2     -0.52      +9.2    not run   0       52% (17,571)
+release 1.2, 8 markers  ECO, final    +6.1      0.00       +9.2    not run   8       52% (17,571)
+release 1.2             ECO, final    +6.1      0.00       +9.2    not run   0       52% (17,571)
 ======================  ============  ========  =========  ======  ========  ======  ==============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -139,3 +145,9 @@ those, with two cells on an inverter ahead of a data input, and the other two tr
 ECO, the final row the ECO's own figures after its 18 threshold-voltage swaps. The release build rows rebuild that
 build folder from the skew step with the synchronizer stages moved together (commit f8023d0), the ECO onward with hold
 repaired to 9 ps by launch clock (commit 63e8efd); its sign-off figures are in signoff.csv.
+The release 1.2 rows (release_1_2.rst) are the functional ECO on the release build's final database: the three tries
+whose detailed router revisited every net of the finished route (the first stopped by hand, the second and third on
+DRT-1231, the third with 2,424 markers after its second iteration), the first routed database with pf_enable's reset
+taken from the reset register's QN net, the database whose router's 8 markers against the obstructions that stand in
+for the held wires sign-off's routing check confirmed against a held net, and the ECO as it stands, with that
+neighbour routed again; sign-off's figures of it are in signoff.csv under ipf-eco.

@@ -22,6 +22,15 @@ The routed design (the release 1.1 run, `make picture-routed`): the signal layer
 final GDS; the grid's M8 and M9 straps are left out. The fakeram macros have no layout of their own, so the macro row
 shows only the wiring over it.
 
+**Release 1.2 is signed off** (tag `release-1.2`): the functional ECO on release 1.1's final database, which sets
+CONTROL's reset value to 0x0000_0002 (prefetch off until software sets pf_enable) and ID to 0x4950_4602 (Release 1.2,
+below). `RECORD=1 make eco-signoff` at commit b75e42d ended `SIGNOFF PASS ipf-eco: 31 passed` with `signoff/pending`
+empty (`runs/release_1_2.rst`): setup +5.3 ps, hold +9.2 ps, 8 gates added and 23 nets rerouted, and nothing of
+release 1.1's placement, pins or clock tree changed. The table below gives release 1.1's figures, which release 1.2
+keeps except where its run record says otherwise. Release 1.1's sign-off was not run again for release 1.2; its
+database was rebuilt by make from unchanged inputs, and its configuration was split into `signoff/ipf_block.toml`
+and `signoff/ipf_build.toml` with the same content.
+
 **Release 1.1 is signed off** (tag `release-1.1`). The release 1.1 run (`runs/release_1_1.rst`) built the flow from synthesis in a clean checkout with an empty build folder; its release build then rebuilt that folder from the skew step with each synchronizer's stages moved together (commit f8023d0) and the ECO onward with hold repaired to 9 ps by launch clock (commit 63e8efd). On it `RECORD=1 make signoff` at commit 8b7dfd7 ended `SIGNOFF PASS ipf: 30 passed` with `signoff/pending` empty, `signoff run signoff/ipf.toml --release` ended `SIGNOFF PASS ipf: 31 passed`, and the project's 12 own steps passed. The routed design fills 51.79% of the core, under the 52% of the frozen outline (52.49% in release 1.0). Release 1.0 stays buildable from its tag `release-1.0` (commit e000290).
 
 ## Targets and results
@@ -56,6 +65,19 @@ estimate. Release 1.0's figures are in `runs/release_run.rst`.
 | gate simulation | every bench run passes on the synthesized and the final netlist (24 of 24) | release 1.1 run |
 | equivalence | the final netlist equals the synthesized one (6 of 6) and the RTL: 689 of 689 outputs, 13,014 of 13,014 registers | release 1.1 run |
 | power at the virus and a typical workload | 69.8 mW at SS at the virus, 49.0 of them in the macros (estimate), and 62.3 mW at the bench's random run with fill-cycle data on the fill bus, against 69.8 and 62.2 mW in release 1.0; leakage 1.78 mW | release 1.1 run, `scripts/power_groups.py`, `signoff/ipf_typical.toml` |
+
+## Release 1.2
+
+Release 1.2 changes two register values and nothing else in the function, the ports or the layout's placement: after
+a core reset CONTROL reads 0x0000_0002 (learn_enable set, pf_enable clear), so that the table trains from reset and no
+prefetch request leaves the block until software sets pf_enable, and ID reads 0x4950_4602. Boot software must write
+CONTROL after STATUS shows the table initialized (*Comillan-IPF Interface*, Boot sequence). The change is an ECO on
+release 1.1's final database: release 1.1's RTL and flow scripts are unchanged and still build its database; the
+RTL, bench and model changes are patches in `eco/` applied to a copy in `build/eco/source`; `eco/release_1_2.tcl`
+adds eight gates and routes their 22 nets globally, and `eco/route.tcl` routes them and one neighbour in detail
+with every other net held as it is. `signoff/ipf_eco.toml` signs it off against the same limits, with release 1.1's ports, pins, outline,
+placement and clock tree held by its [frozen] table and the change bounded by its goals (8 cells added, 23 nets
+rerouted, none moved, removed or resized). The run is recorded in `runs/release_1_2.rst`.
 
 ## Changes from release 1.0
 
@@ -108,9 +130,21 @@ Closed:
   netlist and of the RTL, the SLVT share, clock skew, the synchronizer stages, the floorplan and scan check, the IR
   map, the views' read-back and BIST
 - CI from a clean clone with an empty HOME: `ci: 5 passed, 0 failed` in 16.2 minutes at commit 8b7dfd7, beside
-  the release build's sign-off
+  the release build's sign-off, and `ci: 6 passed, 0 failed` at commit b75e42d with the release 1.2 ECO's function
+  checks added (lock, design, bench, coverage and mutants on the patched copy)
 
 Open (`signoff/pending` is empty):
+
+- release 1.2: the ECO's detailed routing holds every other net with its shapes near the ECO as obstructions, which
+  carry no end of line; the first such route left a spacing fault against a held net that sign-off's routing check
+  found, and that neighbour is now named in `eco/route.tcl` and routed again. A later ECO with other nets may meet
+  the same fault elsewhere, and only sign-off's routing check finds it
+- release 1.2: the bench does not sweep a CONTROL write against the end of initialization, accepts either outcome
+  where the interface leaves a core reset across a CONTROL write free, and infers that a hit reached the expander
+  before the boot write from the 8-cycle latency limit (`runs/release_1_2.rst`, The bench)
+- release 1.2: setup at sign-off is +5.3 ps against release 1.1's +6.1 ps; the 0.8 ps are not read path by path
+- CI took 21.1 minutes at commit b75e42d with the ECO's function checks added, run beside the ECO's sign-off, against
+  the 20 minutes it aims at
 
 - correlation of the global route with extraction, a listed miss: on the first build of the release 1.1 run the core
   skew agrees within 1 ps at the slow corner and 8 ps at the fast one, but of the 20 worst setup endpoints extracted
@@ -145,11 +179,12 @@ reason from a report, a review or a failing test.
 
 The tools are the installed OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and rumur, the ASAP7
 platform in `$FLOW_HOME/platforms/asap7`, and `signoff`, the project's sign-off command, which the project needs and does
-not contain. Only `SIGNOFF PASS` from `signoff run signoff/ipf.toml` is a sign-off.
+not contain. Only `SIGNOFF PASS` from `signoff run signoff/ipf.toml` (release 1.1) or `signoff run signoff/ipf_eco.toml`
+(release 1.2) is a sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement, sign-off's early checks on the placed database, and the floorplan check with its planted faults (`.ci/run` installs what it calls and runs it) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` for release 1.1 and for the release 1.2 ECO's patched copy, the flow through detailed placement, sign-off's early checks on the placed database, and the floorplan check with its planted faults (`.ci/run` installs what it calls and runs it) |
 | `make place` | synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and detailed placement into `build/flow/results` |
 | `make gds` | the clock trees, hold repair, the skew step, global and detailed routing, the ECO, finishing and the GDS |
 | `make views` | the hand-off views in `build/flow/results/views`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, final netlist, SPEF and each mode's SDC; `views/` holds the committed copies of the small ones |
@@ -160,6 +195,9 @@ not contain. Only `SIGNOFF PASS` from `signoff run signoff/ipf.toml` is a sign-o
 | `make synchronizers` | each synchronizer's stages within 10 um of each other on the final database |
 | `make bist-gate`, `make bist-faults` | BIST in gate simulation on the final netlist with and without the stuck bit, and the check failing when its fault plants nothing |
 | `make early` | `signoff run --early` on the placed database |
+| `make eco-source` | release 1.2: the copy of the RTL, bench and model in `build/eco/source` with the patches in `eco/` applied, and `build/eco/design.json` |
+| `make eco-final`, `make eco-gds`, `make eco-views` | release 1.2: the ECO on release 1.1's final database (`eco/release_1_2.tcl`, `eco/route.tcl`), then release 1.1's finishing, GDS and view stages on it, into `build/eco` |
+| `make eco-signoff` | release 1.2: `signoff run signoff/ipf_eco.toml` and the project's own checks on the ECO's database; `make signoff` runs it after release 1.1's |
 | `make model` | the Murphi models (outside CI, about four minutes) |
 | `make picture`, `make picture-routed` | the layout pictures above, from the placed DEF and the final GDS |
 
@@ -194,8 +232,9 @@ to a cache folder; everything in it is rebuilt from the committed files.
 | `constraints/` | the SDC of the modes func, shift and bist |
 | `flow/` | one script per stage from synthesis to the views, with their settings |
 | `scripts/` | the project's own checks, the CI and sign-off scripts and the picture script |
-| `signoff/` | the sign-off configuration, the locked limits and the open items (`signoff/pending`) |
-| `views/` | the hand-off views that sign-off compares with the rebuilt ones (generated; see `views/README.rst`) |
+| `signoff/` | the sign-off configurations of release 1.1 (`ipf.toml`) and of the release 1.2 ECO (`ipf_eco.toml`), the locked limits and the open items (`signoff/pending`) |
+| `eco/` | release 1.2: the RTL, bench and model patches and the ECO's scripts on release 1.1's final database |
+| `views/` | the hand-off views that sign-off compares with the rebuilt ones, release 1.2's in `views/eco` (generated; see `views/README.rst`) |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | the table of runs and the record of each run that decided something |
 | `tests/` | test inputs the project writes (`tests/cases`) and the planted faults for sign-off (`tests/faults`) |
