@@ -313,4 +313,4 @@ $(ECO_DIR)/reports/eco_endpoints.rpt: $(ECO_STAMPS)/report.sha
 
 # the ECO's sign-off and the project's own checks on its database
 eco-signoff: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/1_synth.v eco-views $(ECO_DIR)/reports/eco_endpoints.rpt
-	$(ECO_ENV) SIGNOFF_CONFIG=signoff/ipf_eco.toml scripts/signoff.sh
+	$(ECO_ENV) SIGNOFF_CONFIG=signoff/ipf_eco.toml SOURCE_DIR=$(ECO_SOURCE) scripts/signoff.sh

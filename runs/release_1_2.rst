@@ -229,4 +229,16 @@ registers), and rtl to the patched RTL itself. The 0.8 ps of setup lost is not r
 changed registers keep over 200 ps. The synthesized count differs because the patched RTL is synthesized again for
 equiv; the ECO's netlist is release 1.1's with its eight gates.
 
-OWN_CHECKS_PLACEHOLDER
+The project's own steps in the same run passed 11 of 12: scan shift (16 chains, 13,004 flops), the four-state
+reset simulation of the netlist and of the patched RTL, the SLVT share (3.3% of 75,007 cells), clock skew (50.8 ps at
+the slow corner, 48.8 ps at the fast one), the synchronizer stages, the floorplan check, the IR map (2.59% and 2.38%
+at 1.25 times the virus power), the views' read-back and the planted faults. BIST in gate simulation failed::
+
+    [9451] bist: 28 expected prefetches were never issued
+    bist_gate: FAIL, bench failed with the macro models (build/eco/bist_gate/good/random.log)
+
+``scripts/bist_gate.sh`` compiled release 1.1's bench, model and package against the ECO's netlist, whose pf_enable
+now resets clear. It now takes them from ``SOURCE_DIR``, which ``make eco-signoff`` sets to the patched copy, and run
+alone on the same database it passed: BIST tested all nine macros with STATUS 00000005 from random and all-ones starts,
+and with the stuck bit STATUS 000007fd, failing ways 0 to 7. The whole ``make eco-signoff`` was not run again after
+that change.

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: DB=final.odb [NETLIST=netlist.v] [BIST_WORK=folder] [FAULT_PATCH=file.patch] [SEED=n] scripts/bist_gate.sh
+# usage: DB=final.odb [NETLIST=netlist.v] [BIST_WORK=folder] [FAULT_PATCH=file.patch] [SEED=n] [SOURCE_DIR=folder]
+#        scripts/bist_gate.sh
 set -u
 
 flow_dir=${FLOW_DIR:-build/flow}
@@ -9,6 +10,8 @@ fault_patch=${FAULT_PATCH:-tests/faults/bist_stuck_bit.patch}
 seed=${SEED:-1}
 limit_s=${BIST_TIMEOUT:-1800}
 macros=(tb/macros/fakeram_256x64.sv tb/macros/fakeram7_256x32.sv)
+# the bench, model and package of the release under test: release 1.2's are the patched copy in build/eco/source
+source_dir=${SOURCE_DIR:-.}
 
 fail() {
   echo "bist_gate: FAIL, $*"
@@ -70,7 +73,7 @@ build() {
   timeout "$limit_s" verilator --binary --timing -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP --x-initial unique --x-assign unique \
     --top-module bist_gate_tb -Mdir "$work/$name" -o simulation \
-    rtl/ipf_pkg.sv model/ipf_model_pkg.sv tb/ipf_tb.sv tb/gate/bist_gate_tb.sv "$netlist" "$@" "$work"/models/*.v \
+    "$source_dir/rtl/ipf_pkg.sv" "$source_dir/model/ipf_model_pkg.sv" "$source_dir/tb/ipf_tb.sv" tb/gate/bist_gate_tb.sv "$netlist" "$@" "$work"/models/*.v \
     > "$work/$name.log" 2>&1
 }
 
