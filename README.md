@@ -27,8 +27,8 @@ CONTROL's reset value to 0x0000_0002 (prefetch off until software sets pf_enable
 below). `RECORD=1 make eco-signoff` at commit b75e42d ended `SIGNOFF PASS ipf-eco: 31 passed` with `signoff/pending`
 empty (`runs/release_1_2.rst`): setup +5.3 ps, hold +9.2 ps, 8 gates added and 23 nets rerouted, and nothing of
 release 1.1's placement, pins or clock tree changed. Its own steps passed 11 of 12; BIST in gate simulation had
-compiled release 1.1's bench against the ECO's netlist, and with the patched bench (`SOURCE_DIR`, commit after
-d7b749e) it passed when run alone on the same database; the whole `make eco-signoff` was not run again after that. The table below gives release 1.1's figures, which release 1.2
+compiled release 1.1's bench against the ECO's netlist, and with the patched bench (`SOURCE_DIR`, commit
+7d69fa9) it passed when run alone on the same database; the whole `make eco-signoff` was not run again after that. The table below gives release 1.1's figures, which release 1.2
 keeps except where its run record says otherwise. Release 1.1's sign-off was not run again for release 1.2; its
 database was rebuilt by make from unchanged inputs, and its configuration was split into `signoff/ipf_block.toml`
 and `signoff/ipf_build.toml` with the same content.
