@@ -116,7 +116,7 @@ picture-routed: $(RESULTS)/final.gds
 		> $(LOGS)/picture_routed.log 2>&1
 
 # clock tree, routing, ECO and finishing
-.PHONY: cts grt route eco final gds views skew skew-faults synchronizers bist-gate bist-faults signoff picture-routed
+.PHONY: cts grt route eco final gds views skew skew-faults synchronizers bist-gate bist-faults signoff base-signoff picture-routed
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
@@ -211,9 +211,10 @@ bist-gate: $(RESULTS)/final.odb
 bist-faults: $(RESULTS)/final.odb
 	DB=$< tests/cases/bist_gate_faults.sh
 
-# sign-off and the project's own checks, from a rebuild through GDS and the views: release 1.1's frozen design,
-# then the release 1.2 ECO on it
-signoff: $(RESULTS)/final.gds views eco-signoff
+# sign-off and the project's own checks, from a rebuild through GDS and the views: release 1.1's frozen design and
+# the release 1.2 ECO on it. With make -j2 the frozen design's sign-off runs while the ECO's stages are built.
+signoff: base-signoff eco-signoff
+base-signoff: $(RESULTS)/final.gds views
 	scripts/signoff.sh
 
 # release 1.2: the functional ECO on release 1.1's final database. The frozen design above is rebuilt as it
@@ -272,8 +273,16 @@ $(ECO_RESULTS)/5_3_eco_placed.odb: $(ECO_STAMPS)/eco.sha
 $(ECO_RESULTS)/5_3_eco_nets.txt: $(ECO_RESULTS)/5_3_eco_placed.odb
 
 $(ECO_STAMPS)/eco_route.sha: $(ECO_RESULTS)/5_3_eco_placed.odb $(ECO_RESULTS)/5_3_eco_nets.txt eco/route.tcl $(CONFIG_BACK)
+# each round that leaves markers names the held nets beside them, and the next round routes those again too
 $(ECO_RESULTS)/5_3_eco.odb: $(ECO_STAMPS)/eco_route.sha
-	$(call eco_stage,5_3_eco_route,$(ECO_ENV) $(OPENROAD) eco/route.tcl)
+	@mkdir -p $(ECO_LOGS)
+	@rm -f $@ $(ECO_RESULTS)/5_3_eco_neighbours.txt
+	@for round in 1 2 3; do \
+		test -f $@ && break; \
+		echo "eco 5_3_eco_route round $$round: $(ECO_ENV) $(OPENROAD) eco/route.tcl"; \
+		$(ECO_ENV) $(OPENROAD) eco/route.tcl > $(ECO_LOGS)/5_3_eco_route_$$round.log 2>&1 || \
+			{ tail -20 $(ECO_LOGS)/5_3_eco_route_$$round.log; exit 1; }; \
+	done; test -f $@
 
 $(ECO_STAMPS)/final.sha: $(ECO_RESULTS)/5_3_eco.odb flow/finish.tcl $(SDC) $(CONFIG_BACK)
 $(ECO_RESULTS)/final.odb: $(ECO_STAMPS)/final.sha

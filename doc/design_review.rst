@@ -4,7 +4,8 @@ Comillan-IPF Design Review
 The plan was reviewed against the requirements before design work began, and the revised plan was reviewed a second
 time. Rows M-1 to M-5 record the changes of the architecture made after that review, during design. The parts changed
 by M-4 and M-5 were reviewed again, and rows R3-1 to R3-5 give the result. Rows C-1 to C-10 record the causes found
-during closure that changed the design or its flow, and rows C-11 to C-15 those found for release 1.1. Each row gives a failing case, its severity,
+during closure that changed the design or its flow, rows C-11 to C-15 those found for release 1.1, and rows C-16 to C-19 those found
+for the functional ECO of release 1.2. Each row gives a failing case, its severity,
 the change made or the reason for none, and the testbench runs, models, sign-off checks or records that cover it.
 
 .. list-table::
@@ -313,3 +314,37 @@ the change made or the reason for none, and the testbench runs, models, sign-off
        max-delay bound, and the stages sit together as a synchronizer's should.
      - sign-off's clocks check, ``scripts/check_synchronizers.tcl`` on the final database and its planted fault
        (release 1.1 run)
+   * - C-16
+     - The first ECO took pf_enable's inverse reset from the reset register's own QN net. That net already fans out
+       across the block to the clock gates' enables, and its new branch took setup to -45.2 ps (TNS -517.2 ps) at the
+       finishing stage.
+     - medium
+     - The edit stage takes the inverse reset from the nearest buffered copy of the same polarity behind the reset
+       tree's buffers and inverter pairs (2.8 um from the register).
+     - the ECO's endpoint report and sign-off's slack check (release 1.2 runs)
+   * - C-17
+     - The ECO's route holds every other net and lets obstructions stand for the held shapes near the ECO's guides.
+       Against an obstruction the router could not clear an end-of-line fault where the new M2 wire of the reset net
+       ended beside a held wire. It left 8 markers, which the stage did not judge, and sign-off's routing check found
+       end-of-line keep-out, end-of-line spacing and metal spacing faults in the layout.
+     - high
+     - The route stage works in rounds. Where the router leaves a marker, every held net with a shape within the
+       marker layer's spacing reach (read from the technology LEF) is named in the log and routed again with the
+       ECO's nets in the next round, which starts from the placed database. The stage fails when a third round still
+       leaves a marker. Choosing every held net near the ECO's guides instead took 959 nets, and the router stalled
+       at 40 markers against the next ring of obstructions.
+     - the ECO route's log and sign-off's routing check (release 1.2 clean run)
+   * - C-18
+     - In the ECO's sign-off run, BIST in gate simulation compiled release 1.1's bench and model against the ECO's
+       netlist, where pf_enable now resets to zero, and failed with 28 expected prefetches never issued.
+     - medium
+     - The step takes the bench, model and package from the patched copy that ``make eco-signoff`` names.
+     - the project's own steps in ``make eco-signoff`` (release 1.2 clean run)
+   * - C-19
+     - A detailed route started in a new session on the finished route revisited every net. With guides kept only on
+       the ECO's nets it stopped on a pin without an access point (DRT-1231) on a net that the ECO does not touch,
+       and with that net added it stayed at 2,424 markers after 70 minutes.
+     - medium
+     - Every net that is not routed again is held: it is marked special and its wire is detached, its shapes near the
+       guides become obstructions, and the stage stops unless the held wires are unchanged afterwards.
+     - the ECO route's log (held wires' entries and shapes before and after)

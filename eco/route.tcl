@@ -20,9 +20,14 @@ foreach name $names {
   }
 }
 
-# a neighbour that sign-off's routing check found at an end of line of net19369's new wire on M2 (220.154, 18.513),
-# which the obstructions did not hold the router to, is routed again with the ECO's nets
-foreach name {_047732_} {
+# neighbours that earlier rounds of this stage found beside the router's markers are routed again too
+set neighbours {}
+if {[file exists $results/5_3_eco_neighbours.txt]} {
+  set channel [open $results/5_3_eco_neighbours.txt]
+  set neighbours [split [string trim [read $channel]] "\n"]
+  close $channel
+}
+foreach name $neighbours {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     error "neighbour $name is missing or has no wire"
@@ -30,7 +35,7 @@ foreach name {_047732_} {
   odb::dbWire_destroy [$net getWire]
   lappend names $name
 }
-puts "[llength $names] nets to route"
+puts "[llength $names] nets to route, [llength $neighbours] of them neighbours"
 
 # a detailed router pass in a new session over a finished route revisits every net and does not converge (the
 # first tries of the release 1.2 run). So every other signal net is held while the ECO's nets are routed: it is
@@ -39,58 +44,9 @@ puts "[llength $names] nets to route"
 # router takes the pins' access points that the edit stage found, since finding them itself with special nets ends
 # in a segmentation fault when it writes them back (updateDbAccessPoints).
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set tech [$db getTech]
 
-# the ECO's guides, widened by a margin, on a grid of 1 um
-set grid 1000
-set margin 2000
-array set window {}
-foreach name $names {
-  foreach guide [[$block findNet $name] getGuides] {
-    set box [$guide getBox]
-    for {set gx [expr {([$box xMin] - $margin) / $grid}]} {$gx <= ([$box xMax] + $margin) / $grid} {incr gx} {
-      for {set gy [expr {([$box yMin] - $margin) / $grid}]} {$gy <= ([$box yMax] + $margin) / $grid} {incr gy} {
-        set window($gx,$gy) 1
-      }
-    }
-  }
-}
-proc in_window {x1 y1 x2 y2} {
-  for {set gx [expr {$x1 / $::grid}]} {$gx <= $x2 / $::grid} {incr gx} {
-    for {set gy [expr {$y1 / $::grid}]} {$gy <= $y2 / $::grid} {incr gy} {
-      if {[info exists ::window($gx,$gy)]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-# entries and shapes of the held wires
-proc wire_total {wires} {
-  set entries 0
-  set shapes 0
-  foreach wire $wires {
-    incr entries [$wire length]
-    incr shapes [$wire count]
-  }
-  return "$entries entries, $shapes shapes"
-}
-
-# a held wire's segments, vias and patches as boxes; a segment is widened by the net's rule and extended by half
-# the width at both ends, which can only over-state it
-proc add_box {layer x1 y1 x2 y2} {
-  if {![in_window $x1 $y1 $x2 $y2]} {
-    return
-  }
-  lappend ::obstructions [odb::dbObstruction_create $::block $layer $x1 $y1 $x2 $y2]
-}
-proc add_via {via x y} {
-  foreach box [$via getBoxes] {
-    add_box [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
-      [expr {$y + [$box yMax]}]
-  }
-}
+# a wire's segments, vias and patches as boxes, each passed to the command given; a segment is widened by the
+# net's rule and extended by half the width at both ends, which can only over-state it
 proc wire_width {net layer} {
   set width [$layer getWidth]
   set rule [$net getNonDefaultRule]
@@ -102,8 +58,8 @@ proc wire_width {net layer} {
   }
   return $width
 }
-proc hold_shapes {net decoder} {
-  $decoder begin [$net getWire]
+proc wire_boxes {net wire decoder command} {
+  $decoder begin $wire
   set layer NULL
   set point {}
   while {1} {
@@ -119,15 +75,22 @@ proc hold_shapes {net decoder} {
           set half [expr {[wire_width $net $layer] / 2}]
           lassign $point x1 y1
           lassign $next x2 y2
-          add_box $layer [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
-            [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]
+          if {[{*}$command $layer [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+                 [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]} {
+            return 1
+          }
         }
         set point $next
       }
       6 - 7 {
         set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
         lassign $point x y
-        add_via $via $x $y
+        foreach box [$via getBoxes] {
+          if {[{*}$command [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                 [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]} {
+            return 1
+          }
+        }
         if {[[$via getBottomLayer] getName] eq [$layer getName]} {
           set layer [$via getTopLayer]
         } else {
@@ -139,12 +102,15 @@ proc hold_shapes {net decoder} {
         # layer's width of their point
         lassign $point x y
         set reach [expr {2 * [$layer getWidth]}]
-        add_box $layer [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]
+        if {[{*}$command $layer [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] \
+               [expr {$y + $reach}]]} {
+          return 1
+        }
       }
       9 - 10 - 11 {
       }
       12 {
-        return
+        return 0
       }
       default {
         error "unknown wire opcode $opcode on [$net getName]"
@@ -153,53 +119,190 @@ proc hold_shapes {net decoder} {
   }
 }
 
+# the guides of the nets to route, widened by a margin, on a grid of 1 um; held shapes in the window's new cells
+# become obstructions
+set grid 1000
+set margin 2000
+array set window {}
+proc widen_window {names} {
+  array unset ::fresh
+  foreach name $names {
+    foreach guide [[$::block findNet $name] getGuides] {
+      set box [$guide getBox]
+      for {set gx [expr {([$box xMin] - $::margin) / $::grid}]} {$gx <= ([$box xMax] + $::margin) / $::grid} {incr gx} {
+        for {set gy [expr {([$box yMin] - $::margin) / $::grid}]} {$gy <= ([$box yMax] + $::margin) / $::grid} \
+          {incr gy} {
+          if {![info exists ::window($gx,$gy)]} {
+            set ::window($gx,$gy) 1
+            set ::fresh($gx,$gy) 1
+          }
+        }
+      }
+    }
+  }
+}
+proc add_box {layer x1 y1 x2 y2} {
+  for {set gx [expr {$x1 / $::grid}]} {$gx <= $x2 / $::grid} {incr gx} {
+    for {set gy [expr {$y1 / $::grid}]} {$gy <= $y2 / $::grid} {incr gy} {
+      if {[info exists ::fresh($gx,$gy)]} {
+        lappend ::boxes [odb::dbObstruction_create $::block $layer $x1 $y1 $x2 $y2]
+        return 0
+      }
+    }
+  }
+  return 0
+}
+proc hold_near {decoder} {
+  foreach name [dict keys $::held] {
+    if {![info exists ::held_wire($name)]} {
+      continue
+    }
+    set ::boxes {}
+    wire_boxes [dict get $::held $name] $::held_wire($name) $decoder add_box
+    if {[llength $::boxes] > 0} {
+      lappend ::held_boxes($name) {*}$::boxes
+    }
+  }
+}
+
+array set routed {}
+foreach name $names {
+  set routed($name) 1
+}
 set held {}
-set wires {}
-set obstructions {}
-set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [lsearch -exact $names [$net getName]] >= 0} {
+  set name [$net getName]
+  if {[$net isSpecial] || [info exists routed($name)]} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    hold_shapes $net $decoder
     $wire detach
-    lappend wires $wire $net
+    set held_wire($name) $wire
+    set wire_size($name) "[$wire length] [$wire count]"
   }
   $net setSpecial
   $net clearGuides
-  lappend held $net
+  dict set held $name $net
 }
-set held_wires [dict keys $wires]
-set held_before [wire_total $held_wires]
-puts "[llength $held] nets held, $held_before; [llength $obstructions] obstructions near the ECO's guides"
+set decoder [odb::dbWireDecoder]
+widen_window $names
+hold_near $decoder
+puts "[dict size $held] nets held, [array size held_wire] wires, [array size held_boxes] of them near the guides"
+
+# neighbours: the router cannot move an obstruction, so where it leaves a marker against held shapes, the held nets
+# within the marker layer's spacing reach (from the technology LEF) are routed again with the ECO's nets in the next
+# round. Choosing every net near the ECO's guides instead took 959 nets, clock nets among them, and the router then
+# stalled at 40 markers against the next ring of obstructions.
+set tech [$db getTech]
+set widest 0
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set reach [$layer getSpacing]
+  foreach rule [$layer getTechLayerSpacingEolRules] {
+    set reach [expr {max($reach, [$rule getEolSpace], [$rule getEndToEndSpace], [$rule getEolWithin])}]
+  }
+  foreach rule [$layer getTechLayerEolKeepOutRules] {
+    set reach [expr {max($reach, [$rule getForwardExt], [$rule getSideExt], [$rule getBackwardExt])}]
+  }
+  set layer_reach([$layer getName]) $reach
+  set widest [expr {max($widest, $reach)}]
+}
+proc marker_boxes {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set markers {}
+  foreach line [split $text "\n"] {
+    regexp {violation type: (.*)} $line -> type
+    regexp {srcs: (.*)} $line -> sources
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $layer $x1 $y1 $x2 $y2]
+      puts "marker $type on $layer at ($x1, $y1) - ($x2, $y2): $sources"
+    }
+  }
+  if {[llength $markers] != [drc_markers $file]} {
+    error "[drc_markers $file] markers in $file but [llength $markers] boxes read"
+  }
+  return $markers
+}
+proc held_beside {marker} {
+  lassign $marker layer x1 y1 x2 y2
+  set reach [expr {[info exists ::layer_reach($layer)] ? $::layer_reach($layer) : $::widest}]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set x1 [expr {round($x1 * $units) - $reach}]
+  set y1 [expr {round($y1 * $units) - $reach}]
+  set x2 [expr {round($x2 * $units) + $reach}]
+  set y2 [expr {round($y2 * $units) + $reach}]
+  set names {}
+  foreach name [array names ::held_boxes] {
+    foreach obstruction $::held_boxes($name) {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $layer && [$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 \
+            && $y1 < [$box yMax]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
 
 file delete $reports/5_3_eco_drc.rpt
 detailed_route -no_pin_access -droute_end_iter $route_iterations -output_drc $reports/5_3_eco_drc.rpt -verbose 1
 if {![file exists $reports/5_3_eco_drc.rpt]} {
   error "the router wrote no marker report"
 }
+set markers [marker_boxes $reports/5_3_eco_drc.rpt]
+puts "[llength $names] nets routed, [llength $markers] markers"
+
+# a new round starts from the placed database, since a second route in one session loses the nets that it frees
+# (DRT-0053)
+if {[llength $markers] > 0} {
+  set found {}
+  foreach marker $markers {
+    set beside [held_beside $marker]
+    if {[llength $beside] == 0} {
+      error "no held net beside the marker $marker"
+    }
+    foreach name $beside {
+      if {[lsearch -exact $found $name] < 0} {
+        lappend found $name
+        puts "neighbour $name"
+      }
+    }
+  }
+  set channel [open $results/5_3_eco_neighbours.txt a]
+  puts $channel [join $found "\n"]
+  close $channel
+  puts "eco route: [llength $found] neighbours for the next round"
+  exit 0
+}
+
 set antennas [check_antennas -report_file $reports/5_3_eco_antennas.rpt]
 if {$antennas > 0} {
   repair_antennas -jumper_only
   detailed_route -no_pin_access -droute_end_iter $route_iterations -output_drc $reports/5_3_eco_drc.rpt -verbose 1
   set antennas [check_antennas -report_file $reports/5_3_eco_antennas.rpt]
 }
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
+foreach name [array names held_boxes] {
+  foreach obstruction $held_boxes($name) {
+    odb::dbObstruction_destroy $obstruction
+  }
 }
-foreach net $held {
+dict for {name net} $held {
   $net clearSpecial
+  if {[info exists held_wire($name)]} {
+    $held_wire($name) attach $net
+    set wire [$net getWire]
+    if {"[$wire length] [$wire count]" ne $wire_size($name)} {
+      error "the router changed the wire of held net $name"
+    }
+  }
 }
-dict for {wire net} $wires {
-  $wire attach $net
-}
-set held_after [wire_total $held_wires]
-puts "held nets' wire: $held_before before, $held_after after"
-if {$held_after ne $held_before} {
-  error "the router changed the wires of held nets"
-}
+puts "[array size held_wire] held wires unchanged"
 if {![design_is_routed -verbose]} {
   error "nets are left unrouted"
 }
@@ -207,5 +310,9 @@ set antennas [check_antennas -report_file $reports/5_3_eco_antennas_all.rpt]
 if {$antennas > 0} {
   error "$antennas nets break the antenna rules"
 }
+set markers [drc_markers $reports/5_3_eco_drc.rpt]
+puts "eco route: $markers router markers, $antennas antenna violations"
+if {$markers > 0} {
+  error "the router left $markers markers"
+}
 write_db $results/5_3_eco.odb
-puts "eco route: [drc_markers $reports/5_3_eco_drc.rpt] router markers, $antennas antenna violations"

@@ -20,15 +20,16 @@ workload = "test=virus"
 start = "build/flow/results/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# the ECO's own targets: its eight gates, their 22 nets and one neighbour routed again, and nothing else moved,
-# removed or resized
+# the ECO's own targets: its eight gates, their 22 nets and the two held nets that the route stage's first round
+# finds beside its markers on release 1.1's final database (_047732_ and _047796_), and nothing else moved, removed or
+# resized
 [[goal]]
 figure = "cells_added"
 max = 8
 
 [[goal]]
 figure = "nets_rerouted"
-max = 23
+max = 24
 
 [[goal]]
 figure = "cells_removed"
