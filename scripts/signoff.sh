@@ -5,6 +5,7 @@ flow_dir=${FLOW_DIR:-build/flow}
 final=$flow_dir/results/final.odb
 logs=$flow_dir/signoff_logs
 mkdir -p "$logs"
+rm -f "$logs/summary.txt"
 passed=0
 failed=0
 
@@ -46,5 +47,5 @@ step ir_scaled "$PYTHON_EXE" scripts/ir_scaled.py "$flow_dir/signoff" "$flow_dir
 step read_views "$PYTHON_EXE" scripts/read_views.py "$flow_dir/results/views" "$flow_dir/views_report.txt" "$flow_dir/signoff/report.json"
 step own_check_faults env DB="$final" FAULT_DIR="$flow_dir/own_check_faults" tests/cases/own_check_faults.sh
 
-echo "signoff: $passed passed, $failed failed"
+echo "signoff: $passed passed, $failed failed" | tee "$logs/summary.txt"
 test "$failed" -eq 0
