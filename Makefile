@@ -229,7 +229,7 @@ ECO_COPIED := design.json $(RTL) tb/ipf_tb.sv model/ipf_model_pkg.sv
 ECO_VIEWS := $(ECO_RESULTS)/views
 ECO_ENV := env FLOW_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DIR)/design.json
 
-.PHONY: eco-source eco-synth eco-route eco-final eco-gds eco-views eco-signoff
+.PHONY: eco-source eco-synth eco-route eco-final eco-gds eco-views eco-signoff eco-picture-routed
 eco-source: $(ECO_DIR)/design.json
 eco-synth: $(ECO_RESULTS)/1_synth.v
 eco-route: $(ECO_RESULTS)/5_3_eco.odb
@@ -314,6 +314,11 @@ $(ECO_VIEWS)/ipf_fast.lib: $(ECO_VIEWS)/ipf_typical.lib
 $(ECO_VIEWS)/ipf.gds: $(ECO_RESULTS)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# the routed picture of the README, from release 1.2's GDS
+eco-picture-routed: $(ECO_RESULTS)/final.gds
+	$(PYTHON_EXE) scripts/routed_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp doc/ipf_routed.png \
+		> $(ECO_LOGS)/picture_routed.log 2>&1
 
 # timing at the changed registers on the ECO's extracted parasitics
 $(ECO_STAMPS)/report.sha: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.spef eco/report.tcl $(SDC) $(CONFIG_BACK)

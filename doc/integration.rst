@@ -542,8 +542,8 @@ pins.
 Release 1.2 is made as an ECO on release 1.1's final routed database. ``make eco-source`` applies the patches in eco/
 to a copy of the RTL, testbench and model under build/eco/source, and the ECO script adds the changed gates and routes
 their nets on that database. Its sign-off configuration, signoff/ipf_eco.toml, holds it to the same limits as release
-1.1 and checks that release 1.1's ports, pins, pin order, outline, placement and clock tree are kept, apart from the
-fill cells around the new gates. The fill bus, resets and register port given above hold for release 1.2. Its
+1.1 and checks that release 1.1's ports, pins, pin order, outline, placement and clock tree are kept (sign-off counts
+no fill cell). The fill bus, resets and register port given above hold for release 1.2. Its
 placement, pins and bumps are release 1.1's once that check has passed.
 
 Boot software
@@ -570,9 +570,10 @@ ECO changes its gates.
 Figures of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of release 1.2 come from the ECO's sign-off run (*Release 1.2 run*), ``RECORD=1 make eco-signoff`` at
-commit b75e42d, which ended ``SIGNOFF PASS ipf-eco: 31 passed``. Every figure of the other sections that is not given
-here is release 1.1's and holds for release 1.2 within the rounding shown.
+The figures of release 1.2 come from the clean run (*Release 1.2 clean run*), ``RECORD=1 make -j2 signoff`` in a
+fresh clone of commit 10dceeb, which rebuilt release 1.1 from synthesis, applied the ECO and ended ``SIGNOFF PASS
+ipf-eco: 31 passed`` with the project's 12 own steps passing. Every figure of the other sections that is not given here
+is release 1.1's and holds for release 1.2 within the rounding shown.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +610,7 @@ here is release 1.1's and holds for release 1.2 within the rounding shown.
      - 2.07% and 1.90%
      - sign-off's ir check
    * - Liberty against release 1.1's
-     - at most 0.05 ps or fF in any figure, and 0.8 um2 more area
+     - at most 0.06 ps or fF in any figure, and 0.8 um2 more area
      - views/eco against views/
 
 Limitations and open items

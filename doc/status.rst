@@ -16,23 +16,19 @@ CONTROL after STATUS shows the table initialized (*Comillan-IPF Interface*, sect
 
 The change is an ECO on release 1.1's final database. Release 1.1's RTL and flow scripts are unchanged and still build
 its database. The RTL, bench and model changes are patches in eco/, applied to a copy in build/eco/source.
-eco/release_1_2.tcl adds eight gates and routes their 22 nets globally, and eco/route.tcl routes them and one
-neighbour in detail with every other net held as it is. signoff/ipf_eco.toml signs the ECO off against the same
-limits. Its [frozen] table holds release 1.1's ports, pins, outline, placement and clock tree, and its goals bound the
-change (8 cells added, 23 nets rerouted, none moved, removed or resized). The run is recorded in *Release 1.2 run*.
+eco/release_1_2.tcl adds eight gates and routes their 22 nets globally, and eco/route.tcl routes them in detail with
+every other net held as it is. Where the router leaves markers against held shapes, the held nets beside them are
+routed again in a further round (two in release 1.2). signoff/ipf_eco.toml signs the ECO off against the same limits.
+Its [frozen] table holds release 1.1's ports, pins, outline, placement and clock tree, and its goals bound the change
+(8 cells added, 24 nets rerouted, none moved, removed or resized).
 
-``RECORD=1 make eco-signoff`` at commit b75e42d (tag release-1.2 where present) ended
-``SIGNOFF PASS ipf-eco: 31 passed`` with signoff/pending empty. Setup was +5.3 ps and hold +9.2 ps, 8 gates were added
-and 23 nets rerouted, and nothing of release 1.1's placement, pins or clock tree changed. The project's own steps in
-that run passed 11 of 12. BIST in gate simulation had compiled release 1.1's bench against the ECO's netlist. With the
-patched bench (taken from ``SOURCE_DIR`` since commit 7d69fa9) it passed when run alone on the same database. The whole
-``make eco-signoff`` was not run again after that, and release 1.2's full ``make signoff`` with its 12 own steps is
-being redone in a clean run. The release landed at commit 96a823a.
-
-Release 1.2 keeps release 1.1's figures except where its run record says otherwise. Release 1.1's sign-off was not run
-again for release 1.2. The ECO started from the final database of release 1.1's release build (commit 8b7dfd7), whose
-stamps matched the scripts of the time, so make rebuilt none of its stages. Release 1.1's sign-off configuration was
-split into signoff/ipf_block.toml and signoff/ipf_build.toml with the same content.
+The first sign-off of the ECO, ``RECORD=1 make eco-signoff`` at commit b75e42d, ended ``SIGNOFF PASS ipf-eco: 31
+passed``, but the project's own steps passed 11 of 12 there, because BIST in gate simulation had compiled release
+1.1's bench (fixed at 7d69fa9), and the ECO had started from a release 1.1 database that make had not rebuilt. The
+release 1.2 clean run (*Release 1.2 clean run*) rebuilt release 1.1 from synthesis in a fresh clone of commit 10dceeb
+with an empty build folder, applied the ECO to it and ran ``RECORD=1 make -j2 signoff``. Release 1.1 reproduced its
+release build exactly and ended ``SIGNOFF PASS ipf: 30 passed``, release 1.2 ended ``SIGNOFF PASS ipf-eco: 31
+passed``, and the 12 own steps passed on each final database. The README gives the figures and the release runs.
 
 Release 1.1
 -----------
@@ -221,23 +217,26 @@ Closed
   beside the release build's sign-off, and ``ci: 6 passed, 0 failed`` at commit b75e42d with the release 1.2 ECO's
   function checks added (lock, design, bench, coverage and mutants on the patched copy).
 
+- Both releases rebuilt from synthesis and signed off in one run (*Release 1.2 clean run*, commit 10dceeb), with the
+  12 own steps passing on each final database and release 1.1 equal to its release build.
+- The ECO route's neighbours found by query, with the goal on rerouted nets set from that query before the run, and
+  the 0.8 ps of release 1.2's setup read path by path.
+
 Open
 ~~~~
 
 signoff/pending is empty. These items stay open:
 
-- Release 1.2's full ``make signoff`` with its 12 own steps is being redone in a clean run. In the run at commit
-  b75e42d BIST in gate simulation failed (11 of 12 own steps), and it passed alone with the patched bench.
 - Release 1.2's detailed routing holds every other net and puts its shapes near the ECO in as obstructions, which
-  carry no end of line. The first such route left a spacing fault against a held net that sign-off's routing check
-  found, and that neighbour is now named in eco/route.tcl and routed again. A later ECO with other nets may meet the
-  same fault elsewhere, and only sign-off's routing check finds it.
+  carry no end of line, and the router cannot move them. Where it leaves markers, the held nets beside them are routed
+  again in a further round, and the stage fails after three rounds. A fault that the router does not mark is found
+  only by sign-off's routing check.
 - Release 1.2's bench does not sweep a CONTROL write against the end of initialization. It accepts either outcome
   where the interface leaves a core reset across a CONTROL write free, and it infers from the 8-cycle latency limit
   that a hit reached the expander before the boot write (*Release 1.2 run*, section The bench).
-- Release 1.2's setup at sign-off is +5.3 ps against release 1.1's +6.1 ps, and the 0.8 ps are not read path by path.
-- CI took 21.1 minutes at commit b75e42d with the ECO's function checks added, run beside the ECO's sign-off, against
-  the 20 minutes it aims at.
+- Release 1.2's setup at sign-off is +5.3 ps against release 1.1's +6.1 ps. No path delay changed: the port budgets'
+  reference register moved (*Release 1.2 setup at sign-off*), and the clock tree is held by the ECO's own targets.
+- @CI@
 - Correlation of the global route with extraction is a listed miss. On the first build of the release 1.1 run the
   core skew agrees within 1 ps at the slow corner and 8 ps at the fast one, but of the 20 worst setup endpoints
   extracted only 14 lie within 10 ps of the global route's figure, and on the release build only 1 (mean -35.4 ps,

@@ -74,6 +74,11 @@ release 1.2, 3rd try    ECO routing   not rd    not rd     not rd  not run   2,4
 release 1.2, QN reset   ECO, final    -45.2     -0.52      +9.2    not run   0       52% (17,571)
 release 1.2, 8 markers  ECO, final    +6.1      0.00       +9.2    not run   8       52% (17,571)
 release 1.2             ECO, final    +6.1      0.00       +9.2    not run   0       52% (17,571)
+guide query, 959 nets   ECO routing   not rd    not rd     not rd  not run   40      52% (17,571)
+clean run, 1.1          ECO, final    +6.1      0.00       +9.2    0         0       52% (17,570)
+clean run, 1.2 round 1  ECO routing   not rd    not rd     not rd  not run   8       52% (17,571)
+clean run, 1.2          ECO, final    +6.1      0.00       +9.2    not run   0       52% (17,571)
+at 1.000 ns             ECO, final    -104.9    -115.16    +9.2    not run   0       52% (17,571)
 ======================  ============  ========  =========  ======  ========  ======  ==============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -151,3 +156,9 @@ DRT-1231, the third with 2,424 markers after its second iteration), the first ro
 taken from the reset register's QN net, the database whose router's 8 markers against the obstructions that stand in
 for the held wires sign-off's routing check confirmed against a held net, and the ECO as it stands, with that
 neighbour routed again; sign-off's figures of it are in signoff.csv under ipf-eco.
+The guide query row (release_1_2_clean.rst) routes with the ECO's nets every held net near its guides, 959 of them,
+and was stopped after nine router iterations. The clean run rows rebuild both releases from synthesis in a fresh clone
+of commit 10dceeb with an empty build folder: release 1.1's figures equal its release build's, and release 1.2's
+route ends its first round with 8 markers and routes the two held nets beside them again in its second. Sign-off's
+figures of both are in signoff.csv. The row at 1.000 ns (speed_grade_1000ps.rst) reads release 1.2's final database
+with the core clock at 1000 ps and nothing rebuilt.

@@ -12,7 +12,8 @@ holds the ports, pins, pin order, outline, placement and clock tree to release 1
 table, and bounds the change itself in its goals.
 
 This run used the release build's final database of release 1.1 (commit 8b7dfd7), whose stamps matched the present
-scripts, so make rebuilt none of its stages.
+scripts, so make rebuilt none of its stages. *Release 1.2 clean run* rebuilds both releases from synthesis and signs
+them off in one run.
 
 The gates
 ---------
@@ -95,7 +96,8 @@ on the layout itself, against the held net ``_047732_``::
           fail rules/Metal_Spacing/M2: 1 ... _047732_ and net19369 at 220.154 18.513 um
 
 An obstruction carries no end of line, so the router could not see those rules against the held wire. That
-neighbour is now routed again with the ECO's nets, and the stage ends clean::
+neighbour was then routed again with the ECO's nets, named in the script, and the stage ended clean (the stage now
+finds its neighbours by query, which adds ``_047796_``; *Release 1.2 clean run*)::
 
     23 nets to route
     75869 nets held, 9768135 entries, 4393787 shapes; 106969 obstructions near the ECO's guides
