@@ -236,7 +236,7 @@ signoff/pending is empty. These items stay open:
   that a hit reached the expander before the boot write (*Release 1.2 run*, section The bench).
 - Release 1.2's setup at sign-off is +5.3 ps against release 1.1's +6.1 ps. No path delay changed: the port budgets'
   reference register moved (*Release 1.2 setup at sign-off*), and the clock tree is held by the ECO's own targets.
-- @CI@
+- CI alone from a clean clone is not yet measured at 049d33f; at b75e42d it took 21.1 minutes beside a sign-off run.
 - Correlation of the global route with extraction is a listed miss. On the first build of the release 1.1 run the
   core skew agrees within 1 ps at the slow corner and 8 ps at the fast one, but of the 20 worst setup endpoints
   extracted only 14 lie within 10 ps of the global route's figure, and on the release build only 1 (mean -35.4 ps,

@@ -176,8 +176,8 @@ databases:
      - ``SIGNOFF PASS ipf: 31 passed`` (record 21 of 21 within 2%)
      - 35 minutes, beside the ECO's sign-off
    * - ``signoff run signoff/ipf_eco.toml --release``
-     - @REL12@
-     - @REL12TIME@
+     - running at commit 049d33f
+     - not finished
 
 What failed or went unchecked
 -----------------------------
