@@ -28,7 +28,8 @@ passed``, but the project's own steps passed 11 of 12 there, because BIST in gat
 release 1.2 clean run (*Release 1.2 clean run*) rebuilt release 1.1 from synthesis in a fresh clone of commit 10dceeb
 with an empty build folder, applied the ECO to it and ran ``RECORD=1 make -j2 signoff``. Release 1.1 reproduced its
 release build exactly and ended ``SIGNOFF PASS ipf: 30 passed``, release 1.2 ended ``SIGNOFF PASS ipf-eco: 31
-passed``, and the 12 own steps passed on each final database. The README gives the figures and the release runs.
+passed``, and the 12 own steps passed on each final database. ``signoff run --release`` on the same databases
+ended ``SIGNOFF PASS ipf: 31 passed`` and ``SIGNOFF PASS ipf-eco: 32 passed``. The README gives the figures.
 
 Release 1.1
 -----------
@@ -215,7 +216,8 @@ Closed
   map, the views' read-back and BIST.
 - CI from a clean clone with an empty HOME. It ended ``ci: 5 passed, 0 failed`` in 16.2 minutes at commit 8b7dfd7,
   beside the release build's sign-off, and ``ci: 6 passed, 0 failed`` at commit b75e42d with the release 1.2 ECO's
-  function checks added (lock, design, bench, coverage and mutants on the patched copy).
+  function checks added (lock, design, bench, coverage and mutants on the patched copy). Alone on the machine, at
+  commit 59cc24c, it ended ``ci: 6 passed, 0 failed`` in 1,088 s (18.1 minutes), under the 20 minutes it aims at.
 
 - Both releases rebuilt from synthesis and signed off in one run (*Release 1.2 clean run*, commit 10dceeb), with the
   12 own steps passing on each final database and release 1.1 equal to its release build.
@@ -236,7 +238,6 @@ signoff/pending is empty. These items stay open:
   that a hit reached the expander before the boot write (*Release 1.2 run*, section The bench).
 - Release 1.2's setup at sign-off is +5.3 ps against release 1.1's +6.1 ps. No path delay changed: the port budgets'
   reference register moved (*Release 1.2 setup at sign-off*), and the clock tree is held by the ECO's own targets.
-- CI alone from a clean clone is not yet measured at 049d33f; at b75e42d it took 21.1 minutes beside a sign-off run.
 - Correlation of the global route with extraction is a listed miss. On the first build of the release 1.1 run the
   core skew agrees within 1 ps at the slow corner and 8 ps at the fast one, but of the 20 worst setup endpoints
   extracted only 14 lie within 10 ps of the global route's figure, and on the release build only 1 (mean -35.4 ps,

@@ -176,8 +176,15 @@ databases:
      - ``SIGNOFF PASS ipf: 31 passed`` (record 21 of 21 within 2%)
      - 35 minutes, beside the ECO's sign-off
    * - ``signoff run signoff/ipf_eco.toml --release``
-     - running at commit 049d33f
-     - not finished
+     - ``SIGNOFF PASS ipf-eco: 32 passed`` (record 21 of 21 within 2%)
+     - 30 minutes, with nothing beside it
+
+CI alone
+--------
+
+``.ci/run`` from a fresh clone of commit 59cc24c with an empty HOME, with nothing else running, ended
+``ci: 6 passed, 0 failed`` in 1,088 s (18.1 minutes), under the 20 minutes it aims at. At b75e42d it had taken 21.1
+minutes beside a sign-off run.
 
 What failed or went unchecked
 -----------------------------

@@ -53,7 +53,7 @@ figures that rest on them are estimates.
 |---|---|---|---|---|
 | 1.0 | first release, the flow of commit fc20cd9 rebuilt from synthesis | commit e000290 (tag `release-1.0` where present) | commit f94c10f | `SIGNOFF PASS ipf: 30 passed`, 31 with `--release`, own steps 10 of 11 (utilization 52.49% against 52%) |
 | 1.1 | new netlist and layout of the same RTL, with scan chains ordered by clock leaf, synchronizer stages together and hold repaired by launch clock | commit 8b7dfd7 (tag `release-1.1` where present), rebuilt from synthesis unchanged at commit 10dceeb | commits a72d4ef and 049d33f | `SIGNOFF PASS ipf: 30 passed`, 31 with `--release`, own steps 12 of 12 (at 8b7dfd7 and at 10dceeb) |
-| 1.2 | ECO on release 1.1's final database, after which CONTROL resets to 0x0000_0002 (pf_enable clear) and ID reads 0x4950_4602 | commit 10dceeb (the clean run; tag `release-1.2` where present stands at the earlier landing 96a823a) | commit 049d33f | `SIGNOFF PASS ipf-eco: 31 passed`, `--release` running at the time of this commit, own steps 12 of 12 |
+| 1.2 | ECO on release 1.1's final database, after which CONTROL resets to 0x0000_0002 (pf_enable clear) and ID reads 0x4950_4602 | commit 10dceeb (the clean run; tag `release-1.2` where present stands at the earlier landing 96a823a) | commit 049d33f | `SIGNOFF PASS ipf-eco: 31 passed`, 32 with `--release`, own steps 12 of 12 |
 
 A release is built with `git checkout COMMIT` at its signed-off build and then `make views` (releases 1.0 and 1.1) or
 `make eco-views` (release 1.2, which builds release 1.1's database first). `make -j2 signoff` at commit 10dceeb
@@ -68,7 +68,6 @@ rebuilds and signs off releases 1.1 and 1.2 together.
 - The ECO route's obstructions carry no end of line. Held nets beside the router's markers are routed again (two in
   release 1.2); a fault the router does not mark is found only by sign-off's routing check.
 - The release 1.2 bench does not sweep a CONTROL write against the end of initialization.
-- CI alone from a clean clone is not yet measured at 049d33f; at b75e42d it took 21.1 min beside a sign-off run.
 - At 1.000 ns release 1.2 misses setup by 104.9 ps on 2,783 endpoints (*Timing at a 1.000 ns core clock*).
 - Global-route timing does not correlate with extraction: 1 of the 20 worst endpoints within 10 ps (mean -35.4 ps).
 - `u_miss_tracker.search_limit[14]` keeps +14.2 ps extracted; useful skew on its gate's branch is not tried.
@@ -86,11 +85,11 @@ sign-off. `build/` may be a link to a cache folder, and everything in it is rebu
 
 | command | what it runs | threads | run time (clean run, 10dceeb) |
 |---|---|---|---|
-| `.ci/run`, which calls `make ci` | CI: `signoff run --only lock,design,bench,coverage,mutants` for release 1.1 and the release 1.2 patched copy, `make place`, `signoff run --early` on the placed database, the floorplan check and its planted faults | 8 (flow) | 16.2 min at 8b7dfd7, 21.1 min beside a sign-off at b75e42d |
+| `.ci/run`, which calls `make ci` | CI: `signoff run --only lock,design,bench,coverage,mutants` for release 1.1 and the release 1.2 patched copy, `make place`, `signoff run --early` on the placed database, the floorplan check and its planted faults | 8 (flow) | 18.1 min alone from a clean clone with an empty HOME (59cc24c) |
 | `make place` | synthesis to detailed placement | 8 (`FLOW_THREADS`) | 15 min |
 | `make gds views` | clock tree to GDS and the hand-off views | 8, detailed routing 11 (`ROUTE_THREADS`) | 3 h 34 min, detailed routing 2 h 21 min |
 | `make eco-views` | release 1.2: the patched copy, its synthesis, the ECO's edit, route rounds, finishing, GDS and views | 8 | 39 min (beside release 1.1's sign-off) |
-| `make -j2 signoff` | rebuilds what changed, then `signoff run` on both configurations and the 12 own steps on each final database; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` applies the release bars | as above | 98 min for both (release 1.1 with its own steps 67 min), `--release` 35 min a configuration |
+| `make -j2 signoff` | rebuilds what changed, then `signoff run` on both configurations and the 12 own steps on each final database; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` applies the release bars | as above | 98 min for both (release 1.1 with its own steps 67 min); `--release` 35 min (1.1) and 30 min (1.2) |
 | `make model` | the Murphi models, outside CI | 2 (rumur) | about 4 min (earlier run) |
 
 ## Documents
