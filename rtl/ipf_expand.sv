@@ -398,7 +398,7 @@ module ipf_expand
   // unclaimed slot of each buffer is kept in slot_pick, so the line adders start from registers. The window only
   // decides whether the request is made.
   logic [D-1:0] slot_pick [2];
-  logic [D-1:0] candidate;
+  logic [1:0] candidate;
   logic [DELTA_W-1:0] pick_delta [2];
   line_t pick_sum [2];
   logic pick_second;
