@@ -359,11 +359,12 @@ core clock. It is run from the register port:
    test order. These registers read 0 both for a first failure at address 0 and when nothing failed, so only the fail
    bit tells whether a macro failed.
 
-The ports keep accepting while BIST runs, but no lookup is made and everything learned before the run is lost. The done
-bit, the fail bits and the addresses stay until the next start or a core reset. The testbench's bist run passes on the
-final netlist of the release 1.1 run in gate simulation (``make bist-gate``, also run by ``make signoff``), from a
-random and from an all-ones start. That run takes 10,496 clk cycles in all, with traffic before, during and after the
-BIST, and the counts at the macro pins give each macro 5,120 accesses (2,560 writes and 2,560 reads, every address).
+The ports keep accepting while BIST runs, and everything learned before the run is lost, as *Comillan-IPF Interface*,
+section BIST, gives. The done bit, the fail bits and the addresses stay until the next start or a core reset. The
+testbench's bist run passes on the final netlist of the release 1.1 run in gate simulation (``make bist-gate``, also run
+by ``make signoff``), from a random and from an all-ones start. That run takes 10,496 clk cycles in all, with traffic
+before, during and after the BIST, and the counts at the macro pins give each macro 5,120 accesses (2,560 writes and
+2,560 reads, every address).
 
 .. list-table::
    :header-rows: 1
@@ -641,11 +642,11 @@ Limitations and open items
    * - age-only writes
      - An age-only write can wait without bound under steady traffic, and a request that meets a full queue is dropped
        even if the head leaves in that cycle. No test covers it.
-   * - specified meeting cases
+   * - untested meeting cases
      - The outcomes for a miss and a fill of one line in one cycle, a miss allocated as the oldest entry is freed or
        expires, a fill matching a miss in its allocation cycle, the order of an arriving update's two patches, the
        update engine at initialization, the first prefetch of a hit without destinations and the DEST_WAIT window of
-       a waiting hit are specified as the RTL gives them, with no test of their own.
+       a waiting hit have no test of their own.
    * - other weaknesses
      - A lost size request is not counted, and two heads of one set with equal partial tags are one head, as
        *Comillan-IPF Specification*, section Known weaknesses, gives.

@@ -341,7 +341,7 @@ register. ID and CONTROL have one value for each release, and every other regist
      - DEST_WAIT
      - RW
      - 0x0000_0008
-     - [7:0] cycles a destination may wait for its lookup slot
+     - [7:0] length in cycles of each hit's window for destination lookups
    * - 0x04
      - UPDATE_WAIT
      - RW
@@ -383,9 +383,10 @@ STATUS reads 0x0000_0001 during the 256 cycles of initialization after a core re
 access to an unmapped address (0x11 to 0x1F and 0x39 to 0xFF), and a write to ID, STATUS or a BIST_FAIL_ADDR register,
 returns reg_err = 1 and changes nothing.
 
-Each setting is read where it is used and takes effect from the cycle after the write. pf_enable cleared stops
-expansion of new hits, and learn_enable cleared stops size and pair requests. Head lookups, fills, age refresh and the
-counters go on in both cases.
+Each setting is read where it is used and takes effect from the cycle after the write. pf_enable cleared stops expansion
+of new hits, and learn_enable cleared stops size and pair requests. learn_enable is read at the fill's history search
+and at the size pick, so a request picked before the write takes effect goes on and is counted. Head lookups, fills, age
+refresh and the counters go on in both cases.
 
 Counters
 ~~~~~~~~
@@ -490,7 +491,8 @@ counter would count in the same cycle, which is lost. The cycles in which the un
    * - 21
      - 0x35
      - CONF_LOWERED
-     - landed write that lowers the confidence of a destination already held
+     - landed write of a pair whose destination the entry already held (*Comillan-IPF Specification*, section
+       Confidence, rule 2)
    * - 22
      - 0x36
      - ALLOC
@@ -504,7 +506,7 @@ counter would count in the same cycle, which is lost. The cycles in which the un
      - AGE_WRITE
      - age-only write landed
 
-With learn_enable cleared, PAIR_NONE, DELTA_RANGE and PAIR stay unchanged.
+A fill whose history search finds learn_enable cleared counts in none of PAIR_NONE, DELTA_RANGE and PAIR.
 
 Boot sequence
 -------------
@@ -554,11 +556,11 @@ set, and bit 1 cleared, within 5,200 clk cycles after reg_ack rises for the star
 address of its first failing read in test order. The done bit, the fail bits and the addresses stay until the next
 start or a core reset.
 
-While BIST runs, the ports keep accepting. No lookup is made, so every head is counted as skipped, and destinations of
-a hit already in the expander are issued alone. Updates wait, and are dropped and counted once the request queue is
-full. After the run, initialization clears the table and discards the updates still pending, each counted once in
-UPDATE_STALE and at most one per cycle, as *Comillan-IPF Specification*, section Update engine, gives. Everything
-learned before the run is lost.
+While STATUS bit 1 is set, the ports keep accepting. No lookup is made, so every head is counted as skipped, and
+destinations of a hit already in the expander are issued alone. Updates wait, and are dropped and counted once the
+request queue is full. After the run, initialization clears the table and discards the updates still pending, each
+counted once in UPDATE_STALE and at most one per cycle, as *Comillan-IPF Specification*, section Update engine, gives.
+Everything learned before the run is lost.
 
 Scan
 ----

@@ -35,10 +35,12 @@ Each head is entered in the history buffer and looked up in the entangled table.
 entries. An entry holds the head's line, its timestamp, its block size and a kept copy of its lookup result (see Kept
 copies). The youngest entry's size follows the open block while it grows, and the entry is closed when the next head
 arrives. When a closed entry holds a looked-up copy that is not stale, it sends one size request to the update engine.
-It sends it on a hit if the stored size differs from its own, and always on a miss, which allocates the head. A request
-is picked in a cycle without a fill search, one per cycle and the oldest entry first, and it reaches the update engine
-four cycles after its pick. The history therefore sends at most one request, size or pair, to the update engine in any
-cycle. An entry that the ring overwrites before it could send loses its request, and this is not counted.
+It sends it on a hit if the stored size differs from its own, and always on a miss, which allocates the head. In each
+cycle with learn_enable set and no fill search, the closed, looked-up entries that have not decided do so oldest first,
+on their copies as they stand at the start of the cycle, up to and including the first that needs a request, which is
+picked. Each entry decides once, and a request reaches the update engine four cycles after its pick. The history
+therefore sends at most one request, size or pair, to the update engine in any cycle. An entry that the ring overwrites
+before it could send loses its request, and this is not counted.
 
 Misses, fills and pairs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -88,9 +90,9 @@ destination. The pair's delta is destination - source, computed modulo 2^51 and 
 the 43-bit two's-complement range makes no pair and is counted. Otherwise the pair request carries the source's copy,
 its size and the delta to the update engine.
 
-When a head overwrites a history entry in the cycle in which that entry is picked, as a source, for a size request or
-as a miss's destination, the history keeps the overwritten entry's line, size and looked-up bit for one cycle, so the
-pick reads the entry as it was. Clearing learn_enable in the CONTROL register stops every new size and pair request.
+When a head overwrites a history entry in the cycle in which that entry is picked, as a source, for a size request or as
+a miss's destination, the history keeps the overwritten entry's line, size and looked-up bit for one cycle, so the pick
+reads the entry as it was. The effect of learn_enable is given in *Comillan-IPF Interface*, section Register map.
 
 Expansion and the prefetch queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,31 +104,37 @@ order:
 2. the head's own block, head + 1 to head + size,
 3. each destination's block, destination + 1 to destination + size of the destination, in slot order.
 
-A destination's block size comes from a destination lookup, which uses a free table slot. The expander requests the
-destination lookups one at a time, for the hit being expanded first and then for the waiting hit, each in slot order.
-Each hit has a window that runs from its cycle 6 to its cycle 5 + DEST_WAIT, in the cycles of the Pipeline table, and
-is empty when DEST_WAIT is 0. A destination lookup request is presented only in cycles within its hit's window, and is
-held there until it is granted or the window closes, so a lookup is granted only within the window. A destination
-lookup that misses gives size 0. The expander never changes the order above. When a destination's block is due, the
-expander issues it once the lookup's result has arrived, waits while the lookup is granted but its result has not
-arrived, or while the lookup is not granted and the window is still open, and issues the destination alone, without
-its block, once the window has closed without a grant. Each destination issued alone is counted in DEST_ALONE in the
-cycle in which its block would have started, so destinations whose windows close in the same cycle are counted one per
-cycle as the expander reaches them, and none is lost. A hit is expanded from its entry as it stood at the end of its
-compare cycle, and writes that land later do not change it.
+A destination's block size comes from a destination lookup, which uses a free table slot. The expander holds the hit
+being expanded and one waiting hit, and requests their destination lookups one at a time, each hit's in slot order. Each
+hit has a window that runs from its cycle 6 to its cycle 5 + DEST_WAIT, in the cycles of the Pipeline table, and is
+empty when DEST_WAIT is 0. A destination lookup request is presented only in cycles within its hit's window, and is held
+there until it is granted or the window closes, so a lookup is granted only within the window. A request is chosen in
+the cycle before it is presented, in a cycle in which no request is presented or the presented one is granted. The turn
+is the hit being expanded's while it has a destination left to request in an open window, else the waiting hit's, and
+nothing is chosen if the window of the hit whose turn it is closes in that cycle. Only a hit that reaches an idle
+expander presents a lookup in its cycle 6. Any other presents its first in cycle 7 at the earliest, and gets none when
+DEST_WAIT is 1. A destination lookup that misses gives size 0. The size arrives three cycles after the grant, and a
+block with lines starts four cycles after the grant at the earliest. A block of size 0 is dropped as its size arrives.
+If the expander was waiting for that block, it takes the next block in the cycle after, or is done in the arrival cycle
+if the hit has nothing left. The expander never changes the order above. When a destination's block is due, the expander
+issues it once the lookup's result has arrived, waits while the lookup is granted but its result has not arrived, or
+while the lookup is not granted and the window is still open, and issues the destination alone, without its block, once
+the window has closed without a grant. Each destination issued alone is counted in DEST_ALONE in the cycle in which its
+block would have started, so destinations whose windows close in the same cycle are counted one per cycle as the
+expander reaches them, and none is lost. A hit is expanded from its entry as it stood at the end of its compare cycle,
+and writes that land later do not change it.
 
-Without contention the destination lookups are granted one per cycle from cycle 6 of the hit being expanded. A hit
-alone in the expander, with no head lookup or write in its window, therefore gets every lookup in time when DEST_WAIT
-is at least its number of destinations, and the reset value of 8 covers six. A waiting hit's lookups follow those of
-the hit ahead of it, so it needs a longer window. For two heads fetched one cycle apart with six destinations each, the
+Without contention the destination lookups of a hit that reaches an idle expander are granted one per cycle from its
+cycle 6. Such a hit, with no head lookup or write in its window, therefore gets every lookup in time when DEST_WAIT is
+at least its number of destinations, and the reset value of 8 covers six. A waiting hit's lookups follow those of the
+hit ahead of it, so it needs a longer window. For two heads fetched one cycle apart with six destinations each, the
 second gets all its lookups only with a DEST_WAIT of 11 or more.
 
-The expander writes one line per cycle into the prefetch queue. It holds the hit being expanded and one waiting hit. A
-hit that reaches an idle expander in cycle 5 pushes its first line at once and presents its first destination lookup in
-cycle 6. That first line is its slot 0 destination, or head + 1 for a hit with no destination and a size above 0, so
-either reaches pf_valid in cycle 7. A hit whose slot 0 has confidence 0 starts one cycle later, although a written entry
-never holds one. A hit that arrives while both places are held, and neither frees at the end of that cycle, is dropped
-and counted. A hit with no line to issue (no destination and size 0) takes no place.
+The expander writes one line per cycle into the prefetch queue. A hit that reaches an idle expander in cycle 5 pushes
+its first line at once. That first line is its slot 0 destination, or head + 1 for a hit with no destination and a size
+above 0, so either reaches pf_valid in cycle 7. A hit whose slot 0 has confidence 0 starts one cycle later, although a
+written entry never holds one. A hit that arrives while both places are held, and neither frees at the end of that
+cycle, is dropped and counted. A hit with no line to issue (no destination and size 0) takes no place.
 
 The prefetch queue holds PQ_DEPTH lines, counting the one presented on pf_addr, in PQ_DEPTH - 1 slots and the head
 register that drives pf_addr. It drops a line that it already holds and a line that arrives while it is full, and
@@ -285,13 +293,13 @@ Replacement ages and refresh
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every entry write to way w sets age[w] to 0 and raises the other seven ages of the set by one, saturating at 15. A head
-that misses is allocated to the first invalid way of its set (lowest number first), or else to the way with the
-highest age, the lowest way on a tie. Because a hitting entry is not written, its age grows with every write to its
-set. A head hit whose way's age is AGE_REFRESH or more therefore requests an age-only write, which applies the same
-age rule and leaves the entry as it is. A value of 0 in AGE_REFRESH turns this off. The refresh register holds one
-request, and a request that arrives while it holds one is dropped. The register drops its request before it lands when
-its copy goes stale, loses its looked-up bit, or takes a write that brings that way's age to 0. None of these drops is
-counted.
+that misses is allocated to the first invalid way of its set (lowest number first), or else to the way with the highest
+age, the lowest way on a tie. Because a hitting entry is not written, its age grows with every write to its set. A head
+hit whose way's age is AGE_REFRESH or more therefore requests an age-only write, which applies the same age rule and
+leaves the entry as it is. A value of 0 in AGE_REFRESH turns this off. The refresh register holds one request, and a
+request that arrives while it holds one, also in the cycle in which that one lands, is dropped. The register drops its
+request before it lands when its copy goes stale, loses its looked-up bit, or takes a write that brings that way's age
+to 0. None of these drops is counted.
 
 Table slots
 ~~~~~~~~~~~
@@ -308,7 +316,7 @@ cycle by fixed priority.
    * - priority
      - request
    * - 1
-     - BIST while it runs, and initialization (no other slot is granted)
+     - BIST from the cycle after its start to its last running cycle, and initialization (no other slot is granted)
    * - 2
      - the ready write, once it has waited UPDATE_WAIT cycles without a slot
    * - 3
@@ -344,7 +352,7 @@ holder to another.
    written way from the new entry.
 3. If an entry write is valid and carries the copy's own tag, the copy becomes a hit on that way with that entry, and
    its stale bit is cleared. This holds whatever way the copy held before, and it holds for a copy that was a miss.
-4. Otherwise, if the copy is a hit on the written way, it becomes stale.
+4. Otherwise, if an entry write lands on the way that the copy hits, the copy becomes stale.
 
 Rules 2 to 4 apply only to a copy that is looked up, and a copy without the looked-up bit is left as it is.
 
@@ -536,10 +544,10 @@ Fill, miss and update paths
      - write lands
      -
 
-The table shows the paths without contention. A size request is picked in the search's place and then follows the
-fill's path from cycle 3 on, without the delta, so it reaches the queue four cycles after its pick. Under contention
-each step waits for its place or slot in the stated priority. MISS, FILL and FILL_UNMATCHED are raised in cycle 1,
-MISS_TRACKED and MISS_REPLACED in cycle 3, and PAIR, PAIR_NONE and DELTA_RANGE in cycle 6.
+The table shows the paths without contention. A size request is picked in the search's place and then follows the fill's
+path from cycle 3 on, without the delta. Under contention each step waits for its place or slot in the stated priority.
+MISS, FILL and FILL_UNMATCHED are raised in cycle 1, MISS_TRACKED and MISS_REPLACED in cycle 3, and PAIR, PAIR_NONE and
+DELTA_RANGE in cycle 6.
 
 Several of these steps are built around the order of the history so that no long carry or priority chain falls in one
 cycle. The history keeps its ring position as a binary pointer, which tags the head lookup, and as one-hot registers
