@@ -40,6 +40,8 @@ for job in "$function_job" "$eco_function_job"; do
   fi
 done
 cat "$logs/function.out" "$logs/eco_function.out"
+step undriven env UNDRIVEN_WORK="$logs/undriven" scripts/undriven.sh
+step undriven_faults env FAULT_DIR="$logs/undriven_faults" tests/cases/undriven_faults.sh
 step early signoff run signoff/ipf.toml --early "$placed" --out "$logs/early"
 step floorplan env DB="$placed" openroad -no_init -exit scripts/check_floorplan.tcl
 

@@ -54,7 +54,7 @@ timeout "$limit_s" iverilog -g2012 -o "$RESET_WORK/reset_x.vvp" -s reset_x_tb \
   > "$RESET_WORK/compile.log" 2>&1 || fail "compile ($RESET_WORK/compile.log)"
 timeout "$limit_s" vvp -n "$RESET_WORK/reset_x.vvp" +seed=$seed > "$RESET_WORK/simulation.log" 2>&1
 status=$?
-grep -E '^(resets|traffic|register read|\w+: (pass|FAIL))' "$RESET_WORK/simulation.log"
+grep -E '^(resets|traffic|register (read|write)|\w+: (pass|FAIL))' "$RESET_WORK/simulation.log"
 result=$(grep -E '^RESET X (PASS|FAIL)' "$RESET_WORK/simulation.log" | tail -1)
 [ $status -eq 0 ] || fail "simulation stopped with exit $status ($RESET_WORK/simulation.log)"
 case "$result" in

@@ -36,6 +36,7 @@ step signoff signoff run "${SIGNOFF_CONFIG:-signoff/ipf.toml}" --out "$flow_dir/
 
 # the project's checks of what sign-off does not measure
 step scan_shift env DB="$final" SCAN_WORK="$flow_dir/scan_shift" scripts/scan_shift.sh
+step undriven env UNDRIVEN_WORK="$flow_dir/undriven" scripts/undriven.sh
 step reset_x env DB="$final" RESET_WORK="$flow_dir/reset_x" scripts/reset_x.sh
 step reset_x_rtl env RTL=1 RESET_WORK="$flow_dir/reset_x_rtl" scripts/reset_x.sh
 step bist_gate env DB="$final" BIST_WORK="$flow_dir/bist_gate" scripts/bist_gate.sh
