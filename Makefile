@@ -211,6 +211,11 @@ bist-gate: $(RESULTS)/final.odb
 bist-faults: $(RESULTS)/final.odb
 	DB=$< tests/cases/bist_gate_faults.sh
 
+# the expander's destination windows on the RTL, from random start values and in four-state simulation
+.PHONY: expand-wait
+expand-wait:
+	scripts/expand_wait.sh
+
 # sign-off and the project's own checks, from a rebuild through GDS and the views: release 1.1's frozen design and
 # the release 1.2 ECO on it. With make -j2 the frozen design's sign-off runs while the ECO's stages are built.
 signoff: base-signoff eco-signoff
