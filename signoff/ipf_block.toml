@@ -1,6 +1,6 @@
 # the block's sign-off configuration without its design files and workload: signoff/ipf_build.toml names the
-# frozen build's files, which signoff/ipf.toml (the virus run) and signoff/ipf_typical.toml (the typical run, for
-# power alone) sign off, and signoff/ipf_eco.toml names the release 1.2 ECO's
+# base build's files, which signoff/ipf.toml (the virus run) and signoff/ipf_typical.toml (the typical run, for
+# power alone) sign off, and signoff/ipf_eco.toml names those of release 1.3, the ECO on it
 # a flat design of 62,000 cells and nine macros: every tool gets three times its usual time
 patience = 3
 

@@ -1,4 +1,4 @@
-# the frozen design's build: release 1.1
+# the base design's build, with release 1.1's function
 design = "design.json"
 
 [files]

@@ -1,5 +1,5 @@
-# release 1.2: the functional ECO on release 1.1's final database (CONTROL resets with prefetch off, ID 0x4950_4602),
-# signed off against the same limits as the frozen design
+# release 1.3: the functional ECO of release 1.2 on the base design's final database (CONTROL resets with prefetch off,
+# ID 0x4950_4602), signed off against the same limits as the base
 include = ["signoff/ipf.limits.toml", "signoff/ipf_block.toml"]
 name = "ipf-eco"
 
@@ -15,21 +15,20 @@ gds = "build/eco/results/final.gds"
 [power]
 workload = "test=virus"
 
-# the ECO adds gates and routes their nets, and changes nothing else of release 1.1's layout
+# the ECO adds gates and routes their nets, and changes nothing else of the base's layout
 [frozen]
 start = "build/flow/results/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# the ECO's own targets: its eight gates, their 22 nets and the two held nets that the route stage's first round
-# finds beside its markers on release 1.1's final database (_047732_ and _047796_), and nothing else moved, removed or
-# resized
+# the ECO's own targets: its eight gates, their 22 nets and the held net that the route stage's first round finds
+# beside its markers on the base's final database (net14292), and nothing else moved, removed or resized
 [[goal]]
 figure = "cells_added"
 max = 8
 
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 23
 
 [[goal]]
 figure = "cells_removed"
@@ -43,7 +42,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the committed release 1.2 views must equal the ones that make eco-views has just built
+# the committed release 1.3 views must equal the ones that make eco-views has just built
 [[rebuilt]]
 committed = "views/eco/ipf.lef"
 built = "build/eco/results/views/ipf.lef"
