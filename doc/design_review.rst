@@ -348,3 +348,21 @@ the change made or the reason for none, and the testbench runs, models, sign-off
      - Every net that is not routed again is held: it is marked special and its wire is detached, its shapes near the
        guides become obstructions, and the stage stops unless the held wires are unchanged afterwards.
      - the ECO route's log (held wires' entries and shapes before and after)
+   * - C-20
+     - The expander's request choice read six candidate bits of which its logic drove two. In RTL simulation from
+       random or unknown start values, a destination lookup was loaded with no candidate, the head line of buffer 1
+       with slot 0, and its result replaced the size of a waiting hit's destination. With DEST_WAIT 3, head X
+       fetched in cycle 0 and head Y with destination D in cycle 1, D's block of 6 lines ended after D + 1. Synthesis
+       tied the bits to zero, so the netlists did not show it.
+     - high
+     - ``candidate`` is declared with its two driven bits. The undriven check fails on any variable bit that the
+       elaborated RTL leaves to an unknown constant and on any net read without a driver.
+     - ``make expand-wait`` (Verilator on eight random starts and four-state Icarus), ``scripts/undriven.sh`` with
+       its planted fault, both in CI, and sign-off's rtl check (release 1.3 run)
+   * - C-21
+     - The four-state reset bench read ID and CONTROL but never wrote CONTROL. With pf_enable clear from reset, as
+       in release 1.2, no prefetch request left the block, so the check of pf_valid could not fail.
+     - medium
+     - The bench runs the boot sequence (ID, then CONTROL = 0x0000_0003) and fails when no prefetch request left the
+       block.
+     - ``scripts/reset_x.sh`` on the final netlist and the RTL of each release, in the own steps (release 1.3 run)

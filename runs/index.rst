@@ -79,6 +79,13 @@ clean run, 1.1          ECO, final    +6.1      0.00       +9.2    0         0  
 clean run, 1.2 round 1  ECO routing   not rd    not rd     not rd  not run   8       52% (17,571)
 clean run, 1.2          ECO, final    +6.1      0.00       +9.2    not run   0       52% (17,571)
 at 1.000 ns             ECO, final    -104.9    -115.16    +9.2    not run   0       52% (17,571)
+release 1.3 run         placed        -7.0      -0.06      not rd  not run   not     48% (16,360)
+release 1.3 run         tree, hold    -1.4      -0.004     +12.0   not run   not     52% (17,497)
+release 1.3 run         routed (gr)   -3.6      -0.004     +13.5   0         not     52% (17,523)
+release 1.3 run         routed        -3.0      not rd     +11.0   0         0       52% (17,523)
+release 1.3 run         ECO, final    +4.8      0.00       +11.0   0         0       52% (17,523)
+release 1.3 round 1     ECO routing   not rd    not rd     not rd  not run   2       52% (17,524)
+release 1.3             ECO, final    +4.8      0.00       +11.0   not run   0       52% (17,524)
 ======================  ============  ========  =========  ======  ========  ======  ==============
 
 Area is the placed utilization of the core, with the cells, taps and macros in um2 in brackets.
@@ -162,3 +169,7 @@ of commit 10dceeb with an empty build folder: release 1.1's figures equal its re
 route ends its first round with 8 markers and routes the two held nets beside them again in its second. Sign-off's
 figures of both are in signoff.csv. The row at 1.000 ns (speed_grade_1000ps.rst) reads release 1.2's final database
 with the core clock at 1000 ps and nothing rebuilt.
+The release 1.3 rows (release_1_3.rst) rebuild from synthesis, in a fresh clone of commit b5ae960 with an empty build
+folder, the RTL with the expander's candidate bits mended and the flow unchanged, and apply release 1.2's ECO to that
+base: its route's first round left 2 markers and routes the held net beside them again in its second. Sign-off's
+figures of both are in signoff.csv.
