@@ -6,8 +6,8 @@ and fills come in, and prefetch requests go out. It carries two stages of the co
 port on its own clock for settings, counters and memory BIST, and has a scan port. This document specifies what is seen
 at those ports and registers. The function behind them is specified in *Comillan-IPF Specification*.
 
-The document covers releases 1.1 and 1.2. They have the same ports and function and differ only in the value of ID and
-the reset value of CONTROL, which the register map gives for each release.
+The document covers releases 1.1, 1.2 and 1.3. They have the same ports and function and differ only in the value of ID
+and the reset value of CONTROL, which the register map gives for each release. Release 1.3 has release 1.2's values.
 
 Ports
 -----
@@ -275,10 +275,10 @@ register. reg_rst_n acts on the register-port domain in the same way on reg_clk 
      - fetch_ready, miss_ready and fill_ready are low exactly during the reset, and an access presented in the first
        cycle after the reset is accepted. pf_valid falls at the end of the first reset cycle, and a request still
        presented in that cycle is a complete request if pf_ready is high. Every register returns to its reset value,
-       every counter and the BIST status clear, and a BIST run stops. In release 1.2 the reset value of CONTROL has
-       pf_enable clear (see Boot sequence). Table initialization takes the 256 cycles after the reset, with STATUS bit 0
-       high. The core domain stays not ready for register requests for 15 cycles after the
-       reset and then until it sees the crossing's request level low, so it takes no register request in the
+       every counter and the BIST status clear, and a BIST run stops. In releases 1.2 and 1.3 the reset value of
+       CONTROL has pf_enable clear (see Boot sequence). Table initialization takes the 256 cycles after the reset, with
+       STATUS bit 0 high. The core domain stays not ready for register requests for 15 cycles after the reset and
+       then until it sees the crossing's request level low, so it takes no register request in the
        first 16 cycles after the reset. fbus_out is not affected, and the register port's front end keeps its state.
    * - register port alone
      - reg_ack, reg_rdata and reg_err are cleared at the end of the first reset cycle and stay 0 during the reset. No
@@ -323,14 +323,14 @@ register. ID and CONTROL have one value for each release, and every other regist
      - RO
      - release 1.1: 0x4950_4601
 
-       release 1.2: 0x4950_4602
+       releases 1.2 and 1.3: 0x4950_4602
      - block identifier
    * - 0x01
      - CONTROL
      - RW
      - release 1.1: 0x0000_0003
 
-       release 1.2: 0x0000_0002
+       releases 1.2 and 1.3: 0x0000_0002
      - bit 0 pf_enable, bit 1 learn_enable
    * - 0x02
      - PF_LATENCY
@@ -511,7 +511,7 @@ A fill whose history search finds learn_enable cleared counts in none of PAIR_NO
 Boot sequence
 -------------
 
-In release 1.2 CONTROL resets with learn_enable set and pf_enable clear. The table learns from the end of
+In releases 1.2 and 1.3 CONTROL resets with learn_enable set and pf_enable clear. The table learns from the end of
 initialization, and no prefetch request leaves the block until software sets pf_enable. After every core reset,
 software runs this sequence on the register port:
 
@@ -543,7 +543,7 @@ CONTROL write in flight at that reset may or may not take effect (see Resets), a
 reset.
 
 In release 1.1 CONTROL resets with pf_enable set. Prefetching there starts when initialization ends, and the write of
-0x0000_0003 in step 4 leaves CONTROL unchanged. The same sequence therefore serves both releases.
+0x0000_0003 in step 4 leaves CONTROL unchanged. The same sequence therefore serves every release.
 
 BIST
 ----

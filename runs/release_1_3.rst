@@ -132,3 +132,27 @@ release build the figures that runs/signoff.csv records moved as follows:
 The own steps were the 12 of release 1.1 and the undriven check. Scan shift passed on 16 chains (13,004 flops, 1,120
 cycles), the four-state reset check on the netlist and the RTL with 4 prefetch requests each, and BIST in gate
 simulation with STATUS 00000005 (000007fd with the stuck bit).
+
+Release 1.3 on the base
+-----------------------
+
+``make eco-views`` started beside the base's sign-off and took 26 minutes. The edit stage placed the same eight gates
+as in release 1.2 and took pf_enable's inverse reset from net18940, whose driver lies 10.6 um from the register. The
+route's rounds ran as the stage intends::
+
+    marker Metal Spacing on M2 at (228.1050, 13.8150) - (228.1090, 13.8240): net:_015083_ obstruction: ...
+    marker Lef58EolKeepOut on M2 at (228.1050, 13.8150) - (228.1090, 13.8150): net:_015083_ obstruction: ...
+    22 nets routed, 2 markers
+    neighbour net14292
+    23 nets routed, 0 markers
+
+The goal on rerouted nets in signoff/ipf_eco.toml was set to 23 from that query, and the views were committed
+(commit b6a8954), before ``RECORD=1 make eco-signoff`` started. It ended::
+
+    SIGNOFF PASS ipf-eco: 31 passed; not applicable: antenna, levels, record
+
+The frozen check found no change to the base's ports, pins, pin order, outline, placement or clock tree, and the goals
+read 8 cells added, 23 nets rerouted and none removed, moved or resized. The rtl check proved the final netlist equal
+to the patched RTL (689 outputs, 13,014 registers). Setup, hold, port-register skew and clock-pin slew equal the
+base's to 0.1 ps. The ECO adds 0.8 um2 of cells, 130.5 um of wire and 213 vias, and the design has 74,502 cells at
+51.65% of the core.
