@@ -216,13 +216,13 @@ bist-faults: $(RESULTS)/final.odb
 expand-wait:
 	scripts/expand_wait.sh
 
-# sign-off and the project's own checks, from a rebuild through GDS and the views: release 1.1's frozen design and
-# the release 1.2 ECO on it. With make -j2 the frozen design's sign-off runs while the ECO's stages are built.
+# sign-off and the project's own checks, from a rebuild through GDS and the views: the base design and release 1.3,
+# the ECO on it. With make -j2 the base's sign-off runs while the ECO's stages are built.
 signoff: base-signoff eco-signoff
 base-signoff: $(RESULTS)/final.gds views
 	scripts/signoff.sh
 
-# release 1.2: the functional ECO on release 1.1's final database. The frozen design above is rebuilt as it
+# release 1.3: release 1.2's functional ECO on the base's final database. The base design above is rebuilt as it
 # was; the patches in eco/ go to a copy of the RTL, bench and model, and the ECO's own stages write to build/eco.
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/source
@@ -320,7 +320,7 @@ $(ECO_VIEWS)/ipf.gds: $(ECO_RESULTS)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# the routed picture of the README, from release 1.2's GDS
+# the routed picture of the README, from release 1.3's GDS
 eco-picture-routed: $(ECO_RESULTS)/final.gds
 	$(PYTHON_EXE) scripts/routed_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp doc/ipf_routed.png \
 		> $(ECO_LOGS)/picture_routed.log 2>&1

@@ -7,17 +7,20 @@ east. These notes give what chip integration needs to place, connect, clock, res
 handshakes and registers are specified in *Comillan-IPF Interface*, and the floorplan in *Comillan-IPF Specification*,
 section Floorplan.
 
-These notes describe releases 1.1 and 1.2. Release 1.2 differs from release 1.1 in two register values and is made as
-an ECO on release 1.1's routed database, as Release 1.2 gives. The figures of the layout, clocks, power and IR drop in
-the other sections are release 1.1's and come from the release 1.1 run (*Release 1.1 run*),
-which built the flow from synthesis in a clean checkout with an empty build folder;
-its release build moved one reset synchronizer's stages together and repaired hold by launch clock in the ECO, and
-``RECORD=1 make signoff`` on it ended ``SIGNOFF PASS`` with 30 checks passed, ``signoff run --release`` with 31. Release 1.1 differs from release 1.0 in its gate netlist and layout: the scan chains are ordered by
-clock leaf after the tree, which leaves fewer hold delay cells. The RTL, the ports and each chain's ends and length are
-unchanged, but the order of the flops within a chain is new, so test patterns must be generated from release 1.1's
-netlist. The macros' power is
-an estimate and their views are typical only, so the power, the IR drop and every timing figure that involves a macro
-are estimates.
+These notes describe release 1.3 and the base design on which it is made. The base design has the function of release
+1.1. Release 1.3 differs from it in two register values and is made as an ECO on its routed database, as Release 1.3
+gives. The figures of the layout, clocks, power and IR drop in the other sections are the base design's and come from
+the release 1.3 run (*Release 1.3 run*), which built the flow from synthesis in a fresh clone with an empty build
+folder. In that build the skew step moved one reset synchronizer's first stage beside its second, the flow's ECO stage
+repaired setup and slew by threshold voltage and had no hold to repair by launch clock, and
+``RECORD=1 make base-signoff`` on it ended ``SIGNOFF PASS`` with 30 checks passed and the project's 13 own steps
+passing, ``signoff run --release`` on the same database with 31. The gate netlist and layout of the base design are not
+those of release 1.1, because the RTL with the expander's candidate bits declared as driven synthesizes to another
+netlist (63,768 cells against 63,724, with the same 13,014 flops). The scan chains are ordered by clock leaf after the
+tree. The ports and each chain's ends are those of release 1.1, but the flops and their order within a chain come from
+the new netlist, so test patterns must be generated from the netlist of the base design or of release 1.3. The macros'
+power is an estimate and their views are typical only, so the power, the IR drop and every timing figure that involves a
+macro are estimates.
 
 Placement
 ---------
@@ -29,7 +32,7 @@ ports on the south edge and the register port on the north edge, and MY puts fbu
 bus runs from east to west. The LEF has no SYMMETRY statement, which many placers read as R0 only, so a mirrored
 placement must be allowed in the chip's flow.
 
-The routed block fills 51.79% of its core (17,570 um2 of cells, taps and macros, fillers not counted). The nine SRAM
+The routed block fills 51.65% of its core (17,523 um2 of cells, taps and macros, fillers not counted). The nine SRAM
 macros, fakeram_256x64 for ways 0 to 7 (g_way[i].u_way.u_ram) and fakeram7_256x32 for the ages (u_age.u_ram), have no
 layout of their own and are empty cells in the block's GDS, which the chip's GDS fills with the memory layout.
 
@@ -75,7 +78,8 @@ Within an interface, valid and ready (or req, write, ack and err) come first and
 to east. The front end connects on the north edge, and the register master and scan on the south edge. Every input is
 budgeted for a BUFx4_ASAP7_75t_R driver and every output for a 10 fF load. The south edge follows the order that
 *Comillan-IPF Specification*, section Pins, gives, with reg_clk and reg_rst_n between scan and the register port. The
-table gives the LEF of release 1.0, which is what the chip connects to.
+table gives the LEF of release 1.0, whose pins the base design and release 1.3 keep, and which is what the chip
+connects to.
 
 Signals use M1 to M7, and M8 and M9 carry the block's power mesh. The LEF obstructs M1 to M9 over the whole outline,
 so nothing of the top is routed over the block.
@@ -132,7 +136,7 @@ The specification's limit is 3% of 0.63 V, 18.9 mV, on each rail at 1.25 times t
 the cells. The drops of the chip's bumps, package and top-level grid up to the block's landings add to the block's own
 drop, so the limit is shared between the levels. The block's own drop is sign-off's static drop on the routed design,
 from ideal sources at its landings, at the virus power that sign-off computes, and scaled to 1.25 times by
-``scripts/ir_scaled.py`` (release 1.1 run; the map is doc/ipf_ir_map.png).
+``scripts/ir_scaled.py`` (release 1.3 run). The map is doc/ipf_ir_map.png.
 
 .. list-table::
    :header-rows: 1
@@ -142,16 +146,16 @@ from ideal sources at its landings, at the virus power that sign-off computes, a
      - VDD
      - VSS
    * - block's own, at the virus power
-     - 13.04 mV, 2.07%
-     - 11.97 mV, 1.90%
+     - 13.10 mV, 2.08%
+     - 11.98 mV, 1.90%
    * - block's own, at 1.25 times the virus power
-     - 16.30 mV, 2.59%
-     - 14.96 mV, 2.38%
+     - 16.37 mV, 2.60%
+     - 14.98 mV, 2.38%
    * - left to the levels above, at 1.25 times the virus power
-     - 2.60 mV, 0.41%
-     - 3.94 mV, 0.63%
+     - 2.53 mV, 0.40%
+     - 3.92 mV, 0.62%
 
-The levels above must hold their drop at the block's landings to the last row while each rail carries 138 mA, 15.4 mA
+The levels above must hold their drop at the block's landings to the last row while each rail carries 139 mA, 15.4 mA
 per bump on average. The worst node of the block lies over the macro row. The macro current behind these figures is
 higher than the plan's (see Power), so the block's share is conservative.
 
@@ -177,7 +181,7 @@ and both run at 10 ns in the shift mode. Each budget below is the input or outpu
 and bist modes, and counts from the mean clock arrival at the block's port registers of that clock. The top's tree
 must therefore reach the block's clock pin earlier, by the latency in the table, than the registers on the chip's side
 of those ports. The latency is sign-off's mean over the port registers in mode func, counted from the input of the
-outside driver (release 1.1 run). In the shift mode every port has 5.0 ns each way.
+outside driver (release 1.3 run). In the shift mode every port has 5.0 ns each way.
 
 .. list-table::
    :header-rows: 1
@@ -191,51 +195,52 @@ outside driver (release 1.1 run). In the shift mode every port has 5.0 ns each w
    * - fetch_valid, fetch_ready, fetch_addr
      - clk
      - 445
-     - 381.6
-     - 225.7
+     - 358.8
+     - 212.2
    * - miss, fill and prefetch channels
      - clk
      - 500
-     - 381.6
-     - 225.7
+     - 358.8
+     - 212.2
    * - fbus_in, fbus_out
      - clk
      - 555
-     - 381.6
-     - 225.7
+     - 358.8
+     - 212.2
    * - scan_en, scan_in[15:1], scan_out[15:1]
      - clk
      - 500
-     - 381.6
-     - 225.7
+     - 358.8
+     - 212.2
    * - reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_err, reg_rdata
      - reg_clk
      - 2,000
-     - 120.9
-     - 72.5
+     - 126.7
+     - 76.3
    * - scan_in[0], scan_out[0]
      - reg_clk
      - 500
-     - 120.9
-     - 72.5
+     - 126.7
+     - 76.3
    * - rst_n, reg_rst_n
      - none
      - asynchronous
      -
      -
 
-At the typical corner the means are 282.0 ps for clk and 89.7 ps for reg_clk. rst_n and reg_rst_n enter two-flop
+At the typical corner the means are 265.2 ps for clk and 94.1 ps for reg_clk. rst_n and reg_rst_n enter two-flop
 synchronizers, whose two stages sit together: reg_rst_n's first stage lies beside its second near the register port,
-about 100 um from the pin. Their path inside the block is bounded to one clk period (1,111 ps) and has no hold check, so the top
-need not time them to a clock edge.
+about 11 um from the pin. Their path inside the block is bounded to one clk period (1,111 ps) and has no hold check, so
+the top need not time them to a clock edge.
 
-The clk port registers spread about their mean by up to 26.1 ps at SS, 32.4 ps at TT and 37.6 ps at FF, the farthest
-being the miss tracker's u_miss_tracker.fill_q at all three (407.6 ps at SS and 263.3 ps at FF, late), within the
-specification's 5% of the period, 55.6 ps. Over every clk sink, macros
-included, the skew is 50.8 ps at SS and 48.8 ps at FF against the specification's 80 ps (the project's clock-skew check on extracted
-parasitics). The Liberty models count the clock latency from the pin and leave out source latency. They
-give clk a rising-edge latency of 325.9 to 386.6 ps at the slow corner, 244.5 to 300.4 ps at the typical and 196.7 to
-255.4 ps at the fast corner, and reg_clk 91.3 to 104.0 ps, 72.4 to 82.2 ps and 61.3 to 69.4 ps.
+The clk port registers spread about their mean by up to 21.2 ps at SS, 23.8 ps at TT and 27.2 ps at FF, within the
+specification's 5% of the period, 55.6 ps. The farthest are registers of the miss tracker, all late:
+u_miss_tracker.miss_line[0] at SS (380.0 ps), u_miss_tracker.fill_q at TT (289.0 ps) and u_miss_tracker.miss_q at FF
+(239.4 ps). Over every clk sink, macros included, the skew is 61.5 ps at SS and 39.6 ps at FF against the
+specification's 80 ps (the project's clock-skew check on extracted parasitics). The Liberty models count the clock
+latency from the pin and leave out source latency. They give clk a rising-edge latency of 300.7 to 371.0 ps at the
+slow corner, 228.5 to 280.1 ps at the typical and 182.9 to 231.1 ps at the fast corner, and reg_clk 96.1 to 119.8 ps,
+76.3 to 94.6 ps and 64.6 to 80.0 ps.
 
 Resets
 ------
@@ -256,8 +261,8 @@ Either reset may be applied alone at any time during operation.
    * - rst_n alone
      - fetch_ready, miss_ready and fill_ready are low exactly during the reset, and an access in the first cycle after
        it is accepted. pf_valid falls at the end of the first reset cycle. Every setting, counter and the BIST status
-       return to their reset values, and a BIST run stops. In release 1.2 pf_enable is then clear, and the boot
-       software must write CONTROL again (see Release 1.2). Table initialization takes the 256 cycles after the reset.
+       return to their reset values, and a BIST run stops. In release 1.3 pf_enable is then clear, and the boot
+       software must write CONTROL again (see Release 1.3). Table initialization takes the 256 cycles after the reset.
        The core domain takes no register request in the first 16 cycles after the reset, and then not until it sees
        the crossing's request level low. fbus_out and the register port's front end are not affected.
    * - reg_rst_n alone
@@ -309,12 +314,12 @@ section Registers.
      - ID
      - RO
      - by release
-     - block identifier, given for each release in Release 1.2
+     - block identifier, given for each release in Release 1.3
    * - 0x01
      - CONTROL
      - RW
      - by release
-     - bit 0 pf_enable, bit 1 learn_enable, reset value given for each release in Release 1.2
+     - bit 0 pf_enable, bit 1 learn_enable, reset value given for each release in Release 1.3
    * - 0x02 to 0x05
      - PF_LATENCY, DEST_WAIT, UPDATE_WAIT, AGE_REFRESH
      - RW
@@ -361,7 +366,7 @@ core clock. It is run from the register port:
 
 The ports keep accepting while BIST runs, and everything learned before the run is lost, as *Comillan-IPF Interface*,
 section BIST, gives. The done bit, the fail bits and the addresses stay until the next start or a core reset. The
-testbench's bist run passes on the final netlist of the release 1.1 run in gate simulation (``make bist-gate``, also run
+testbench's bist run passes on the final netlist of the release 1.3 run in gate simulation (``make bist-gate``, also run
 by ``make signoff``), from a random and from an all-ones start. That run takes 10,496 clk cycles in all, with traffic
 before, during and after the BIST, and the counts at the macro pins give each macro 5,120 accesses (2,560 writes and
 2,560 reads, every address).
@@ -385,7 +390,7 @@ Power
 
 Sign-off computes the power of the virus workload at SS in mode func, averaged over the whole run, and
 ``scripts/power_groups.py`` splits it by group (*Comillan-IPF Specification*, section Power grid and IR drop, Budget).
-On the release 1.1 run it gives:
+On the release 1.3 run it gives:
 
 .. list-table::
    :header-rows: 1
@@ -398,80 +403,80 @@ On the release 1.1 run it gives:
    * - macros, Liberty power and the limits' macro power
      - 9
      - 47.85
-     - 68.6%
+     - 68.5%
    * - clock tree: buffers, inverters and clock gates
-     - 3,151
-     - 5.36
-     - 7.7%
+     - 3,257
+     - 5.54
+     - 7.9%
    * - fill bus: stage flops, track drivers, track and port repeaters
-     - 7,116
-     - 7.96
-     - 11.4%
+     - 6,813
+     - 7.89
+     - 11.3%
    * - other logic, registers included
-     - 64,732
-     - 6.84
+     - 64,424
+     - 6.86
      - 9.8%
    * - leakage of all cells and macros
      -
-     - 1.78
-     - 2.6%
+     - 1.75
+     - 2.5%
    * - total
      -
-     - 69.79
+     - 69.89
      -
 
-That is 111 mA per rail at 0.63 V, 138 mA at 1.25 times, and 12.3 mA per bump on average. The 96 copies draw 6.7 W at
+That is 111 mA per rail at 0.63 V, 139 mA at 1.25 times, and 12.3 mA per bump on average. The 96 copies draw 6.7 W at
 this workload. The macro figure counts the kit's Liberty power, which charges every clock edge whatever the access, and
 the specification's macro power at full access on top, 49.0 mW with leakage against the plan's 26 mW, although the
 virus enables each macro in only 11 to 31% of the cycles. It is therefore conservative, and an estimate.
 
-At a typical workload the block draws 62.3 mW at SS on the release 1.1 run's layout (``signoff run
+At a typical workload the block drew 62.3 mW at SS on release 1.1's layout (``signoff run
 signoff/ipf_typical.toml --only power``, then ``scripts/power_groups.py``): the bench's random run, a random fetch
 stream of 6,000 accesses with its misses and fills and the register settings changing every 800 cycles, with the fill
 bus carrying a random line in each fill cycle and holding between them (the bench's ``+fbus_fill_data``). The run
-is not a trace of real code.
+is not a trace of real code, and it has not been run on the base design's layout.
 
 .. list-table::
    :header-rows: 1
    :widths: 55 15 15
 
    * - group, leakage apart
-     - typical, mW
+     - typical on release 1.1's layout, mW
      - virus, mW
    * - macros, Liberty power and the limits' macro power
      - 47.84
      - 47.85
    * - clock tree
      - 5.20
-     - 5.36
+     - 5.54
    * - fill bus
      - 1.40
-     - 7.96
+     - 7.89
    * - other logic, registers included
      - 6.04
-     - 6.84
+     - 6.86
    * - leakage
      - 1.77
-     - 1.78
+     - 1.75
    * - total
      - 62.26
-     - 69.79
+     - 69.89
 
-The macro figure hardly moves, because both parts of it are charged whatever the access. Without the macros the
-block draws 13.3 mW at the typical workload and 20.8 mW at the virus. The fill bus's data sets its share: the same
-random run with the bench's usual fill-bus pattern, in which 29 of every 30 bits toggle in most cycles, drew 73.7
-mW on the closing run's layout, its fill bus 12.8 mW, more than the virus with its random data (50% of the bits a
-cycle, 8.0 mW in that layout's fill bus). The IR target at 1.25
-times the virus power (87.5 mW) covers that case as well. A pattern that toggles every bit every cycle was not run;
-the line through the two runs' fill-bus figures puts it near 14 mW, about 76 mW in all, also under 87.5 mW.
+The macro figure hardly moves, because both parts of it are charged whatever the access. Without the macros the block
+draws 13.3 mW at the typical workload on release 1.1's layout and 20.9 mW at the virus. The fill bus's data sets its
+share: the same random run with the bench's usual fill-bus pattern, in which 29 of every 30 bits toggle in most cycles,
+drew 73.7 mW on the closing run's layout, its fill bus 12.8 mW, more than the virus with its random data (50% of the
+bits a cycle, 8.0 mW in that layout's fill bus). The IR target at 1.25 times the virus power (87.4 mW) covers that case
+as well. A pattern that toggles every bit every cycle was not run; the line through the two runs' fill-bus figures puts
+it near 14 mW, about 76 mW in all, also under 87.4 mW.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database into build/flow/results/views/. The LEF, the three Liberty
-models and the three modes' SDC are also committed under views/ as generated files, and ``make views`` rebuilds them.
-The netlist, the SPEF and the GDS are built only. The constraints under constraints/ read the sign-off command's own
-procedures, so outside the project the written SDC files are the ones to use.
+``make views`` builds the base design's views from its final database into build/flow/results/views/. The LEF, the three
+Liberty models and the three modes' SDC are also committed under views/ as generated files, and ``make views`` rebuilds
+them. The netlist, the SPEF and the GDS are built only. The constraints under constraints/ read the sign-off command's
+own procedures, so outside the project the written SDC files are the ones to use.
 
 .. list-table::
    :header-rows: 1
@@ -512,27 +517,27 @@ procedures, so outside the project the written SDC files are the ones to use.
      - no
 
 ``scripts/read_views.py``, run by ``make signoff``, reads the LEF, the netlist's ports and the three Liberty models
-back as the chip reads them, against the pin count and the port budgets; on the release run it passed, with every pin
-on its interface's edge and the tightest margin 52.3 ps (fill_addr hold at FF; fbus_in setup at SS has 61.0 ps). It has not read the GDS, the SPEF or
-any SDC view.
+back as the chip reads them, against the pin count and the port budgets. On the release 1.3 run it passed on the base
+design's views, with every pin on its interface's edge and the tightest margin 32.8 ps (reg_wdata hold at FF, while
+fbus_in setup at SS has 78.4 ps). It has not read the GDS, the SPEF or any SDC view.
 
 The virus stimulus is the testbench's virus run (``+test=virus``), which the power and IR checks of ``make signoff``
 run on the final netlist. ``make signoff`` also writes the IR map at 1.25 times the virus power
 (build/flow/ir_scaled.png), with the macros, the bump landings and each rail's worst point marked.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 changes the value of ID and the reset value of CONTROL, and nothing else in the function, the ports or the
-pins.
+Release 1.3 changes the value of ID and the reset value of CONTROL against the base design, and nothing else in the
+function, the ports or the pins. Its change is that of release 1.2, made on the base design.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - register
-     - release 1.1
-     - release 1.2
+     - release 1.1 and the base design
+     - releases 1.2 and 1.3
    * - ID (0x00)
      - 0x4950_4601
      - 0x4950_4602
@@ -540,79 +545,80 @@ pins.
      - 0x0000_0003, pf_enable and learn_enable set
      - 0x0000_0002, learn_enable set
 
-Release 1.2 is made as an ECO on release 1.1's final routed database. ``make eco-source`` applies the patches in eco/
-to a copy of the RTL, testbench and model under build/eco/source, and the ECO script adds the changed gates and routes
-their nets on that database. Its sign-off configuration, signoff/ipf_eco.toml, holds it to the same limits as release
-1.1 and checks that release 1.1's ports, pins, pin order, outline, placement and clock tree are kept (sign-off counts
-no fill cell). The fill bus, resets and register port given above hold for release 1.2. Its
-placement, pins and bumps are release 1.1's once that check has passed.
+Release 1.3 is made as an ECO on the base design's final routed database. ``make eco-source`` applies the patches in
+eco/ to a copy of the RTL, testbench and model under build/eco/source, and the ECO script adds the changed gates and
+routes their nets on that database. Its sign-off configuration, signoff/ipf_eco.toml, holds it to the same limits as
+the base design and checks that the base design's ports, pins, pin order, outline, placement and clock tree are kept
+(sign-off counts no fill cell). The fill bus, resets and register port given above hold for release 1.3. Its
+placement, pins and bumps are the base design's once that check has passed.
 
 Boot software
 ~~~~~~~~~~~~~
 
-In release 1.2 the table learns from the end of initialization, but no prefetch request leaves the block until
-software sets pf_enable. After every core reset of a copy, its boot software must read STATUS until bit 0 is clear,
-which marks the end of table initialization, and then write CONTROL = 0x0000_0003, or the bits that the system wants.
-Software tells the releases apart by the value of ID in the table above. A register-port reset alone leaves CONTROL as
-it was and needs no write. On release 1.1 the same write leaves CONTROL unchanged, so one boot sequence serves both
-releases. The sequence, and what the block does before the write, are specified in *Comillan-IPF Interface*, section
-Boot sequence.
+In release 1.3 the table learns from the end of initialization, but no prefetch request leaves the block until software
+sets pf_enable. After every core reset of a copy, its boot software must read STATUS until bit 0 is clear, which marks
+the end of table initialization, and then write CONTROL = 0x0000_0003, or the bits that the system wants. Software tells
+release 1.3 from the base design by the value of ID in the table above. Release 1.3 reads the ID of release 1.2, and the
+base design that of release 1.1. A register-port reset alone leaves CONTROL as it was and needs no write. On the base
+design the same write leaves CONTROL unchanged, so one boot sequence serves every release. The sequence, and what the
+block does before the write, are specified in *Comillan-IPF Interface*, section Boot sequence.
 
-Hand-off views of release 1.2
+Hand-off views of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views of release 1.2 are the ECO's. ``make eco-views`` builds them from the ECO's final database into
-build/eco/results/views/, with the same files and scripts as Hand-off views gives for release 1.1. The LEF, the
-Liberty models and the SDC of release 1.2 are committed under views/eco/, where sign-off's rebuilt check compares them
-with the built ones. The views under views/ and those that ``make views`` builds into build/flow/results/views/ remain release 1.1's
-and are used for release 1.1 only. Test patterns for release 1.2 must be generated from its own netlist, because the
-ECO changes its gates.
+The views of release 1.3 are the ECO's. ``make eco-views`` builds them from the ECO's final database into
+build/eco/results/views/, with the same files and scripts as Hand-off views gives for the base design. The LEF, the
+Liberty models and the SDC of release 1.3 are committed under views/eco/, where sign-off's rebuilt check compares them
+with the built ones. The views under views/ and those that ``make views`` builds into build/flow/results/views/ are
+the base design's and are used for the base design only. Test patterns for release 1.3 must be generated from its own
+netlist, because the ECO changes its gates.
 
-Figures of release 1.2
+Figures of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of release 1.2 come from the clean run (*Release 1.2 clean run*), ``RECORD=1 make -j2 signoff`` in a
-fresh clone of commit 10dceeb, which rebuilt release 1.1 from synthesis, applied the ECO and ended ``SIGNOFF PASS
-ipf-eco: 31 passed`` with the project's 12 own steps passing. Every figure of the other sections that is not given here
-is release 1.1's and holds for release 1.2 within the rounding shown.
+The figures of release 1.3 come from the release 1.3 run (*Release 1.3 run*), in which ``RECORD=1 make eco-signoff``
+applied the ECO to the base design's final database and ended ``SIGNOFF PASS ipf-eco: 31 passed``, with the project's 13
+own steps passing on its final database. Every figure of the other sections that is not given here is the base design's,
+and the Liberty models of release 1.3 differ from the base design's by no more than the last row gives.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 24 30
 
    * - quantity
-     - release 1.2
+     - release 1.3
      - from
    * - sign-off result
      - SIGNOFF PASS, 31 passed
      - ``make eco-signoff``
    * - setup, worst slack in func and bist at SS
-     - +5.3 ps, TNS 0 (release 1.1: +6.1 ps)
+     - +4.8 ps, TNS 0 (base design: +4.8 ps)
      - sign-off
    * - hold, worst slack at FF, TT and SS
-     - +9.2, +15.0, +19.0 ps
+     - +11.0, +17.3, +21.0 ps
      - sign-off
-   * - cells added by the ECO, and cells in all
-     - 8, 75,007
+   * - cells added and nets rerouted by the ECO, and cells in all
+     - 8, 23, 74,502
      - sign-off's frozen and placement checks
    * - utilization of the core
-     - 51.79%
+     - 51.65%
      - sign-off's placement check
    * - mean clock arrival at the registers, clk and reg_clk, at SS and FF
-     - clk 381.6 and 225.7 ps, reg_clk 120.9 and 72.5 ps
+     - clk 358.8 and 212.3 ps, reg_clk 126.7 and 76.3 ps
      - sign-off's clocks check
    * - core clock skew, sign-off's figure
-     - 51.9 ps
+     - 57.7 ps (base design: 57.9 ps)
      - sign-off's clocks check
    * - power at SS, virus workload
-     - 69.79 mW, 49.0 mW of it in the macros (estimate)
+     - 69.89 mW, 49.0 mW of it in the macros (estimate)
      - sign-off's power check
    * - static IR drop at the virus power, VDD and VSS
-     - 2.07% and 1.90%
+     - 2.08% and 1.90%
      - sign-off's ir check
-   * - Liberty against release 1.1's
-     - at most 0.06 ps or fF in any figure, and 0.8 um2 more area
-     - views/eco against views/
+   * - Liberty against the base design's
+     - at most 0.54 ps in any timing figure (fbus_out clock to output at SS), no capacitance changed, and 0.8 um2
+       more area
+     - views/eco against views/, every number of the three models
 
 Limitations and open items
 --------------------------
@@ -624,15 +630,17 @@ Limitations and open items
    * - item
      - state
    * - signal slew
-     - Met at every corner; the worst pin has 1.5 ps of margin at SS (_073420_/A, 0.3185 ns).
+     - Met at every corner; the worst pin has 1.0 ps of margin at SS (the D input of u_history.range_same,
+       0.3190 ns).
    * - clock-pin slew
-     - Met: at most 52.0 ps at the typical corner (u_table_ctrl.rd2_valid) against 60 ps. The skew step's slew
+     - Met: at most 43.9 ps at the typical corner (u_history.range_copy[59]) against 60 ps. The skew step's slew
        estimate can read a long clock net 14 ps low at the slow corner (u_reg_reset.first_q, 56.0 ps estimated
        against 70.5 ps extracted in the first build of release 1.1), so a pin near the limit is found only at sign-off.
    * - ECO repairs
      - The ECO repairs setup, hold and slew with threshold-voltage swaps of its own, because the resizer's swap
        stopped on a segmentation fault on the routed database. Hold where a path's cells are already at the slowest
-       flavour is repaired by slowing the launching flop's clock buffers (two swaps in release 1.1).
+       flavour is repaired by slowing the launching flop's clock buffers (two swaps in release 1.1, none in the
+       base design, which had no hold to repair).
    * - fill right after its miss
      - A fill zero or one cycle after its own miss does not match it (see Placement). This is a known weakness of the
        design and no test covers it.
@@ -645,8 +653,8 @@ Limitations and open items
    * - untested meeting cases
      - The outcomes for a miss and a fill of one line in one cycle, a miss allocated as the oldest entry is freed or
        expires, a fill matching a miss in its allocation cycle, the order of an arriving update's two patches, the
-       update engine at initialization, the first prefetch of a hit without destinations and the DEST_WAIT window of
-       a waiting hit have no test of their own.
+       update engine at initialization and the first prefetch of a hit without destinations have no test of their
+       own. The DEST_WAIT window of a waiting hit is checked by ``make expand-wait``, with DEST_WAIT 3 and 31.
    * - other weaknesses
      - A lost size request is not counted, and two heads of one set with equal partial tags are one head, as
        *Comillan-IPF Specification*, section Known weaknesses, gives.
@@ -665,11 +673,12 @@ Limitations and open items
    * - views not read back
      - The GDS, the SPEF and the SDC views have not been read back.
    * - power of a typical workload
-     - Computed on the bench's random run with fill-cycle data on the fill bus (62.3 mW), not on a trace of real
-       code; the macros' share rests on the kit's placeholder Liberty and the specification's figures.
+     - Computed on release 1.1's layout, on the bench's random run with fill-cycle data on the fill bus (62.3 mW),
+       not on a trace of real code; the macros' share rests on the kit's placeholder Liberty and the specification's
+       figures.
    * - fill-bus data above random
      - Data that toggles more than half the fill bus's bits each cycle draws more than the virus (73.7 mW with the
-       bench's usual pattern); the 1.25 times margin of the IR target covers it.
+       bench's usual pattern on the closing run's layout); the 1.25 times margin of the IR target covers it.
    * - register-port latency
      - The usual 5 to 6 reg_clk cycles to reg_ack is an estimate that no run has measured.
 

@@ -1149,11 +1149,11 @@ floorplan database*, it gave 10.4 and 9.6 mV, with the worst node in the centre 
 spot is expected in the macro channels, where the read registers and the clock buffers at the macro pins crowd the M5
 to M7 straps. Sign-off's own drop on the routed design, at the virus power it computes, replaces these estimates.
 
-On the closing run sign-off's static drop at the virus power is 13.04 mV (2.07%) on VDD and 11.96 mV (1.90%) on VSS,
-so 2.59% and 2.37% at 1.25 times, against 3%. The map (``scripts/ir_scaled.py``, doc/ipf_ir_map.png) shows both worst
+In the release 1.3 run sign-off's static drop at the virus power is 13.10 mV (2.08%) on VDD and 11.98 mV (1.90%) on
+VSS, so 2.60% and 2.38% at 1.25 times, against 3%. The map (``scripts/ir_scaled.py``, doc/ipf_ir_map.png) shows both worst
 points in the middle of the macro row: VDD in way 5 at (177.9, 60.0) um and VSS in the age macro at (135.4, 59.7) um.
 Each of those macros lies under the other rail's landing in the middle bump row, which alternates VDD and VSS every
-40 um, so it is 35 to 40 um from every landing of its own rail, and the macro row carries 49.0 of the 70.0 mW on 17% of
+40 um, so it is 35 to 40 um from every landing of its own rail, and the macro row carries 49.0 of the 69.9 mW on 17% of
 the die. A macro under its own rail's landing sees 5.5 to 6.3 mV, the drop down the M7 to M5 macro grid into its M4
 pins. The fill bus's flops do not meet the macro row, because they sit at the die's edges; the east column is the
 second VDD spot, 2.24% at 1.25 times at (261, 10) um, 40 um east of the last bump column.

@@ -1,10 +1,30 @@
 Comillan-IPF Status and History
 ===============================
 
-Comillan-IPF has three releases of one RTL design. Release 1.0 is the first, release 1.1 is a new gate netlist and
-layout of the same RTL, and release 1.2 is a functional ECO on release 1.1's final database that changes two register
-values. Each release is built by checking out the commit of its signed-off build, which its section below names, and
-running make.
+Comillan-IPF has four releases of one design. Release 1.0 is the first, release 1.1 is a new gate netlist and layout
+of the same RTL, release 1.2 is a functional ECO on release 1.1's final database that changes two register values,
+and release 1.3 is release 1.2's function from the mended RTL, on a new layout. Each release is built by checking out
+the commit of its signed-off build, which its section below names, and running make.
+
+Release 1.3
+-----------
+
+The RTL of releases 1.0 to 1.2 declared the expander's ``candidate`` with six bits and drove two, and its request
+choice read all six. In RTL simulation from random or unknown start values a destination lookup could be loaded with
+no candidate, and its result replaced the size of a waiting hit's destination (*Comillan-IPF Design Review*, row
+C-20). Synthesis tied the four bits to zero, so the netlists of those releases behave as the mended RTL. The mended
+RTL synthesizes to 63,768 cells against 63,724, so the base design was rebuilt from synthesis with the flow unchanged,
+and release 1.2's ECO was applied to the new base. Release 1.3 has release 1.2's function, ports and ID
+(0x4950_4602). The base, built by ``make views``, has release 1.1's function and is signed off as the ECO's start.
+
+The release 1.3 run (*Release 1.3 run*) built both in a fresh clone of commit b5ae960 with an empty build folder.
+``RECORD=1 make base-signoff`` ended ``SIGNOFF PASS ipf: 30 passed`` and ``RECORD=1 make eco-signoff`` ended
+``SIGNOFF PASS ipf-eco: 31 passed``, with the project's 13 own steps passing on each final database, and ``signoff
+run --release`` on the same databases ended ``SIGNOFF PASS ipf: 31 passed`` and ``SIGNOFF PASS ipf-eco: 32 passed``.
+The rtl check proved each final netlist equal to its RTL. The README gives the figures.
+
+Release 1.2 is superseded by release 1.3. The ECO's scripts and patches in eco/ are the same for both, and the
+commits of each release's build are in the README's table of releases.
 
 Release 1.2
 -----------
@@ -221,6 +241,12 @@ Closed
 
 - Both releases rebuilt from synthesis and signed off in one run (*Release 1.2 clean run*, commit 10dceeb), with the
   12 own steps passing on each final database and release 1.1 equal to its release build.
+- The expander's undriven candidate bits (C-20), mended in the RTL and caught by ``make expand-wait`` and by the
+  undriven check (scripts/undriven.sh), both in CI and each seen to fail on the RTL before the mend. The undriven check
+  also runs in the own steps on each release's RTL, which are 13 from release 1.3 on.
+- The four-state reset check runs the boot sequence and fails when no prefetch request left the block (C-21); 4
+  prefetch requests on the netlist and the RTL of the base and of release 1.3.
+- The base rebuilt from synthesis of the mended RTL and release 1.3 on it, both signed off (*Release 1.3 run*).
 - The ECO route's neighbours found by query, with the goal on rerouted nets set from that query before the run, and
   the 0.8 ps of release 1.2's setup read path by path.
 
@@ -229,15 +255,13 @@ Open
 
 signoff/pending is empty. These items stay open:
 
-- Release 1.2's detailed routing holds every other net and puts its shapes near the ECO in as obstructions, which
+- The ECO's detailed routing holds every other net and puts its shapes near the ECO in as obstructions, which
   carry no end of line, and the router cannot move them. Where it leaves markers, the held nets beside them are routed
   again in a further round, and the stage fails after three rounds. A fault that the router does not mark is found
   only by sign-off's routing check.
-- Release 1.2's bench does not sweep a CONTROL write against the end of initialization. It accepts either outcome
+- The bench of releases 1.2 and 1.3 does not sweep a CONTROL write against the end of initialization. It accepts either outcome
   where the interface leaves a core reset across a CONTROL write free, and it infers from the 8-cycle latency limit
   that a hit reached the expander before the boot write (*Release 1.2 run*, section The bench).
-- Release 1.2's setup at sign-off is +5.3 ps against release 1.1's +6.1 ps. No path delay changed: the port budgets'
-  reference register moved (*Release 1.2 setup at sign-off*), and the clock tree is held by the ECO's own targets.
 - Correlation of the global route with extraction is a listed miss. On the first build of the release 1.1 run the
   core skew agrees within 1 ps at the slow corner and 8 ps at the fast one, but of the 20 worst setup endpoints
   extracted only 14 lie within 10 ps of the global route's figure, and on the release build only 1 (mean -35.4 ps,
@@ -246,8 +270,16 @@ signoff/pending is empty. These items stay open:
   path read on both sides, the macro's clock arrives 24.4 ps earlier extracted (shorter routed clock wire), and the
   address net's drivers see 23 to 31% more load extracted. The flow's parasitics are not changed for it (*Release 1.1
   run*, sections Global route against extraction and The release build).
-- u_miss_tracker.search_limit[14] is held back by clock skew against it, and useful skew on the search gate's branch,
-  at that cause, is not tried.
+- The miss tracker's search_limit register is held back by clock skew against it, and useful skew on the search
+  gate's branch, at that cause, is not tried. In the release 1.3 run search_limit[15] is the one negative endpoint at
+  the global route (-3.6 ps), repaired by the ECO's threshold-voltage swaps.
+- ``make expand-wait`` catches the undriven bits on 7 of its 8 random starts (seed 4 starts them at zero), and its
+  case wait31_behind passes on the faulty RTL in both simulators. The four-state run and the undriven check catch
+  them.
+- The interface's BIST section says that a hit already in the expander when BIST starts issues its destinations
+  alone, but the RTL still issues the block of a destination whose lookup was granted before the start. The
+  interface's row on settings written during traffic does not say that a hit already in the expander keeps its
+  DEST_WAIT window. Neither is changed.
 - The ECO's setup, hold and slew repairs are threshold-voltage swaps of the ECO's own, because the resizer's swap on
   the routed database stopped on a segmentation fault in the global router's incremental update.
 - Sign-off counts each macro's kit Liberty power and adds the limits' macro power on top, so the IR figure rests on
@@ -274,8 +306,8 @@ Make targets and own checks
 
 The tools are the installed OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and rumur, the ASAP7
 platform in $FLOW_HOME/platforms/asap7, and ``signoff``, the project's sign-off command, which the project needs and
-does not contain. Only ``SIGNOFF PASS`` from ``signoff run signoff/ipf.toml`` (release 1.1) or
-``signoff run signoff/ipf_eco.toml`` (release 1.2) is a sign-off.
+does not contain. Only ``SIGNOFF PASS`` from ``signoff run signoff/ipf.toml`` (the base) or
+``signoff run signoff/ipf_eco.toml`` (release 1.3) is a sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -284,9 +316,10 @@ does not contain. Only ``SIGNOFF PASS`` from ``signoff run signoff/ipf.toml`` (r
    * - command
      - what it does
    * - ``make ci``
-     - The test command. It runs ``signoff run --only lock,design,bench,coverage,mutants`` for release 1.1 and for
-       the release 1.2 ECO's patched copy, the flow through detailed placement, sign-off's early checks on the placed
-       database, and the floorplan check with its planted faults. ``.ci/run`` installs what it calls and runs it.
+     - The test command. It runs ``signoff run --only lock,design,bench,coverage,mutants`` for the base and for the
+       ECO's patched copy, ``make expand-wait`` and the undriven check on both, the undriven check's planted fault,
+       the flow through detailed placement, sign-off's early checks on the placed database, and the floorplan check
+       with its planted faults. ``.ci/run`` installs what it calls and runs it.
    * - ``make place``
      - Synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and detailed placement into
        build/flow/results.
@@ -312,25 +345,30 @@ does not contain. Only ``SIGNOFF PASS`` from ``signoff run signoff/ipf.toml`` (r
        fault plants nothing.
    * - ``make early``
      - ``signoff run --early`` on the placed database.
+   * - ``make expand-wait``
+     - The expander's destination windows on the RTL (tests/cases/expand_wait), in Verilator from eight random
+       starts and in four-state Icarus on the RTL as Yosys elaborates it.
    * - ``make eco-source``
-     - Release 1.2: the copy of the RTL, bench and model in build/eco/source with the patches in eco/ applied, and
+     - Release 1.3: the copy of the RTL, bench and model in build/eco/source with the patches in eco/ applied, and
        build/eco/design.json.
    * - ``make eco-final``, ``make eco-gds``, ``make eco-views``
-     - Release 1.2: the ECO on release 1.1's final database (eco/release_1_2.tcl, eco/route.tcl), then release 1.1's
-       finishing, GDS and view stages on it, into build/eco.
+     - Release 1.3: release 1.2's ECO on the base's final database (eco/release_1_2.tcl, eco/route.tcl), then the
+       base's finishing, GDS and view stages on it, into build/eco.
    * - ``make eco-signoff``
-     - Release 1.2: ``signoff run signoff/ipf_eco.toml`` and the project's own checks on the ECO's database.
-       ``make signoff`` runs it as well as release 1.1's.
+     - Release 1.3: ``signoff run signoff/ipf_eco.toml`` and the project's own checks on the ECO's database.
+       ``make signoff`` runs it as well as the base's.
    * - ``make model``
      - The Murphi models (outside CI, about four minutes).
    * - ``make picture``, ``make picture-routed``
      - The layout pictures, from the placed DEF and the final GDS.
 
-The project's own checks are scripts/scan_shift.sh (all 16 chains shifted at 10 ns in Icarus), scripts/reset_x.sh
+The project's own checks are scripts/scan_shift.sh (all 16 chains shifted at 10 ns in Icarus), scripts/undriven.sh
+(every bit that the elaborated RTL reads has a driver), scripts/reset_x.sh
 (four-state reset simulation of the netlist and, with RTL=1, of the RTL), scripts/bist_gate.sh (BIST on the final
 netlist in Verilator), scripts/vt_share.tcl, scripts/clock_skew.tcl, scripts/check_synchronizers.tcl,
 scripts/check_floorplan.tcl, scripts/ir_scaled.py (the drop at 1.25 times virus power, with its map) and
-scripts/read_views.py. tests/cases/own_check_faults.sh plants a fault for each and expects it to fail.
+scripts/read_views.py. tests/cases/own_check_faults.sh plants a fault for each of those on the database and expects
+it to fail, and tests/cases/undriven_faults.sh does so for the undriven check.
 
 scripts/power_groups.py and scripts/virus_tables.sh give the virus workload's power by group and its table accesses.
 ``signoff run signoff/ipf_typical.toml --only power --out build/flow/power_typical`` gives the power of a typical
@@ -370,16 +408,17 @@ Repository
    * - scripts/
      - the project's own checks, the CI and sign-off scripts and the picture script
    * - signoff/
-     - the sign-off configurations of release 1.1 (ipf.toml) and of the release 1.2 ECO (ipf_eco.toml), the locked
+     - the sign-off configurations of the base (ipf.toml) and of release 1.3, the ECO on it (ipf_eco.toml), the locked
        limits and the open items (signoff/pending)
    * - eco/
-     - release 1.2: the RTL, bench and model patches and the ECO's scripts on release 1.1's final database
+     - release 1.2's function change: the RTL, bench and model patches and the ECO's scripts on the base's final
+       database, which give release 1.3
    * - views/
-     - the hand-off views that sign-off compares with the rebuilt ones, release 1.2's in views/eco (generated, see
+     - the hand-off views that sign-off compares with the rebuilt ones, release 1.3's in views/eco (generated, see
        views/README.rst)
    * - doc/
      - the specification, the interface, the design review, the integration notes and this page
    * - runs/
      - the table of runs and the record of each run that decided something
    * - tests/
-     - test inputs the project writes (tests/cases) and the planted faults for sign-off (tests/faults)
+     - test inputs and benches the project writes (tests/cases) and the planted faults (tests/faults)

@@ -156,3 +156,45 @@ read 8 cells added, 23 nets rerouted and none removed, moved or resized. The rtl
 to the patched RTL (689 outputs, 13,014 registers). Setup, hold, port-register skew and clock-pin slew equal the
 base's to 0.1 ps. The ECO adds 0.8 um2 of cells, 130.5 um of wire and 213 vias, and the design has 74,502 cells at
 51.65% of the core.
+
+Release bars
+------------
+
+Each release run had its own output folder and ran on the same databases, the base's beside release 1.3's own steps
+and release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - verdict
+     - time
+   * - ``signoff run signoff/ipf.toml --release``
+     - ``SIGNOFF PASS ipf: 31 passed`` (record 21 of 21 within tolerance)
+     - 33 minutes
+   * - ``signoff run signoff/ipf_eco.toml --release``
+     - ``SIGNOFF PASS ipf-eco: 32 passed`` (record 21 of 21 within tolerance)
+     - 31 minutes
+
+CI
+--
+
+``.ci/run`` from a fresh clone of commit 914ea85 with an empty HOME, at 4 flow threads beside the base's clock tree and
+global route, ended ``ci: 11 passed, 0 failed`` in 18 minutes 12 seconds, with ``make expand-wait`` and the undriven
+check on both releases' RTL and the undriven check's planted fault. CI was not timed alone at 8 threads with the new
+steps.
+
+What failed or went unchecked
+-----------------------------
+
+- ``make expand-wait`` passes on the faulty RTL from seed 4, and its case wait31_behind passes on it in both
+  simulators; the four-state run and the undriven check catch the fault.
+- The ECO's Liberty models differ from the base's by up to 0.54 ps (fbus_out[329] clock to output at SS) and the clk
+  tree path by 0.17 ps, though the frozen check finds no change to the clock tree (release 1.2 against release 1.1:
+  0.06 ps). The cause was not traced.
+- The integration notes' figure of the macros' enable duty at the virus (11 to 31% of the cycles) was not checked
+  against this run, whose activity gives 9.2 to 13.3% for the ways and 27.7% for the age macro.
+- Release 1.3's own IR map is drawn without bump landings, because the ECO's build folder has no bump source list; the
+  figure comes from sign-off's report and the script, and the committed map is the base's.
+- The typical-workload power (62.3 mW) and the fill-bus pattern figures were not measured again on this layout.

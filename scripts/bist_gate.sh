@@ -10,7 +10,7 @@ fault_patch=${FAULT_PATCH:-tests/faults/bist_stuck_bit.patch}
 seed=${SEED:-1}
 limit_s=${BIST_TIMEOUT:-1800}
 macros=(tb/macros/fakeram_256x64.sv tb/macros/fakeram7_256x32.sv)
-# the bench, model and package of the release under test: release 1.2's are the patched copy in build/eco/source
+# the bench, model and package of the release under test: release 1.3's are the patched copy in build/eco/source
 source_dir=${SOURCE_DIR:-.}
 
 fail() {

@@ -27,7 +27,7 @@ placed=build/flow/results/3_3_place_dp.odb
 step function signoff run signoff/ipf.toml --only lock,design,bench,coverage,mutants --out "$logs/function" \
   > "$logs/function.out" 2>&1 &
 function_job=$!
-# the release 1.2 ECO's patched RTL, bench and model
+# release 1.3's patched RTL, bench and model
 step eco_function bash -c "make eco-source && signoff run signoff/ipf_eco.toml --only lock,design,bench,coverage,mutants \
   --out $logs/eco_function" > "$logs/eco_function.out" 2>&1 &
 eco_function_job=$!
