@@ -182,8 +182,8 @@ CI
 
 ``.ci/run`` from a fresh clone of commit 914ea85 with an empty HOME, at 4 flow threads beside the base's clock tree and
 global route, ended ``ci: 11 passed, 0 failed`` in 18 minutes 12 seconds, with ``make expand-wait`` and the undriven
-check on both releases' RTL and the undriven check's planted fault. CI was not timed alone at 8 threads with the new
-steps.
+check on both releases' RTL and the undriven check's planted fault. From a fresh clone of commit 3f99666, alone on the
+machine at the default 8 threads with an empty HOME, it ended ``ci: 11 passed, 0 failed`` in 16 minutes 58 seconds.
 
 What failed or went unchecked
 -----------------------------

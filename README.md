@@ -95,7 +95,7 @@ base's databases in `build/flow` and release 1.3's in `build/eco`. A stage is re
 
 | command | what it runs | threads | run time (release 1.3 run) |
 |---|---|---|---|
-| `.ci/run`, which calls `make ci` | CI: `signoff run --only lock,design,bench,coverage,mutants` for the base and the release 1.3 patched copy, `make expand-wait` and the undriven check on both, the undriven check's planted fault, `make place`, `signoff run --early` on the placed database, the floorplan check and its planted faults | 8 (flow) | 18.2 min at 4 flow threads beside the base's flow (914ea85); 18.1 min alone at 8 (59cc24c, before the new steps) |
+| `.ci/run`, which calls `make ci` | CI: `signoff run --only lock,design,bench,coverage,mutants` for the base and the release 1.3 patched copy, `make expand-wait` and the undriven check on both, the undriven check's planted fault, `make place`, `signoff run --early` on the placed database, the floorplan check and its planted faults | 8 (flow) | 17.0 min alone from a clean clone with an empty HOME (3f99666) |
 | `make place` | synthesis to detailed placement | 8 (`FLOW_THREADS`) | 15 min |
 | `make gds views` | clock tree to GDS and the hand-off views | 8, detailed routing 11 (`ROUTE_THREADS`) | 3 h 21 min, detailed routing 2 h 18 min |
 | `make eco-views` | release 1.3: the patched copy, the ECO's edit, route rounds, finishing, GDS and views | 8 | 26 min (beside the base's sign-off) |
