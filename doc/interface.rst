@@ -556,11 +556,11 @@ set, and bit 1 cleared, within 5,200 clk cycles after reg_ack rises for the star
 address of its first failing read in test order. The done bit, the fail bits and the addresses stay until the next
 start or a core reset.
 
-While STATUS bit 1 is set, the ports keep accepting. No lookup is made, so every head is counted as skipped, and
-destinations of a hit already in the expander are issued alone. Updates wait, and are dropped and counted once the
-request queue is full. After the run, initialization clears the table and discards the updates still pending, each
-counted once in UPDATE_STALE and at most one per cycle, as *Comillan-IPF Specification*, section Update engine, gives.
-Everything learned before the run is lost.
+While STATUS bit 1 is set, the ports keep accepting. No lookup is granted, so every head is counted as skipped, and a
+destination of a hit already in the expander whose lookup has not been granted by the start cycle is issued alone when
+its window closes. Updates wait, and are dropped and counted once the request queue is full. After the run,
+initialization clears the table and discards the updates still pending, each counted once in UPDATE_STALE and at most
+one per cycle, as *Comillan-IPF Specification*, section Update engine, gives. Everything learned before the run is lost.
 
 Scan
 ----
@@ -681,3 +681,4 @@ table.
      - The clearing write wins, the event is lost and the counter reads 0 afterwards.
    * - a setting written during traffic
      - The new value is used from the cycle after the write. A fill already matched keeps the required age it was given.
+       A hit's window takes DEST_WAIT as it stands in the hit's cycle 5, and a later write does not change it.

@@ -278,10 +278,6 @@ signoff/pending is empty. These items stay open:
 - ``make expand-wait`` catches the undriven bits on 7 of its 8 random starts (seed 4 starts them at zero), and its
   case wait31_behind passes on the faulty RTL in both simulators. The four-state run and the undriven check catch
   them.
-- The interface's BIST section says that a hit already in the expander when BIST starts issues its destinations
-  alone, but the RTL still issues the block of a destination whose lookup was granted before the start. The
-  interface's row on settings written during traffic does not say that a hit already in the expander keeps its
-  DEST_WAIT window. Neither is changed.
 - The ECO's setup, hold and slew repairs are threshold-voltage swaps of the ECO's own, because the resizer's swap on
   the routed database stopped on a segmentation fault in the global router's incremental update.
 - Sign-off counts each macro's kit Liberty power and adds the limits' macro power on top, so the IR figure rests on

@@ -72,9 +72,6 @@ database first). `make -j2 signoff` at commit b6a8954 rebuilds and signs off the
 - The release 1.3 bench, release 1.2's patched copy, does not sweep a CONTROL write against the end of initialization.
 - `make expand-wait` does not catch the undriven bits from every start: one of its 8 seeds starts them at zero, and
   one of its five cases passes on the faulty RTL. The four-state run and the undriven check catch them.
-- The interface's BIST section says that a hit already in the expander when BIST starts issues its destinations
-  alone, but the RTL still issues the block of a destination whose lookup was granted before the start. Its row on
-  settings written during traffic does not say that a hit already in the expander keeps its DEST_WAIT window.
 - At 1.000 ns release 1.2's layout misses setup by 104.9 ps on 2,783 endpoints (*Timing at a 1.000 ns core clock*).
 - Global-route timing does not correlate endpoint by endpoint with extraction (release 1.1's release build: 1 of the
   20 worst endpoints within 10 ps, mean -35.4 ps).
