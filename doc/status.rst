@@ -239,7 +239,7 @@ Closed
   function checks added (lock, design, bench, coverage and mutants on the patched copy). Alone on the machine, at
   commit 59cc24c, it ended ``ci: 6 passed, 0 failed`` in 1,088 s (18.1 minutes), under the 20 minutes it aims at.
   With the expander test and the undriven check added, at commit 3f99666, it ended ``ci: 11 passed, 0 failed`` in
-  16 minutes 58 seconds alone.
+  16 minutes 58 seconds alone, and at commit 897080c in 15 minutes 5 seconds alone.
 
 - Both releases rebuilt from synthesis and signed off in one run (*Release 1.2 clean run*, commit 10dceeb), with the
   12 own steps passing on each final database and release 1.1 equal to its release build.

@@ -16,10 +16,11 @@ Release 1.3 routed, from its GDS in the release 1.3 run (as `make eco-picture-ro
 ## Targets and results
 
 The figures come from the release 1.3 run (*Release 1.3 run*). A fresh clone of commit b5ae960 with an empty build
-folder rebuilt the base design from synthesis of the mended RTL, the ECO of release 1.2 was applied to it, and
-`RECORD=1 make base-signoff` (commit 5584fcc) and `RECORD=1 make eco-signoff` (commit b6a8954) signed off both. The
-base has release 1.1's function, and release 1.3 is the hand-off. Setup is read at SS (0.63 V, 100 C) with 5% OCV and
-33 ps, hold at SS, TT and FF with 8 ps. The SRAM views are typical only, so figures that rest on them are estimates.
+folder rebuilt the base design from synthesis of the mended RTL, the ECO of release 1.2 was applied to it, and `RECORD=1
+make base-signoff` (commit 5584fcc) and `RECORD=1 make eco-signoff` (commit b6a8954) signed off both. The commits after
+b6a8954 change documents and comments only. The base has release 1.1's function, and release 1.3 is the hand-off. Setup
+is read at SS (0.63 V, 100 C) with 5% OCV and 33 ps, hold at SS, TT and FF with 8 ps. The SRAM views are typical only,
+so figures that rest on them are estimates.
 
 | target (specification) | release 1.3 | base |
 |---|---|---|
@@ -92,7 +93,7 @@ base's databases in `build/flow` and release 1.3's in `build/eco`. A stage is re
 
 | command | what it runs | threads | run time (release 1.3 run) |
 |---|---|---|---|
-| `.ci/run`, which calls `make ci` | CI: `signoff run --only lock,design,bench,coverage,mutants` for the base and the release 1.3 patched copy, `make expand-wait` and the undriven check on both, the undriven check's planted fault, `make place`, `signoff run --early` on the placed database, the floorplan check and its planted faults | 8 (flow) | 17.0 min alone from a clean clone with an empty HOME (3f99666) |
+| `.ci/run`, which calls `make ci` | CI: `signoff run --only lock,design,bench,coverage,mutants` for the base and the release 1.3 patched copy, `make expand-wait` and the undriven check on both, the undriven check's planted fault, `make place`, `signoff run --early` on the placed database, the floorplan check and its planted faults | 8 (flow) | 15.1 min alone from a clean clone with an empty HOME (897080c) |
 | `make place` | synthesis to detailed placement | 8 (`FLOW_THREADS`) | 15 min |
 | `make gds views` | clock tree to GDS and the hand-off views | 8, detailed routing 11 (`ROUTE_THREADS`) | 3 h 21 min, detailed routing 2 h 18 min |
 | `make eco-views` | release 1.3: the patched copy, the ECO's edit, route rounds, finishing, GDS and views | 8 | 26 min (beside the base's sign-off) |
