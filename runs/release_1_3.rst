@@ -184,7 +184,7 @@ CI
 global route, ended ``ci: 11 passed, 0 failed`` in 18 minutes 12 seconds, with ``make expand-wait`` and the undriven
 check on both releases' RTL and the undriven check's planted fault. From a fresh clone of commit 3f99666, alone on the
 machine at the default 8 threads with an empty HOME, it ended ``ci: 11 passed, 0 failed`` in 16 minutes 58 seconds.
-At commit 897080c, which changes the interface only, it ended so in 15 minutes 5 seconds, alone on the machine. A
+At commit 897080c, which changes documents only, it ended so in 15 minutes 5 seconds, alone on the machine. A
 first try under ``env -i`` cleared FLOW_HOME, and the flow and floorplan steps failed on the missing variable (7
 passed, 4 failed); CI's own environment sets it.
 
