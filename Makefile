@@ -214,7 +214,14 @@ bist-faults: $(RESULTS)/final.odb
 # the expander's destination windows on the RTL, from random start values and in four-state simulation
 .PHONY: expand-wait
 expand-wait:
-	scripts/expand_wait.sh
+	scripts/rtl_case.sh expand_wait
+
+# the fill's source search when no old-enough head is looked up, and the bench's planted fault
+.PHONY: source-fallback source-fallback-faults
+source-fallback:
+	scripts/rtl_case.sh source_fallback
+source-fallback-faults:
+	tests/cases/source_fallback_faults.sh
 
 # sign-off and the project's own checks, from a rebuild through GDS and the views: the base design and release 1.3,
 # the ECO on it. With make -j2 the base's sign-off runs while the ECO's stages are built.

@@ -31,19 +31,26 @@ function_job=$!
 step eco_function bash -c "make eco-source && signoff run signoff/ipf_eco.toml --only lock,design,bench,coverage,mutants \
   --out $logs/eco_function" > "$logs/eco_function.out" 2>&1 &
 eco_function_job=$!
-# the expander's destination windows on the RTL
-step expand_wait env EXPAND_WORK="$logs/expand_wait" scripts/expand_wait.sh > "$logs/expand_wait.out" 2>&1 &
+# the expander's destination windows and the fill's source search on the RTL
+step expand_wait env CASE_WORK="$logs/expand_wait" scripts/rtl_case.sh expand_wait > "$logs/expand_wait.out" 2>&1 &
 expand_wait_job=$!
+step source_fallback env CASE_WORK="$logs/source_fallback" scripts/rtl_case.sh source_fallback \
+  > "$logs/source_fallback.out" 2>&1 &
+source_fallback_job=$!
 step flow make place
-for job in "$function_job" "$eco_function_job" "$expand_wait_job"; do
+for job in "$function_job" "$eco_function_job" "$expand_wait_job" "$source_fallback_job"; do
   if wait "$job"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
   fi
 done
-cat "$logs/function.out" "$logs/eco_function.out" "$logs/expand_wait.out"
-step expand_wait_eco env DESIGN_JSON=build/eco/design.json EXPAND_WORK="$logs/expand_wait_eco" scripts/expand_wait.sh
+cat "$logs/function.out" "$logs/eco_function.out" "$logs/expand_wait.out" "$logs/source_fallback.out"
+step expand_wait_eco env DESIGN_JSON=build/eco/design.json CASE_WORK="$logs/expand_wait_eco" \
+  scripts/rtl_case.sh expand_wait
+step source_fallback_eco env DESIGN_JSON=build/eco/design.json CASE_WORK="$logs/source_fallback_eco" \
+  scripts/rtl_case.sh source_fallback
+step source_fallback_faults env FAULT_DIR="$logs/source_fallback_faults" tests/cases/source_fallback_faults.sh
 step undriven env UNDRIVEN_WORK="$logs/undriven" scripts/undriven.sh
 step undriven_eco env DESIGN_JSON=build/eco/design.json UNDRIVEN_WORK="$logs/undriven_eco" scripts/undriven.sh
 step undriven_faults env FAULT_DIR="$logs/undriven_faults" tests/cases/undriven_faults.sh
