@@ -4,9 +4,10 @@ Comillan-IPF Design Review
 The plan was reviewed against the requirements before design work began, and the revised plan was reviewed a second
 time. Rows M-1 to M-5 record the changes of the architecture made after that review, during design. The parts changed
 by M-4 and M-5 were reviewed again, and rows R3-1 to R3-5 give the result. Rows C-1 to C-10 record the causes found
-during closure that changed the design or its flow, rows C-11 to C-15 those found for release 1.1, and rows C-16 to C-19 those found
-for the functional ECO of release 1.2. Each row gives a failing case, its severity,
-the change made or the reason for none, and the testbench runs, models, sign-off checks or records that cover it.
+during closure that changed the design or its flow, rows C-11 to C-15 those found for release 1.1, rows C-16 to C-19
+those found for the functional ECO of release 1.2, and rows C-20 to C-22 those found for release 1.3 and after. Each
+row gives a failing case, its severity, the change made or the reason for none, and the testbench runs, models,
+sign-off checks or records that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -366,3 +367,15 @@ the change made or the reason for none, and the testbench runs, models, sign-off
      - The bench runs the boot sequence (ID, then CONTROL = 0x0000_0003) and fails when no prefetch request left the
        block.
      - ``scripts/reset_x.sh`` on the final netlist and the RTL of each release, in the own steps (release 1.3 run)
+   * - C-22
+     - A one-line fault in the fill's source search, which set the search's found flag at the ring's write position
+       instead of clearing it, passed every test in CI. When valid heads are old enough at the fill but none of them
+       is looked up, and a younger head is, the faulty RTL picks no entry. Its pair request then reaches the update
+       engine without a looked-up copy, is counted in UPDATE_STALE, and the destination is never learned.
+     - medium
+     - None in the design, which picks the oldest looked-up head as the specification gives. The source fallback
+       bench enters heads during initialization, which are never looked up, ahead of younger looked-up heads, in
+       seven cases that place the ring's write position differently, and checks the counters and the destination's
+       prefetch request.
+     - ``make source-fallback`` on the RTL of the base and of release 1.3 and ``make source-fallback-faults`` with
+       the fault planted, both in CI

@@ -237,9 +237,11 @@ Closed
 - CI from a clean clone with an empty HOME. It ended ``ci: 5 passed, 0 failed`` in 16.2 minutes at commit 8b7dfd7,
   beside the release build's sign-off, and ``ci: 6 passed, 0 failed`` at commit b75e42d with the release 1.2 ECO's
   function checks added (lock, design, bench, coverage and mutants on the patched copy). Alone on the machine, at
-  commit 59cc24c, it ended ``ci: 6 passed, 0 failed`` in 1,088 s (18.1 minutes), under the 20 minutes it aims at.
-  With the expander test and the undriven check added, at commit 3f99666, it ended ``ci: 11 passed, 0 failed`` in
-  16 minutes 58 seconds alone, and at commit 897080c in 15 minutes 5 seconds alone.
+  commit 59cc24c, it ended ``ci: 6 passed, 0 failed`` in 1,088 s (18.1 minutes), under the 20 minutes it aims at. With
+  the expander test and the undriven check added, at commit 3f99666, it ended ``ci: 11 passed, 0 failed`` in 16
+  minutes 58 seconds alone, and at commit 897080c in 15 minutes 5 seconds alone. With the source search bench and its
+  planted fault added, it ended ``ci: 14 passed, 0 failed`` in 1,186 s at commit 4e35107, and ``ci: 15 passed, 0
+  failed`` in 1,142 s (19.0 minutes) alone at commit 9a64f7c, with the benches beside the flow.
 
 - Both releases rebuilt from synthesis and signed off in one run (*Release 1.2 clean run*, commit 10dceeb), with the
   12 own steps passing on each final database and release 1.1 equal to its release build.
@@ -251,6 +253,9 @@ Closed
 - The base rebuilt from synthesis of the mended RTL and release 1.3 on it, both signed off (*Release 1.3 run*).
 - The ECO route's neighbours found by query, with the goal on rerouted nets set from that query before the run, and
   the 0.8 ps of release 1.2's setup read path by path.
+- The fill's source search when valid heads are old enough but none of them is looked up (C-22), checked by ``make
+  source-fallback`` on the RTL of the base and of release 1.3 and seen to fail on the planted fault in all 9
+  simulations (*Fill Source Search Bench*). Both run in CI. The RTL is unchanged.
 
 Open
 ~~~~
@@ -275,6 +280,9 @@ signoff/pending is empty. These items stay open:
 - The miss tracker's search_limit register is held back by clock skew against it, and useful skew on the search
   gate's branch, at that cause, is not tried. In the release 1.3 run search_limit[15] is the one negative endpoint at
   the global route (-3.6 ps), repaired by the ECO's threshold-voltage swaps.
+- ``make source-fallback`` makes heads without the looked-up bit only during initialization, never by a lookup
+  refused a slot, makes each pair on a source that its size request has already allocated, and never has the
+  destination in the table.
 - ``make expand-wait`` catches the undriven bits on 7 of its 8 random starts (seed 4 starts them at zero), and its
   case wait31_behind passes on the faulty RTL in both simulators. The four-state run and the undriven check catch
   them.
@@ -315,9 +323,10 @@ does not contain. Only ``SIGNOFF PASS`` from ``signoff run signoff/ipf.toml`` (t
      - what it does
    * - ``make ci``
      - The test command. It runs ``signoff run --only lock,design,bench,coverage,mutants`` for the base and for the
-       ECO's patched copy, ``make expand-wait`` and the undriven check on both, the undriven check's planted fault,
-       the flow through detailed placement, sign-off's early checks on the placed database, and the floorplan check
-       with its planted faults. ``.ci/run`` installs what it calls and runs it.
+       ECO's patched copy, ``make expand-wait``, ``make source-fallback`` and the undriven check on both, the planted
+       faults of the source search bench and of the undriven check, the flow through detailed placement, sign-off's
+       early checks on the placed database, and the floorplan check with its planted faults. The RTL benches run in
+       two chains beside the flow. ``.ci/run`` installs what it calls and runs it.
    * - ``make place``
      - Synthesis, floorplan, power grid, scan replacement, global placement, scan stitching and detailed placement into
        build/flow/results.
@@ -346,6 +355,10 @@ does not contain. Only ``SIGNOFF PASS`` from ``signoff run signoff/ipf.toml`` (t
    * - ``make expand-wait``
      - The expander's destination windows on the RTL (tests/cases/expand_wait), in Verilator from eight random
        starts and in four-state Icarus on the RTL as Yosys elaborates it.
+   * - ``make source-fallback``, ``make source-fallback-faults``
+     - The fill's source search on the RTL (tests/cases/source_fallback), seven cases in Verilator from eight random
+       starts and in four-state Icarus, and the same bench on the RTL with tests/faults/source_fallback_found.patch,
+       which must fail in every simulation.
    * - ``make eco-source``
      - Release 1.3: the copy of the RTL, bench and model in build/eco/source with the patches in eco/ applied, and
        build/eco/design.json.
@@ -366,7 +379,8 @@ The project's own checks are scripts/scan_shift.sh (all 16 chains shifted at 10 
 netlist in Verilator), scripts/vt_share.tcl, scripts/clock_skew.tcl, scripts/check_synchronizers.tcl,
 scripts/check_floorplan.tcl, scripts/ir_scaled.py (the drop at 1.25 times virus power, with its map) and
 scripts/read_views.py. tests/cases/own_check_faults.sh plants a fault for each of those on the database and expects
-it to fail, and tests/cases/undriven_faults.sh does so for the undriven check.
+it to fail, and tests/cases/undriven_faults.sh does so for the undriven check. The RTL benches share
+tests/cases/ipf_harness.svh and run under scripts/rtl_case.sh.
 
 scripts/power_groups.py and scripts/virus_tables.sh give the virus workload's power by group and its table accesses.
 ``signoff run signoff/ipf_typical.toml --only power --out build/flow/power_typical`` gives the power of a typical

@@ -173,3 +173,5 @@ The release 1.3 rows (release_1_3.rst) rebuild from synthesis, in a fresh clone 
 folder, the RTL with the expander's candidate bits mended and the flow unchanged, and apply release 1.2's ECO to that
 base: its route's first round left 2 markers and routes the held net beside them again in its second. Sign-off's
 figures of both are in signoff.csv.
+The fill source search bench (source_fallback.rst) is an RTL test, not a flow run, and has no row. It records the
+bench's cases and its results on both RTLs and on the source search's planted fault.

@@ -18,7 +18,8 @@ Release 1.3 routed, from its GDS in the release 1.3 run (as `make eco-picture-ro
 The figures come from the release 1.3 run (*Release 1.3 run*). A fresh clone of commit b5ae960 with an empty build
 folder rebuilt the base design from synthesis of the mended RTL, the ECO of release 1.2 was applied to it, and `RECORD=1
 make base-signoff` (commit 5584fcc) and `RECORD=1 make eco-signoff` (commit b6a8954) signed off both. The commits after
-b6a8954 change documents and comments only. The base has release 1.1's function, and release 1.3 is the hand-off. Setup
+b6a8954 change documents, comments and RTL tests only, so the RTL, constraints, flow, ECO and sign-off configuration
+are those of b6a8954. The base has release 1.1's function, and release 1.3 is the hand-off. Setup
 is read at SS (0.63 V, 100 C) with 5% OCV and 33 ps, hold at SS, TT and FF with 8 ps. The SRAM views are typical only,
 so figures that rest on them are estimates.
 
@@ -45,6 +46,7 @@ so figures that rest on them are estimates.
 | BIST passing on the final netlist | STATUS 00000005, 000007fd with the stuck bit | same |
 | bench, coverage and mutants | 12 of 12 runs, lines 99.8%, branches 98.95%, mutants 29 of 30, control 19 of 20, gate simulation passes | same |
 | every RTL bit that is read has a driver (design review C-20) | undriven check passes on the patched RTL, `make expand-wait` passes | undriven check passes, `make expand-wait` passes |
+| the fill's source search with no old-enough head looked up (design review C-22) | `make source-fallback` passes on the patched RTL | `make source-fallback` passes, and fails on its planted fault in 9 of 9 simulations |
 | equivalence | 689 of 689 outputs and 13,014 registers against the patched RTL and its synthesized netlist | 689 of 689 outputs and 13,014 registers against the RTL and the synthesized netlist |
 | power at the virus, SS (estimate) | 69.89 mW, 49.0 mW of it in the macros | same |
 | the ECO's own bounds | 8 cells added, 23 nets rerouted (goal from the route's query), none moved, removed or resized | not applicable |
@@ -71,6 +73,8 @@ database first). `make -j2 signoff` at commit b6a8954 rebuilds and signs off the
 - The ECO route's obstructions carry no end of line. Held nets beside the router's markers are routed again (one in
   release 1.3); a fault the router does not mark is found only by sign-off's routing check.
 - The release 1.3 bench, release 1.2's patched copy, does not sweep a CONTROL write against the end of initialization.
+- `make source-fallback` makes heads without the looked-up bit only during initialization, and pairs only with a
+  source that its size request has already allocated.
 - `make expand-wait` does not catch the undriven bits from every start: one of its 8 seeds starts them at zero, and
   one of its five cases passes on the faulty RTL. The four-state run and the undriven check catch them.
 - At 1.000 ns release 1.2's layout misses setup by 104.9 ps on 2,783 endpoints (*Timing at a 1.000 ns core clock*).
@@ -93,12 +97,13 @@ base's databases in `build/flow` and release 1.3's in `build/eco`. A stage is re
 
 | command | what it runs | threads | run time (release 1.3 run) |
 |---|---|---|---|
-| `.ci/run`, which calls `make ci` | CI: `signoff run --only lock,design,bench,coverage,mutants` for the base and the release 1.3 patched copy, `make expand-wait` and the undriven check on both, the undriven check's planted fault, `make place`, `signoff run --early` on the placed database, the floorplan check and its planted faults | 8 (flow) | 15.1 min alone from a clean clone with an empty HOME (897080c) |
+| `.ci/run`, which calls `make ci` | CI: `signoff run --only lock,design,bench,coverage,mutants` for the base and the release 1.3 patched copy, `make expand-wait`, `make source-fallback` and the undriven check on both, the planted faults of the source search bench and the undriven check, `make place`, `signoff run --early` on the placed database, the floorplan check and its planted faults | 8 (flow), 2 for each of the two bench chains beside it | 19.0 min alone from a clean clone with an empty HOME (9a64f7c) |
 | `make place` | synthesis to detailed placement | 8 (`FLOW_THREADS`) | 15 min |
 | `make gds views` | clock tree to GDS and the hand-off views | 8, detailed routing 11 (`ROUTE_THREADS`) | 3 h 21 min, detailed routing 2 h 18 min |
 | `make eco-views` | release 1.3: the patched copy, the ECO's edit, route rounds, finishing, GDS and views | 8 | 26 min (beside the base's sign-off) |
 | `make -j2 signoff` | rebuilds what changed, then `signoff run` on both configurations and the 13 own steps on each final database; `RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` applies the release bars | as above | 55 min for the base, and 57 min for release 1.3 after `make eco-views` ran beside the base's, own steps included; `--release` 33 min (base) and 31 min (release 1.3), side by side |
 | `make expand-wait` | the expander's destination windows on the RTL, Verilator from eight random starts and four-state Icarus | 2 | 40 s |
+| `make source-fallback` | the fill's source search on the RTL, seven cases, Verilator from eight random starts and four-state Icarus; `make source-fallback-faults` runs it on the planted fault, where it must fail | 2 | 69 s, and 75 s for the planted fault |
 | `make model` | the Murphi models, outside CI | 2 (rumur) | about 4 min (earlier run) |
 
 ## Documents
@@ -109,5 +114,6 @@ base's databases in `build/flow` and release 1.3's in `build/eco`. A stage is re
 - [Comillan-IPF Design Review](doc/design_review.rst)
 - [Comillan-IPF Status and History](doc/status.rst), with the state of the work, the RTL freeze, every make target and
   own check, and the repository map
-- [Runs](runs/index.rst), with the [Release 1.3 run](runs/release_1_3.rst), the [Release 1.2 clean
-  run](runs/release_1_2_clean.rst) and [Timing at a 1.000 ns core clock](runs/speed_grade_1000ps.rst)
+- [Runs](runs/index.rst), with the [Release 1.3 run](runs/release_1_3.rst), the [Fill Source Search
+  Bench](runs/source_fallback.rst), the [Release 1.2 clean run](runs/release_1_2_clean.rst) and [Timing at a
+  1.000 ns core clock](runs/speed_grade_1000ps.rst)
