@@ -18,7 +18,7 @@ Release 1.3 routed, from its GDS in the release 1.3 run (as `make eco-picture-ro
 The figures come from the release 1.3 run (*Release 1.3 run*). A fresh clone of commit b5ae960 with an empty build
 folder rebuilt the base design from synthesis of the mended RTL, the ECO of release 1.2 was applied to it, and `RECORD=1
 make base-signoff` (commit 5584fcc) and `RECORD=1 make eco-signoff` (commit b6a8954) signed off both. The commits after
-b6a8954 change documents, comments and RTL tests only, so the RTL, constraints, flow, ECO and sign-off configuration
+b6a8954 change documents, comments, RTL tests and CI only, so the RTL, constraints, flow, ECO and sign-off configuration
 are those of b6a8954. The base has release 1.1's function, and release 1.3 is the hand-off. Setup
 is read at SS (0.63 V, 100 C) with 5% OCV and 33 ps, hold at SS, TT and FF with 8 ps. The SRAM views are typical only,
 so figures that rest on them are estimates.
